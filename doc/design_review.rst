@@ -1,0 +1,85 @@
+Design review
+=============
+
+The plan of the hot-page tracker was worked through case by case against the
+requirements before design work began. Each row below is a case that broke
+the plan as first written, with its severity, the fix that the plan now
+carries, and the testbench run or flow run that shows it. A serious case gives
+a wrong result, loses a transfer or breaks a limit in ordinary use. A minor
+case moves an estimate or needs an unusual timing to appear. You find each fix in detail in the *Hot-page tracker specification*
+or the *Hot-page tracker interface*.
+
+.. csv-table::
+   :header: "Case", "Failing case", "Severity", "Fix", "Test or run"
+   :widths: 12, 36, 8, 30, 14
+
+   "R1 Reuse after exactly one window", "A page reused after exactly 1,024 accesses of its bank
+   takes the slot that it owns. The wrap eviction and the hit act on one entry, so the page is lost,
+   a leaf stays set without an owner, or a live way is evicted.", "serious", "The wrap eviction
+   of the slot's owner comes before the hit check and masks its valid bit, so the reuse is a cold
+   miss.", "test=wrap, test=random"
+   "R2 Reset behind closed clock gates", "No access arrives during a core reset, so the gated counter-tree
+   groups, hot list and spine stages keep stale or unknown values, and stale leaves add to later
+   distances.", "serious", "Every clock gate's enable includes its domain's registered reset.", "test=reset_core
+   from a random start state, four-state reset simulation"
+   "R3 Reset of one domain during a register transfer", "A core reset loses a read's response or
+   answers zeros as OKAY, a register reset lets the next read take the old result, and a ready still
+   high in the first reset cycle completes a request that the reset forgets.", "serious", "Ready
+   outputs are low while either domain is in reset, and a core reset is stretched to a ``clk_axil``
+   edge. A core reset ends the transfer with SLVERR, and a register reset discards the core-side
+   result. Either reset clears both ends of every toggle.", "test=reset_core, test=reset_axil"
+   "R4 Bins never cleared", "The bin register file returns unknown data after power-up, old counts
+   after a core reset and scan data after a shift. A clearing sweep of 64 cycles is slower than
+   the first access.", "serious", "Each bank marks the bins written since the last reset or open
+   marker. An unmarked bin reads as zero, and its first increment writes one.", "test=reset_core,
+   four-state reset simulation"
+   "R5 Migration engine stalled across rounds", "With ``hot_ready`` low through a round, a page
+   that entered the top 32 is never pushed, and ``hot_page`` changes while ``hot_valid`` waits.", "serious", "The
+   push unit keeps the score last pushed for each of the 32 pages and pushes a page while its score
+   is higher. The outputs hold until the handshake.", "test=push_stall"
+   "R6 List reordered during a stream", "A page that moves up its bank's list during a stream is
+   sent twice, and another page is not sent in that round.", "serious", "Each entry carries a sent
+   mark for the poll, and the bank streams the best unsent entry.", "test=stream"
+   "R7 Idle pages freeze a list", "Sixteen pages of one bank reach the top score and go idle. No
+   offer can beat them, so the bank's share of the top 32 never changes.", "serious", "Each entry
+   keeps its page's slot and leaves the list when its page leaves the page table.", "test=hot_expire"
+   "R8 Integer scale factor", "A 16-bit integer cannot hold the inverse sampled share for thresholds
+   of 8 or less, and rounds 8.5 to 8 at a threshold of 61,681, which moves about a fifth of a bin's
+   counts.", "serious", "``SCALE`` is a floating-point factor with a 5-bit exponent and an 11-bit
+   mantissa.", "test=scale"
+   "R9 Strobes between the clocks", "A one-cycle strobe from the register side is seen on two core
+   edges, giving two markers, and a one-cycle core strobe between ``clk_axil`` edges is missed.", "minor", "Requests
+   cross as toggles, detected as a change, so each counts once in either phase.", "test=epoch"
+   "R10 Utilization undefined", "The first bank outline reads 61% when the macros count, as sign-off's
+   figure does, and the plan gave no definition.", "serious", "Utilization counts standard cells
+   over the core outside the macros and their halos, and the outline is set from the first synthesis
+   at 52%.", "Floorplan check in CI"
+   "R11 Bank size estimate", "Trial synthesis puts the lookup and the hot list above their estimates,
+   so the bank comes to about 26,700 cells at ``HOT_DEPTH`` 16 and 25,100 at 8.", "minor", "The
+   estimates are rebased, and ``HOT_DEPTH`` is set from the first synthesis. The design is neither
+   padded nor cut.", "First synthesis record under runs/"
+   "R12 Top size estimate", "The merge with its 32-entry list alone comes to about 7,200 cells,
+   against 5,500 planned for the merge, push unit and inverse hash.", "minor", "The top is planned
+   at about 17,500 cells.", "First synthesis record under runs/"
+   "Close erases the epoch", "Closing an epoch clears the written-bin marks, so every curve point
+   reads zero plus new counts and the closed epoch can never be read.", "serious", "A close marker
+   freezes the bins and counters while tracking goes on. An open marker clears them and restarts
+   counting.", "test=epoch"
+   "Curve read mixes two epochs", "After a burst, one bank's queue holds the marker for 16 cycles,
+   while bin reads bypass the queue. A curve read right after the epoch write adds bins from after
+   one bank's close to bins from before another's.", "serious", "The epoch write's response waits
+   until the marker has passed every bank and the accesses ahead of it have updated their bins.", "test=epoch"
+   "Threshold change skews distances", "After the threshold drops tenfold and ``SCALE`` rises to
+   match, the leaves collected at the old rate are scaled by the new factor, so distances come out
+   ten times too large for up to 1,024 accesses per bank.", "serious", "The new threshold and ``SCALE``
+   take effect together at a resample marker, which also clears the valid bits, slots, counter tree
+   and hot list.", "test=scale"
+   "Page sent twice in one poll", "A page sent early in a poll is evicted, returns on the next access
+   as a new entry and is sent again. The global top 32 then holds it twice, and it can be pushed
+   with a lower score.", "serious", "An entry inserted during a poll is marked as sent and waits
+   for the next poll.", "test=stream"
+
+The runs test=workload and test=latency measure the throughput, the ingest
+latency of every bank and the bin-read latency. The runs test=random with
+seeds 1 and 2 add back-to-back accesses to one set, both lanes into one bank
+and queue-full drops, and check every result against the reference model.

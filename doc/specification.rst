@@ -1,0 +1,453 @@
+Hot-page tracker specification
+==============================
+
+The hot-page tracker (``hpt_top``) sits in the CXL memory-expander controller
+between the transaction layer and the DRAM controllers. It watches the
+controller's two access streams, samples a programmable share of the 4 KB
+pages, and measures for every sampled page how many distinct pages were
+touched since its last access. The migration engine receives the hottest pages
+over a valid/ready port, and software reads the miss-ratio curve over
+AXI4-Lite to size its memory tiers.
+
+Eight identical bank partitions (``hpt_bank``) each track 1,024 sampled pages
+and keep a histogram of reuse distances and a sorted list of their hottest
+pages. The top hashes and samples the streams, sends each sampled access to
+its bank over a 2x8 crossbar, merges the bank lists into a global top 32, and
+adds the bank histograms into the curve. The block is built in ASAP7 for
+900 MHz at the slow corner (SS, 0.63 V, 100 C).
+
+Every port and register, and the exact timing seen at them, are specified in
+the *Hot-page tracker interface*. This plan follows it and adds the clocking,
+the floorplan and the budgets that the implementation is built to.
+
+Clocks and modes
+----------------
+
+============  ========  ================================  ==========================
+Clock         Period    Source                            Drives
+============  ========  ================================  ==========================
+``clk_core``  1.111 ns  Port, from the controller's       Access pipeline, spine,
+                        clock unit                        banks, merge, push unit,
+                                                          curve engine
+``clk_axil``  2.222 ns  Port, ``clk_core`` divided by     AXI4-Lite slave and its
+                        two outside the block             registers
+============  ========  ================================  ==========================
+
+The rising edges of ``clk_axil`` coincide at the pins with every second rising
+edge of ``clk_core``. The constraints declare both clocks at their ports in
+phase, and the top's sign-off configuration lists them as related, so paths
+between the domains are timed like any other path, over one ``clk_core``
+period. The design has no synchronizer. A request crosses between the domains
+as a toggle, which the receiving side detects as a change, so it counts once
+whichever ``clk_core`` phase it starts in.
+
+=========  ============  ============  ===========  ================
+Mode       ``clk_core``  ``clk_axil``  ``scan_en``  Purpose
+=========  ============  ============  ===========  ================
+``func``   1.111 ns      2.222 ns      0            Normal operation
+``shift``  10 ns         10 ns         1            Scan shift
+=========  ============  ============  ===========  ================
+
+Both modes use a setup uncertainty of 30 ps and a hold uncertainty of 8 ps,
+with 5% on-chip variation. Setup is signed off at SS, and hold at SS and FF.
+
+Resets
+------
+
+Both resets are active low and synchronous to their own clock. Every register
+has a synchronous reset, because no ASAP7 scan flop has an asynchronous one.
+
+==============  =====================  =============================================
+Reset           Minimum length         A reset of this domain alone
+==============  =====================  =============================================
+``rst_core_n``  4 ``clk_core`` cycles  Clears the access pipeline, every bank (valid
+                                       bits, time slots, bin marks, counters, hot
+                                       list and queue), the merge, the push unit,
+                                       the curve engine and the active threshold
+                                       and ``SCALE``. The ``clk_axil`` registers
+                                       keep their values. A curve, counter or epoch
+                                       transfer in progress ends with SLVERR.
+``rst_axil_n``  2 ``clk_axil`` cycles  Clears the registers and aborts the request
+                                       that the core side is working on for the
+                                       slave. The transfer ends without a response,
+                                       the core side discards its result, and the
+                                       next request is answered normally.
+==============  =====================  =============================================
+
+While either reset is asserted, the slave holds its ready outputs low,
+``hot_valid`` is low, and accesses at the ports are ignored and not counted.
+Inside the block a core reset is stretched until a ``clk_axil`` edge has seen
+it, and either reset clears both ends of every toggle. The *Hot-page tracker
+interface* (section Register transfers) gives the outcome of a reset during
+each kind of transfer.
+
+These lengths clear everything that a reset must clear. Every clock gate's
+enable includes its domain's registered reset, so gated registers see the
+reset too. Four ``clk_core`` cycles always hold two ``clk_axil`` edges,
+whichever phase the reset starts in, so the slave sees every core reset of
+minimum length. Two ``clk_axil`` cycles give the core side four edges to see a
+register reset and drop its work. The top delays the core reset to the banks
+through as many registers as the access path, so a bank leaves reset on the
+edge at which the first access after the release can reach it.
+
+Pipeline
+--------
+
+Ingest
+~~~~~~
+
+Each access passes the same fixed stages to every bank. The spine pads the
+path to the near banks, so every bank sees an access in the same cycle, and
+an epoch marker closes all banks between the same two accesses.
+
+====  ============================  ==========================================
+Edge  Place                         Work
+====  ============================  ==========================================
+E0    Top, north edge               Port register
+E1    Top, center column            Hash and sampling
+E2    Top, center column            Crossbar select, spine launch
+E3    Spine band                    Spine register about 200 um out
+E4    Spine band, beside the bank   Spine end, padded to equal latency
+E5    Bank                          Input register
+E6    Bank                          Queue write or bypass, lookup issue
+E7    Bank                          Page-table SRAM captures the set address
+====  ============================  ==========================================
+
+The ingest latency is 7 cycles against the requirement of 8, when the bank's
+queue is empty and the bank is idle. The *Hot-page tracker interface*
+(sections Ingest latency and Bank queue and drops) defines how the latency is
+counted, the ``evt_lookup`` delay behind the page-table read, and the queue
+rules.
+
+Bank processing
+~~~~~~~~~~~~~~~
+
+A bank takes one access every second cycle. The access reads its set at E7
+and checks the four tags against the 1,024 valid bits, which are flops, so
+the SRAMs never need a clearing sweep. The set is written back in the next
+free cycle, so reads and writes alternate on the single-port page-table SRAM.
+A set that is written while the next access to it is in flight is forwarded
+from the write register. The path from the SRAM output through the hit check
+into the counter-tree update is the bank's critical loop, and it must finish
+inside the two-cycle slot. The prefix query for the reuse distance runs over
+later cycles and is corrected for the updates that land meanwhile.
+
+The slot map is read one row ahead of the slot counter and written once every
+four accesses. The distance is scaled by a multiply and a shift, binned, and
+added into the register file, with a bypass for back-to-back increments of one
+bin. A bin read takes the register file's read port first, and the increment
+waits a cycle. Finally the access offers its page to the hot list.
+
+Bin read
+~~~~~~~~
+
+========  ============  ====================================================
+Edge      Place         Work
+========  ============  ====================================================
+C0        Top           Command register
+C1, C2    Spine band    Spine registers, plus one cycle of padding for each
+                        bank nearer the center
+C3        Bank          Input register
+C4        Bank          Register file captures the read address
+C5        Bank          Read data registered on ``rsp_data``
+C6 to C9  Spine band    Running sum, from the end bank toward the center
+C10       Top           West and east sums added and captured
+========  ============  ====================================================
+
+For the end banks a bin read takes 10 cycles against the requirement of 11.
+Each nearer bank gets its command one cycle later per position, so its value
+joins the running sum in the cycle in which the sum passes it, and the bank
+itself is the same in every position. The *Hot-page tracker interface*
+(section Register transfers) gives the response time of each register read.
+
+Hot pages
+~~~~~~~~~
+
+The merge polls the banks in turn over the list bus, inserts each streamed
+entry into its 32-entry candidate list, and after bank 7 hands the global top
+32 to the push unit. The list bus has no ready, so the merge waits only
+between rounds, while the push unit walks the new top 32. The *Hot-page
+tracker interface* (section Hot-page reporting) gives the stream, merge and
+push rules.
+
+Memories
+--------
+
+Each bank holds one memory of each kind below, 24 in the block. The RTL
+instantiates them only through their wrappers, and each wrapper has its own
+simulation model.
+
+====================  ======================  ============  ==========  ======
+Wrapper               Macro                   Size (um)     Placement   Power
+====================  ======================  ============  ==========  ======
+``hpt_sram_256x128``  ``fakeram_256x128``     16.72 x 84.0  West, MY    4 mW
+``hpt_sram_256x64``   ``fakeram_256x64``      16.72 x 42.0  East, R0    2.5 mW
+``hpt_rf_64x64``      ``fakeregfile_64x64``   8.36 x 28.0   East, R0    1.5 mW
+====================  ======================  ============  ==========  ======
+
+The page table holds one set of four 32-bit ways in a row, and the slot map
+four 10-bit entry numbers in a row. The register file holds the 64 bins of
+40-bit counts and has one read and one write port. The macros have their
+pins on M4 along their west side, and the orientations turn every pin side
+toward the logic between the macros, where the counter tree and the lookup
+sit next to the page-table pins. Each macro has a 2 um halo on the sides
+that face logic. The power figures are estimates for IR
+analysis, since the macros have no power model.
+
+Clock gates are instances of ``ICGx1_ASAP7_75t_R`` behind ``hpt_clock_gate``.
+
+Sizes
+-----
+
+The cell counts below are planned. The first synthesis counts every unit at
+``HOT_DEPTH`` 8, 16 and 24 and replaces them.
+
+=======================================================  =====  =============
+Unit                                                     Level  Planned cells
+=======================================================  =====  =============
+Counter tree, 1,024 leaves and the counters that the     bank   15,000
+prefix query reads
+Lookup, valid bits, way update, slot-map control         bank   5,700
+Hot list at ``HOT_DEPTH`` 16, about 200 cells an entry   bank   3,300
+Distance scaling, bins, counters, queue, command decode  bank   2,500
+Ingest lanes and crossbar select                         top    1,500
+Spine registers, padding and running-sum adders          top    4,000
+Merge with its 32-entry list, push unit, inverse hash    top    7,500
+Curve engine, AXI4-Lite slave, registers, resets,        top    4,500
+events
+=======================================================  =====  =============
+
+The bank is planned at about 24,000 cells. The unit estimates add up to
+26,500 at ``HOT_DEPTH`` 16 and 24,800 at 8, so ``HOT_DEPTH`` is set from the
+first synthesis, within 8 to 24, to bring the bank nearest 24,000. If the
+bank is still off that figure, the planned size is corrected, and the design
+is neither padded nor cut. The top is planned at about 17,500 cells, and no
+parameter moves it.
+
+At most 25% of the cells of each level may be SLVT. Regular-threshold cells
+are the default, and SLVT cells go only on the bank's critical loop and the
+other paths that need them.
+
+Floorplan
+---------
+
+Utilization
+~~~~~~~~~~~
+
+In this project utilization is the standard-cell area after synthesis and
+scan insertion, before the clock tree and repair, divided by the core area
+outside the macros and their halos. The bank starts at 52% by this
+definition. Sign-off's own figure also counts the macros, so it reads about
+eight to ten points higher (60% for the planned bank below).
+
+Bank outline
+~~~~~~~~~~~~
+
+The bank outline follows from the estimated cell area and the macros. Its
+figures are planned until the first synthesis measures the cell area.
+
+================================  ===========================================
+Item                              Planned value
+================================  ===========================================
+Standard-cell area after scan     4,000 um² (about 0.155 um² a cell)
+Area for cells at 52%             7,690 um²
+Macros with their halos           2,840 um² (the macros alone 2,341 um²)
+Bank area                         10,530 um²
+Outline                           about 89 x 118 um
+================================  ===========================================
+
+The bank has 170 pins on its north edge, on M5, with the clock in the middle
+of the edge. Its supply pins are M6 straps.
+
+Strip
+~~~~~
+
+The block is a 6:1 strip between the transaction layer to the north and the
+DRAM controllers to the south. The eight banks stand in one row, 0 to 3 west
+of a center column and 4 to 7 east of it. The west banks are placed R0 and
+the east banks MY, so their pins face each other in mirror image. Every
+channel between neighbours, banks and column alike, is 6 um, under the 10 um
+limit. The center column holds the ingest logic at the north, the merge and
+the curve engine in the middle, and the AXI4-Lite slave and push unit at the
+south. The spine band runs the full width along the north edge, above the
+banks' pin edges.
+
+=============  ============================================  ===============
+Item           Derivation                                    Planned value
+=============  ============================================  ===============
+Height         Spine band plus bank height                   about 132 um
+Center column  13,500 top cells outside the band, about      about 34 um
+               2,090 um², at 52%, over the bank height       wide
+Width          Eight banks, eight channels and the column,   about 794 um
+               set to six times the height
+=============  ============================================  ===============
+
+The outline is fixed at RTL freeze from the first synthesis, with the same
+aspect ratio and the bank at 52%.
+
+Spine band
+~~~~~~~~~~
+
+The band carries both access lanes and the command bus out to the banks, and
+the running sums, the list bus and the events back, on M4 and M6. Each bus is
+shared by the four banks of one side, with a valid or event wire per bank
+where needed. The busiest cross-section is just outside the center column.
+
+=====================================================  =========  =====
+Group                                                  Direction  Wires
+=====================================================  =========  =====
+Access lanes: keys (2 x 25), write bits, marker        out        54
+Access valids, two per bank                            out        8
+Command bus: op, address, data                         out        25
+Command valids, one per bank                           out        4
+Bank reset                                             out        1
+Running sum of four 40-bit values, and its valid       in         43
+List bus: valid, key, score, last                      in         35
+Lookup events, one per bank                            in         4
+Scan: one chain in and out per bank, and ``scan_en``   both       9
+``clk_core``                                           out        1
+Total per side                                                    184
+=====================================================  =========  =====
+
+M4 has a 48 nm pitch (20.8 tracks per um) and M6 a 64 nm pitch (15.6 tracks
+per um), together 36.5 tracks per um of band height. At half of these tracks
+the band takes 18.2 wires per um, so 184 wires need 10.1 um. The band is
+14 um, which holds 255 wires at half its tracks. The other half of the tracks,
+and the spare 4 um, serve the wiring of the spine registers that stand in the
+band, the drops to the bank pins and the vias of the power grid.
+
+Pins
+~~~~
+
+=====  =======================  =========================================  =====
+Edge   Place                    Pins                                       Count
+=====  =======================  =========================================  =====
+North  Middle third             ``acc0_*``, ``acc1_*``                     84
+North  Middle                   ``clk_core``, ``clk_axil``,                4
+                                ``rst_core_n``, ``rst_axil_n``
+South  Below the center column  ``hot_*`` (38), ``axil_*`` (98),           163
+                                ``evt_lookup`` (8), scan (19)
+=====  =======================  =========================================  =====
+
+The top's pins are on M5. Each port register stands next to its pin.
+
+Layers and power
+~~~~~~~~~~~~~~~~
+
+============  ========  ========================  ========  ====================
+Level         Signals   Power                     IR share  Measured from
+============  ========  ========================  ========  ====================
+``hpt_bank``  M1 to M6  Rails and straps up to    1%        Its M6 supply pins
+                        the M6 supply pins
+``hpt_top``   M1 to M7  Straps on M8 and M9,      2%        Feed points on its
+                        dropping through M7                 M9 straps every
+                        onto the bank pins                  40 um
+============  ========  ========================  ========  ====================
+
+The static IR-drop limit of 3% per rail is shared between the levels, because
+their drops add. IR analysis takes the macro powers above and the cell
+activity of the testbench's sustained workload run.
+
+Budgets
+-------
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+One set of budgets serves all eight banks in every position and orientation,
+because every partition port is registered inside the bank and every spine
+register that meets it stands in the band beside it. The budgets count from
+the clock edge at the bank's clock pin and hold in both modes.
+
+============  ==============================  =============================
+Ports         Maximum                         Minimum
+============  ==============================  =============================
+Every input   arrives 450 ps after the edge   arrives 30 ps after the edge
+Every output  output delay 450 ps             output delay 0 ps
+============  ==============================  =============================
+
+An output delay of 450 ps means that the top takes the output 450 ps before
+the next edge, so an output reaches the pin at most 661 ps after the edge. The
+table below shows why these budgets fit in the core period
+at SS. The top balances each spine register against the bank's insertion
+delay L, so the spine register fires L after the bank's pin edge. The planned
+delays are L of at most 200 ps, a register clock-to-output q of 110 ps, a
+pin-to-register path p of 50 ps inside the bank, 30 ps of wire w between the
+pin and the spine register, a 42-bit running-sum adder a of 300 ps, and a
+setup time s of 25 ps. Late paths carry 1.05 and early clock paths 0.95.
+
+======  ====  =================================  ========================  =======
+Path    Side  Needs (ps)                         Allowed (ps)              Spare
+======  ====  =================================  ========================  =======
+Input   Top   1.05 (L + q + w) = 357             450                       93
+Input   Bank  450 + 1.05 p + s = 528             1,111 - 30 = 1,081        553
+Output  Bank  1.05 (L + q + p) = 378             1,111 - 450 - 30 = 631    253
+Output  Top   661 + 1.05 (w + a) + s = 1,033     1,111 + 0.95 L - 30       238
+                                                 = 1,271
+======  ====  =================================  ========================  =======
+
+The bank side of the input path takes no credit for its own insertion delay,
+which only adds to its spare. A larger L moves spare from the input path to
+the output path, and both stay positive up to an L of about 290 ps. For hold,
+the spine registers launch at least L + q after the edge, well after the
+30 ps minimum. Inside the bank, the input registers see the 30 ps minimum
+against their own clock insertion delay, so the bank adds a delay of about
+its FF insertion delay to each input, which the input path's setup spare
+covers.
+
+Top ports
+~~~~~~~~~
+
+The top's budgets count from the mean arrival of the port's clock at the
+top's registers. Every minimum delay is 0 ps.
+
+============================================  ===============  ===========  ============
+Ports                                         Clock            Input delay  Output delay
+============================================  ===============  ===========  ============
+``acc0_*``, ``acc1_*``, ``rst_core_n``        ``clk_core``     400 ps
+``hot_ready`` in, the other ``hot_*`` out     ``clk_core``     500 ps       500 ps
+``evt_lookup``                                ``clk_core``                  500 ps
+``axil_*``, ``rst_axil_n``                    ``clk_axil``     1,100 ps     1,100 ps
+``scan_in``, ``scan_out`` (``shift`` only)    the chain's      2,000 ps     2,000 ps
+                                              clock
+============================================  ===============  ===========  ============
+
+``scan_en`` is a constant in each mode. Since every port register stands next
+to its pin, the tightest port paths, on the hot-page and event ports, still
+have 581 ps for a short wire.
+
+Clock structure
+---------------
+
+``clk_core`` enters at the middle of the north edge and runs along the spine
+band to the eight bank clock pins and the spine registers. The tree balances
+each bank clock pin against the bank's insertion delay from its timing view,
+so the spine registers and the bank's own registers see the edge together.
+The registers of the center column hang on the same tree.
+
+``clk_axil`` has a small tree in the south of the center column. Its
+insertion delay is matched to the mean arrival of ``clk_core``, so the paths
+between the domains see only the spread of the ``clk_core`` tree.
+
+Inside the bank the SRAM clock pins hang on the register tree. Clock gates
+close the counter-tree groups, the hot list and idle spine stages. Each gate's
+test enable is ``scan_en``, which opens every gate in ``shift`` mode, and
+each gate's enable includes its domain's registered reset.
+
+Scan
+----
+
+Every flop is a scan flop. Each bank has four chains on ``scan_in[3:0]`` and
+``scan_out[3:0]``. At the top, chains 0 to 7 are on ``clk_core``, and chain b
+runs through the four chains of bank b in series and through a share of the
+top's ``clk_core`` flops. Chain 8 holds every ``clk_axil`` flop of the top. No
+chain mixes clocks. The scan flops are swapped in after the floorplan, and
+the chains are stitched by location after a first global placement. A scan
+shift simulation runs through every chain at the top level.
+
+RTL freeze
+----------
+
+The outline of both levels is fixed at RTL freeze, from the first synthesis,
+as the sections above derive it. After the freeze an RTL change needs a reason
+from a report, a review finding or a failing test.
