@@ -1,0 +1,279 @@
+Top-level pipelines
+===================
+
+The top level (``hpt_top``) is hand-pipelined for ``clk_core`` at 1.111 ns.
+Every port of the block and every partition port is driven or captured by a
+register, and no register stage spans more than about 200 um of the spine
+band. Edges are ``clk_core`` rising edges. A value "at edge t" is the value a
+register captures at t and holds until t + 1.
+
+The spine is built from one ``hpt_spine_tap`` per bank position
+(``u_spine0`` to ``u_spine7``, placed beside ``u_bank0`` to ``u_bank7``) and
+one ``hpt_spine_relay`` per side (``u_relay_west`` and ``u_relay_east``),
+which is placed about 200 um from the center column. Position 0 of a side is
+its end bank (bank 0 in the west, bank 7 in the east) and position 3 is the
+bank beside the center.
+
+Ingest
+------
+
+Both lanes are broadcast to every bank with a valid bit per bank, which forms
+the 2x8 crossbar.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Unit
+     - Register
+   * - E0
+     - ``u_ingest``
+     - Port registers: valid, page number ``addr[39:12]``, write bit, and the
+       epoch marker of this cycle
+   * - E1
+     - ``u_ingest``
+     - Hash, and the sampled bit (sample key below the active ``THRESHOLD``)
+   * - E2
+     - ``u_ingest``
+     - Crossbar select: one valid bit per bank and lane, key ``h[27:3]``
+   * - E3
+     - ``u_relay_west``, ``u_relay_east``
+     - The four bank valids of the side, both keys, write bits, marker
+   * - E4
+     - ``u_spineN``
+     - The bank's ``acc_*`` ports
+
+Every bank therefore captures the access in its input register at E5, and the
+ingest latency to the page-table read is 7 edges for every bank. The key and
+write payload of E1 to E4 is clocked only in cycles that carry an access for
+that stage (clock gates), while valid and marker bits are clocked every cycle.
+
+An ``EPOCH`` write whose handshake is at edge n is detected by ``u_command``
+at n + 1, which registers the marker type. At n + 2 the marker enters the E0
+register together with the accesses captured there, and a resample marker
+loads the staged ``THRESHOLD`` into the active threshold at the same edge, so
+the accesses of the marked cycle are sampled with the new value. The marker
+reaches every bank's ``acc_epoch`` at E5 = n + 7.
+
+Lookup events
+-------------
+
+A bank raises ``evt_lookup`` after the edge R at which its page-table SRAM
+captures a read address. The top adds three registers, so the port bit is
+high for one cycle after R + 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+   * - R + 1
+     - ``u_spineN``, beside the bank
+   * - R + 2
+     - Relay of the side
+   * - R + 3
+     - Output register ``evt_lookup`` at the center
+
+For an access that meets the conditions of the ingest latency, R = E0 + 7 and
+the pulse follows edge E0 + 10.
+
+Command path
+------------
+
+``u_command`` holds the command register C0 and arbitrates the bus in this
+order: bin and counter reads from the curve engine, the configuration write of
+``SCALE``, and list requests of the merge. Each command carries an 8-bit bank
+select. C1 is in the relay. From there the command runs out to the end bank
+and then back toward the center one position per edge, so a bank one position
+closer to the center gets it one edge later. The position register drives the
+bank's ``cmd_*`` ports, and the bank captures the command one edge later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Position
+     - Padding registers
+     - Bank input register
+     - ``rsp_valid``
+     - Joins the running sum
+   * - 0, 7
+     - 0
+     - 0
+     - C3
+     - C5
+     - C6
+   * - 1, 6
+     - 1
+     - 1
+     - C4
+     - C6
+     - C7
+   * - 2, 5
+     - 2
+     - 2
+     - C5
+     - C7
+     - C8
+   * - 3, 4
+     - 3
+     - 3
+     - C6
+     - C8
+     - C9
+
+The configuration write copies the staged ``SCALE`` into every bank's staging
+register. It is sent after every write to ``SCALE`` and after either reset,
+not only ahead of a resample marker, because a marker placed two edges after
+its handshake would reach bank 3 before a write sent with it.
+
+Running sums and curve reads
+----------------------------
+
+Each position register adds its bank's ``rsp_data`` (masked by ``rsp_valid``)
+to the sum from the outer position, from 40 bits at the end bank to 42 bits
+at position 3. ``u_mrc`` adds the west and east sums into a 43-bit register at
+C10 and accumulates it into the 49-bit result at C11.
+
+A curve read of point k with its AR handshake at edge n runs as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Step
+   * - n
+     - Register slave takes the address and flips the read toggle
+   * - n + 1
+     - Curve engine sees the toggle and loads k
+   * - n + 2 + 2j
+     - C0 holds the bin read of bin j, for j = 0 to k
+   * - n + 12 + 2j
+     - C10 holds the sum of bin j over the eight banks
+   * - n + 13 + 2k
+     - Result complete
+   * - n + 15 + 2k
+     - Curve engine flips the result toggle
+   * - n + 16 + 2k
+     - ``axil_rvalid`` rises with ``axil_rdata`` and ``READ_HI``
+
+A counter read is the same command to one bank with k = 0, so its response
+follows edge n + 16. A shift register beside C0 marks the edge at which each
+read's sum reaches C10, and only those sums are accumulated, so the returns of
+a read that a register reset aborted never reach a later result.
+
+List bus and merge
+------------------
+
+Each position register passes on either its own bank's list beat or the beat
+from the outer position. Only the polled bank streams, so no beats collide.
+The merge polls banks 0 to 7 with list requests and waits for each stream's
+end beat before the next request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - List register
+     - West or east beat at the center, with the polled bank appended to form
+       ``h``
+   * - Insert 1
+     - The new entry is compared with all 32 candidates and with the entry
+       being inserted in the same cycle
+   * - Insert 2
+     - The compare is corrected for that insertion, the insert position is
+       found, and the candidates from that position on shift down by one
+
+Candidates are ordered by score, highest first, then by ``h``, lowest first.
+One edge after bank 7's end beat the list is complete, and the push walk
+starts.
+
+Push walk
+---------
+
+The push unit keeps the 32 pages of the last round with their recorded
+scores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - Read
+     - Candidate i, in list order
+   * - Match
+     - Compare its ``h`` with the 32 recorded pages
+   * - Decide
+     - Select the recorded score, compare, and write the higher of the two
+       back into candidate i
+   * - Port
+     - Inverse hash into ``hot_page``, with ``hot_score``
+
+The walk stalls while a page waits in the decide stage and the port still
+holds an offer. ``hot_valid`` drops for at least one cycle after each
+handshake. When the walk has passed every valid candidate and the last offer
+has been taken, the recorded list is replaced by the candidate list in one
+edge, the candidates are cleared, and the merge polls bank 0 again.
+
+Clock crossings
+---------------
+
+``clk_axil`` and ``clk_core`` are related, and every crossing is timed as one
+``clk_core`` cycle. A request crosses as a toggle, and the receiver compares
+the toggle with its own copy on every edge of its clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Toggle
+     - From
+     - Flipped at
+     - Seen at
+   * - Write
+     - ``clk_axil``
+     - Handshake edge n (later of AW and W)
+     - n + 1
+   * - Read
+     - ``clk_axil``
+     - AR handshake edge n
+     - n + 1
+   * - Result
+     - ``clk_core``
+     - n + 15 + 2k
+     - n + 16 + 2k
+
+The write address, write data and read address stay in their ``clk_axil``
+registers for the whole transfer, so the core side reads them directly.
+
+Resets
+------
+
+Each clock has one registered reset, and every other register takes a
+synchronous reset from it. The access port registers, ``hot_valid`` and the
+three ready outputs also take the reset pins themselves, so that they are
+low in the first cycle of a reset and an access in the first cycle after a
+reset is captured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_core_n``
+     - 4 ``clk_core`` cycles
+     - Clears the core registers, the core end of every toggle and (through
+       the register slave) its end too. The registered copy stays high until
+       a ``clk_axil`` edge has sampled it. The bank reset is delayed by four
+       more registers, so the banks leave reset four edges after the top, and
+       the register slave stays not ready until the edge after that.
+   * - ``rst_axil_n``
+     - 2 ``clk_axil`` cycles
+     - Clears the register slave and both ends of every toggle, aborts the
+       curve engine and drops a pending marker or configuration request. The
+       configuration write of ``SCALE`` is sent again afterwards.
+
+A read that the core reset drops ends with SLVERR at the first ``clk_axil``
+edge that sees the registered core reset. An ``EPOCH`` write does the same
+during its 52-edge wait.

@@ -1,0 +1,38 @@
+// Reset registers of both clocks
+
+module hpt_reset (
+  input  logic clk_core,
+  input  logic clk_axil,
+  input  logic rst_core_n,
+  input  logic rst_axil_n,
+  output logic core_reset,
+  output logic axil_reset,
+  output logic bank_rst_n,
+  output logic core_ready
+);
+
+  logic       core_reset_seen;
+  logic [2:0] bank_reset_delay;
+
+  // Hold the core reset until a clk_axil edge has sampled it
+  always_ff @(posedge clk_core)
+    core_reset <= !rst_core_n || (core_reset && !core_reset_seen);
+
+  always_ff @(posedge clk_axil)
+    core_reset_seen <= core_reset;
+
+  // Register the AXI reset
+  always_ff @(posedge clk_axil)
+    axil_reset <= !rst_axil_n;
+
+  // Delay the bank reset by as many registers as the access path (E0 to E4)
+  always_ff @(posedge clk_core) begin
+    bank_reset_delay <= {bank_reset_delay[1:0], core_reset};
+    bank_rst_n       <= !bank_reset_delay[2];
+  end
+
+  // Report the core side ready once the banks have left reset
+  always_ff @(posedge clk_core)
+    core_ready <= bank_rst_n && !core_reset;
+
+endmodule
