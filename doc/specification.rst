@@ -88,7 +88,10 @@ whichever phase the reset starts in, so the slave sees every core reset of
 minimum length. Two ``clk_axil`` cycles give the core side four edges to see a
 register reset and drop its work. The top delays the core reset to the banks
 through as many registers as the access path, so a bank leaves reset on the
-edge at which the first access after the release can reach it.
+edge at which the first access after the release can reach it. The register
+slave and the merge start only once the banks have left reset, so no command
+reaches a bank in reset, and the ready outputs stay low for those few cycles
+after a core reset ends.
 
 Pipeline
 --------
@@ -125,18 +128,15 @@ Bank processing
 A bank takes one access every second cycle. The access reads its set at E7
 and checks the four tags against the 1,024 valid bits, which are flops, so
 the SRAMs never need a clearing sweep. The set is written back in the next
-free cycle, so reads and writes alternate on the single-port page-table SRAM.
-A set that is written while the next access to it is in flight is forwarded
-from the write register. The path from the SRAM output through the hit check
-into the counter-tree update is the bank's critical loop, and it must finish
-inside the two-cycle slot. The prefix query for the reuse distance runs over
-later cycles and is corrected for the updates that land meanwhile.
-
-The slot map is read one row ahead of the slot counter and written once every
-four accesses. The distance is scaled by a multiply and a shift, binned, and
-added into the register file, with a bypass for back-to-back increments of one
-bin. A bin read takes the register file's read port first, and the increment
-waits a cycle. Finally the access offers its page to the hot list.
+free cycle, so reads and writes alternate on the single-port page-table SRAM,
+and a set written while the next access to it is in flight is forwarded from
+the write register. The path from the SRAM output through the hit check into
+the counter-tree update is the bank's critical loop and must finish inside
+the two-cycle slot. The prefix query for the distance runs over later cycles
+and is corrected for the updates that land meanwhile. The slot map is read
+one row ahead and written once every four accesses. The scaled distance is
+added into its bin in the register file, and the access then offers its page
+to the hot list.
 
 Bin read
 ~~~~~~~~
@@ -191,8 +191,9 @@ four 10-bit entry numbers in a row. The register file holds the 64 bins of
 pins on M4 along their west side, and the orientations turn every pin side
 toward the logic between the macros, where the counter tree and the lookup
 sit next to the page-table pins. Each macro has a 2 um halo on the sides
-that face logic. The power figures are estimates for IR
-analysis, since the macros have no power model.
+that face logic. The macros have typical timing views only, so timing through
+them is an estimate and carries a wider derate in the constraints. Their power
+figures are estimates for IR analysis, since they have no power model.
 
 Clock gates are instances of ``ICGx1_ASAP7_75t_R`` behind ``hpt_clock_gate``.
 
@@ -357,7 +358,8 @@ Partition ports
 One set of budgets serves all eight banks in every position and orientation,
 because every partition port is registered inside the bank and every spine
 register that meets it stands in the band beside it. The budgets count from
-the clock edge at the bank's clock pin and hold in both modes.
+the mean arrival of ``clk_core`` at the bank's registers and hold in both
+modes.
 
 ============  ==============================  =============================
 Ports         Maximum                         Minimum
@@ -367,33 +369,33 @@ Every output  output delay 450 ps             output delay 0 ps
 ============  ==============================  =============================
 
 An output delay of 450 ps means that the top takes the output 450 ps before
-the next edge, so an output reaches the pin at most 661 ps after the edge. The
-table below shows why these budgets fit in the core period
-at SS. The top balances each spine register against the bank's insertion
-delay L, so the spine register fires L after the bank's pin edge. The planned
-delays are L of at most 200 ps, a register clock-to-output q of 110 ps, a
-pin-to-register path p of 50 ps inside the bank, 30 ps of wire w between the
-pin and the spine register, a 42-bit running-sum adder a of 300 ps, and a
-setup time s of 25 ps. Late paths carry 1.05 and early clock paths 0.95.
+the next edge, so an output reaches the pin at most 661 ps after the edge.
+The clock tree balances each bank's clock pin against its insertion delay, so
+a spine register fires within a skew k of the bank's registers. The table
+below shows why the budgets fit in the core period at SS. Its planned delays
+are k of 20 ps, a register clock-to-output q of 110 ps, a pin-to-register path
+p of 50 ps inside the bank, 30 ps of wire w between the pin and the spine
+register, a 42-bit running-sum adder a of 250 ps (a parallel-prefix adder of
+about eight gate levels), and a setup time s of 25 ps. Late paths carry 1.05.
 
-======  ====  =================================  ========================  =======
-Path    Side  Needs (ps)                         Allowed (ps)              Spare
-======  ====  =================================  ========================  =======
-Input   Top   1.05 (L + q + w) = 357             450                       93
-Input   Bank  450 + 1.05 p + s = 528             1,111 - 30 = 1,081        553
-Output  Bank  1.05 (L + q + p) = 378             1,111 - 450 - 30 = 631    253
-Output  Top   661 + 1.05 (w + a) + s = 1,033     1,111 + 0.95 L - 30       238
-                                                 = 1,271
-======  ====  =================================  ========================  =======
+======  ====  =====================================  ====================  =====
+Path    Side  Needs (ps)                             Allowed (ps)          Spare
+======  ====  =====================================  ====================  =====
+Input   Top   k + 1.05 (q + w) = 167                 450                   283
+Input   Bank  450 + 1.05 p + s = 528                 1,111 - 30 = 1,081    553
+Output  Bank  1.05 (q + p) = 168                     1,111 - 450 - 30      463
+                                                     = 631
+Output  Top   661 + k + 1.05 (w + a) + s = 1,000     1,111 - 30 = 1,081    81
+======  ====  =====================================  ====================  =====
 
-The bank side of the input path takes no credit for its own insertion delay,
-which only adds to its spare. A larger L moves spare from the input path to
-the output path, and both stay positive up to an L of about 290 ps. For hold,
-the spine registers launch at least L + q after the edge, well after the
-30 ps minimum. Inside the bank, the input registers see the 30 ps minimum
-against their own clock insertion delay, so the bank adds a delay of about
-its FF insertion delay to each input, which the input path's setup spare
-covers.
+The running-sum adder between the bank's response pins and the spine register
+makes the top side of the output path the tightest, and it sets the output
+budget. The bank's own side has spare on every path, which its hold repair
+and any later logic at the boundary can use. For hold at FF, the spine
+register's clock-to-output of about 40 ps and its wire cover the 30 ps
+minimum while the skew to the bank stays under about 10 ps, and the top's
+hold repair pads any input that falls short. The bank's outputs change at
+least one clock-to-output after the edge, which meets the 0 ps minimum.
 
 Top ports
 ~~~~~~~~~
