@@ -42,8 +42,6 @@ module hpt_mrc
   logic [3:0]             done_wait;
   logic [10:0]            expect_return;
   logic [TOTAL_WIDTH-1:0] total;
-  logic [TOTAL_WIDTH-1:0] west_term;
-  logic [TOTAL_WIDTH-1:0] east_term;
   logic                   total_clk;
 
   assign request_clear   = core_reset || axil_reset;
@@ -110,10 +108,7 @@ module hpt_mrc
       expect_return <= {expect_return[9:0], read_issue};
   end
 
-  // C10: west and east sums
-  assign west_term = west_valid ? TOTAL_WIDTH'(west_sum) : '0;
-  assign east_term = east_valid ? TOTAL_WIDTH'(east_sum) : '0;
-
+  // C10: west and east sums, each zero while idle
   hpt_clock_gate u_total_gate (
     .clk         (clk_core),
     .enable      (west_valid || east_valid || core_reset),
@@ -125,7 +120,7 @@ module hpt_mrc
     if (core_reset)
       total <= '0;
     else
-      total <= west_term + east_term;
+      total <= TOTAL_WIDTH'(west_sum) + TOTAL_WIDTH'(east_sum);
   end
 
   // Accumulate the bins of a curve point

@@ -64,7 +64,6 @@ module hpt_spine_tap #(
   logic                 command_clk;
   logic                 sum_clk;
   logic                 list_clk;
-  logic [SUM_WIDTH-1:0] outer_term;
   logic [SUM_WIDTH-1:0] bank_term;
 
   // Control bits, clocked every cycle
@@ -128,13 +127,14 @@ module hpt_spine_tap #(
     end
   end
 
-  // Running sum: add this bank's response to the sum from the outer banks
-  assign outer_term = sum_valid_in ? SUM_WIDTH'(sum_in) : '0;
-  assign bank_term  = bank_rsp_valid ? SUM_WIDTH'(bank_rsp_data) : '0;
+  // Running sum: add this bank's response to the sum from the outer banks.
+  // The sum register is clocked once more after its last value, which
+  // clears it, so an idle sum is zero and needs no mask in the next stage.
+  assign bank_term = bank_rsp_valid ? SUM_WIDTH'(bank_rsp_data) : '0;
 
   hpt_clock_gate u_sum_gate (
     .clk         (clk_core),
-    .enable      (sum_valid_in || bank_rsp_valid || core_reset),
+    .enable      (sum_valid_in || bank_rsp_valid || sum_valid || core_reset),
     .test_enable (scan_en),
     .gated_clk   (sum_clk)
   );
@@ -143,7 +143,7 @@ module hpt_spine_tap #(
     if (core_reset)
       sum <= '0;
     else
-      sum <= outer_term + bank_term;
+      sum <= SUM_WIDTH'(sum_in) + bank_term;
   end
 
   // List bus: only the polled bank streams, so this bank's beat or the
