@@ -1,0 +1,385 @@
+"""Command stream of one testbench run, built beside the reference model"""
+
+import bisect
+
+from hpt_model import (
+    ADDR_CURVE, ADDR_EPOCH, ADDR_READ_HI, ADDR_SCALE, ADDR_THRESHOLD, DEPTHS, MARK_CLOSE, RESP_OKAY,
+    RESP_SLVERR, Tracker, make_hash, page_unhash,
+)
+
+# Command codes, one 128-bit word each, code in bits 127 to 120
+OP_CYCLE = 0x01
+OP_IDLE = 0x02
+OP_RESET = 0x03
+OP_HOT_READY = 0x04
+OP_SCAN = 0x05
+OP_EVT = 0x06
+OP_WRITE = 0x10
+OP_READ = 0x11
+OP_CHECK_EVT = 0x20
+OP_CLEAR_PUSH = 0x21
+OP_CHECK_PUSH = 0x22
+OP_QUIET = 0x23
+OP_PROBE = 0x24
+OP_LATENCY = 0x30
+OP_RATE = 0x31
+OP_FIGURES = 0x32
+OP_NOTE = 0x40
+OP_NOTE_END = 0x41
+OP_END = 0xFF
+
+# Response checking modes
+EXACT, SLVERR_BY, EITHER_BY, NO_RESPONSE = range(4)
+
+FREE = 0xFFFFFFFF
+
+# Time for the merge to run several rounds after the lists stop changing
+SETTLE = 1500
+QUIET = 700
+
+
+def word(op, payload=0):
+    return (op << 120) | payload
+
+
+def lane_bits(lane):
+    if lane is None:
+        return 0
+    address, write = lane
+    return (1 << 41) | ((1 if write else 0) << 40) | (address & ((1 << 40) - 1))
+
+
+def address_of(bank, set_index, tag, offset=0):
+    return (page_unhash(make_hash(bank, set_index, tag)) << 12) | (offset & 0xFFF)
+
+
+def response_time(address, write):
+    address &= 0x3FC
+    if write:
+        return 52 if address == ADDR_EPOCH else 2
+    if ADDR_CURVE <= address < ADDR_CURVE + 256:
+        return 16 + 2 * ((address - ADDR_CURVE) >> 2)
+    if 0x200 <= address < 0x300:
+        return 16
+    return 2
+
+
+class Case:
+    def __init__(self, name, description):
+        self.name = name
+        self.description = description
+        self.words = []
+        self.model = Tracker()
+        self.k = 1
+        self.core_low = True
+        self.axil_low = True
+        self.core_low_edges = []
+        self.axil_low_edges = []
+        self.scheduled = {}
+        self.free = {"r": 0, "w": 0}
+        self.evt_changes = [(0, False)]
+        self.pulses = [[] for _ in range(8)]
+        self.evt_checked = 0
+        self.last_lookup = 0
+        self.depth_probe = False
+        self.closed_since = None
+
+    # Basic stream
+    def emit(self, value):
+        self.words.append(value)
+
+    def note(self, text):
+        data = text.encode("ascii")
+        chunks = [data[i:i + 15] for i in range(0, len(data), 15)] or [b""]
+        for i, chunk in enumerate(chunks):
+            op = OP_NOTE_END if i == len(chunks) - 1 else OP_NOTE
+            self.emit(word(op, int.from_bytes(chunk.ljust(15, b"\0"), "big")))
+
+    def _advance(self, lanes):
+        edge = self.k + 1
+        for action in self.scheduled.pop(edge, []):
+            action()
+        if self.core_low:
+            self._drain_lookups()
+            self.core_low_edges.append(edge)
+            self.model.reset_core()
+        if self.axil_low:
+            self.axil_low_edges.append(edge)
+            if edge % 2 == 0:
+                self.model.reset_registers()
+        self.model.edge(edge, [(lane is not None, lane[0] if lane else 0, lane[1] if lane else 0)
+                               for lane in lanes], self.core_low or self.axil_low)
+        self._drain_lookups()
+        self.k += 1
+
+    def _drain_lookups(self):
+        for bank in self.model.banks:
+            if bank.lookups:
+                self.pulses[bank.index].extend(bank.lookups)
+                self.last_lookup = max(self.last_lookup, bank.lookups[-1])
+                bank.lookups = []
+
+    def cycle(self, lane0=None, lane1=None):
+        self.emit(word(OP_CYCLE, lane_bits(lane0) | (lane_bits(lane1) << 42)))
+        self._advance([lane0, lane1])
+
+    def idle(self, count):
+        if count <= 0:
+            return
+        self.emit(word(OP_IDLE, count))
+        for _ in range(count):
+            self._advance([None, None])
+
+    def idle_until(self, slot):
+        self.idle(slot - self.k)
+
+    # Pins
+    def reset_pins(self, core_low, axil_low):
+        self.core_low = core_low
+        self.axil_low = axil_low
+        self.emit(word(OP_RESET, (0 if core_low else 1) | ((0 if axil_low else 1) << 1)))
+
+    def hot_ready(self, mode, percent=50):
+        self.emit(word(OP_HOT_READY, mode | (percent << 8)))
+
+    def scan(self, enable):
+        self.emit(word(OP_SCAN, 1 if enable else 0))
+
+    def evt(self, enable):
+        self.evt_changes.append((self.k, enable))
+        self.emit(word(OP_EVT, 1 if enable else 0))
+
+    def evt_enabled(self, edge):
+        slots = [slot for slot, _ in self.evt_changes]
+        i = bisect.bisect_left(slots, edge) - 1
+        return self.evt_changes[i][1]
+
+    # Resets
+    def start(self, probe=False):
+        self.note(self.description)
+        self.reset_pins(True, True)
+        self.idle(8)
+        self.reset_pins(False, False)
+        self.idle(4)
+        self.evt(True)
+        self.hot_ready(1)
+        if probe:
+            self.probe_depth()
+
+    def core_reset(self, length=4, with_axil=False, access=None):
+        """Reset the core domain, and give an access in the first cycle after it"""
+        self.evt(False)
+        self.reset_pins(True, with_axil)
+        self.idle(length - 1)
+        self.reset_pins(False, False)
+        release = self.k + 1
+        if access is not None:
+            self.cycle(access)
+        self.idle(5)
+        self.evt(True)
+        return release
+
+    # Register transfers
+    def _handshake_edge(self, order):
+        n = self.k + 1 if (self.k + 1) % 2 == 0 else self.k + 2
+        return n + (4 if order else 0)
+
+    def write(self, address, data, order=0, delay=0, mode=EXACT, wait=True, handshake=True, expect=None):
+        if wait:
+            self.idle_until(self.free["w"])
+        assert self.k >= self.free["w"] or not handshake, "write channel busy"
+        n = self._handshake_edge(order)
+        latency = response_time(address, True)
+        model = self.model
+        result = {}
+
+        def apply():
+            result["resp"] = model.write(n, address, data)
+
+        if handshake:
+            self.scheduled.setdefault(n, []).append(apply)
+        else:
+            # the handshake edge is free, so the model takes the write at once
+            model.write(self.k + 2, address, data)
+        resp = expect
+        if resp is None:
+            resp = RESP_OKAY if self._writable(address) else RESP_SLVERR
+        payload = ((address & 0x3FF) | ((data & 0xFFFFFFFF) << 10) | ((n if handshake else FREE) << 42)
+                   | (latency << 74) | (resp << 82) | (mode << 84) | (order << 87) | (delay << 89))
+        self.emit(word(OP_WRITE, payload))
+        self.free["w"] = self._busy_until("w", n, handshake, latency, delay)
+        if address & 0x3FC == ADDR_EPOCH and data & 3 == MARK_CLOSE:
+            self.closed_since = n + latency
+        elif address & 0x3FC == ADDR_EPOCH and data & 3:
+            self.closed_since = None
+        return n
+
+    def _busy_until(self, channel, n, handshake, latency, delay):
+        if handshake:
+            return n + latency + 2 + 2 * delay + 2
+        # a request queued behind an unfinished one, or held off by ready after a reset
+        return max(self.k, self.free[channel]) + 16 + latency + 2 * delay + 6
+
+    @staticmethod
+    def _writable(address):
+        return address & 0x3FC in (ADDR_THRESHOLD, ADDR_SCALE, ADDR_EPOCH)
+
+    def read(self, address, check=True, delay=0, mode=EXACT, wait=True, handshake=True, record=False,
+             expect=None):
+        if wait:
+            self.idle_until(self.free["r"])
+        assert self.k >= self.free["r"] or not handshake, "read channel busy"
+        n = self._handshake_edge(0)
+        latency = response_time(address, False)
+        if expect is None:
+            data, resp = self.model.read(address)
+        else:
+            data, resp = expect
+        if check and mode == EXACT and self._needs_quiet(address):
+            assert self.exact_now(n), "%s: exact read at slot %d while traffic is in flight" % (self.name, self.k)
+        payload = ((address & 0x3FF) | ((data & 0xFFFFFFFF) << 10) | ((n if handshake else FREE) << 42)
+                   | (latency << 74) | (resp << 82) | (mode << 84) | ((1 if check else 0) << 87)
+                   | (delay << 89) | ((1 if record else 0) << 96))
+        self.emit(word(OP_READ, payload))
+        self.free["r"] = self._busy_until("r", n, handshake, latency, delay)
+        return data
+
+    @staticmethod
+    def _needs_quiet(address):
+        address &= 0x3FC
+        return address >= ADDR_CURVE
+
+    def exact_now(self, n):
+        if self.closed_since is not None and n >= self.closed_since:
+            return True
+        return self.model.settled() and n + 2 >= self.last_lookup + 40
+
+    def wait_quiet(self, margin=48):
+        while not self.model.quiet():
+            self.idle(1)
+        self.idle_until(max(self.k, self.last_lookup + margin))
+
+    def wait_channels(self):
+        self.idle_until(max(self.free["r"], self.free["w"], self.k))
+
+    def curve(self, k, **options):
+        return self.read(ADDR_CURVE + 4 * k, **options)
+
+    def counter(self, bank, index, **options):
+        return self.read(0x200 + 32 * bank + 4 * index, **options)
+
+    def read_hi(self, **options):
+        return self.read(ADDR_READ_HI, **options)
+
+    def check_all_counters(self, with_hi=True):
+        for bank in range(8):
+            for index in range(8):
+                value = self.counter(bank, index)
+                if with_hi and (self.model.banks[bank].counter(index) >> 32):
+                    self.read_hi()
+        return value
+
+    def check_curve(self, points=range(64)):
+        for k in points:
+            self.curve(k)
+            if self.model.curve(k) >> 32:
+                self.read_hi()
+
+    def epoch(self, kind, **options):
+        return self.write(ADDR_EPOCH, kind, **options)
+
+    def resample(self, threshold, scale):
+        self.write(ADDR_THRESHOLD, threshold)
+        self.write(ADDR_SCALE, scale)
+        self.epoch(3)
+
+    # Lookup events
+    def check_evt(self):
+        edge_limit = self.k
+        self._drain_lookups()
+        self.emit(word(OP_CHECK_EVT))
+        for bank in range(8):
+            count = 0
+            digest = 0
+            last = 0
+            for edge in self.pulses[bank]:
+                if self.evt_checked < edge <= edge_limit and self.evt_enabled(edge):
+                    count += 1
+                    digest = (digest * 31 + edge) & 0xFFFFFFFF
+                    last = edge
+            self.pulses[bank] = [edge for edge in self.pulses[bank] if edge > edge_limit]
+            self.emit(count | (digest << 32) | (last << 64))
+        self.evt_checked = edge_limit
+
+    def latency(self, bank, e0):
+        self.emit(word(OP_LATENCY, bank | (e0 << 4)))
+
+    def rate(self, bank, first, last):
+        self.emit(word(OP_RATE, bank | (first << 4) | (last << 36)))
+
+    def figures(self):
+        self.emit(word(OP_FIGURES))
+
+    # Hot-page pushes
+    def clear_push(self, increasing=False):
+        self.model.score_max = {}
+        self.emit(word(OP_CLEAR_PUSH, 1 if increasing else 0))
+
+    def settle(self, quiet=QUIET):
+        self.wait_quiet()
+        self.idle(SETTLE)
+        self.emit(word(OP_QUIET, quiet))
+        self.idle(quiet)
+
+    def check_push(self, exact_last=False, once=False, set_exact=False, exempt=(), never=()):
+        """Compare the pushes with the model's top 32 after the merge has settled"""
+        tops = {depth: [(page, score, h) for page, score, h in self.model.top32(depth) if score > 0]
+                for depth in DEPTHS}
+        same = all(tops[depth] == tops[DEPTHS[0]] for depth in DEPTHS)
+        if not same:
+            assert self.depth_probe, "%s: pushes depend on the list depth and no probe ran" % self.name
+        entries = []
+        for depth in ([0] if same else DEPTHS):
+            for page, score, h in tops[DEPTHS[0] if same else depth]:
+                flags = 0
+                if page not in exempt:
+                    flags = (1 if exact_last else 0) | ((1 if once else 0) << 1)
+                high = self.model.score_max.get(h, score)
+                entries.append(page | (score << 28) | (high << 36) | (depth << 44) | (flags << 49))
+        for page in never:
+            entries.append((page & ((1 << 28) - 1)) | (4 << 49))
+        self.emit(word(OP_CHECK_PUSH, len(entries) | ((1 if set_exact else 0) << 16)
+                       | ((0 if same else 1) << 17)))
+        for entry in entries:
+            self.emit(entry)
+        return tops
+
+    def probe_depth(self):
+        """Find the hot-list depth from the pushes of 24 equal pages in bank 0"""
+        self.note("probe the hot-list depth with 24 pages in bank 0")
+        self.clear_push()
+        pages = [address_of(0, 7 * i + 3, 0x100 + i) for i in range(24)]
+        for _ in range(2):
+            for address in pages:
+                self.cycle((address, 0))
+                self.idle(1)
+        self.settle()
+        for depth in DEPTHS:
+            count = sum(1 for _page, score, _h in self.model.top32(depth) if score > 0)
+            assert count == depth, "probe gives %d pages at depth %d" % (count, depth)
+        self.emit(word(OP_PROBE))
+        self.depth_probe = True
+        self.core_reset()
+        self.clear_push()
+
+    def finish(self):
+        self.wait_channels()
+        self.idle(8)
+        self.check_evt()
+        self.emit(word(OP_END, self.k))
+
+    def text(self, generator):
+        lines = ["// Generated by %s from the reference model; do not edit" % generator,
+                 "// %s" % self.description]
+        lines.extend("%032x" % value for value in self.words)
+        return "\n".join(lines) + "\n"

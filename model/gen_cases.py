@@ -1,0 +1,836 @@
+#!/usr/bin/env python3
+"""Write the testbench command streams and expected results into tests/cases"""
+
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from case_writer import (  # noqa: E402
+    EITHER_BY, EXACT, NO_RESPONSE, SLVERR_BY, Case, address_of, response_time,
+)
+from hpt_model import (  # noqa: E402
+    ADDR_CURVE, ADDR_EPOCH, ADDR_READ_HI, ADDR_SCALE, ADDR_THRESHOLD, RESP_OKAY, RESP_SLVERR, SCALE_RESET,
+    THRESHOLD_RESET, make_hash, page_hash, page_unhash, scale_encode,
+)
+
+GENERATOR = "model/gen_cases.py"
+
+
+# Page choice
+def sampled_tag(rng, threshold):
+    # the sample key is the tag without its lowest bit
+    limit = min(threshold, 1 << 16)
+    return (rng.randrange(limit) << 1) | rng.randrange(2)
+
+
+def unsampled_tag(rng, threshold):
+    return (rng.randrange(threshold, 1 << 16) << 1) | rng.randrange(2)
+
+
+def addr(bank, set_index, tag, rng=None):
+    return address_of(bank, set_index, tag, rng.randrange(4096) if rng else 0)
+
+
+def random_page(rng):
+    return (rng.getrandbits(28) << 12) | rng.randrange(4096)
+
+
+def bank_of(address):
+    return page_hash((address >> 12) & ((1 << 28) - 1)) & 7
+
+
+class Pool:
+    """Pages of one bank with a skewed choice"""
+
+    def __init__(self, rng, bank, count, threshold=THRESHOLD_RESET):
+        self.rng = rng
+        self.bank = bank
+        self.pages = []
+        seen = set()
+        while len(self.pages) < count:
+            item = (rng.randrange(256), sampled_tag(rng, threshold))
+            if item not in seen:
+                seen.add(item)
+                self.pages.append(item)
+
+    def pick(self, skew=1.2):
+        index = min(int(self.rng.paretovariate(skew)) - 1, len(self.pages) - 1)
+        set_index, tag = self.pages[index]
+        return addr(self.bank, set_index, tag, self.rng)
+
+
+def run_ops(case, ops):
+    """Start queued register transfers as soon as their channel is free"""
+    while ops and case.k >= case.free[ops[0][0]]:
+        channel, action = ops.pop(0)
+        action()
+
+
+def traffic(case, cycles, lanes, ops=None):
+    for _ in range(cycles):
+        if ops is not None:
+            run_ops(case, ops)
+        case.cycle(*lanes())
+
+
+def finish_ops(case, ops):
+    while ops:
+        run_ops(case, ops)
+        if ops:
+            case.idle(1)
+
+
+def informative_points(case):
+    points = set()
+    for k in range(64):
+        if case.model.curve(k) != (case.model.curve(k - 1) if k else 0):
+            points.add(k)
+            if k:
+                points.add(k - 1)
+    return sorted(points) or [0, 63]
+
+
+def check_state(case, points=None):
+    case.wait_quiet()
+    case.check_evt()
+    case.check_all_counters()
+    case.check_curve(points if points is not None else informative_points(case))
+
+
+# Sustained workload at the peak bank rate
+def workload():
+    case = Case("workload", "workload: sustained traffic at the peak bank rate")
+    rng = random.Random(11)
+    case.start(probe=True)
+
+    case.note("ingest latency of every bank with empty queues")
+    for bank in range(8):
+        address = addr(bank, rng.randrange(256), sampled_tag(rng, THRESHOLD_RESET), rng)
+        case.latency(bank, case.k + 1)
+        if bank % 2:
+            case.cycle(None, (address, 0))
+        else:
+            case.cycle((address, 0))
+        case.idle(13)
+    case.idle(20)
+    case.check_evt()
+
+    pools = [Pool(rng, bank, 700) for bank in range(8)]
+    fresh = [0] * 8
+
+    def access(bank):
+        fresh[bank] += 1
+        if rng.random() < 0.12:
+            address = addr(bank, rng.randrange(256), (0x8000 + fresh[bank]) * 2, rng)
+        else:
+            address = pools[bank].pick()
+        return address, rng.random() < 0.3
+
+    groups = [(0, 1, 2, 3), (4, 5, 6, 7), (0, 2, 4, 6), (1, 3, 5, 7), (0, 5, 2, 7), (4, 1, 6, 3)]
+    measured = set()
+    for group in groups:
+        case.note("peak rate in banks %s" % ",".join(str(b) for b in group))
+        start = case.k + 1
+        phase = 700
+        for c in range(phase):
+            case.cycle(access(group[c % 2]), access(group[2 + c % 2]))
+        for bank in group:
+            if bank not in measured:
+                measured.add(bank)
+                case.rate(bank, start + 10 + 20, start + phase + 10)
+        case.check_evt()
+
+    case.note("overload of bank 5 from both lanes")
+    for _ in range(60):
+        case.cycle(access(5), access(5))
+    case.idle(40)
+    case.check_evt()
+
+    def mixed():
+        lanes = []
+        for _ in range(2):
+            if rng.random() < 0.85:
+                lanes.append(access(rng.randrange(8)))
+            else:
+                lanes.append(None)
+        return lanes
+
+    case.note("close the epoch and read the whole curve under traffic")
+    ops = [("w", lambda: case.epoch(1, wait=False))]
+    traffic(case, 60, mixed, ops)
+    while case.closed_since is None or case.k < case.closed_since:
+        case.cycle(*mixed())
+    for k in range(64):
+        ops.append(("r", lambda k=k: case.curve(k, wait=False, record=True)))
+        if case.model.curve(k) >> 32:
+            ops.append(("r", lambda: case.read(ADDR_READ_HI, wait=False)))
+    for bank in range(8):
+        for index in range(8):
+            ops.append(("r", lambda b=bank, i=index: case.counter(b, i, wait=False, check=(i != 4))))
+    while ops:
+        run_ops(case, ops)
+        case.cycle(*mixed())
+    case.check_evt()
+
+    case.note("open a new epoch and stop the traffic")
+    ops = [("w", lambda: case.epoch(2, wait=False))]
+    traffic(case, 1500, mixed, ops)
+    finish_ops(case, ops)
+    check_state(case)
+    case.settle()
+    case.check_push()
+    case.figures()
+    case.finish()
+    return case
+
+
+# R1: reuse after exactly 1,024 bank accesses
+def window():
+    case = Case("window", "window: cyclic scans over 1,023 and 1,024 pages against the model")
+    rng = random.Random(21)
+    case.start()
+
+    def scan_pages(bank, count):
+        pages = [addr(bank, s, 0x40 + t) for s in range(256) for t in range(4)][:count]
+        order = list(range(count))
+        rng.shuffle(order)
+        return [pages[i] for i in order]
+
+    # Bank 2 sees new pages miss into the set of the slot owner
+    def owner_set_pattern():
+        bank = 2
+        targets = list(range(16))
+        pattern = [None] * 1100
+        filler = [addr(bank, 16 + rng.randrange(240), 0x900 + i) for i in range(380)]
+        for s in targets:
+            pattern[4 * s:4 * s + 4] = [addr(bank, s, 0x200 + w) for w in range(4)]
+            pattern[500 + 3 * s:503 + 3 * s] = [addr(bank, s, 0x201 + w) for w in range(3)]
+            pattern[1024 + 4 * s] = addr(bank, s, 0x300)
+            pattern[1025 + 4 * s:1028 + 4 * s] = [addr(bank, s, 0x201 + w) for w in range(3)]
+        i = 0
+        for position in range(len(pattern)):
+            if pattern[position] is None:
+                pattern[position] = filler[i % len(filler)]
+                i += 1
+        pattern.extend(addr(bank, s, 0x200) for s in targets)
+        return pattern
+
+    # Bank 3 checks that no stale leaf is left after the wrap
+    def stale_leaf_pattern():
+        pages = scan_pages(3, 1024)
+        short = [addr(3, rng.randrange(256), 0x700 + i) for i in range(100)]
+        return pages + pages + short * 6
+
+    streams = [
+        scan_pages(0, 1023) * 3,
+        scan_pages(1, 1024) * 3,
+        owner_set_pattern(),
+        stale_leaf_pattern(),
+    ]
+    tail = [addr(b, rng.randrange(256), 0x800 + i) for b in range(2) for i in range(90)]
+    streams[0].extend(tail[:90] * 4)
+    streams[1].extend(tail[90:] * 4)
+
+    case.note("scans of 1,023 pages in bank 0 and 1,024 pages in bank 1, owner-set misses in bank 2")
+    length = max(len(s) for s in streams)
+    for i in range(length):
+        # lane 0 feeds banks 0 and 2, lane 1 banks 1 and 3, each bank once every second cycle
+        for half in range(2):
+            lane0 = streams[2 * half][i] if i < len(streams[2 * half]) else None
+            lane1 = streams[2 * half + 1][i] if i < len(streams[2 * half + 1]) else None
+            case.cycle((lane0, 0) if lane0 else None, (lane1, i % 3 == 0) if lane1 else None)
+        if i % 1024 == 1023:
+            case.check_evt()
+    case.note("compare counters and curve with the model")
+    check_state(case, points=range(64))
+    case.finish()
+    return case
+
+
+# R2 and R4: core reset in mid-traffic and the bins after reset
+def reset_core():
+    case = Case("reset_core", "reset_core: core reset in mid-traffic, bins after reset")
+    rng = random.Random(31)
+    case.start()
+    pools = [Pool(rng, bank, 60) for bank in range(8)]
+
+    def mixed():
+        return [(pools[rng.randrange(8)].pick(), rng.random() < 0.3) if rng.random() < 0.7 else None
+                for _ in range(2)]
+
+    def one_bank(bank):
+        return lambda: [(pools[bank].pick(), 0), (pools[bank].pick(), 1)]
+
+    case.note("fill the bins, then reset the core alone")
+    traffic(case, 1200, mixed)
+    check_state(case)
+    case.core_reset(4)
+    case.note("read all 64 curve points as zero after the core reset")
+    case.idle(10)
+    case.check_curve(range(64))
+    case.check_all_counters()
+
+    for phase in range(2):
+        case.note("core reset with full queues, clk_core phase %d" % phase)
+        traffic(case, 700, mixed)
+        traffic(case, 30, one_bank(phase + 2))
+        if (case.k + 1) % 2 != phase:
+            case.cycle(*mixed())
+        case.core_reset(4, access=(pools[3].pick(), 0) if phase else (pools[4].pick(), 1))
+        traffic(case, 600, mixed)
+        check_state(case)
+
+    case.note("both resets together from a busy state, with the staged settings written")
+    case.write(ADDR_THRESHOLD, 40000)
+    case.write(ADDR_SCALE, scale_encode(524288 / 40000))
+    traffic(case, 300, mixed)
+    traffic(case, 20, one_bank(6))
+    case.core_reset(4, with_axil=True, access=(pools[6].pick(), 0))
+    traffic(case, 400, mixed)
+    case.read(ADDR_THRESHOLD)
+    case.read(ADDR_SCALE)
+    check_state(case)
+
+    case.note("register reset alone leaves the banks, ignores accesses while in reset")
+    case.write(ADDR_THRESHOLD, 30000)
+    traffic(case, 300, mixed)
+    case.idle(6)
+    case.reset_pins(False, True)
+    if case.k % 2:
+        case.idle(1)
+    case.idle(8)
+    traffic(case, 8, mixed)
+    case.idle(8)
+    case.reset_pins(False, False)
+    case.idle(6)
+    traffic(case, 300, mixed)
+    case.read(ADDR_THRESHOLD)
+    check_state(case)
+
+    case.note("scan shift of random data, then both resets: curve reads as zero")
+    case.scan(True)
+    case.idle(300)
+    case.scan(False)
+    case.idle(2)
+    case.core_reset(4, with_axil=True)
+    case.idle(10)
+    case.check_curve(range(0, 64, 3))
+    case.check_all_counters()
+    case.read(ADDR_THRESHOLD)
+    case.read(ADDR_SCALE)
+    traffic(case, 400, mixed)
+    check_state(case)
+    case.settle()
+    case.check_push()
+    case.finish()
+    return case
+
+
+# R3: each reset alone at every cycle of a register transfer
+def handshake():
+    case = Case("handshake", "handshake: each reset at every cycle of a read and a write")
+    rng = random.Random(41)
+    case.start()
+    pools = [Pool(rng, bank, 30) for bank in range(8)]
+    case.note("fill the bins")
+    for _ in range(600):
+        case.cycle((pools[rng.randrange(8)].pick(), 0), (pools[rng.randrange(8)].pick(), 1))
+    case.wait_quiet()
+    case.check_evt()
+    case.evt(False)
+
+    transfers = [
+        ("read", ADDR_CURVE + 4 * 40),
+        ("read", 0x200 + 32 * 5),
+        ("write", ADDR_EPOCH),
+        ("write", ADDR_THRESHOLD),
+        ("read", ADDR_SCALE),
+    ]
+
+    def expectation(slow, n, latency, reset_edge, core):
+        if reset_edge > n + latency:
+            return EXACT
+        if not core:
+            return NO_RESPONSE
+        if not slow:
+            return EXACT
+        return SLVERR_BY if reset_edge <= n + latency - 6 else EITHER_BY
+
+    for core in (False, True):
+        for kind, address in transfers:
+            latency = response_time(address, kind == "write")
+            slow = latency > 2
+            offsets = range(-1, latency + 3) if core else range(0, latency + 3, 2)
+            case.note("%s reset at every cycle of a %s of 0x%03x" % ("core" if core else "register", kind, address))
+            for offset in offsets:
+                case.wait_channels()
+                case.idle(4)
+                # offset -1 needs the request in the first clk_core phase
+                phase = 0 if offset < 0 else rng.randrange(2)
+                if case.k % 2 != phase:
+                    case.idle(1)
+                n = case.k + 1 if (case.k + 1) % 2 == 0 else case.k + 2
+                pin_slot = max(case.k, n + offset - (1 if core else 2))
+                reset_edge = pin_slot + 1 if core else pin_slot + 2 - (pin_slot + 2) % 2
+                mode = expectation(slow, n, latency, reset_edge, core)
+                if kind == "read":
+                    case.read(address, mode=mode, expect=(0, RESP_SLVERR) if mode == SLVERR_BY else None)
+                else:
+                    data = 1 if address == ADDR_EPOCH else rng.randrange(1, 65536)
+                    case.write(address, data, mode=mode, expect=RESP_SLVERR if mode == SLVERR_BY else None)
+                case.idle_until(pin_slot)
+                case.reset_pins(core, not core)
+                case.idle(4)
+                case.reset_pins(False, False)
+                # a request on each channel in the first cycle after release
+                case.read(ADDR_CURVE + 4 * 20, handshake=False, wait=False)
+                case.write(ADDR_THRESHOLD, rng.randrange(1, 65536), handshake=False, wait=False)
+                case.idle(4)
+            case.wait_channels()
+            case.idle(10)
+            case.read(ADDR_THRESHOLD)
+            case.read(ADDR_SCALE)
+        if not core:
+            case.note("check the banks after the register resets")
+            case.idle(20)
+            case.check_curve([0, 20, 63])
+            case.check_all_counters()
+
+    case.note("both resets together during a curve read")
+    case.wait_channels()
+    if case.k % 2:
+        case.idle(1)
+    n = case.k + 2
+    case.curve(63, mode=NO_RESPONSE)
+    case.idle_until(n + 10)
+    case.reset_pins(True, True)
+    case.idle(4)
+    case.reset_pins(False, False)
+    case.read(ADDR_CURVE, handshake=False, wait=False)
+    case.idle(40)
+    case.evt(True)
+    case.wait_channels()
+    case.read(ADDR_THRESHOLD)
+    case.finish()
+    return case
+
+
+# R5: hot_ready held low while new pages become hot
+def stall():
+    case = Case("stall", "stall: hot_ready low for three merge rounds")
+    rng = random.Random(51)
+    case.start()
+    case.clear_push(increasing=True)
+    used = set()
+
+    def new_pages(count):
+        pages = []
+        while len(pages) < count:
+            bank = len(pages) % 8
+            item = (bank, rng.randrange(256))
+            if item in used:
+                continue
+            used.add(item)
+            pages.append(addr(item[0], item[1], sampled_tag(rng, THRESHOLD_RESET), rng))
+        return pages
+
+    def heat(pages):
+        # a cold miss and then a hit gives each page one nonzero score
+        for _ in range(2):
+            for i in range(0, len(pages), 2):
+                case.cycle((pages[i], 0), (pages[i + 1], 1) if i + 1 < len(pages) else None)
+            case.idle(4)
+
+    case.note("eight pages hot and pushed with hot_ready high")
+    heat(new_pages(8))
+    case.settle()
+    case.check_push(exact_last=True, once=True, set_exact=True)
+
+    case.note("hold hot_ready low for three rounds while 24 new pages become hot")
+    case.hot_ready(0)
+    round_time = 500
+    for _ in range(3):
+        heat(new_pages(8))
+        case.idle(round_time)
+    case.hot_ready(1)
+    case.settle()
+    case.check_push(exact_last=True, once=True, set_exact=True)
+
+    case.note("core reset, then 32 new pages with a random hot_ready")
+    case.core_reset(4)
+    case.clear_push(increasing=True)
+    case.hot_ready(2, 30)
+    used.clear()
+    for _ in range(4):
+        heat(new_pages(8))
+        case.idle(300)
+    case.settle()
+    case.check_push(exact_last=True, once=True, set_exact=True)
+    case.hot_ready(1)
+    case.finish()
+    return case
+
+
+# R6 and the second-review case of a page that leaves and re-enters a list during a poll
+def poll():
+    case = Case("poll", "poll: list entries that move or re-enter during a poll stream")
+    rng = random.Random(61)
+    case.start()
+    case.clear_push(increasing=True)
+
+    case.note("32 pages whose scores rise at different rates while the banks stream")
+    pages = []
+    for bank in range(8):
+        for i in range(4):
+            pages.append((addr(bank, 10 + 20 * i, 0x100 + bank, rng), i + 1))
+    weights = [w for _p, w in pages]
+    for step in range(1800):
+        lanes = []
+        for _ in range(2):
+            if rng.random() < 0.25:
+                page, _w = rng.choices(pages, weights=weights)[0]
+                lanes.append((page, rng.random() < 0.5))
+            else:
+                lanes.append(None)
+        case.cycle(*lanes)
+    case.settle()
+    case.check_push(set_exact=True)
+    check_state(case)
+
+    case.note("page P leaves and re-enters its list while other scores stay fixed")
+    case.core_reset(4)
+    case.clear_push()
+    bank_p = 5
+    set_p = 77
+    stable = []
+    for bank in range(8):
+        count = 3 if bank in (bank_p, (bank_p + 1) % 8) else 4
+        for i in range(count):
+            stable.append(addr(bank, 100 + 10 * i, 0x500 + i))
+    stable = stable[:30]
+    for _ in range(4 + 1):
+        for i in range(0, len(stable), 2):
+            case.cycle((stable[i], 0), (stable[i + 1], 0))
+        case.idle(2)
+    bank_z = (bank_p + 1) % 8
+    z_page = addr(bank_z, 200, 0x600)
+    others_z = [addr(bank_z, 210, 0x601), addr(bank_z, 220, 0x602)]
+    for address in [z_page] + others_z + [z_page]:
+        case.cycle((address, 0))
+        case.idle(2)
+    p_page = addr(bank_p, set_p, 0x700)
+    for w in range(3):
+        case.cycle((addr(bank_p, set_p, 0x710 + w), 0))
+        case.idle(1)
+    case.cycle((p_page, 0))
+    case.idle(1)
+    case.cycle((p_page, 0))
+    case.idle(400)
+    fresh = 0
+    for _ in range(140):
+        for _ in range(4):
+            case.cycle((addr(bank_p, set_p, 0x800 + fresh), 0))
+            fresh += 1
+            case.idle(1)
+        case.cycle((p_page, 1))
+        case.idle(1)
+        case.cycle((p_page, 0))
+        case.idle(rng.randrange(1, 40))
+    case.settle()
+    p_number = (p_page >> 12) & ((1 << 28) - 1)
+    case.check_push(once=True, set_exact=True, exempt=(p_number,))
+    check_state(case)
+    case.finish()
+    return case
+
+
+# R7: hammered pages leave the list when they leave the window
+def hammer():
+    case = Case("hammer", "hammer: 16 pages hammered in one bank, then 16 others")
+    rng = random.Random(71)
+    case.start(probe=True)
+    bank = 3
+    first = [addr(bank, 5 + 9 * i, 0x300 + i) for i in range(16)]
+    second = [addr(bank, 6 + 9 * i, 0x400 + i) for i in range(16)]
+    background = [addr(b, rng.randrange(256), 0x500 + b) for b in range(8) if b != bank]
+
+    def hammer_pages(pages, rounds):
+        for r in range(rounds):
+            for page in pages:
+                case.cycle((page, 0))
+                case.idle(1)
+                case.cycle((page, 1))
+                case.idle(1)
+            if r % 8 == 0:
+                for page in background:
+                    case.cycle(None, (page, 0))
+
+    case.note("hammer the first 16 pages to the top score")
+    hammer_pages(first, 33)
+    case.settle()
+    case.check_push()
+    case.clear_push()
+    case.note("hammer 16 other pages for more than 1,024 bank accesses")
+    hammer_pages(second, 34)
+    case.settle()
+    firsts = [(a >> 12) for a in first]
+    case.check_push(never=firsts)
+    check_state(case)
+    case.finish()
+    return case
+
+
+# R8 and the second-review case of a threshold change
+def scale():
+    case = Case("scale", "scale: bin indices at thresholds 2, 9 and 61,681 and a threshold change")
+    rng = random.Random(81)
+    case.start()
+
+    def run_threshold(threshold, scale_word, accesses):
+        case.note("threshold %d with SCALE 0x%04x" % (threshold, scale_word))
+        case.resample(threshold, scale_word)
+        case.wait_channels()
+        pools = [Pool(rng, bank, 300, threshold) for bank in range(8)]
+
+        def lane():
+            if rng.random() < 0.2:
+                return None
+            if rng.random() < 0.3:
+                bank = rng.randrange(8)
+                return addr(bank, rng.randrange(256), unsampled_tag(rng, threshold), rng) if threshold < 65536 \
+                    else pools[bank].pick(0.6), 0
+            return pools[rng.randrange(8)].pick(0.6), rng.random() < 0.3
+
+        for _ in range(accesses // 2):
+            case.cycle(lane(), lane())
+        check_state(case)
+
+    for threshold in (2, 9, 61681):
+        run_threshold(threshold, scale_encode(524288 / threshold), 3000)
+    case.note("out-of-range distances with the largest SCALE")
+    run_threshold(65536, 0xFFFF, 1200)
+
+    case.note("threshold change with a resample marker")
+    case.resample(65536, SCALE_RESET)
+    case.wait_channels()
+    bank = 4
+    p_page = addr(bank, 9, 0x20)
+    case.cycle((p_page, 0))
+    for i in range(500):
+        case.cycle((addr(bank, (i * 7) % 256 if (i * 7) % 256 != 9 else 10, 0x1000 + 2 * i), 0))
+        case.idle(1)
+    case.wait_quiet()
+    new_threshold = 6554
+    case.write(ADDR_THRESHOLD, new_threshold)
+    case.write(ADDR_SCALE, scale_encode(524288 / new_threshold))
+    case.wait_channels()
+    n = case.epoch(3)
+    # accesses on both sides of the marked cycle, sampled by the old threshold only
+    case.idle_until(n)
+    old_only = addr(2, 50, 2 * 30000)
+    case.cycle((old_only, 0), (addr(3, 50, 2 * 30001), 0))
+    case.cycle((addr(2, 51, 2 * 30002), 0), (addr(3, 51, 2 * 30003), 0))
+    case.idle(10)
+    case.cycle((p_page, 0))
+    case.idle(1)
+    others = [addr(bank, 20 + i, 2 * i) for i in range(40)]
+    for round_index in range(6):
+        for page in others:
+            case.cycle((page, 0))
+            case.idle(1)
+        case.cycle((p_page, 0))
+        case.idle(1)
+    check_state(case, points=range(64))
+    case.finish()
+    return case
+
+
+# R9 and the second-review cases on epoch close and open
+def epoch():
+    case = Case("epoch", "epoch: markers and curve reads in both clk_core phases")
+    rng = random.Random(91)
+    case.start()
+    pools = [Pool(rng, bank, 80) for bank in range(8)]
+
+    def mixed():
+        return [(pools[rng.randrange(8)].pick(), rng.random() < 0.3) if rng.random() < 0.8 else None
+                for _ in range(2)]
+
+    case.note("register rules: unmapped and read-only addresses, AW and W order")
+    case.write(0x010, 5)
+    case.write(ADDR_READ_HI, 5)
+    case.write(ADDR_CURVE + 8, 5)
+    case.read(0x020)
+    case.read(0x3FC)
+    case.write(ADDR_THRESHOLD, 0x1234, order=1)
+    case.read(ADDR_THRESHOLD)
+    case.write(ADDR_THRESHOLD, 0x10000, order=2, delay=3)
+    case.read(ADDR_THRESHOLD, delay=2)
+    case.write(ADDR_SCALE, 0xABCD)
+    case.read(ADDR_SCALE)
+    case.write(ADDR_SCALE, SCALE_RESET)
+    case.read(ADDR_EPOCH)
+
+    case.note("close marker freezes bins and counters under traffic")
+    traffic(case, 800, mixed)
+    for phase in range(4):
+        ops = []
+        while (case.k + 1) % 2 != phase % 2:
+            case.cycle(*mixed())
+        kind = 1 if phase % 2 == 0 else 2
+        n = case.epoch(kind, wait=False, order=(phase // 2))
+        while case.k < n + 52:
+            case.cycle(*mixed())
+        if (case.k + 1) % 2 == phase % 2:
+            case.cycle(*mixed())
+        ops.append(("r", lambda: case.read(ADDR_EPOCH, wait=False)))
+        if kind == 1:
+            ops.append(("r", lambda: case.curve(63, wait=False)))
+            ops.append(("r", lambda: case.read(ADDR_READ_HI, wait=False)))
+            for bank in range(8):
+                for index in range(4):
+                    ops.append(("r", lambda b=bank, i=index: case.counter(b, i, wait=False)))
+            ops.append(("r", lambda: case.curve(30, wait=False)))
+        else:
+            ops.append(("r", lambda: case.curve(63, wait=False, check=False)))
+        while ops:
+            run_ops(case, ops)
+            case.cycle(*mixed())
+        traffic(case, 200, mixed)
+    case.wait_quiet()
+    case.check_evt()
+    check_state(case)
+
+    case.note("curve read right after the close response while bank 1 is full")
+    for attempt in range(2):
+        case.epoch(2)
+        case.wait_channels()
+        burst = Pool(rng, 1, 200)
+        ops = []
+        count = 0
+        n = None
+        while n is None or case.k < n + 52:
+            if n is None and count == 40:
+                n = case.epoch(1, wait=False)
+            count += 1
+            if n is not None and case.k + 1 == n + 2:
+                case.cycle((pools[0].pick(), 0), (pools[2].pick(), 0))
+            else:
+                case.cycle((burst.pick(), 0), (burst.pick(), 1))
+        ops = [("r", lambda: case.curve(63, wait=False)), ("r", lambda: case.read(ADDR_READ_HI, wait=False))]
+        for index in range(5):
+            ops.append(("r", lambda i=index: case.counter(1, i, wait=False, check=(i != 4))))
+        ops.append(("r", lambda: case.counter(0, 0, wait=False)))
+        while ops:
+            run_ops(case, ops)
+            case.cycle((burst.pick(), 0), (burst.pick(), 1))
+        check_state(case)
+
+    case.note("open marker clears the bins and counters")
+    case.epoch(2)
+    traffic(case, 500, mixed)
+    check_state(case)
+
+    case.note("curve reads started in both clk_core phases")
+    for k in range(8):
+        case.wait_channels()
+        if (case.k + 1) % 2 != k % 2:
+            case.idle(1)
+        case.curve(8 * k + 3, delay=k % 3)
+    case.finish()
+    return case
+
+
+# Random traffic with same-set accesses, shared banks and drops
+def random_traffic(seed):
+    case = Case("random_%d" % seed, "random: mixed traffic, same-set bursts and drops, seed %d" % seed)
+    rng = random.Random(1000 + seed)
+    case.start(probe=True)
+    pools = [Pool(rng, bank, rng.choice([40, 200, 900])) for bank in range(8)]
+    case.hot_ready(2, 60)
+
+    def mixed():
+        return [(pools[rng.randrange(8)].pick(rng.choice([0.5, 1.0, 2.0])), rng.random() < 0.3)
+                if rng.random() < 0.7 else None for _ in range(2)]
+
+    def same_set(bank, set_index, tags):
+        return lambda: [(addr(bank, set_index, rng.choice(tags), rng), rng.random() < 0.5)
+                        if rng.random() < 0.9 else None for _ in range(2)]
+
+    def one_bank(bank):
+        return lambda: [(pools[bank].pick(), 0), (pools[bank].pick(), 1)]
+
+    epochs = [1, 2, 1, 2, 2]
+    for block in range(10):
+        choice = rng.randrange(4)
+        if choice == 0:
+            case.note("mixed traffic")
+            traffic(case, rng.randrange(200, 800), mixed)
+        elif choice == 1:
+            bank = rng.randrange(8)
+            set_index = rng.randrange(256)
+            case.note("back-to-back accesses to set %d of bank %d" % (set_index, bank))
+            tags = [sampled_tag(rng, THRESHOLD_RESET) for _ in range(rng.choice([2, 4, 6]))]
+            traffic(case, rng.randrange(20, 120), same_set(bank, set_index, tags))
+        elif choice == 2:
+            bank = rng.randrange(8)
+            case.note("both lanes into bank %d" % bank)
+            traffic(case, rng.randrange(10, 80), one_bank(bank))
+        else:
+            case.note("idle gap")
+            case.idle(rng.randrange(1, 60))
+        if block % 2 == 1 and epochs:
+            kind = epochs.pop(0)
+            ops = [("w", lambda kind=kind: case.epoch(kind, wait=False))]
+            traffic(case, 80, mixed, ops)
+            finish_ops(case, ops)
+    check_state(case)
+    case.note("resample at a random threshold")
+    threshold = rng.randrange(20000, 65536)
+    case.wait_channels()
+    case.resample(threshold, scale_encode(524288 / threshold))
+    traffic(case, 600, mixed)
+    check_state(case)
+    case.hot_ready(1)
+    case.settle()
+    case.check_push()
+    case.finish()
+    return case
+
+
+TESTS = {
+    "workload": workload,
+    "window": window,
+    "reset_core": reset_core,
+    "handshake": handshake,
+    "stall": stall,
+    "poll": poll,
+    "hammer": hammer,
+    "scale": scale,
+    "epoch": epoch,
+    "random_1": lambda: random_traffic(1),
+    "random_2": lambda: random_traffic(2),
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..",
+                                                      "tests", "cases"))
+    parser.add_argument("tests", nargs="*")
+    options = parser.parse_args()
+    os.makedirs(options.out, exist_ok=True)
+    for name in options.tests or TESTS:
+        print("generating %s" % name, flush=True)
+        case = TESTS[name]()
+        path = os.path.join(options.out, "%s.hex" % name)
+        with open(path, "w") as handle:
+            handle.write(case.text(GENERATOR))
+        print("  %d commands, %d cycles" % (len(case.words), case.k), flush=True)
+
+
+if __name__ == "__main__":
+    main()
