@@ -12,7 +12,7 @@ module hpt_reset (
 );
 
   logic       core_reset_seen;
-  logic [2:0] bank_reset_delay;
+  logic [1:0] bank_reset_delay;
 
   // Hold the core reset until a clk_axil edge has sampled it
   always_ff @(posedge clk_core)
@@ -25,10 +25,13 @@ module hpt_reset (
   always_ff @(posedge clk_axil)
     axil_reset <= !rst_axil_n;
 
-  // Delay the bank reset by as many registers as the access path (E0 to E4)
+  // Delay the bank reset by four registers. The bank registers the pin once
+  // more before its input registers use it, which makes five, as many as the
+  // access path from the port to the bank (E0 to E4), so an access in the
+  // first cycle after a reset is kept in the bank too.
   always_ff @(posedge clk_core) begin
-    bank_reset_delay <= {bank_reset_delay[1:0], core_reset};
-    bank_rst_n       <= !bank_reset_delay[2];
+    bank_reset_delay <= {bank_reset_delay[0], core_reset};
+    bank_rst_n       <= !bank_reset_delay[1];
   end
 
   // Report the core side ready once the banks have left reset
