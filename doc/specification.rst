@@ -99,9 +99,9 @@ Pipeline
 Ingest
 ~~~~~~
 
-Each access passes the same fixed stages to every bank. The spine pads the
-path to the near banks, so every bank sees an access in the same cycle, and
-an epoch marker closes all banks between the same two accesses.
+Each access passes the same number of registers on its way to every bank,
+so every bank sees an access in the same cycle, and an epoch marker closes
+all banks between the same two accesses.
 
 ====  ============================  ==========================================
 Edge  Place                         Work
@@ -109,8 +109,8 @@ Edge  Place                         Work
 E0    Top, north edge               Port register
 E1    Top, center column            Hash and sampling
 E2    Top, center column            Crossbar select, spine launch
-E3    Spine band                    Spine register about 200 um out
-E4    Spine band, beside the bank   Spine end, padded to equal latency
+E3    Spine band                    Relay register about 200 um out
+E4    Spine band, beside the bank   Spine register that drives the bank
 E5    Bank                          Input register
 E6    Bank                          Queue write or bypass, lookup issue
 E7    Bank                          Page-table SRAM captures the set address
@@ -145,8 +145,9 @@ Bin read
 Edge      Place         Work
 ========  ============  ====================================================
 C0        Top           Command register
-C1, C2    Spine band    Spine registers, plus one cycle of padding for each
-                        bank nearer the center
+C1        Spine band    Relay register about 200 um out
+C2        Spine band    Spine register beside the end bank, then one more
+                        register per bank toward the center
 C3        Bank          Input register
 C4        Bank          Register file captures the read address
 C5        Bank          Read data registered on ``rsp_data``
@@ -290,32 +291,39 @@ Spine band
 ~~~~~~~~~~
 
 The band carries both access lanes and the command bus out to the banks, and
-the running sums, the list bus and the events back, on M4 and M6. Each bus is
-shared by the four banks of one side, with a valid or event wire per bank
-where needed. The busiest cross-section is just outside the center column.
+the running sums, the list bus and the events back, on M4 and M6. On each
+side a relay about 200 um out registers the access and the command. From
+there the access fans out to all four banks of the side, and the command runs
+to the end bank and then inward one bank per cycle, beside the running sum
+and the list bus. The busiest cross-section is between the relay and the
+spine register of the next bank toward the center (bank 2 or 5), where the
+access to the relay passes the access coming back to the near banks.
 
-=====================================================  =========  =====
-Group                                                  Direction  Wires
-=====================================================  =========  =====
-Access lanes: keys (2 x 25), write bits, marker        out        54
-Access valids, two per bank                            out        8
-Command bus: op, address, data                         out        25
-Command valids, one per bank                           out        4
-Bank reset                                             out        1
-Running sum of four 40-bit values, and its valid       in         43
-List bus: valid, key, score, last                      in         35
-Lookup events, one per bank                            in         4
-Scan: one chain in and out per bank, and ``scan_en``   both       9
-``clk_core``                                           out        1
-Total per side                                                    184
-=====================================================  =========  =====
+=========================================================  =====
+Group at the busiest cross-section of one side             Wires
+=========================================================  =====
+Access to the relay: 8 valids, two keys, two write bits,   62
+2-bit marker
+Access from the relay to the two near banks: keys, write   58
+bits, marker, 4 valids
+Command to the relay: 4 valids, op, address, data          29
+Command moving inward: op, address, data, 2 valids         27
+Running sum of two banks (41 bits) and its valid           42
+List bus: valid, key, score, last                          35
+Lookup events: four to the center, two to the relay        6
+Bank reset                                                 1
+Scan: one chain in and out per bank, and ``scan_en``       9
+``clk_core``                                               1
+Total                                                      270
+=========================================================  =====
 
 M4 has a 48 nm pitch (20.8 tracks per um) and M6 a 64 nm pitch (15.6 tracks
-per um), together 36.5 tracks per um of band height. At half of these tracks
-the band takes 18.2 wires per um, so 184 wires need 10.1 um. The band is
-14 um, which holds 255 wires at half its tracks. The other half of the tracks,
-and the spare 4 um, serve the wiring of the spine registers that stand in the
-band, the drops to the bank pins and the vias of the power grid.
+per um), together 36.5 tracks per um of band height. The 14 um band thus has
+510 tracks on the two layers, and the 270 wires take 53% of them, about half
+as planned. The other half serves the wiring of the spine registers that
+stand in the band, the drops to the bank pins and the vias of the power grid.
+Next to the center column the count falls to 184, and beyond the relay
+to 204. The first top placement checks the congestion at the relay.
 
 Pins
 ~~~~
