@@ -155,8 +155,8 @@ C6 to C9  Spine band    Running sum, from the end bank toward the center
 C10       Top           West and east sums added and captured
 ========  ============  ====================================================
 
-For the end banks a bin read takes 10 cycles against the requirement of 11.
-Each nearer bank gets its command one cycle later per position, so its value
+A bin read takes 10 cycles from the command register to the top, against the
+requirement of 11. Each nearer bank gets its command one cycle later per position, so its value
 joins the running sum in the cycle in which the sum passes it, and the bank
 itself is the same in every position. The *Hot-page tracker interface*
 (section Register transfers) gives the response time of each register read.
@@ -166,8 +166,8 @@ Hot pages
 
 The merge polls the banks in turn over the list bus, inserts each streamed
 entry into its 32-entry candidate list, and after bank 7 hands the global top
-32 to the push unit. The list bus has no ready, so the merge waits only
-between rounds, while the push unit walks the new top 32. The *Hot-page
+32 to the push unit. The list bus has no ready, so a stalled migration engine
+stops the merge only between rounds, while the push unit walks the new top 32. The *Hot-page
 tracker interface* (section Hot-page reporting) gives the stream, merge and
 push rules.
 
