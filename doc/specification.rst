@@ -132,11 +132,12 @@ free cycle, so reads and writes alternate on the single-port page-table SRAM,
 and a set written while the next access to it is in flight is forwarded from
 the write register. The path from the SRAM output through the hit check into
 the counter-tree update is the bank's critical loop and must finish inside
-the two-cycle slot. The prefix query for the distance runs over later cycles
-and is corrected for the updates that land meanwhile. The slot map is read
-one row ahead and written once every four accesses. The scaled distance is
-added into its bin in the register file, and the access then offers its page
-to the hot list.
+the two-cycle slot. The prefix query for the distance reads the tree in the
+cycle after the update, before the next access can change it, so it needs no
+correction. The slot map is read one row ahead and written once every four
+accesses. The scaled distance is added into its bin in the register file, and
+the access then offers its page to the hot list. The *Bank pipeline* note
+gives these stages edge by edge.
 
 Bin read
 ~~~~~~~~
@@ -158,8 +159,9 @@ C10       Top           West and east sums added and captured
 A bin read takes 10 cycles from the command register to the top, against the
 requirement of 11. Each nearer bank gets its command one cycle later per position, so its value
 joins the running sum in the cycle in which the sum passes it, and the bank
-itself is the same in every position. The *Hot-page tracker interface*
-(section Register transfers) gives the response time of each register read.
+itself is the same in every position. The *Top-level pipelines* note gives
+the registers of the spine, and the *Hot-page tracker interface* (section
+Register transfers) the response time of each register read.
 
 Hot pages
 ~~~~~~~~~
