@@ -32,6 +32,8 @@ module hpt_mrc
   logic                   read_arrived;
   logic                   read_is_curve;
   logic                   read_is_counter;
+  logic                   start;
+  logic                   last_issue;
   logic                   busy;
   logic                   issuing;
   logic                   counter_read;
@@ -54,48 +56,64 @@ module hpt_mrc
   assign read_cmd_addr = counter_read ? {4'd0, counter_index} : {1'b0, bin};
   assign read_select   = counter_read ? (8'd1 << counter_bank) : 8'hFF;
 
-  // Issue bins 0 to k every second cycle, from the second edge after the
-  // handshake, then flip the result toggle 13 edges after the last one
+  assign start = read_arrived && (read_is_curve || read_is_counter);
+
+  // Take the read's parameters when it arrives
   always_ff @(posedge clk_core) begin
     if (request_clear) begin
       read_seen     <= 1'b0;
-      busy          <= 1'b0;
-      issuing       <= 1'b0;
-      read_issue    <= 1'b0;
       counter_read  <= 1'b0;
-      bin           <= '0;
       last_bin      <= '0;
       counter_bank  <= '0;
       counter_index <= '0;
-      done_wait     <= '0;
-      result_toggle <= 1'b0;
     end else begin
       read_seen <= read_toggle;
-      if (read_arrived && (read_is_curve || read_is_counter)) begin
-        busy          <= 1'b1;
-        issuing       <= 1'b1;
-        read_issue    <= 1'b1;
+      if (start) begin
         counter_read  <= read_is_counter;
-        bin           <= '0;
         last_bin      <= read_is_curve ? read_addr[5:0] : 6'd0;
         counter_bank  <= read_addr[5:3];
         counter_index <= read_addr[2:0];
-      end else if (issuing) begin
-        read_issue <= !read_issue;
-        if (read_issue) begin
-          bin <= bin + 6'd1;
-          if (bin == last_bin) begin
-            issuing    <= 1'b0;
-            read_issue <= 1'b0;
-            done_wait  <= 4'd12;
-          end
-        end
-      end else if (busy) begin
+      end
+    end
+  end
+
+  // Issue bins 0 to k every second cycle, from the second edge after the
+  // handshake
+  assign last_issue = read_issue && bin == last_bin;
+
+  always_ff @(posedge clk_core) begin
+    if (request_clear) begin
+      issuing    <= 1'b0;
+      read_issue <= 1'b0;
+      bin        <= '0;
+    end else if (start) begin
+      issuing    <= 1'b1;
+      read_issue <= 1'b1;
+      bin        <= '0;
+    end else if (issuing) begin
+      issuing    <= !last_issue;
+      read_issue <= !read_issue && !last_issue;
+      if (read_issue)
+        bin <= bin + 6'd1;
+    end
+  end
+
+  // Flip the result toggle 13 edges after the last bin read
+  always_ff @(posedge clk_core) begin
+    if (request_clear) begin
+      busy          <= 1'b0;
+      done_wait     <= '0;
+      result_toggle <= 1'b0;
+    end else begin
+      if (start)
+        busy <= 1'b1;
+      if (last_issue)
+        done_wait <= 4'd12;
+      else if (busy && !issuing && done_wait != 4'd0)
         done_wait <= done_wait - 4'd1;
-        if (done_wait == 4'd0) begin
-          busy          <= 1'b0;
-          result_toggle <= !result_toggle;
-        end
+      if (busy && !issuing && done_wait == 4'd0) begin
+        busy          <= 1'b0;
+        result_toggle <= !result_toggle;
       end
     end
   end
