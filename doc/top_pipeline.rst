@@ -250,7 +250,8 @@ Resets
 ------
 
 Each clock has one registered reset, and every other register takes a
-synchronous reset from it. The access port registers, ``hot_valid`` and the
+synchronous reset from it. Every clock gate's enable includes that
+registered reset, so gated registers are cleared too. The access port registers, ``hot_valid`` and the
 three ready outputs also take the reset pins themselves, so that they are
 low in the first cycle of a reset and an access in the first cycle after a
 reset is captured.
@@ -263,16 +264,44 @@ reset is captured.
      - Effect
    * - ``rst_core_n``
      - 4 ``clk_core`` cycles
-     - Clears the core registers, the core end of every toggle and (through
-       the register slave) its end too. The registered copy stays high until
-       a ``clk_axil`` edge has sampled it. The bank reset is delayed by four
-       more registers, so the banks leave reset four edges after the top, and
-       the register slave stays not ready until the edge after that.
+     - Clears the core registers and both ends of every toggle. The
+       registered copy stays high until a ``clk_axil`` edge has sampled it.
    * - ``rst_axil_n``
      - 2 ``clk_axil`` cycles
      - Clears the register slave and both ends of every toggle, aborts the
-       curve engine and drops a pending marker or configuration request. The
-       configuration write of ``SCALE`` is sent again afterwards.
+       curve engine and drops a marker or configuration request that has not
+       yet left the command register. The configuration write of ``SCALE``
+       is sent again afterwards.
+
+The bank reset pin is driven through four registers from ``rst_core_n``
+(the registered core reset and three more). Each bank registers the pin once
+more before its input registers use it, so the reset reaches the bank's input
+registers through five registers, as many as an access passes from the port
+(E0 to E4). An access in the first cycle after a core reset is therefore kept
+in the bank as well as in the top.
+
+If ``rst_core_n`` is last low at edge r - 1, the following holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After edge
+     - State
+   * - r
+     - Top registers out of reset, an access at E0 = r is captured
+   * - r + 3
+     - Bank reset pin released
+   * - r + 4
+     - Core side ready, the ``SCALE`` copy may enter C0
+   * - first ``clk_axil`` edge from r + 5 on
+     - ``axil_awready``, ``axil_wready`` and ``axil_arready`` may rise
+   * - r + 11
+     - First list request of the merge may enter C0
+
+The ready outputs wait for the banks, because a resample marker must not
+reach a bank before the ``SCALE`` copy that follows the reset. The merge
+waits a few edges longer so that the beats of a stream cut off by the reset
+have left the list bus.
 
 A read that the core reset drops ends with SLVERR at the first ``clk_axil``
 edge that sees the registered core reset. An ``EPOCH`` write does the same
