@@ -35,11 +35,23 @@ engine and the active sampling settings, which return to their reset values.
 It leaves the registers of the ``clk_axil`` domain as they are. A register
 reset alone clears the registers and aborts any request that the core domain
 is working on for the register slave; the result of that request is discarded.
-While either domain is in reset, ``axil_awready``, ``axil_wready`` and
-``axil_arready`` are low, ``hot_valid`` is low, and accesses at the ports are
-ignored and not counted. A core reset is stretched inside the block until a
-``clk_axil`` edge has seen it, so a core reset of minimum length is always
-seen by the register slave.
+While the core domain is in reset, ``hot_valid`` is low and accesses at the
+ports are ignored and not counted. A register reset alone does not touch the
+hot-page port. While either domain is in reset, ``axil_awready``,
+``axil_wready`` and ``axil_arready`` are low. A core reset is stretched
+inside the block until a ``clk_axil`` edge has seen it, so a core reset of
+minimum length is always seen by the register slave.
+
+If ``rst_core_n`` is last low at edge r - 1, the access captured at E0 = r is
+the first one that counts, and the ready outputs may rise at the first even
+edge from r + 5 on, once the banks have left reset. If ``rst_axil_n`` is last
+low at the even edge a, the ready outputs may rise at edge a + 2.
+
+A core reset alone returns the active threshold and ``SCALE`` to their reset
+values, while ``THRESHOLD`` and ``SCALE`` keep what software wrote. The
+written values take effect again with the next resample marker, so after a
+core reset you write ``EPOCH`` with 3 if you use other than the reset
+values.
 
 Top-level ports
 ---------------
@@ -434,12 +446,14 @@ Registers
      - RW
      - 0
      - Write: bits 1 to 0 select the marker (above). Read: bit 0 is 1 while
-       the last marker sent was a close.
+       the last marker sent since the last reset of either domain was a
+       close.
    * - 0x00C
      - ``READ_HI``
      - RO
      - 0
-     - Bits 48 to 32 of the result of the last curve or counter read.
+     - Bits 48 to 32 of the result of the last curve or counter read that
+       ended with OKAY. A core reset alone leaves it unchanged.
    * - 0x100 + 4k
      - ``CURVE[k]``
      - RO

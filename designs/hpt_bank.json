@@ -1,0 +1,91 @@
+{
+  "top": "hpt_bank",
+  "files": [
+    "rtl/mem/hpt_clock_gate.sv",
+    "rtl/mem/hpt_sram_256x128.sv",
+    "rtl/mem/hpt_sram_256x64.sv",
+    "rtl/mem/hpt_rf_64x64.sv",
+    "rtl/bank/hpt_bank_counter.sv",
+    "rtl/bank/hpt_bank_queue.sv",
+    "rtl/bank/hpt_bank_lookup.sv",
+    "rtl/bank/hpt_bank_tree.sv",
+    "rtl/bank/hpt_bank_bins.sv",
+    "rtl/bank/hpt_bank_hotlist.sv",
+    "rtl/bank/hpt_bank_cmd.sv",
+    "rtl/bank/hpt_bank.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "hpt_tb",
+    "files": [
+      "rtl/top/hpt_top_pkg.sv",
+      "rtl/top/hpt_reset.sv",
+      "rtl/top/hpt_hash.sv",
+      "rtl/top/hpt_unhash.sv",
+      "rtl/top/hpt_ingest.sv",
+      "rtl/top/hpt_spine_relay.sv",
+      "rtl/top/hpt_spine_tap.sv",
+      "rtl/top/hpt_command.sv",
+      "rtl/top/hpt_merge.sv",
+      "rtl/top/hpt_push.sv",
+      "rtl/top/hpt_mrc.sv",
+      "rtl/top/hpt_axil.sv",
+      "rtl/top/hpt_top.sv",
+      "tb/hpt_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/*.hex"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_bank0",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=wrap",
+      "+test=reset_core",
+      "+test=reset_axil",
+      "+test=push_stall",
+      "+test=stream",
+      "+test=hot_expire",
+      "+test=scale",
+      "+test=epoch",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/hpt_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/hpt_bank.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_bank_cycles_per_access",
+    "claimed": 2.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

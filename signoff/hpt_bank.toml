@@ -1,0 +1,34 @@
+# Bank partition sign-off configuration
+include = "signoff/hpt_bank.limits.toml"
+design = "designs/hpt_bank.json"
+
+[files]
+synth = "build/hpt_bank/1_synth.v"
+def = "build/hpt_bank/6_final.def"
+gds = "build/hpt_bank/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hpt_bank.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hpt_bank.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/models/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
