@@ -42,7 +42,10 @@ module hpt_mrc
   logic [2:0]             counter_bank;
   logic [2:0]             counter_index;
   logic [3:0]             done_wait;
-  logic [10:0]            expect_return;
+  logic [11:0]            expect_return;
+  logic [24:0]            result_low;
+  logic [23:0]            result_high;
+  logic                   result_carry;
   logic [TOTAL_WIDTH-1:0] total;
   logic                   total_clk;
 
@@ -123,7 +126,7 @@ module hpt_mrc
     if (request_clear)
       expect_return <= '0;
     else
-      expect_return <= {expect_return[9:0], read_issue};
+      expect_return <= {expect_return[10:0], read_issue};
   end
 
   // C10: west and east sums, each zero while idle
@@ -141,14 +144,22 @@ module hpt_mrc
       total <= TOTAL_WIDTH'(west_sum) + TOTAL_WIDTH'(east_sum);
   end
 
-  // Accumulate the bins of a curve point
+  // Accumulate the bins of a curve point, the low half at C11 and the high
+  // half with its carry at C12. The total holds until the next bin two
+  // edges later, and the result is complete before the toggle flips.
   always_ff @(posedge clk_core) begin
-    if (request_clear)
-      result <= '0;
-    else if (read_arrived)
-      result <= '0;
-    else if (expect_return[10])
-      result <= result + CURVE_WIDTH'(total);
+    if (request_clear || start) begin
+      result_low   <= '0;
+      result_carry <= 1'b0;
+      result_high  <= '0;
+    end else begin
+      if (expect_return[10])
+        {result_carry, result_low} <= 26'(result_low) + 26'(total[24:0]);
+      if (expect_return[11])
+        result_high <= result_high + 24'(total[TOTAL_WIDTH-1:25]) + 24'(result_carry);
+    end
   end
+
+  assign result = {result_high, result_low};
 
 endmodule
