@@ -133,7 +133,8 @@ Running sums and curve reads
 Each position register adds its bank's ``rsp_data`` (masked by ``rsp_valid``)
 to the sum from the outer position, from 40 bits at the end bank to 42 bits
 at position 3. ``u_mrc`` adds the west and east sums into a 43-bit register at
-C10 and accumulates it into the 49-bit result at C11.
+C10. The 49-bit result adds the low 25 bits at C11 and the high bits with
+the registered carry at C12.
 
 A curve read of point k with its AR handshake at edge n runs as follows.
 
@@ -150,7 +151,7 @@ A curve read of point k with its AR handshake at edge n runs as follows.
      - C0 holds the bin read of bin j, for j = 0 to k
    * - n + 12 + 2j
      - C10 holds the sum of bin j over the eight banks
-   * - n + 13 + 2k
+   * - n + 14 + 2k
      - Result complete
    * - n + 15 + 2k
      - Curve engine flips the result toggle
