@@ -108,7 +108,9 @@ module hpt_bank #(
   logic        result_count;
   logic        result_hit;
   logic        result_wrap;
+  logic [9:0]  result_owner;
   logic        result_old_valid;
+  logic [1:0]  result_way;
   logic [9:0]  result_old_slot;
   logic [9:0]  result_slot;
   logic [24:0] result_key;
@@ -133,7 +135,9 @@ module hpt_bank #(
     .result_count     (result_count),
     .result_hit       (result_hit),
     .result_wrap      (result_wrap),
+    .result_owner     (result_owner),
     .result_old_valid (result_old_valid),
+    .result_way       (result_way),
     .result_old_slot  (result_old_slot),
     .result_slot      (result_slot),
     .result_key       (result_key),
@@ -144,9 +148,10 @@ module hpt_bank #(
   );
 
   // Counter tree and distance
+  logic        scale_load;
   logic        distance_valid;
   logic        distance_access;
-  logic [1:0]  distance_marker;
+  logic        distance_open;
   logic        distance_count;
   logic        distance_hit;
   logic [9:0]  distance;
@@ -166,9 +171,10 @@ module hpt_bank #(
     .result_old_valid (result_old_valid),
     .result_old_slot  (result_old_slot),
     .result_slot      (result_slot),
+    .scale_load       (scale_load),
     .distance_valid   (distance_valid),
     .distance_access  (distance_access),
-    .distance_marker  (distance_marker),
+    .distance_open    (distance_open),
     .distance_count   (distance_count),
     .distance_hit     (distance_hit),
     .distance         (distance)
@@ -189,10 +195,11 @@ module hpt_bank #(
     .rst             (rst),
     .distance_valid  (distance_valid),
     .distance_access (distance_access),
-    .distance_marker (distance_marker),
+    .distance_open   (distance_open),
     .distance_count  (distance_count),
     .distance_hit    (distance_hit),
     .distance        (distance),
+    .scale_load      (scale_load),
     .scale_staged    (scale_staged),
     .scale_take      (issue_valid && issue_marker == 2'd3),
     .read_valid      (read_valid),
@@ -218,9 +225,9 @@ module hpt_bank #(
     .result_marker    (result_marker),
     .result_hit       (result_hit),
     .result_wrap      (result_wrap),
+    .result_owner     (result_owner),
     .result_old_valid (result_old_valid),
-    .result_old_slot  (result_old_slot),
-    .result_slot      (result_slot),
+    .result_way       (result_way),
     .result_key       (result_key),
     .result_score     (result_score),
     .offer_valid      (offer_valid),

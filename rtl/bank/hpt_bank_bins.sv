@@ -5,10 +5,11 @@ module hpt_bank_bins (
   input  logic        rst,
   input  logic        distance_valid,
   input  logic        distance_access,
-  input  logic [1:0]  distance_marker,
+  input  logic        distance_open,
   input  logic        distance_count,
   input  logic        distance_hit,
   input  logic [9:0]  distance,
+  input  logic        scale_load,
   input  logic [15:0] scale_staged,
   input  logic        scale_take,
   input  logic        read_valid,
@@ -20,12 +21,10 @@ module hpt_bank_bins (
   output logic        range_inc
 );
 
-  // Scale: staged at a resample issue, applied when that entry gets here
+  // Scale: staged at a resample issue, made active as that entry enters the
+  // multiplier
   logic [15:0] scale_pending;
   logic [15:0] scale;
-  logic [15:0] scale_used;
-
-  assign scale_used = distance_marker == 2'd3 ? scale_pending : scale;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -34,7 +33,7 @@ module hpt_bank_bins (
     end else begin
       if (scale_take)
         scale_pending <= scale_staged;
-      if (distance_valid && distance_marker == 2'd3)
+      if (scale_load)
         scale <= scale_pending;
     end
   end
@@ -74,10 +73,10 @@ module hpt_bank_bins (
       product_valid    <= distance_valid;
       product_hit      <= distance_access && distance_hit;
       product_count    <= distance_access && distance_count;
-      product_clear    <= distance_valid && distance_marker[1];
-      product_exponent <= scale_used[15:11];
-      product_low      <= 16'(distance) * 16'(scale_used[5:0]);
-      product_high     <= 15'(distance) * 15'(scale_used[10:6]);
+      product_clear    <= distance_valid && distance_open;
+      product_exponent <= scale[15:11];
+      product_low      <= 16'(distance) * 16'(scale[5:0]);
+      product_high     <= 15'(distance) * 15'(scale[10:6]);
       scaled_valid     <= product_valid;
       scaled_hit       <= product_hit;
       scaled_count     <= product_count;
@@ -175,40 +174,42 @@ module hpt_bank_bins (
   assign read_data = read_marked ? file_rdata : 40'd0;
 
   // Read-modify-write in two stages with a bypass from the two increments
-  // still in flight
+  // still in flight. The bypass choice is made at the read edge, so the
+  // fetch stage only selects and adds.
   logic        fetch_valid;
   logic        fetch_inc;
   logic        fetch_clear;
-  logic        fetch_marked;
   logic [5:0]  fetch_bin;
+  logic        use_add;
+  logic        use_done;
+  logic        use_file;
   logic        add_valid;
   logic        add_inc;
-  logic        add_clear;
   logic        add_carry;
   logic [5:0]  add_bin;
   logic [19:0] add_low;
   logic [19:0] add_high;
   logic [19:0] add_high_next;
-  logic        done_valid;
-  logic [5:0]  done_bin;
   logic [39:0] done_data;
   logic [39:0] current;
+  logic        add_match;
+  logic        fetch_match;
 
   assign add_high_next = add_high + 20'(add_carry);
 
+  // The increment one stage ahead at the read edge will be two ahead in
+  // the fetch cycle, where it is the value just written
+  assign fetch_match = fetch_valid && fetch_inc && fetch_bin == request_bin;
+  assign add_match   = add_valid && add_inc && add_bin == request_bin;
+
   always_comb begin
-    if (fetch_clear)
-      current = '0;
-    else if (add_valid && add_inc && add_bin == fetch_bin)
+    current = '0;
+    if (use_add)
       current = {add_high_next, add_low};
-    else if (add_valid && add_clear)
-      current = '0;
-    else if (done_valid && done_bin == fetch_bin)
+    else if (use_done)
       current = done_data;
-    else if (fetch_marked)
+    else if (use_file)
       current = file_rdata;
-    else
-      current = '0;
   end
 
   assign file_write = add_valid && add_inc;
@@ -217,40 +218,42 @@ module hpt_bank_bins (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      read_marked  <= 1'b0;
-      fetch_valid  <= 1'b0;
-      fetch_inc    <= 1'b0;
-      fetch_clear  <= 1'b0;
-      fetch_marked <= 1'b0;
-      fetch_bin    <= '0;
-      add_valid    <= 1'b0;
-      add_inc      <= 1'b0;
-      add_clear    <= 1'b0;
-      add_carry    <= 1'b0;
-      add_bin      <= '0;
-      add_low      <= '0;
-      add_high     <= '0;
-      done_valid   <= 1'b0;
-      done_bin     <= '0;
-      done_data    <= '0;
-      marks        <= '0;
+      read_marked <= 1'b0;
+      fetch_valid <= 1'b0;
+      fetch_inc   <= 1'b0;
+      fetch_clear <= 1'b0;
+      fetch_bin   <= '0;
+      use_add     <= 1'b0;
+      use_done    <= 1'b0;
+      use_file    <= 1'b0;
+      add_valid   <= 1'b0;
+      add_inc     <= 1'b0;
+      add_carry   <= 1'b0;
+      add_bin     <= '0;
+      add_low     <= '0;
+      add_high    <= '0;
+      done_data   <= '0;
+      marks       <= '0;
     end else begin
-      read_marked  <= marks[read_bin];
-      fetch_valid  <= grant;
-      fetch_inc    <= request_inc;
-      fetch_clear  <= request_clear;
-      fetch_marked <= marks[request_bin];
-      fetch_bin    <= request_bin;
-      add_valid    <= fetch_valid;
-      add_inc      <= fetch_valid && fetch_inc;
-      add_clear    <= fetch_valid && fetch_clear;
-      add_carry    <= &current[19:0];
-      add_bin      <= fetch_bin;
-      add_low      <= current[19:0] + 20'd1;
-      add_high     <= current[39:20];
-      done_valid   <= file_write;
-      done_bin     <= add_bin;
-      done_data    <= file_wdata;
+      read_marked <= marks[read_bin];
+      fetch_valid <= grant;
+      fetch_inc   <= request_inc;
+      fetch_clear <= request_clear;
+      fetch_bin   <= request_bin;
+
+      // Zero for an opening entry or after one ahead, else the newest copy
+      use_add  <= !request_clear && fetch_match;
+      use_done <= !request_clear && !fetch_match && !(fetch_valid && fetch_clear) && add_match;
+      use_file <= !request_clear && !fetch_match && !(fetch_valid && fetch_clear) && !add_match &&
+                  marks[request_bin];
+
+      add_valid   <= fetch_valid;
+      add_inc     <= fetch_valid && fetch_inc;
+      add_carry   <= &current[19:0];
+      add_bin     <= fetch_bin;
+      add_low     <= current[19:0] + 20'd1;
+      add_high    <= current[39:20];
+      done_data   <= file_wdata;
 
       // A clear lands after the marks set by earlier increments, and wins
       // over a set at the same edge

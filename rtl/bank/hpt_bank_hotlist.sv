@@ -11,9 +11,9 @@ module hpt_bank_hotlist #(
   input  logic [1:0]  result_marker,
   input  logic        result_hit,
   input  logic        result_wrap,
+  input  logic [9:0]  result_owner,
   input  logic        result_old_valid,
-  input  logic [9:0]  result_old_slot,
-  input  logic [9:0]  result_slot,
+  input  logic [1:0]  result_way,
   input  logic [24:0] result_key,
   input  logic [4:0]  result_score,
   input  logic        offer_valid,
@@ -25,14 +25,17 @@ module hpt_bank_hotlist #(
   output logic        list_last
 );
 
+  // A page-table entry is named by its set (the low key bits) and way, so a
+  // list entry keeps its way to be removed when that entry is invalidated
+  // or replaced.
   typedef struct packed {
     logic        access;
     logic        resample;
     logic        hit;
     logic        wrap;
+    logic [9:0]  owner;
     logic        old_valid;
-    logic [9:0]  old_slot;
-    logic [9:0]  slot;
+    logic [1:0]  way;
     logic [24:0] key;
     logic [4:0]  score;
   } pending_t;
@@ -42,17 +45,14 @@ module hpt_bank_hotlist #(
     logic        sent;
     logic [7:0]  score;
     logic [24:0] key;
-    logic [9:0]  slot;
+    logic [1:0]  way;
   } entry_t;
 
   // Hold each lookup result until its bin is known. Results arrive at most
   // every second cycle and wait a fixed six cycles, so four places suffice.
-  pending_t pending [4];
+  pending_t   pending [4];
   logic [1:0] write_index;
   logic [1:0] read_index;
-  pending_t   head;
-
-  assign head = pending[read_index];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -67,9 +67,9 @@ module hpt_bank_hotlist #(
           resample:  result_marker == 2'd3,
           hit:       result_hit,
           wrap:      result_wrap,
+          owner:     result_owner,
           old_valid: result_old_valid,
-          old_slot:  result_old_slot,
-          slot:      result_slot,
+          way:       result_way,
           key:       result_key,
           score:     result_score
         };
@@ -77,6 +77,29 @@ module hpt_bank_hotlist #(
       end
       if (offer_valid)
         read_index <= read_index + 2'd1;
+    end
+  end
+
+  // The update of one access: the wrap removal in a first cycle, the move
+  // or insertion of the offered page in a second
+  pending_t op;
+  logic [2:0] op_bin;
+  logic       first_cycle;
+  logic       second_cycle;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      op           <= '0;
+      op_bin       <= '0;
+      first_cycle  <= 1'b0;
+      second_cycle <= 1'b0;
+    end else begin
+      if (offer_valid) begin
+        op     <= pending[read_index];
+        op_bin <= offer_score;
+      end
+      first_cycle  <= offer_valid;
+      second_cycle <= first_cycle && op.access;
     end
   end
 
@@ -107,85 +130,77 @@ module hpt_bank_hotlist #(
     end
   end
 
-  // Remove the entries of the wrapped slot and of the old slot, then insert
-  // the offered page in order
-  entry_t           current [DEPTH];
+  // Match the list against the entry that leaves or changes
+  entry_t           current [DEPTH + 1];
   logic [DEPTH-1:0] removed;
-  logic [DEPTH-1:0] once;
-  logic [DEPTH-1:0] twice;
-  entry_t           kept [DEPTH];
-  logic [DEPTH-1:0] kept_before;
+  logic [DEPTH-1:0] behind;
+  logic [DEPTH:0]   better;
   logic             present;
   logic             inherited;
   entry_t           offered;
   logic             admit;
-  entry_t           entry_next [DEPTH];
-  logic             update;
-
-  assign update = offer_valid && head.access;
+  logic [9:0]       target;
 
   always_comb begin
+    target = first_cycle ? op.owner : {op.key[7:0], op.way};
+    for (int i = 0; i < DEPTH; i++) begin
+      current[i]      = entry[i];
+      current[i].sent = entry[i].sent || pick[i];
+      removed[i]      = entry[i].valid && {entry[i].key[7:0], entry[i].way} == target &&
+                        ((first_cycle && op.wrap) || (second_cycle && op.old_valid));
+    end
+    current[DEPTH] = '0;
+
     present   = 1'b0;
     inherited = 1'b0;
+    begin
+      logic seen;
+      seen = 1'b0;
+      for (int i = 0; i < DEPTH; i++) begin
+        seen      = seen || removed[i];
+        behind[i] = seen;
+      end
+    end
     for (int i = 0; i < DEPTH; i++) begin
-      current[i]       = entry[i];
-      current[i].valid = entry[i].valid && !(offer_valid && head.resample);
-      current[i].sent  = entry[i].sent || pick[i];
-      removed[i]       = update && current[i].valid &&
-                         ((head.wrap && entry[i].slot == head.slot) ||
-                          (head.old_valid && entry[i].slot == head.old_slot));
-      if (update && current[i].valid && head.hit && entry[i].slot == head.old_slot) begin
-        present   = 1'b1;
+      if (removed[i]) begin
+        present   = op.hit;
         inherited = current[i].sent;
       end
     end
 
-    // Close up to two gaps
-    begin
-      logic seen_one;
-      logic seen_two;
-      seen_one = 1'b0;
-      seen_two = 1'b0;
-      for (int i = 0; i < DEPTH; i++) begin
-        seen_two = seen_two || (seen_one && removed[i]);
-        seen_one = seen_one || removed[i];
-        once[i]  = seen_one;
-        twice[i] = seen_two;
-      end
-    end
-    for (int i = 0; i < DEPTH; i++) begin
-      logic two;
-      logic one;
-      two = (i + 1 < DEPTH) ? (twice[i] || (once[i] && removed[i+1])) : twice[i];
-      one = once[i];
-      if (two)
-        kept[i] = (i + 2 < DEPTH) ? current[i+2] : '0;
-      else if (one)
-        kept[i] = (i + 1 < DEPTH) ? current[i+1] : '0;
-      else
-        kept[i] = current[i];
-    end
-
     offered.valid = 1'b1;
     offered.sent  = streaming && (present ? inherited : 1'b1);
-    offered.score = {head.score, offer_score};
-    offered.key   = head.key;
-    offered.slot  = head.slot;
+    offered.score = {op.score, op_bin};
+    offered.key   = op.key;
+    offered.way   = op.way;
 
-    // The offered page goes before every entry that it beats
     for (int i = 0; i < DEPTH; i++)
-      kept_before[i] = kept[i].valid &&
-                       (kept[i].score > offered.score ||
-                        (kept[i].score == offered.score && kept[i].key < offered.key));
-    admit = update && (!kept[DEPTH-1].valid || offered.score > kept[DEPTH-1].score);
+      better[i] = entry[i].valid && !removed[i] &&
+                  (entry[i].score > offered.score ||
+                   (entry[i].score == offered.score && entry[i].key < offered.key));
+    better[DEPTH] = 1'b0;
 
+    admit = second_cycle &&
+            (behind[DEPTH-1] || !entry[DEPTH-1].valid || offered.score > entry[DEPTH-1].score);
+  end
+
+  // Close the gap of a removed entry and open one for the offered page
+  entry_t entry_next [DEPTH];
+
+  always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (!admit || kept_before[i])
-        entry_next[i] = kept[i];
-      else if (i == 0 || kept_before[i-1])
+      logic from_below;
+      logic ahead;
+      from_below = behind[i];
+      ahead      = from_below ? better[i+1] : better[i];
+      if (!admit || ahead)
+        entry_next[i] = from_below ? current[i+1] : current[i];
+      else if (i == 0 || (behind[i-1] ? better[i] : better[i-1]))
         entry_next[i] = offered;
       else
-        entry_next[i] = kept[i-1];
+        entry_next[i] = behind[i-1] ? current[i] : current[i-1];
+      if (first_cycle && op.resample)
+        entry_next[i].valid = 1'b0;
       if (start)
         entry_next[i].sent = 1'b0;
     end
@@ -195,7 +210,7 @@ module hpt_bank_hotlist #(
   logic list_enable;
   logic list_clk;
 
-  assign list_enable = rst || offer_valid || streaming || start;
+  assign list_enable = rst || first_cycle || second_cycle || streaming || start;
 
   hpt_clock_gate u_gate (
     .clk         (clk),

@@ -17,7 +17,9 @@ module hpt_bank_lookup (
   output logic        result_count,
   output logic        result_hit,
   output logic        result_wrap,
+  output logic [9:0]  result_owner,
   output logic        result_old_valid,
+  output logic [1:0]  result_way,
   output logic [9:0]  result_old_slot,
   output logic [9:0]  result_slot,
   output logic [24:0] result_key,
@@ -345,7 +347,9 @@ module hpt_bank_lookup (
       result_count     <= 1'b0;
       result_hit       <= 1'b0;
       result_wrap      <= 1'b0;
+      result_owner     <= '0;
       result_old_valid <= 1'b0;
+      result_way       <= '0;
       result_old_slot  <= '0;
       result_slot      <= '0;
       result_key       <= '0;
@@ -357,7 +361,9 @@ module hpt_bank_lookup (
       result_count     <= second_count;
       result_hit       <= hit;
       result_wrap      <= second_wrap;
+      result_owner     <= second_owner;
       result_old_valid <= old_valid;
+      result_way       <= chosen_index;
       result_old_slot  <= old_slot;
       result_slot      <= second_slot;
       result_key       <= second_key;
