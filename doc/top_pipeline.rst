@@ -252,10 +252,10 @@ Resets
 
 Each clock has one registered reset, and every other register takes a
 synchronous reset from it. Every clock gate's enable includes that
-registered reset, so gated registers are cleared too. The access port registers, ``hot_valid`` and the
-three ready outputs also take the reset pins themselves, so that they are
-low in the first cycle of a reset and an access in the first cycle after a
-reset is captured.
+registered reset, so gated registers are cleared too. The access port
+registers and ``hot_valid`` also take ``rst_core_n`` itself, and the three
+ready outputs take both reset pins, so that they are low in the first cycle
+of a reset and an access in the first cycle after a core reset is captured.
 
 .. list-table::
    :header-rows: 1
@@ -265,14 +265,17 @@ reset is captured.
      - Effect
    * - ``rst_core_n``
      - 4 ``clk_core`` cycles
-     - Clears the core registers and both ends of every toggle. The
-       registered copy stays high until a ``clk_axil`` edge has sampled it.
+     - Clears the core registers, both ends of every toggle and the close
+       bit of ``EPOCH``. The registered copy stays high until a ``clk_axil``
+       edge has sampled it.
    * - ``rst_axil_n``
      - 2 ``clk_axil`` cycles
      - Clears the register slave and both ends of every toggle, aborts the
        curve engine and drops a marker or configuration request that has not
        yet left the command register. The configuration write of ``SCALE``
-       is sent again afterwards.
+       is sent again afterwards. The access streams and the hot-page port
+       go on. If the pin is last low at the even edge a, the ready outputs
+       rise at a + 2.
 
 The bank reset pin is driven through four registers from ``rst_core_n``
 (the registered core reset and three more). Each bank registers the pin once

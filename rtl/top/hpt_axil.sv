@@ -106,8 +106,6 @@ module hpt_axil
       write_state   <= W_IDLE;
       address_taken <= 1'b0;
       data_taken    <= 1'b0;
-      axil_awready  <= 1'b0;
-      axil_wready   <= 1'b0;
       axil_bvalid   <= 1'b0;
       axil_bresp    <= RESP_OKAY;
       write_addr    <= '0;
@@ -121,8 +119,6 @@ module hpt_axil
       write_state   <= write_state_next;
       address_taken <= address_taken_next;
       data_taken    <= data_taken_next;
-      axil_awready  <= port_up && write_state_next == W_IDLE && !address_taken_next;
-      axil_wready   <= port_up && write_state_next == W_IDLE && !data_taken_next;
 
       if (address_handshake)
         write_addr <= axil_awaddr[9:2];
@@ -132,12 +128,15 @@ module hpt_axil
         write_fail <= core_reset;
 
       // Perform the write on the clk_axil edge after the handshake
+      if (core_reset)
+        epoch_closed <= 1'b0;
+
       if (write_state == W_PERFORM) begin
         case (write_addr)
           ADDR_THRESHOLD: threshold <= write_data[16:0];
           ADDR_SCALE:     scale     <= write_data[15:0];
           ADDR_EPOCH: begin
-            if (write_data[1:0] != MARK_NONE)
+            if (write_data[1:0] != MARK_NONE && !write_fail && !core_reset)
               epoch_closed <= (write_data[1:0] == 2'd1);
           end
           default: ;
@@ -201,7 +200,6 @@ module hpt_axil
   always_ff @(posedge clk_axil) begin
     if (axil_reset) begin
       read_state   <= R_IDLE;
-      axil_arready <= 1'b0;
       axil_rvalid  <= 1'b0;
       axil_rdata   <= '0;
       axil_rresp   <= RESP_OKAY;
@@ -210,7 +208,6 @@ module hpt_axil
       read_high    <= '0;
     end else begin
       read_state   <= read_state_next;
-      axil_arready <= port_up && read_state_next == R_IDLE;
 
       if (read_handshake) begin
         read_addr <= axil_araddr[9:2];
@@ -234,6 +231,21 @@ module hpt_axil
 
       if (read_state == R_RESP && axil_rready)
         axil_rvalid <= 1'b0;
+    end
+  end
+
+  // Ready outputs. They follow the reset pins rather than the registered
+  // reset, so they drop in the first cycle of a reset and rise on the first
+  // clk_axil edge after a register reset, when the channels are idle.
+  always_ff @(posedge clk_axil) begin
+    if (axil_reset) begin
+      axil_awready <= port_up;
+      axil_wready  <= port_up;
+      axil_arready <= port_up;
+    end else begin
+      axil_awready <= port_up && write_state_next == W_IDLE && !address_taken_next;
+      axil_wready  <= port_up && write_state_next == W_IDLE && !data_taken_next;
+      axil_arready <= port_up && read_state_next == R_IDLE;
     end
   end
 

@@ -7,7 +7,6 @@ module hpt_ingest
   input  logic        core_reset,
   input  logic        scan_en,
   input  logic        rst_core_n,
-  input  logic        rst_axil_n,
 
   input  logic        acc0_valid,
   input  logic [27:0] acc0_page,
@@ -54,12 +53,12 @@ module hpt_ingest
   logic        select_clk0;
   logic        select_clk1;
 
-  // E0: port registers. They take the reset pins themselves instead of the
-  // registered reset, so that an access in the first cycle after a reset is
-  // captured.
+  // E0: port registers. They take the reset pin itself instead of the
+  // registered reset, so that an access in the first cycle after a core
+  // reset is captured.
   always_ff @(posedge clk_core) begin
-    port_valid0 <= acc0_valid && rst_core_n && rst_axil_n;
-    port_valid1 <= acc1_valid && rst_core_n && rst_axil_n;
+    port_valid0 <= acc0_valid && rst_core_n;
+    port_valid1 <= acc1_valid && rst_core_n;
     if (!rst_core_n) begin
       port_page0  <= '0;
       port_page1  <= '0;

@@ -5,7 +5,6 @@ module hpt_push (
   input  logic              core_reset,
   input  logic              scan_en,
   input  logic              rst_core_n,
-  input  logic              rst_axil_n,
 
   // Candidate list of the finished round
   input  logic              walk_start,
@@ -210,7 +209,7 @@ module hpt_push (
   end
 
   // Hot-page port. The outputs hold while hot_valid waits for hot_ready,
-  // and hot_valid drops while either reset pin is low.
+  // and hot_valid drops in the first cycle of a core reset.
   assign load       = push_valid && !offer;
   assign offer_next = (offer && !(hot_valid && hot_ready)) || load;
 
@@ -220,7 +219,7 @@ module hpt_push (
       hot_valid <= 1'b0;
     end else begin
       offer     <= offer_next;
-      hot_valid <= offer_next && rst_core_n && rst_axil_n;
+      hot_valid <= offer_next && rst_core_n;
     end
   end
 
