@@ -507,7 +507,11 @@ order is free. Reads after the response of a close marker are exact.
 
 A core reset during a curve, counter or epoch transfer ends that transfer
 with SLVERR as soon as the register slave has seen the reset, and no later
-than the response time above. A register reset during any transfer ends it
+than the response time above. A marker that was already placed before the
+core reset is cleared with the banks, and one placed before a register reset
+takes effect although its write gets no response. A core reset also drops a
+waiting hot-page offer: ``hot_valid`` falls in the first cycle of the reset
+without a handshake, and the merge starts again from an empty push record. A register reset during any transfer ends it
 without a response; the core side discards its result, and the next request
 after the reset is answered normally.
 
@@ -528,8 +532,10 @@ numbered 0 to 7 from west to east; 0 to 3 stand west of the center column and
    * - ``clk_core``, ``rst_core_n``
      - in
      - 1
-     - Clock and reset, as at the top. The top delays the reset by the same
-       number of registers as the access path.
+     - Clock and reset. The top drives the bank's reset through four
+       registers from ``rst_core_n``, and the bank registers it once more,
+       so the reset reaches the bank's input registers through five
+       registers, as an access does from the port (E0 to E4).
    * - ``acc_valid``
      - in
      - 2
@@ -586,8 +592,11 @@ numbered 0 to 7 from west to east; 0 to 3 stand west of the center column and
      - 1, 4, 4
      - Four scan chains.
 
-The resample marker's ``SCALE`` reaches the bank as a configuration write,
-which the top sends ahead of the marker. The bank stages it and loads it when
-the marker is issued. A bin read gets the register file's read port before a
+The bank keeps a staged copy of ``SCALE``, which the top refreshes with a
+configuration write after every write to the ``SCALE`` register and after
+either reset. A marker placed two edges after its handshake would reach the
+nearest banks before a configuration write sent with it, so the copy is kept
+standing instead. The bank loads the staged copy when it issues a resample
+marker. A bin read gets the register file's read port before a
 bin increment, which then waits a cycle. A list request that arrives during a
 stream is ignored.
