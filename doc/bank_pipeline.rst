@@ -56,7 +56,8 @@ Edges of an access
      - Input register (E5)
      - Port capture
    * - I
-     - Issue register, slot X, close state
+     - Issue register, slot X, close state, ``ACCESSES`` and ``WRITES``
+       one edge later
      - Queue head or arriving entry chosen, drop rule applied
    * - I + 1 = R
      - Page-table SRAM address, stage 1 register, ``evt_lookup``
@@ -66,22 +67,24 @@ Edges of an access
      - Row from the SRAM or the write-back register, tag compare, age
        order, valid bits of the set, wrap probe and owner mask
    * - R + 2
-     - Valid bits, write-back register, slot-map row buffer, ``COLD``,
-       result register
+     - Valid bits, write-back register, slot-map row buffer, result
+       register
      - Hit, way choice, new row, old slot (hit or victim)
    * - R + 3
-     - Leaves and tree counters, running prefix and total, query register;
-       page-table write (R + 4 when R + 3 is a read)
-     - Tree update, prefix at X, query base
+     - Leaves and tree counters, running prefix and total, query register,
+       ``COLD``, hot-list buffer; page-table write (R + 4 when R + 3 is a
+       read)
+     - Tree update, prefix at X
    * - R + 4
-     - Query terms
-     - One counter per level selected by the hit's old slot Y
+     - Group leaves below Y and the five upper terms, query base
+     - Leaves of Y's group of 32 slots and one counter per level 5 to 9
+       selected by the hit's old slot Y
    * - R + 5
-     - Prefix sum
-     - Sum of the ten terms
+     - Leaf count and term sum
+     - Population count of 32 leaves, sum of five terms
    * - R + 6
-     - Distance d
-     - Query base minus prefix sum
+     - Distance d, active ``SCALE`` for a resample entry
+     - Query base minus both counts
    * - R + 7
      - Partial products
      - d times the low six and the high five mantissa bits
@@ -93,14 +96,16 @@ Edges of an access
      - Leading one, bin index, out-of-range test, hot score
    * - R + 10
      - Register-file read address (R + 11 when a bin read has the port),
-       hot list
-     - List removal and insertion
+       hot-list operation register
+     - Oldest buffered lookup result taken with its hot score
    * - R + 11
-     - Fetch register: new low half, carry, old high half
-     - Bypass or marked data, low half plus one
+     - Fetch register (new low half, carry, old high half), hot list after
+       the wrap removal
+     - Selected copy of the bin plus one in the low half, removal of the
+       wrapped page
    * - R + 12
-     - Register-file write, written-bin mark
-     - High half plus carry
+     - Register-file write and written-bin mark, hot list after the offer
+     - High half plus carry, move or insertion of the offered page
 
 The last bin write of an access is at I + 13, or I + 14 after a bin read has
 taken the read port, which is within the 20 cycles that the ``EPOCH`` response
@@ -153,17 +158,21 @@ for a whole lap, so the stale rows that the SRAM returns are never used.
 Counter tree and prefix query
 -----------------------------
 
-There is one leaf per slot. For each level k from 1 to 9 the tree keeps only
-the left children: a counter of k + 1 bits for each block of 2^k slots that
-starts at a multiple of 2^(k+1). The prefix count P(Y) of the leaves below Y
-is the sum, over the set bits k of Y, of the level-k counter below Y (level
-0 is the leaf just below an odd Y).
+There is one leaf per slot, set while the slot holds the latest access of a
+tracked page. The leaves stand in 32 groups of 32 slots. Above the groups,
+the tree keeps one counter for each left child of levels 5 to 9, a counter
+of k + 1 bits for each block of 2^k slots that starts at a multiple of
+2^(k+1). These are the only nodes that a prefix count reads. Below level 5,
+the query counts the leaves of one group directly, which takes far fewer
+cells than a counter per node. The prefix count P(Y) of the set leaves below
+Y is the count of the leaves of Y's group below Y, plus the level-k counter
+below Y for every set bit k of Y from 5 to 9.
 
 At R + 3 an access sets leaf X and clears its old slot, and every counter
 above either slot moves by one. When the wrap invalidated the owner of X,
-leaf X stays set and its counters do not move. Each group of 32 slots, with
-its leaves and counters of levels 1 to 4, has its own clock gate, and levels
-5 to 9 share one.
+leaf X stays set and its counters do not move. Each group of leaves has its
+own clock gate, enabled when X or the old slot falls in it, and the counters
+share one gate, enabled for every entry.
 
 The running prefix is the number of set leaves below X, and the total is the
 number of set leaves. Both are updated at R + 3 for the state after the
@@ -175,7 +184,7 @@ distance of a hit is
 
 The query reads the tree in the cycle after R + 3, before the next access
 can change it at its own R + 3, so no correction is needed after the
-update. The sum of the ten terms and the subtraction are each one stage.
+update. The counting and the subtraction take one stage each.
 
 Scaling and bins
 ----------------
@@ -184,42 +193,55 @@ The product d times the mantissa is formed in two stages. The bin follows
 from the leading one of the product, the bit below it and the exponent, with
 no shifter. The access that carries a resample marker uses the new ``SCALE``.
 It is copied from the staged value at the issue of the marker and becomes the
-active value when the marker reaches the multiplier.
+active value at R + 6, as that entry enters the multiplier.
 
 A bin read command drives the register-file read address at once, so the
-data is on ``rsp_data`` two edges after the command was captured. An
-increment that meets a bin read waits one cycle. An unmarked bin reads as
-zero. The fetch stage takes, in this order of priority: zero when its own
-entry opens the epoch, the result of the increment one stage ahead when it
-is for the same bin, zero when that increment opened the epoch, the value
-written at the edge of the read when it is for the same bin, and the
-register-file data when the bin is marked. The marks are set with the write,
-and an opening marker clears them one edge after its own read slot, after
-every mark of the increments ahead of it.
+data is on ``rsp_data`` two edges after the command was captured. The mark
+of the bin is sampled at the same edge as the read. An increment that meets a
+bin read waits one cycle, so increments can follow each other by one cycle.
+An unmarked bin reads as zero.
+
+The fetch stage adds one to the newest copy of its bin. Which copy is chosen
+at the read edge, in this order: zero when its own entry opens the epoch,
+the result of the increment one stage ahead when it is for the same bin,
+zero when that increment opened the epoch, the value written at the read
+edge when it is for the same bin, the register-file data when the bin is
+marked, and zero otherwise. The marks are set with the write. An opening
+marker clears them at the end of its own fetch cycle, after every mark of
+the increments ahead of it, and a mark set at the same edge is cleared too.
 
 Markers
 -------
 
 A marker is applied where it meets each state, in order with the accesses.
-The close state, ``ACCESSES`` and ``WRITES`` act at the issue. Each access
-carries the close state of its issue to decide whether it counts. ``COLD``
-clears at R + 2, the valid bits at R + 2, the tree, running prefix and total
-at R + 3, ``OUT_OF_RANGE`` at R + 9, the hot list at R + 10, and the marks at
-R + 11. The slot counter restarts at 0 at the issue. A marker alone takes an
+The close state, ``ACCESSES`` and ``WRITES`` act at the issue, and each
+access carries the close state of its issue to decide whether it counts.
+A resample clears the valid bits at R + 2, the tree, running prefix and total
+at R + 3, and the hot list at R + 11. An opening marker clears ``COLD`` at
+R + 3, ``OUT_OF_RANGE`` at R + 9 and the marks at R + 11 (R + 12 after a
+slip). The slot counter restarts at 0 at the issue. A marker alone takes an
 issue slot and performs no lookup.
 
 Hot list
 --------
 
-The list keeps each page's last slot. A small buffer holds each lookup result
-(key, reuse score, slot, wrap, old slot) from R + 3 until its bin is known,
+A list entry keeps the page's key, its hot score and the way of its
+page-table entry. The set is the low eight key bits, so set and way name the
+entry whose invalidation or replacement removes the page from the list. This
+gives the same list as keeping the last slot, with 8 bits less an entry.
+
+A buffer of four places holds each lookup result (key, way, reuse score,
+wrap owner, whether the way held a page) from R + 3 until its bin is known,
 because removals and offers must be applied in access order. At R + 10 the
-list removes the entries whose slot is X (after a wrap) and whose slot is the
-old slot (the hit page or the victim), closes up, and inserts the offered
-page at its place when there is room or when its score beats the last entry.
-A hit page that was in the list keeps its sent flag. A new page gets the sent
-flag while a stream runs.
+oldest result is taken with its hot score. The cycle to R + 11 removes the
+wrapped owner and closes the gap. The cycle to R + 12 removes the page that
+the access replaced or hit, and places the offered page after every entry
+that beats it, in one move: entries between the two places shift by one.
+A page that is not in the list is added when there is room or when its score
+is higher than the last entry's. A hit page that was in the list keeps its
+sent flag, and any other page gets the sent flag while a stream runs.
 
 A list request starts a stream in the next cycle and clears every sent flag.
 Each following cycle sends the best unsent entry and marks it. When no entry
-is left, a beat with ``list_last`` high ends the stream.
+is left, a beat with ``list_last`` high ends the stream. The list registers
+are clocked only during an update, a stream or a reset.

@@ -221,8 +221,6 @@ module hpt_bank_lookup (
         new_row[WAY*w +: WAY] = {second_key[24:8], second_slot, new_score};
   end
 
-  assign cold_clear = second_valid && second_marker[1];
-  assign cold_inc   = second_access && !hit && second_count;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -354,6 +352,8 @@ module hpt_bank_lookup (
       result_slot      <= '0;
       result_key       <= '0;
       result_score     <= '0;
+      cold_clear       <= 1'b0;
+      cold_inc         <= 1'b0;
     end else begin
       result_valid     <= second_valid;
       result_access    <= second_access;
@@ -368,6 +368,8 @@ module hpt_bank_lookup (
       result_slot      <= second_slot;
       result_key       <= second_key;
       result_score     <= new_score;
+      cold_clear       <= second_valid && second_marker[1];
+      cold_inc         <= second_access && !hit && second_count;
     end
   end
 

@@ -80,11 +80,11 @@ module hpt_bank_queue (
   // Shift the list by one on an issue
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      int j;
-      j = i + int'(take);
-      if (j < int'(count))
-        entry_next[i] = entry[j < DEPTH ? j : DEPTH - 1];
-      else if (j == int'(count) && first_keep)
+      logic [3:0] j;
+      j = 4'(i) + 4'(take);
+      if (j < count)
+        entry_next[i] = (take && i + 1 < DEPTH) ? entry[(i + 1) % DEPTH] : entry[i];
+      else if (j == count && first_keep)
         entry_next[i] = first;
       else
         entry_next[i] = second;

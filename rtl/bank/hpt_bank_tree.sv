@@ -40,9 +40,6 @@ module hpt_bank_tree (
 
   assign clear_all = result_valid && result_marker == 2'd3;
 
-  // The resample entry's SCALE becomes active as it enters the multiplier
-  assign scale_load = count_valid && count_marker == 2'd3;
-
   // Gate each group of leaves on its updates, and the counters on any entry
   always_comb begin
     for (int g = 0; g < GROUPS; g++)
@@ -217,6 +214,9 @@ module hpt_bank_tree (
                      11'(terms_held[20:13]) + 11'(terms_held[29:21]) +
                      11'(terms_held[39:30]);
   end
+
+  // The resample entry's SCALE becomes active as it enters the multiplier
+  assign scale_load = count_valid && count_marker == 2'd3;
 
   always_ff @(posedge clk) begin
     if (rst) begin
