@@ -108,7 +108,7 @@ class Case:
             if edge % 2 == 0:
                 self.model.reset_registers()
         self.model.edge(edge, [(lane is not None, lane[0] if lane else 0, lane[1] if lane else 0)
-                               for lane in lanes], self.core_low or self.axil_low)
+                               for lane in lanes], self.core_low)
         self._drain_lookups()
         self.k += 1
 
@@ -160,7 +160,7 @@ class Case:
         self.reset_pins(True, True)
         self.idle(8)
         self.reset_pins(False, False)
-        self.idle(4)
+        self.idle(16)
         self.evt(True)
         self.hot_ready(1)
         if probe:
@@ -168,6 +168,7 @@ class Case:
 
     def core_reset(self, length=4, with_axil=False, access=None):
         """Reset the core domain, and give an access in the first cycle after it"""
+        self.wait_channels()
         self.evt(False)
         self.reset_pins(True, with_axil)
         self.idle(length - 1)
@@ -177,7 +178,18 @@ class Case:
             self.cycle(access)
         self.idle(5)
         self.evt(True)
+        self.after_core_reset(release)
         return release
+
+    def after_core_reset(self, release):
+        # the ready outputs may rise at the first even edge from release + 5 on
+        ready = release + 5 + (release + 5) % 2
+        for channel in self.free:
+            self.free[channel] = max(self.free[channel], ready + 1)
+
+    def after_register_reset(self, last_low):
+        for channel in self.free:
+            self.free[channel] = max(self.free[channel], last_low + 3)
 
     # Register transfers
     def _handshake_edge(self, order):
@@ -331,7 +343,7 @@ class Case:
         self.emit(word(OP_QUIET, quiet))
         self.idle(quiet)
 
-    def check_push(self, exact_last=False, once=False, set_exact=False, exempt=(), never=()):
+    def check_push(self, exact_last=False, once=False, set_exact=False, exempt=(), never=(), with_top=True):
         """Compare the pushes with the model's top 32 after the merge has settled"""
         tops = {depth: [(page, score, h) for page, score, h in self.model.top32(depth) if score > 0]
                 for depth in DEPTHS}
@@ -339,7 +351,7 @@ class Case:
         if not same:
             assert self.depth_probe, "%s: pushes depend on the list depth and no probe ran" % self.name
         entries = []
-        for depth in ([0] if same else DEPTHS):
+        for depth in ([0] if same else DEPTHS) if with_top else []:
             for page, score, h in tops[DEPTHS[0] if same else depth]:
                 flags = 0
                 if page not in exempt:

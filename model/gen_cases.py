@@ -135,12 +135,13 @@ def workload():
         case.note("peak rate in banks %s" % ",".join(str(b) for b in group))
         start = case.k + 1
         phase = 700
-        for c in range(phase):
-            case.cycle(access(group[c % 2]), access(group[2 + c % 2]))
+        # the window opens once the bank runs at its peak rate
         for bank in group:
             if bank not in measured:
                 measured.add(bank)
                 case.rate(bank, start + 10 + 20, start + phase + 10)
+        for c in range(phase):
+            case.cycle(access(group[c % 2]), access(group[2 + c % 2]))
         case.check_evt()
 
     case.note("overload of bank 5 from both lanes")
@@ -294,18 +295,15 @@ def reset_core():
     case.read(ADDR_SCALE)
     check_state(case)
 
-    case.note("register reset alone leaves the banks, ignores accesses while in reset")
+    case.note("register reset alone under traffic leaves the banks and the accesses")
     case.write(ADDR_THRESHOLD, 30000)
     traffic(case, 300, mixed)
-    case.idle(6)
-    case.reset_pins(False, True)
     if case.k % 2:
-        case.idle(1)
-    case.idle(8)
-    traffic(case, 8, mixed)
-    case.idle(8)
+        case.cycle(*mixed())
+    case.reset_pins(False, True)
+    traffic(case, 24, mixed)
     case.reset_pins(False, False)
-    case.idle(6)
+    case.after_register_reset(case.k)
     traffic(case, 300, mixed)
     case.read(ADDR_THRESHOLD)
     check_state(case)
@@ -385,6 +383,10 @@ def handshake():
                 case.reset_pins(core, not core)
                 case.idle(4)
                 case.reset_pins(False, False)
+                if core:
+                    case.after_core_reset(case.k + 1)
+                else:
+                    case.after_register_reset(case.k - case.k % 2)
                 # a request on each channel in the first cycle after release
                 case.read(ADDR_CURVE + 4 * 20, handshake=False, wait=False)
                 case.write(ADDR_THRESHOLD, rng.randrange(1, 65536), handshake=False, wait=False)
@@ -409,6 +411,7 @@ def handshake():
     case.reset_pins(True, True)
     case.idle(4)
     case.reset_pins(False, False)
+    case.after_core_reset(case.k + 1)
     case.read(ADDR_CURVE, handshake=False, wait=False)
     case.idle(40)
     case.evt(True)
@@ -528,7 +531,11 @@ def poll():
     case.cycle((p_page, 0))
     case.idle(1)
     case.cycle((p_page, 0))
-    case.idle(400)
+    case.settle()
+    case.check_push(set_exact=True)
+
+    # The 31 pages above the last place are pushed already, and must never be pushed again
+    case.clear_push()
     fresh = 0
     for _ in range(140):
         for _ in range(4):
@@ -540,8 +547,8 @@ def poll():
         case.cycle((p_page, 0))
         case.idle(rng.randrange(1, 40))
     case.settle()
-    p_number = (p_page >> 12) & ((1 << 28) - 1)
-    case.check_push(once=True, set_exact=True, exempt=(p_number,))
+    fixed = [(a >> 12) & ((1 << 28) - 1) for a in stable + [z_page]]
+    case.check_push(never=fixed, with_top=False)
     check_state(case)
     case.finish()
     return case

@@ -301,6 +301,7 @@ class Tracker:
         self.read_hi = 0
 
     def reset_core(self):
+        self.closed = 0
         self.active_threshold = THRESHOLD_RESET
         self.banks = [Bank(b, self.depths) for b in range(BANKS)]
         self.arrivals = {}
