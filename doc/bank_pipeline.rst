@@ -243,5 +243,10 @@ sent flag, and any other page gets the sent flag while a stream runs.
 
 A list request starts a stream in the next cycle and clears every sent flag.
 Each following cycle sends the best unsent entry and marks it. When no entry
-is left, a beat with ``list_last`` high ends the stream. The list registers
-are clocked only during an update, a stream or a reset.
+is left, a beat with ``list_last`` high ends the stream.
+
+Every list entry has its own clock gate, enabled only when the entry takes
+the value from below, from above or from the offer, so the entry needs no
+hold path. The sent flags change with every pick and share one gate, open
+during an update, a stream or a reset. Each place of the result buffer is
+gated on its write.

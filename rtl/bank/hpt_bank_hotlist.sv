@@ -53,28 +53,46 @@ module hpt_bank_hotlist #(
   pending_t   pending [4];
   logic [1:0] write_index;
   logic [1:0] read_index;
+  pending_t   arriving;
+
+  assign arriving = '{
+    access:    result_access,
+    resample:  result_marker == 2'd3,
+    hit:       result_hit,
+    wrap:      result_wrap,
+    owner:     result_owner,
+    old_valid: result_old_valid,
+    way:       result_way,
+    key:       result_key,
+    score:     result_score
+  };
+
+  // Clock each place only when it is written
+  for (genvar i = 0; i < 4; i++) begin : place
+    logic place_clk;
+
+    hpt_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rst || (result_valid && write_index == 2'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (place_clk)
+    );
+
+    pending_t held;
+
+    always_ff @(posedge place_clk)
+      held <= rst ? '0 : arriving;
+
+    assign pending[i] = held;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int i = 0; i < 4; i++)
-        pending[i] <= '0;
       write_index <= '0;
       read_index  <= '0;
     end else begin
-      if (result_valid) begin
-        pending[write_index] <= '{
-          access:    result_access,
-          resample:  result_marker == 2'd3,
-          hit:       result_hit,
-          wrap:      result_wrap,
-          owner:     result_owner,
-          old_valid: result_old_valid,
-          way:       result_way,
-          key:       result_key,
-          score:     result_score
-        };
+      if (result_valid)
         write_index <= write_index + 2'd1;
-      end
       if (offer_valid)
         read_index <= read_index + 2'd1;
     end
@@ -184,29 +202,92 @@ module hpt_bank_hotlist #(
             (behind[DEPTH-1] || !entry[DEPTH-1].valid || offered.score > entry[DEPTH-1].score);
   end
 
-  // Close the gap of a removed entry and open one for the offered page
-  entry_t entry_next [DEPTH];
+  // Close the gap of a removed entry and open one for the offered page.
+  // Each entry has its own clock gate, so an entry that keeps its place is
+  // not clocked and its next value comes from below, from above or from
+  // the offer.
+  logic [DEPTH-1:0] take_below;
+  logic [DEPTH-1:0] take_offer;
+  logic [DEPTH-1:0] take_above;
+  logic [DEPTH-1:0] sent_next;
+  logic [DEPTH-1:0] sent_flags;
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      logic from_below;
       logic ahead;
-      from_below = behind[i];
-      ahead      = from_below ? better[i+1] : better[i];
-      if (!admit || ahead)
-        entry_next[i] = from_below ? current[i+1] : current[i];
-      else if (i == 0 || (behind[i-1] ? better[i] : better[i-1]))
-        entry_next[i] = offered;
+      logic first_behind;
+      ahead        = behind[i] ? better[i+1] : better[i];
+      first_behind = i == 0 || (behind[i-1] ? better[i] : better[i-1]);
+      take_below[i] = behind[i] && (!admit || ahead);
+      take_offer[i] = admit && !ahead && first_behind;
+      take_above[i] = admit && !ahead && !first_behind && !(i > 0 && behind[i-1]);
+
+      if (take_below[i])
+        sent_next[i] = current[i+1].sent;
+      else if (take_offer[i])
+        sent_next[i] = offered.sent;
+      else if (take_above[i])
+        sent_next[i] = i > 0 ? current[i-1].sent : 1'b0;
       else
-        entry_next[i] = behind[i-1] ? current[i] : current[i-1];
-      if (first_cycle && op.resample)
-        entry_next[i].valid = 1'b0;
+        sent_next[i] = current[i].sent;
       if (start)
-        entry_next[i].sent = 1'b0;
+        sent_next[i] = 1'b0;
     end
   end
 
-  // Clock the list only when it changes
+  for (genvar i = 0; i < DEPTH; i++) begin : slot
+    logic   entry_clk;
+    logic   entry_enable;
+    entry_t source;
+
+    assign entry_enable = rst || (first_cycle && op.resample) ||
+                          take_below[i] || take_offer[i] || take_above[i];
+
+    hpt_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_enable),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_comb begin
+      if (take_offer[i])
+        source = offered;
+      else if (take_above[i])
+        source = i > 0 ? current[(i + DEPTH - 1) % DEPTH] : '0;
+      else
+        source = current[i+1];
+    end
+
+    logic        held_valid;
+    logic [7:0]  held_score;
+    logic [24:0] held_key;
+    logic [1:0]  held_way;
+
+    always_ff @(posedge entry_clk) begin
+      if (rst) begin
+        held_valid <= 1'b0;
+        held_score <= '0;
+        held_key   <= '0;
+        held_way   <= '0;
+      end else begin
+        held_valid <= source.valid && !(first_cycle && op.resample);
+        held_score <= source.score;
+        held_key   <= source.key;
+        held_way   <= source.way;
+      end
+    end
+
+    assign entry[i] = '{
+      valid: held_valid,
+      sent:  sent_flags[i],
+      score: held_score,
+      key:   held_key,
+      way:   held_way
+    };
+  end
+
+  // Sent flags change with every pick, so they share the list's gate
   logic list_enable;
   logic list_clk;
 
@@ -219,10 +300,8 @@ module hpt_bank_hotlist #(
     .gated_clk   (list_clk)
   );
 
-  always_ff @(posedge list_clk) begin
-    for (int i = 0; i < DEPTH; i++)
-      entry[i] <= rst ? '0 : entry_next[i];
-  end
+  always_ff @(posedge list_clk)
+    sent_flags <= rst ? '0 : sent_next;
 
   always_ff @(posedge clk) begin
     if (rst) begin
