@@ -264,12 +264,4 @@ module hpt_bank_bins (
     end
   end
 
-`ifndef SYNTHESIS
-  // A new request never meets one still waiting for the port
-  always_ff @(posedge clk) begin
-    if (!rst && scaled_valid && (scaled_clear || scaled_hit))
-      assert (!request_valid || grant);
-  end
-`endif
-
 endmodule

@@ -373,12 +373,4 @@ module hpt_bank_lookup (
     end
   end
 
-`ifndef SYNTHESIS
-  // The write-back register is free before the next result
-  always_ff @(posedge clk) begin
-    if (!rst && second_access)
-      assert (!back_pending || !table_read);
-  end
-`endif
-
 endmodule

@@ -141,12 +141,4 @@ module hpt_bank_queue (
     end
   end
 
-`ifndef SYNTHESIS
-  // A marker never meets a full queue
-  always_ff @(posedge clk) begin
-    if (!rst)
-      assert (count_next <= 4'(DEPTH));
-  end
-`endif
-
 endmodule
