@@ -83,6 +83,8 @@ class Case:
         self.last_lookup = 0
         self.depth_probe = False
         self.closed_since = None
+        self.quiet_until = 0
+        self.marker_quiet_until = 0
 
     # Basic stream
     def emit(self, value):
@@ -120,6 +122,8 @@ class Case:
                 bank.lookups = []
 
     def cycle(self, lane0=None, lane1=None):
+        assert self.k >= self.quiet_until or (lane0 is None and lane1 is None), \
+            "%s: traffic at slot %d during an exact read" % (self.name, self.k)
         self.emit(word(OP_CYCLE, lane_bits(lane0) | (lane_bits(lane1) << 42)))
         self._advance([lane0, lane1])
 
@@ -169,6 +173,7 @@ class Case:
     def core_reset(self, length=4, with_axil=False, access=None):
         """Reset the core domain, and give an access in the first cycle after it"""
         self.wait_channels()
+        self.idle_until(self.quiet_until)
         self.evt(False)
         self.reset_pins(True, with_axil)
         self.idle(length - 1)
@@ -197,11 +202,14 @@ class Case:
         return n + (4 if order else 0)
 
     def write(self, address, data, order=0, delay=0, mode=EXACT, wait=True, handshake=True, expect=None):
+        marker = address & 0x3FC == ADDR_EPOCH and data & 3
         if wait:
-            self.idle_until(self.free["w"])
+            self.idle_until(max(self.free["w"], self.marker_quiet_until if marker else 0))
         assert self.k >= self.free["w"] or not handshake, "write channel busy"
         n = self._handshake_edge(order)
         latency = response_time(address, True)
+        if marker:
+            assert n > self.marker_quiet_until, "%s: marker at slot %d during an exact read" % (self.name, self.k)
         model = self.model
         result = {}
 
@@ -249,6 +257,9 @@ class Case:
             data, resp = expect
         if check and mode == EXACT and self._needs_quiet(address):
             assert self.exact_now(n), "%s: exact read at slot %d while traffic is in flight" % (self.name, self.k)
+            if not self.frozen_at(n):
+                self.quiet_until = max(self.quiet_until, n + latency)
+            self.marker_quiet_until = max(self.marker_quiet_until, n + latency)
         payload = ((address & 0x3FF) | ((data & 0xFFFFFFFF) << 10) | ((n if handshake else FREE) << 42)
                    | (latency << 74) | (resp << 82) | (mode << 84) | ((1 if check else 0) << 87)
                    | (delay << 89) | ((1 if record else 0) << 96))
@@ -261,8 +272,11 @@ class Case:
         address &= 0x3FC
         return address >= ADDR_CURVE
 
+    def frozen_at(self, n):
+        return self.closed_since is not None and n >= self.closed_since
+
     def exact_now(self, n):
-        if self.closed_since is not None and n >= self.closed_since:
+        if self.frozen_at(n):
             return True
         return self.model.settled() and n + 2 >= self.last_lookup + 40
 

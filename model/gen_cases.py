@@ -64,12 +64,13 @@ class Pool:
 
 def run_ops(case, ops):
     """Start queued register transfers as soon as their channel is free"""
-    while ops and case.k >= case.free[ops[0][0]]:
+    while ops and case.k >= case.free[ops[0][0]] and (ops[0][0] == "r" or case.k >= case.marker_quiet_until):
         channel, action = ops.pop(0)
         action()
 
 
 def traffic(case, cycles, lanes, ops=None):
+    case.idle_until(case.quiet_until)
     for _ in range(cycles):
         if ops is not None:
             run_ops(case, ops)
@@ -98,6 +99,7 @@ def check_state(case, points=None):
     case.check_evt()
     case.check_all_counters()
     case.check_curve(points if points is not None else informative_points(case))
+    case.idle_until(max(case.quiet_until, case.marker_quiet_until))
 
 
 # Sustained workload at the peak bank rate

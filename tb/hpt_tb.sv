@@ -115,6 +115,7 @@ module hpt_tb;
   int    end_slot = 0;
   int    errors = 0;
   bit    done = 1'b0;
+  bit    verbose = 1'b0;
 
   logic [127:0] commands [COMMANDS];
   int           pc = 0;
@@ -149,6 +150,7 @@ module hpt_tb;
       commands[i] = '0;
     $readmemh(case_file, commands);
     void'($urandom(seed));
+    verbose = $test$plusargs("verbose");
     for (int i = 0; i < COMMANDS; i++) begin
       if (commands[i][127:120] == OP_END) begin
         end_slot = int'(commands[i][31:0]);
@@ -297,6 +299,8 @@ module hpt_tb;
                        input logic [31:0] data);
     int when;
     when = edge_count;
+    if (verbose)
+      $display("[%0d] %s: response %0d data 0x%08h after n + %0d", when, describe(t, write), resp, data, when - n);
     case (t.mode)
       EXACT: begin
         if (when != n + t.latency)
