@@ -598,5 +598,15 @@ either reset. A marker placed two edges after its handshake would reach the
 nearest banks before a configuration write sent with it, so the copy is kept
 standing instead. The bank loads the staged copy when it issues a resample
 marker. A bin read gets the register file's read port before a
-bin increment, which then waits a cycle. A list request that arrives during a
-stream is ignored.
+bin increment, which then waits a cycle, so the top never sends bin reads to
+one bank in two consecutive cycles. A list request that arrives during a
+stream, or in the cycle of its end beat, is ignored. A configuration write to
+an address other than 0 is ignored.
+
+The bank's ``evt_lookup`` is high for one cycle after the edge R at which its
+page-table SRAM captures a read address, and the top adds three registers, so
+the top's ``evt_lookup`` pulse follows edge R + 3. The first beat of a stream
+leaves the bank two edges after the list request is captured. How the
+hot-list updates of accesses in flight fall between the beats of a stream is
+free, within the rules of the hot-list section: each page at most once a
+poll, with the score it has when it is sent.
