@@ -1,0 +1,129 @@
+# Hot-page tracker implementation
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+MACRO_NAMES  := fakeram_256x128 fakeram_256x64 fakeregfile_64x64
+
+# Slow corner, SS 0.63 V 100 C. The first flavour gives the flops and clock gates.
+VT_FLAVOURS := RVT LVT SLVT
+SS_LIBS := $(foreach vt,$(VT_FLAVOURS), \
+             $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+             $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+             $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+             $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
+           $(LIB_DIR)/asap7sc7p5t_SEQ_$(firstword $(VT_FLAVOURS))_SS_nldm_220123.lib \
+           $(foreach m,$(MACRO_NAMES),$(LIB_DIR)/$(m).lib)
+
+# Flops without a scan twin, and the platform's weak cells
+DONT_USE_CELLS := DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF* *x1p*_ASAP7* *xp*_ASAP7*
+
+export PLATFORM_DIR THREADS
+export SYNTH_LIBS = $(SS_LIBS)
+export DONT_USE_CELLS
+
+.PHONY: help
+help:
+	@echo "Bank partition (hpt_bank):"
+	@echo "  bank-synth bank-floorplan bank-scan bank-place-global bank-place-repair bank-place-detail"
+	@echo "  bank-ci bank-equiv bank-early bank-check bank-check-bad bank-picture"
+
+# ---------------------------------------------------------------------------
+# Bank partition (hpt_bank)
+# ---------------------------------------------------------------------------
+
+BANK       := hpt_bank
+BANK_BUILD ?= build/$(BANK)
+BANK_RTL   ?= $(wildcard rtl/mem/*.sv) $(wildcard rtl/bank/*.sv)
+BANK_SDC   := constraints/$(BANK).func.sdc
+BANK_FLOW  := $(wildcard flow/common/*.tcl) flow/$(BANK)/setup.tcl flow/$(BANK)/settings.tcl
+
+BANK_NETLIST := $(BANK_BUILD)/1_synth.v
+
+bank_env = DESIGN=$(BANK) BUILD_DIR=$(BANK_BUILD) FLOW_SDC=$(BANK_SDC)
+
+# Synthesis
+.PHONY: bank-synth
+bank-synth: $(BANK_NETLIST)
+
+$(BANK_NETLIST): $(BANK_RTL) $(BANK_SDC) tools/synth.tcl
+	@mkdir -p $(BANK_BUILD)/synth
+	DESIGN=$(BANK) SYNTH_DIR=$(BANK_BUILD)/synth SYNTH_NETLIST=$@ SYNTH_SDC=$(BANK_SDC) \
+	  RTL_FILES="$(BANK_RTL)" $(SYNTH_RUN) 2>&1 | tee $(BANK_BUILD)/synth/synth.log
+	scripts/vt_share.tcl $@ | tee $(BANK_BUILD)/synth/vt_share.rpt
+
+# ---------------------------------------------------------------------------
+# Top level (hpt_top)
+# ---------------------------------------------------------------------------
+
+TOP         := hpt_top
+TOP_BUILD   ?= build/$(TOP)
+TOP_THREADS ?= 4
+TOP_SDC     := constraints/$(TOP).func.sdc
+TOP_SDCS    := $(TOP_SDC) constraints/$(TOP).shift.sdc
+TOP_FLOW    := flow/$(TOP)/setup.tcl flow/$(TOP)/settings.tcl
+
+# The bank is a black box at the top: synthesis reads its module header, or a
+# port stub while the bank's RTL has none.
+TOP_BANK_HEADER := $(or $(wildcard rtl/bank/hpt_bank.sv),$(TOP_BUILD)/synth/hpt_bank_box.sv)
+TOP_RTL ?= $(wildcard rtl/mem/*.sv) rtl/top/hpt_top_pkg.sv \
+           $(filter-out rtl/top/hpt_top_pkg.sv,$(wildcard rtl/top/*.sv)) $(TOP_BANK_HEADER)
+
+TOP_NETLIST := $(TOP_BUILD)/1_synth.v
+
+.PHONY: top-help
+top-help:
+	@echo "Top level (hpt_top):"
+	@echo "  top-synth top-early bank-abstract top-floorplan top-place-global top-place-repair"
+	@echo "  top-place-detail top-place top-picture"
+
+# Synthesis, with the bank as a black box
+.PHONY: top-synth
+top-synth: $(TOP_NETLIST)
+
+$(TOP_BUILD)/synth/hpt_bank_box.sv: flow/$(TOP)/bank_box.tcl
+	@mkdir -p $(@D)
+	tclsh $< $@
+
+$(TOP_NETLIST): THREADS = $(TOP_THREADS)
+$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) tools/synth.tcl
+	@mkdir -p $(TOP_BUILD)/synth
+	DESIGN=$(TOP) SYNTH_DIR=$(TOP_BUILD)/synth SYNTH_NETLIST=$@ SYNTH_SDC=$(TOP_SDC) \
+	  SYNTH_BLACKBOXES=hpt_bank RTL_FILES="$(TOP_RTL)" $(SYNTH_RUN) 2>&1 | tee $(TOP_BUILD)/synth/synth.log
+	scripts/vt_share.tcl $@ | tee $(TOP_BUILD)/synth/vt_share.rpt
+
+# Layout stages: each writes a database and a DEF, and restarts from the last
+BANK_STAGE_ENV = $(bank_env) MACRO_NAMES="$(MACRO_NAMES)" SLOW_LIBS="$(SS_LIBS)"
+
+bank_layout = @mkdir -p $(BANK_BUILD)/logs; \
+	$(BANK_STAGE_ENV) $(PNR_RUN) -log $(BANK_BUILD)/logs/$(1).log flow/$(BANK)/$(1).tcl > /dev/null; \
+	$(LOG_CHECK) $(BANK_BUILD)/logs/$(1).log
+
+.PHONY: bank-floorplan
+bank-floorplan: $(BANK_BUILD)/2_floorplan.odb
+
+$(BANK_BUILD)/2_floorplan.odb: $(BANK_NETLIST) $(BANK_FLOW) flow/$(BANK)/floorplan.tcl flow/$(BANK)/pdn.tcl flow/$(BANK)/pins.tcl
+	$(call bank_layout,floorplan)
+
+.PHONY: bank-scan bank-place-global bank-place-repair bank-place-detail
+bank-scan: $(BANK_BUILD)/3_1_scan.odb
+bank-place-global: $(BANK_BUILD)/3_2_global.odb
+bank-place-repair: $(BANK_BUILD)/3_3_repair.odb
+bank-place-detail: $(BANK_BUILD)/3_4_detail.odb
+
+$(BANK_BUILD)/3_1_scan.odb: $(BANK_BUILD)/2_floorplan.odb flow/$(BANK)/place_scan.tcl
+	$(call bank_layout,place_scan)
+
+$(BANK_BUILD)/3_2_global.odb: $(BANK_BUILD)/3_1_scan.odb flow/$(BANK)/place_global.tcl
+	$(call bank_layout,place_global)
+
+$(BANK_BUILD)/3_3_repair.odb: $(BANK_BUILD)/3_2_global.odb flow/$(BANK)/place_repair.tcl
+	$(call bank_layout,place_repair)
+
+$(BANK_BUILD)/3_4_detail.odb: $(BANK_BUILD)/3_3_repair.odb flow/$(BANK)/place_detail.tcl
+	$(call bank_layout,place_detail)

@@ -1,0 +1,49 @@
+# Bank floorplan
+
+source flow/hpt_bank/setup.tcl
+
+read_verilog $::env(BUILD_DIR)/1_synth.v
+link_design $::env(DESIGN)
+read_flow_constraints
+
+# Outline and rows
+initialize_floorplan -die_area "0 0 $die_width $die_height" \
+  -core_area "0 0 $die_width $die_height" -site $site
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Place the macros against their edges, found by master
+set block [ord::get_db_block]
+foreach {master orientation edge y} $macro_plan {
+  set found [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getName] eq $master ? $inst : [continue]}
+  }]
+  if {[llength $found] != 1} {
+    error "floorplan: expected one instance of $master, found [llength $found]"
+  }
+  set inst [lindex $found 0]
+  set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+  set x [expr {$edge eq "west" ? 0.0 : $die_width - $width}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] \
+    -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+
+# Cut the rows around the macros and place taps and end caps
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_keepout -halo_width_y $macro_keepout
+
+# Swap the flops for scan flops
+swap_scan_flops $scan_flop_map scan_en
+
+source flow/hpt_bank/pdn.tcl
+
+source flow/hpt_bank/pins.tcl
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Check the macros and supplies before anything is placed
+check_macros
+check_supplies {VDD VSS}
+
+report_design_area
+save_stage 2_floorplan

@@ -1,0 +1,24 @@
+# Bank power grid
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails under the rows, M5 straps across them and over the macros, and M6
+# straps that are the supply pins the top drops onto
+define_pdn_grid -name bank -voltage_domains CORE -pins M6
+add_pdn_stripe -grid bank -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid bank -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid bank -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 1.5
+add_pdn_stripe -grid bank -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
+add_pdn_connect -grid bank -layers {M1 M2}
+add_pdn_connect -grid bank -layers {M2 M5}
+add_pdn_connect -grid bank -layers {M5 M6}
+
+# Join each macro's M4 supply pins to the M5 straps that cross it
+define_pdn_grid -name macros -macro -default -voltage_domains CORE \
+  -halo "$macro_keepout $macro_keepout $macro_keepout $macro_keepout"
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen

@@ -1,0 +1,62 @@
+# Bank settings by stage
+
+# Floorplan
+#
+# The height follows the strip, and the width gives 52% utilization as the
+# specification defines it (standard cells after synthesis and scan over the
+# core outside the macros and their keep-outs). The width is a whole number
+# of sites that is 0.024 um over a multiple of the M5 pitch, so that the pins
+# stay on M5 tracks in the mirrored (MY) copies too.
+set die_width  90.072
+set die_height 112.32
+
+set site asap7sc7p5t
+
+# Macros by master: orientation, edge and distance from the south edge.
+# The page table faces east (MY) so that its pins on M4 face the logic.
+set macro_plan {
+  fakeram_256x128   MY west 0.0
+  fakeram_256x64    R0 east 0.0
+  fakeregfile_64x64 R0 east 74.4
+}
+
+# Keep-out around each macro where it faces logic
+set macro_keepout 2.16
+
+# Pins on the north edge, by interface from west to east
+set pin_layer M5
+set pin_depth 0.192
+set pin_pitch_tracks 8
+set pin_group_gap_tracks 24
+set pin_groups {
+  access   {acc_valid acc_write acc_epoch acc_key0 acc_key1}
+  command  {cmd_valid cmd_op cmd_addr cmd_data}
+  response {rsp_valid rsp_data}
+  list     {list_valid list_last list_score list_key}
+  event    {evt_lookup}
+  scan     {scan_en scan_in scan_out}
+  clock    {clk_core rst_core_n}
+}
+
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Power grid: strap pitch on M5 and M6
+set strap_pitch 5.4
+
+# Routing layers: M1 to M6 only, the clock from M4
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# Scan: four chains that wind through bands of 20 rows
+set scan_chain_count 4
+set scan_band 5.4
+set scan_flop_map {
+  DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+  DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+  DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+}
+
+# Placement
+set place_density 0.62
+set repair_setup_margin 0
