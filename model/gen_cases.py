@@ -190,9 +190,57 @@ def workload():
     return case
 
 
+# Fixed latencies of the ingest path, the bank queue and the register reads
+def latency():
+    case = Case("latency", "latency: ingest, queue and register response times")
+    rng = random.Random(15)
+    case.start()
+
+    case.note("one access into each bank on each lane in both clk_core phases, queues empty")
+    for bank in range(8):
+        for lane in range(2):
+            for phase in range(2):
+                if (case.k + 1) % 2 != phase:
+                    case.idle(1)
+                address = (addr(bank, rng.randrange(256), sampled_tag(rng, THRESHOLD_RESET), rng), lane)
+                case.latency(bank, case.k + 1)
+                case.cycle(*((address, None) if lane == 0 else (None, address)))
+                case.idle(12)
+    case.check_evt()
+
+    case.note("accesses queued behind others and behind a marker that travels alone")
+    for bank in range(8):
+        lanes = lambda: [(addr(bank, rng.randrange(256), sampled_tag(rng, THRESHOLD_RESET), rng), 0)
+                         for _ in range(2)]
+        for _ in range(rng.randrange(1, 6)):
+            case.cycle(*lanes())
+        case.idle(20)
+        n = case.epoch(1 + bank % 2)
+        case.idle_until(n + 1)
+        other = (bank + 1) % 8
+        case.cycle(None, None)
+        case.cycle((addr(bank, 3, 0x40), 0), (addr(other, 3, 0x43), 1))
+        case.cycle((addr(bank, 4, 0x41), 0), (addr(bank, 5, 0x42), 0))
+        case.wait_channels()
+        case.check_evt()
+
+    case.note("response time of every curve point and every counter")
+    case.wait_quiet()
+    for k in range(64):
+        case.curve(k, record=True)
+    for bank in range(8):
+        for index in range(8):
+            case.counter(bank, index)
+    for address in (ADDR_THRESHOLD, ADDR_SCALE, ADDR_EPOCH, ADDR_READ_HI, 0x010, 0x300):
+        case.read(address)
+    case.idle_until(case.quiet_until)
+    case.finish()
+    return case
+
+
 # R1: reuse after exactly 1,024 bank accesses
 def window():
-    case = Case("window", "window: cyclic scans over 1,023 and 1,024 pages against the model")
+    case = Case("wrap", "wrap: cyclic scans over 1,023 and 1,024 pages against the model")
     rng = random.Random(21)
     case.start()
 
@@ -331,7 +379,7 @@ def reset_core():
 
 # R3: each reset alone at every cycle of a register transfer
 def handshake():
-    case = Case("handshake", "handshake: each reset at every cycle of a read and a write")
+    case = Case("reset_axil", "reset_axil: each reset at every cycle of a read and a write")
     rng = random.Random(41)
     case.start()
     pools = [Pool(rng, bank, 30) for bank in range(8)]
@@ -425,7 +473,7 @@ def handshake():
 
 # R5: hot_ready held low while new pages become hot
 def stall():
-    case = Case("stall", "stall: hot_ready low for three merge rounds")
+    case = Case("push_stall", "push_stall: hot_ready low for three merge rounds")
     rng = random.Random(51)
     case.start()
     case.clear_push(increasing=True)
@@ -481,7 +529,7 @@ def stall():
 
 # R6 and the second-review case of a page that leaves and re-enters a list during a poll
 def poll():
-    case = Case("poll", "poll: list entries that move or re-enter during a poll stream")
+    case = Case("stream", "stream: list entries that move or re-enter during a poll stream")
     rng = random.Random(61)
     case.start()
     case.clear_push(increasing=True)
@@ -558,7 +606,7 @@ def poll():
 
 # R7: hammered pages leave the list when they leave the window
 def hammer():
-    case = Case("hammer", "hammer: 16 pages hammered in one bank, then 16 others")
+    case = Case("hot_expire", "hot_expire: 16 pages hammered in one bank, then 16 others")
     rng = random.Random(71)
     case.start(probe=True)
     bank = 3
@@ -812,12 +860,13 @@ def random_traffic(seed):
 
 TESTS = {
     "workload": workload,
-    "window": window,
+    "latency": latency,
+    "wrap": window,
     "reset_core": reset_core,
-    "handshake": handshake,
-    "stall": stall,
-    "poll": poll,
-    "hammer": hammer,
+    "reset_axil": handshake,
+    "push_stall": stall,
+    "stream": poll,
+    "hot_expire": hammer,
     "scale": scale,
     "epoch": epoch,
     "random_1": lambda: random_traffic(1),

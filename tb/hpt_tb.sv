@@ -545,6 +545,9 @@ module hpt_tb;
           latency_armed[b] = 1'b0;
           $display("[%0d] bank %0d: access at E0 %0d reached its page-table read after %0d cycles", edge_count,
                    b, latency_e0[b], latency_value[b]);
+          if (latency_value[b] != 7)
+            fail($sformatf("bank %0d: ingest latency %0d with an empty queue, the interface gives 7", b,
+                           latency_value[b]));
         end
         if (edge_count > rate_from[b] && edge_count <= rate_to[b]) begin
           if (rate_count[b] == 0)
