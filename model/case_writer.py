@@ -297,9 +297,9 @@ class Case:
     def read_hi(self, **options):
         return self.read(ADDR_READ_HI, **options)
 
-    def check_all_counters(self, with_hi=True):
+    def check_all_counters(self, with_hi=True, indices=range(8)):
         for bank in range(8):
-            for index in range(8):
+            for index in indices:
                 value = self.counter(bank, index)
                 if with_hi and (self.model.banks[bank].counter(index) >> 32):
                     self.read_hi()
@@ -395,6 +395,8 @@ class Case:
             assert count == depth, "probe gives %d pages at depth %d" % (count, depth)
         self.emit(word(OP_PROBE))
         self.depth_probe = True
+        # the first pages to enter the list keep it against later pages of equal score
+        self.check_push(exact_last=True, once=True, set_exact=True)
         self.core_reset()
         self.clear_push()
 

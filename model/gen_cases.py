@@ -94,10 +94,10 @@ def informative_points(case):
     return sorted(points) or [0, 63]
 
 
-def check_state(case, points=None):
+def check_state(case, points=None, indices=range(8)):
     case.wait_quiet()
     case.check_evt()
-    case.check_all_counters()
+    case.check_all_counters(indices=indices)
     case.check_curve(points if points is not None else informative_points(case))
     case.idle_until(max(case.quiet_until, case.marker_quiet_until))
 
@@ -391,7 +391,7 @@ def handshake():
     case.evt(False)
 
     transfers = [
-        ("read", ADDR_CURVE + 4 * 40),
+        ("read", ADDR_CURVE + 4 * 24),
         ("read", 0x200 + 32 * 5),
         ("write", ADDR_EPOCH),
         ("write", ADDR_THRESHOLD),
@@ -438,7 +438,7 @@ def handshake():
                 else:
                     case.after_register_reset(case.k - case.k % 2)
                 # a request on each channel in the first cycle after release
-                case.read(ADDR_CURVE + 4 * 20, handshake=False, wait=False)
+                case.read(ADDR_CURVE + 4 * 8, handshake=False, wait=False)
                 case.write(ADDR_THRESHOLD, rng.randrange(1, 65536), handshake=False, wait=False)
                 case.idle(4)
             case.wait_channels()
@@ -821,8 +821,9 @@ def random_traffic(seed):
         return lambda: [(pools[bank].pick(), 0), (pools[bank].pick(), 1)]
 
     epochs = [1, 2, 1, 2, 2]
-    for block in range(10):
-        choice = rng.randrange(4)
+    choices = [0, 0, 0, 1, 1, 1, 2, 2, 3, rng.randrange(4)]
+    rng.shuffle(choices)
+    for block, choice in enumerate(choices):
         if choice == 0:
             case.note("mixed traffic")
             traffic(case, rng.randrange(200, 800), mixed)
@@ -830,8 +831,8 @@ def random_traffic(seed):
             bank = rng.randrange(8)
             set_index = rng.randrange(256)
             case.note("back-to-back accesses to set %d of bank %d" % (set_index, bank))
-            tags = [sampled_tag(rng, THRESHOLD_RESET) for _ in range(rng.choice([2, 4, 6]))]
-            traffic(case, rng.randrange(20, 120), same_set(bank, set_index, tags))
+            tags = [sampled_tag(rng, THRESHOLD_RESET) for _ in range(rng.choice([3, 5, 6, 8]))]
+            traffic(case, rng.randrange(40, 160), same_set(bank, set_index, tags))
         elif choice == 2:
             bank = rng.randrange(8)
             case.note("both lanes into bank %d" % bank)
@@ -840,6 +841,7 @@ def random_traffic(seed):
             case.note("idle gap")
             case.idle(rng.randrange(1, 60))
         if block % 2 == 1 and epochs:
+            check_state(case, indices=range(5))
             kind = epochs.pop(0)
             ops = [("w", lambda kind=kind: case.epoch(kind, wait=False))]
             traffic(case, 80, mixed, ops)
