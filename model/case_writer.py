@@ -34,8 +34,8 @@ EXACT, SLVERR_BY, EITHER_BY, NO_RESPONSE = range(4)
 FREE = 0xFFFFFFFF
 
 # Time for the merge to run several rounds after the lists stop changing
-SETTLE = 1500
-QUIET = 700
+SETTLE = 900
+QUIET = 450
 
 
 def word(op, payload=0):

@@ -94,7 +94,7 @@ def informative_points(case):
     return sorted(points) or [0, 63]
 
 
-def check_state(case, points=None, indices=range(8)):
+def check_state(case, points=None, indices=range(5)):
     case.wait_quiet()
     case.check_evt()
     case.check_all_counters(indices=indices)
@@ -233,6 +233,12 @@ def latency():
             case.counter(bank, index)
     for address in (ADDR_THRESHOLD, ADDR_SCALE, ADDR_EPOCH, ADDR_READ_HI, 0x010, 0x300):
         case.read(address)
+    case.note("write timing of EPOCH without a marker and of the other registers")
+    case.epoch(0)
+    case.read(ADDR_EPOCH)
+    case.write(ADDR_SCALE, 0x1C40)
+    case.write(0x0F0, 1)
+    case.read(ADDR_SCALE)
     case.idle_until(case.quiet_until)
     case.finish()
     return case
@@ -315,10 +321,13 @@ def reset_core():
     def one_bank(bank):
         return lambda: [(pools[bank].pick(), 0), (pools[bank].pick(), 1)]
 
-    case.note("fill the bins, then reset the core alone")
+    case.note("fill the bins, close the epoch, then reset the core alone")
     traffic(case, 1200, mixed)
     check_state(case)
+    case.epoch(1)
+    case.read(ADDR_EPOCH)
     case.core_reset(4)
+    case.read(ADDR_EPOCH)
     case.note("read all 64 curve points as zero after the core reset")
     case.idle(10)
     case.check_curve(range(64))

@@ -195,6 +195,13 @@ module hpt_tb;
     return (&core_low_history[3:0]) || (&axil_low_history[3:0]);
   endfunction
 
+  // The ready outputs may rise at the first even edge from r + 5 on, where r is the first edge after a core reset
+  int banks_ready_edge = 0;
+
+  function automatic bit before_banks_ready();
+    return edge_count < banks_ready_edge + 2;
+  endfunction
+
   // Values seen after the previous edge
   logic        prev_hot_valid = 1'b0;
   logic [27:0] prev_hot_page = '0;
@@ -345,6 +352,8 @@ module hpt_tb;
 
     if (handshake && in_reset_long())
       fail("read address taken while a reset is in force");
+    if (handshake && before_banks_ready())
+      fail($sformatf("read address taken before the ready outputs may rise at edge %0d", banks_ready_edge));
     if (prev_rvalid && !prev_rready && !response_handshake && axil_edge &&
         (!axil_rvalid || axil_rdata != prev_rdata || axil_rresp != prev_rresp))
       fail("read response changed before it was taken");
@@ -419,6 +428,9 @@ module hpt_tb;
 
     if ((aw_handshake || w_handshake) && in_reset_long())
       fail("write address or data taken while a reset is in force");
+    if ((aw_handshake || w_handshake) && before_banks_ready())
+      fail($sformatf("write address or data taken before the ready outputs may rise at edge %0d",
+                     banks_ready_edge));
     if (prev_bvalid && !prev_bready && !response_handshake && axil_edge &&
         (!axil_bvalid || axil_bresp != prev_bresp))
       fail("write response changed before it was taken");
@@ -809,6 +821,8 @@ module hpt_tb;
       core_low_history = {core_low_history[6:0], ~rst_core_n};
       axil_low_history = {axil_low_history[6:0], ~rst_axil_n};
       axil_edge = (edge_count % 2 == 0);
+      if (core_low_history[1] && !core_low_history[0])
+        banks_ready_edge = edge_count + 5 + (edge_count + 5) % 2;
       axil_reset_seen = axil_edge && axil_low_history[0];
 
       if (in_reset_long() && (axil_awready || axil_wready || axil_arready))
