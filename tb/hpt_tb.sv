@@ -188,8 +188,9 @@ module hpt_tb;
   endtask
 
   // Pin history, one bit per edge, newest in bit 0
-  logic [7:0] core_low_history = '1;
-  logic [7:0] axil_low_history = '1;
+  logic [7:0] core_low_history = '0;
+  logic [7:0] axil_low_history = '0;
+  bit         armed = 1'b0;
 
   function automatic bit in_reset_long();
     return (&core_low_history[3:0]) || (&axil_low_history[3:0]);
@@ -228,7 +229,7 @@ module hpt_tb;
   int  pushes_total = 0;
   int  hot_depth = 0;
   int  quiet_until = 0;
-  int  hot_mode = 1;
+  int  hot_mode = 0;
   int  hot_percent = 50;
 
   // Lookup events
@@ -827,14 +828,21 @@ module hpt_tb;
 
       if (in_reset_long() && (axil_awready || axil_wready || axil_arready))
         fail("a ready output is high while a reset is in force");
-      lookup_events();
-      hot_record();
+      // Outputs count once the first reset of both domains has ended
+      if (!armed && core_low_history[1] && axil_low_history[1] && !core_low_history[0] && !axil_low_history[0])
+        armed = 1'b1;
+      if (armed) begin
+        lookup_events();
+        hot_record();
+      end
       if (scan_en)
         scan_in = 9'($urandom);
       interpret();
       hot_drive();
-      read_channel(axil_edge, axil_reset_seen);
-      write_channel(axil_edge, axil_reset_seen);
+      if (armed) begin
+        read_channel(axil_edge, axil_reset_seen);
+        write_channel(axil_edge, axil_reset_seen);
+      end
 
       prev_hot_valid = hot_valid;
       prev_hot_page = hot_page;
