@@ -171,8 +171,8 @@ steps, each computed modulo 2^28::
      - compared with the sampling threshold
 
 An access is sampled when its sample key is below the active ``THRESHOLD``
-(17 bits, 0 to 65,536). A threshold of 65,536 samples every access, and 0
-samples none. Unsampled accesses have no further effect. The inverse of the
+(17 bits). A threshold of 65,536 or more samples every access, and 0 samples
+none. Unsampled accesses have no further effect. The inverse of the
 hash, used to report pages, is::
 
     x2 = h  ^ (h  << 5) ^ (h  << 10) ^ (h  << 15) ^ (h  << 20) ^ (h  << 25)
@@ -205,7 +205,8 @@ At each edge t the bank forms the ordered list of its waiting entries (oldest
 first) followed by the entries arriving at this edge from the input register:
 first the one that carries a marker, then lane 0, then lane 1. An arriving
 access is dropped, and the bank's ``DROPS`` counter incremented, when 7 or
-more entries are ahead of it in that list. A marker is never dropped. If the
+more entries are ahead of it in that list. A marker is never dropped: if the
+access that would carry it is dropped, the marker enters the queue alone. If the
 bank issued nothing at t - 1, the first entry of the list is issued at t, and
 it may be an entry that arrives at t. The remaining entries wait.
 
@@ -391,7 +392,8 @@ Hot-page reporting
 ------------------
 
 The merge polls the banks in turn, 0 to 7, without a pause between rounds
-other than the one given below. A poll of bank b streams the bank's list to
+other than the one given below. With ``hot_ready`` high, a round and its
+push walk take less than 500 cycles. A poll of bank b streams the bank's list to
 the top. At the start of the stream every entry of the list is marked as not
 sent. In each cycle of the stream the bank sends the best entry, in list
 order, that has not been sent, and marks it as sent. A page that enters the
@@ -447,7 +449,7 @@ Registers
      - 0
      - Write: bits 1 to 0 select the marker (above). Read: bit 0 is 1 while
        the last marker sent since the last reset of either domain was a
-       close.
+       close. The other bits read as zero.
    * - 0x00C
      - ``READ_HI``
      - RO
@@ -512,8 +514,13 @@ core reset is cleared with the banks, and one placed before a register reset
 takes effect although its write gets no response. A core reset also drops a
 waiting hot-page offer: ``hot_valid`` falls in the first cycle of the reset
 without a handshake, and the merge starts again from an empty push record. A register reset during any transfer ends it
-without a response; the core side discards its result, and the next request
-after the reset is answered normally.
+without a response: no response is given after the first edge at which
+``rst_axil_n`` is sampled low, and a response given at that edge may be
+ignored. The core side discards the transfer's result, and the next request
+after the reset is answered normally. When a core reset is first sampled
+within the last 6 edges before a response time, the transfer may end either
+with SLVERR or with OKAY and the right data. A write to ``THRESHOLD`` or
+``SCALE`` taken before a core reset ends with OKAY and keeps its value.
 
 Partition ports
 ---------------
