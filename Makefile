@@ -57,6 +57,37 @@ $(BANK_NETLIST): $(BANK_RTL) $(BANK_SDC) tools/synth.tcl
 	  RTL_FILES="$(BANK_RTL)" $(SYNTH_RUN) 2>&1 | tee $(BANK_BUILD)/synth/synth.log
 	scripts/vt_share.tcl $@ | tee $(BANK_BUILD)/synth/vt_share.rpt
 
+# Layout stages: each writes a database and a DEF, and restarts from the last
+BANK_STAGE_ENV = $(bank_env) MACRO_NAMES="$(MACRO_NAMES)" SLOW_LIBS="$(SS_LIBS)"
+
+bank_layout = @mkdir -p $(BANK_BUILD)/logs; \
+	$(BANK_STAGE_ENV) $(PNR_RUN) -log $(BANK_BUILD)/logs/$(1).log flow/$(BANK)/$(1).tcl > /dev/null; \
+	$(LOG_CHECK) $(BANK_BUILD)/logs/$(1).log
+
+.PHONY: bank-floorplan
+bank-floorplan: $(BANK_BUILD)/2_floorplan.odb
+
+$(BANK_BUILD)/2_floorplan.odb: $(BANK_NETLIST) $(BANK_FLOW) flow/$(BANK)/floorplan.tcl flow/$(BANK)/pdn.tcl flow/$(BANK)/pins.tcl
+	$(call bank_layout,floorplan)
+
+.PHONY: bank-scan bank-place-global bank-place-repair bank-place-detail
+bank-scan: $(BANK_BUILD)/3_1_scan.odb
+bank-place-global: $(BANK_BUILD)/3_2_global.odb
+bank-place-repair: $(BANK_BUILD)/3_3_repair.odb
+bank-place-detail: $(BANK_BUILD)/3_4_detail.odb
+
+$(BANK_BUILD)/3_1_scan.odb: $(BANK_BUILD)/2_floorplan.odb flow/$(BANK)/place_scan.tcl
+	$(call bank_layout,place_scan)
+
+$(BANK_BUILD)/3_2_global.odb: $(BANK_BUILD)/3_1_scan.odb flow/$(BANK)/place_global.tcl
+	$(call bank_layout,place_global)
+
+$(BANK_BUILD)/3_3_repair.odb: $(BANK_BUILD)/3_2_global.odb flow/$(BANK)/place_repair.tcl
+	$(call bank_layout,place_repair)
+
+$(BANK_BUILD)/3_4_detail.odb: $(BANK_BUILD)/3_3_repair.odb flow/$(BANK)/place_detail.tcl
+	$(call bank_layout,place_detail)
+
 # ---------------------------------------------------------------------------
 # Top level (hpt_top)
 # ---------------------------------------------------------------------------
@@ -95,35 +126,84 @@ $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) tools/synth.tcl
 	@mkdir -p $(TOP_BUILD)/synth
 	DESIGN=$(TOP) SYNTH_DIR=$(TOP_BUILD)/synth SYNTH_NETLIST=$@ SYNTH_SDC=$(TOP_SDC) \
 	  SYNTH_BLACKBOXES=hpt_bank RTL_FILES="$(TOP_RTL)" $(SYNTH_RUN) 2>&1 | tee $(TOP_BUILD)/synth/synth.log
-	scripts/vt_share.tcl $@ | tee $(TOP_BUILD)/synth/vt_share.rpt
+	tclsh flow/$(TOP)/unit_cells.tcl $@ | tee $(TOP_BUILD)/synth/unit_cells.rpt
 
-# Layout stages: each writes a database and a DEF, and restarts from the last
-BANK_STAGE_ENV = $(bank_env) MACRO_NAMES="$(MACRO_NAMES)" SLOW_LIBS="$(SS_LIBS)"
+# Threshold-voltage share of the synthesized top
+.PHONY: top-vt-share
+top-vt-share: $(TOP_NETLIST)
+	scripts/vt_share.tcl $< | tee $(TOP_BUILD)/synth/vt_share.rpt
 
-bank_layout = @mkdir -p $(BANK_BUILD)/logs; \
-	$(BANK_STAGE_ENV) $(PNR_RUN) -log $(BANK_BUILD)/logs/$(1).log flow/$(BANK)/$(1).tcl > /dev/null; \
-	$(LOG_CHECK) $(BANK_BUILD)/logs/$(1).log
+# Bank abstract: LEF, and a Liberty view for each corner written in a session
+# of its own, from the latest bank database
+TOP_CORNER_LIBS = $(foreach vt,$(VT_FLAVOURS), \
+                    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+                  $(LIB_DIR)/asap7sc7p5t_SEQ_$(firstword $(VT_FLAVOURS))_$(1)_nldm_220123.lib \
+                  $(foreach m,$(MACRO_NAMES),$(LIB_DIR)/$(m).lib)
 
-.PHONY: bank-floorplan
-bank-floorplan: $(BANK_BUILD)/2_floorplan.odb
+ABSTRACT_DIR ?= $(BANK_BUILD)/abstract
+BANK_ABSTRACT_DB ?= $(lastword $(wildcard $(BANK_BUILD)/2_floorplan.odb $(BANK_BUILD)/3_4_detail.odb \
+                      $(BANK_BUILD)/4_cts.odb $(BANK_BUILD)/5_route.odb $(BANK_BUILD)/6_final.odb))
+BANK_LEF   := $(ABSTRACT_DIR)/$(BANK).lef
+BANK_VIEWS := $(foreach c,SS FF TT,$(ABSTRACT_DIR)/$(BANK)_$(c).lib)
 
-$(BANK_BUILD)/2_floorplan.odb: $(BANK_NETLIST) $(BANK_FLOW) flow/$(BANK)/floorplan.tcl flow/$(BANK)/pdn.tcl flow/$(BANK)/pins.tcl
-	$(call bank_layout,floorplan)
+.PHONY: bank-abstract
+bank-abstract: $(BANK_LEF) $(BANK_VIEWS)
 
-.PHONY: bank-scan bank-place-global bank-place-repair bank-place-detail
-bank-scan: $(BANK_BUILD)/3_1_scan.odb
-bank-place-global: $(BANK_BUILD)/3_2_global.odb
-bank-place-repair: $(BANK_BUILD)/3_3_repair.odb
-bank-place-detail: $(BANK_BUILD)/3_4_detail.odb
+$(BANK_LEF): $(ABSTRACT_DIR)/$(BANK)_SS.lib
 
-$(BANK_BUILD)/3_1_scan.odb: $(BANK_BUILD)/2_floorplan.odb flow/$(BANK)/place_scan.tcl
-	$(call bank_layout,place_scan)
+$(ABSTRACT_DIR)/$(BANK)_%.lib: THREADS = $(TOP_THREADS)
+$(ABSTRACT_DIR)/$(BANK)_%.lib: $(BANK_ABSTRACT_DB) $(BANK_SDC) flow/common/abstract.tcl
+	@mkdir -p $(ABSTRACT_DIR)/logs
+	DESIGN=$(BANK) MACRO_NAMES="$(MACRO_NAMES)" ABSTRACT_CORNER=$* ABSTRACT_DIR=$(ABSTRACT_DIR) \
+	  ABSTRACT_DB=$(BANK_ABSTRACT_DB) ABSTRACT_SDC=$(BANK_SDC) ABSTRACT_LEF=$(if $(filter SS,$*),1,0) \
+	  ABSTRACT_LIBS="$(call TOP_CORNER_LIBS,$*)" \
+	  $(PNR_RUN) -log $(ABSTRACT_DIR)/logs/$*.log flow/common/abstract.tcl > /dev/null
+	$(LOG_CHECK) $(ABSTRACT_DIR)/logs/$*.log
 
-$(BANK_BUILD)/3_2_global.odb: $(BANK_BUILD)/3_1_scan.odb flow/$(BANK)/place_global.tcl
-	$(call bank_layout,place_global)
+# Layout stages of the top with the bank's abstract at the slow corner; each
+# writes a database and a DEF
+TOP_STAGE_ENV = DESIGN=$(TOP) BUILD_DIR=$(TOP_BUILD) FLOW_SDC=$(TOP_SDC) MACRO_NAMES="$(MACRO_NAMES)" \
+                SLOW_LIBS="$(SS_LIBS)" BANK_LEF=$(BANK_LEF) BANK_LIB=$(ABSTRACT_DIR)/$(BANK)_SS.lib
 
-$(BANK_BUILD)/3_3_repair.odb: $(BANK_BUILD)/3_2_global.odb flow/$(BANK)/place_repair.tcl
-	$(call bank_layout,place_repair)
+top_layout = @mkdir -p $(TOP_BUILD)/logs; \
+	$(TOP_STAGE_ENV) $(PNR_RUN) -log $(TOP_BUILD)/logs/$(1).log flow/$(TOP)/$(1).tcl > /dev/null; \
+	$(LOG_CHECK) $(TOP_BUILD)/logs/$(1).log
 
-$(BANK_BUILD)/3_4_detail.odb: $(BANK_BUILD)/3_3_repair.odb flow/$(BANK)/place_detail.tcl
-	$(call bank_layout,place_detail)
+TOP_STAGES := $(TOP_BUILD)/2_floorplan.odb $(TOP_BUILD)/3_1_global.odb $(TOP_BUILD)/3_2_repair.odb \
+              $(TOP_BUILD)/3_3_detail.odb
+$(TOP_STAGES): THREADS = $(TOP_THREADS)
+
+.PHONY: top-floorplan top-place-global top-place-repair top-place-detail top-place
+top-floorplan: $(TOP_BUILD)/2_floorplan.odb
+top-place-global: $(TOP_BUILD)/3_1_global.odb
+top-place-repair: $(TOP_BUILD)/3_2_repair.odb
+top-place-detail top-place: $(TOP_BUILD)/3_3_detail.odb
+
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_FLOW) $(BANK_LEF) $(BANK_VIEWS) \
+    flow/$(TOP)/floorplan.tcl flow/$(TOP)/pdn.tcl flow/$(TOP)/pins.tcl flow/$(TOP)/scan.tcl
+	$(call top_layout,floorplan)
+
+$(TOP_BUILD)/3_1_global.odb: $(TOP_BUILD)/2_floorplan.odb flow/$(TOP)/place_global.tcl
+	$(call top_layout,place_global)
+
+$(TOP_BUILD)/3_2_repair.odb: $(TOP_BUILD)/3_1_global.odb flow/$(TOP)/place_repair.tcl
+	$(call top_layout,place_repair)
+
+$(TOP_BUILD)/3_3_detail.odb: $(TOP_BUILD)/3_2_repair.odb flow/$(TOP)/place_detail.tcl
+	$(call top_layout,place_detail)
+
+# Picture of the placed top
+.PHONY: top-picture
+top-picture: runs/hpt_top_placed.png
+
+runs/hpt_top_placed.png: $(TOP_BUILD)/3_3_detail.odb flow/$(TOP)/picture.tcl
+	PICTURE_DEF=$(TOP_BUILD)/3_3_detail.def PICTURE_FILE=$@ BANK_LEF=$(BANK_LEF) \
+	  $(VIEW_RUN) flow/$(TOP)/picture.tcl
+
+# Sign-off of the constraints on the synthesized top, as CI runs it
+.PHONY: top-early
+top-early: $(TOP_NETLIST)
+	signoff run signoff/$(TOP).toml --early $(TOP_NETLIST)

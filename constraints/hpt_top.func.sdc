@@ -56,9 +56,13 @@ set_input_delay {*}$axil_outside -min 0 $axil_inputs
 set_output_delay {*}$axil_outside -max 1100 $axil_outputs
 set_output_delay {*}$axil_outside -min 0 $axil_outputs
 
-# Scan chains
-# The chains only shift while scan_en is high, which this mode holds low, so
-# no functional value enters at scan_in or leaves at scan_out. Their paths are
-# timed in shift mode instead.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
+# Scan chains, 0 to 7 on clk_core and 8 on clk_axil
+# The chains carry no data in this mode. Their ports take no outside delay,
+# so that every endpoint stays constrained, and shift mode holds them to the
+# chain budget.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$core_outside 0 $core_scan_in
+set_output_delay {*}$core_outside 0 $core_scan_out
+set_input_delay {*}$axil_outside 0 [get_ports {scan_in[8]}]
+set_output_delay {*}$axil_outside 0 [get_ports {scan_out[8]}]

@@ -1,0 +1,58 @@
+# Partition abstract for the level above
+
+# One session writes the timing view of one corner, with only that corner's
+# libraries loaded. With several corners in one session the fast view takes
+# the slow clock-to-output and hides hold misses at the top.
+set platform_dir $::env(PLATFORM_DIR)
+set design $::env(DESIGN)
+set corner $::env(ABSTRACT_CORNER)
+set out_dir $::env(ABSTRACT_DIR)
+file mkdir $out_dir
+
+# Read the technology, the cells of every flavour and the macros
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach macro $::env(MACRO_NAMES) {
+  read_lef $platform_dir/lef/$macro.lef
+}
+
+# Read this corner alone
+foreach lib $::env(ABSTRACT_LIBS) {
+  read_liberty $lib
+}
+
+read_db $::env(ABSTRACT_DB)
+puts "abstract: $design from $::env(ABSTRACT_DB) at the $corner corner"
+
+# Read the partition's constraints without their driving cells. A driving
+# cell on the clock port would be counted into every arc of the view, and
+# the level above gives each pin its own driver anyway.
+set sdc_in [open $::env(ABSTRACT_SDC)]
+set kept [lmap line [split [read $sdc_in] \n] {
+  expr {[string match "set_driving_cell*" [string trim $line]] ? [continue] : $line}
+}]
+close $sdc_in
+set views_sdc $out_dir/$design.views.sdc
+set sdc_out [open $views_sdc w]
+puts $sdc_out "# Written by flow/common/abstract.tcl from $::env(ABSTRACT_SDC), without driving cells"
+puts $sdc_out [join $kept \n]
+close $sdc_out
+read_sdc $views_sdc
+source $platform_dir/setRC.tcl
+
+# Time the placed or routed database
+if {[catch {estimate_parasitics -placement} message]} {
+  puts "abstract: no placement parasitics ($message), timing with ideal wires"
+}
+report_worst_slack -max
+report_worst_slack -min
+
+# Write the timing view, and the physical view once
+write_timing_model -library_name ${design}_$corner $out_dir/${design}_$corner.lib
+puts "abstract: wrote $out_dir/${design}_$corner.lib"
+if {[info exists ::env(ABSTRACT_LEF)] && $::env(ABSTRACT_LEF)} {
+  write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
+  puts "abstract: wrote $out_dir/$design.lef"
+}

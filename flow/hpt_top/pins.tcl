@@ -1,0 +1,71 @@
+# Top pins by interface and edge
+
+set layer [[ord::get_db_tech] findLayer $pin_layer]
+set track_offset 0.012
+set pin_depth 0.192
+set pin_width [ord::dbu_to_microns [$layer getWidth]]
+
+# Expand ports into bits, lowest bit first
+proc port_bits {ports} {
+  global block
+  set bits {}
+  foreach port $ports {
+    set terms [lsort -dictionary [lmap term [$block getBTerms] {
+      set name [$term getName]
+      expr {$name eq $port || [string first "$port\[" $name] == 0 ? $name : [continue]}
+    }]]
+    if {![llength $terms]} {
+      error "pins: no port $port"
+    }
+    lappend bits {*}$terms
+  }
+  return $bits
+}
+
+# Place a row of pins on an edge from x_start eastward, each on an M5 track
+proc place_pin_row {bits x_start pitch edge} {
+  global layer pin_width pin_depth die_height m5_pitch track_offset
+  set y [expr {$edge eq "north" ? $die_height - $pin_depth / 2 : $pin_depth / 2}]
+  set x $x_start
+  foreach bit $bits {
+    set track_x [expr {round(($x - $track_offset) / $m5_pitch) * $m5_pitch + $track_offset}]
+    place_pin -pin_name $bit -layer [$layer getName] -location [list $track_x $y] \
+      -pin_size [list $pin_width $pin_depth]
+    set x [expr {$x + $pitch}]
+  }
+  return [expr {$x - $pitch}]
+}
+
+# North edge: stream 0 west of the middle, the clocks and resets at the
+# middle, and stream 1 east of it, all in the middle third
+set clock_bits [port_bits {clk_axil clk_core rst_core_n rst_axil_n}]
+set stream0_bits [port_bits {acc0_valid acc0_write acc0_addr}]
+set stream1_bits [port_bits {acc1_valid acc1_write acc1_addr}]
+set clock_span [expr {([llength $clock_bits] - 1) * $access_pin_pitch}]
+set clock_start [expr {$die_width / 2 - $clock_span / 2}]
+set stream0_start [expr {$clock_start - 2 * $access_pin_pitch - [llength $stream0_bits] * $access_pin_pitch}]
+set stream1_start [expr {$clock_start + $clock_span + 3 * $access_pin_pitch}]
+place_pin_row $clock_bits $clock_start $access_pin_pitch north
+place_pin_row $stream0_bits $stream0_start $access_pin_pitch north
+set north_end [place_pin_row $stream1_bits $stream1_start $access_pin_pitch north]
+if {$stream0_start < $die_width / 3 || $north_end > 2 * $die_width / 3} {
+  error "pins: the access pins leave the middle third of the north edge"
+}
+puts [format "pins: north edge from %.2f to %.2f um, middle third %.2f to %.2f um" \
+  $stream0_start $north_end [expr {$die_width / 3}] [expr {2 * $die_width / 3}]]
+
+# South edge: hot-page port under the push unit, then events, scan and the
+# register slave, centred under the column
+set south_bits [port_bits {hot_valid hot_ready hot_score hot_page evt_lookup scan_en scan_in scan_out
+  axil_awvalid axil_awready axil_awaddr axil_wvalid axil_wready axil_wdata
+  axil_bvalid axil_bready axil_bresp axil_arvalid axil_arready axil_araddr
+  axil_rvalid axil_rready axil_rdata axil_rresp}]
+set south_span [expr {([llength $south_bits] - 1) * $south_pin_pitch}]
+set south_start [expr {$die_width / 2 - $south_span / 2}]
+set south_end [place_pin_row $south_bits $south_start $south_pin_pitch south]
+if {$south_start < $column_x0 - $channel_width || $south_end > $column_x1 + $channel_width} {
+  error "pins: the south pins leave the span of the center column"
+}
+puts [format "pins: south edge from %.2f to %.2f um, column %.2f to %.2f um" \
+  $south_start $south_end $column_x0 $column_x1]
+puts "pins: [llength [concat $clock_bits $stream0_bits $stream1_bits $south_bits]] pins placed"

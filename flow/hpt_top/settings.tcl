@@ -1,0 +1,61 @@
+# Top settings by stage
+
+# Floorplan
+#
+# The die follows from the bank outline in the bank's LEF and from the top's
+# own cell area: eight banks in a row, a 6 um channel beside each, and a
+# center column sized for its cells at the column utilization. The height is
+# the bank height plus the spine band, and grows where that is needed for the
+# 6:1 aspect of the strip. floorplan.tcl prints each figure.
+set site asap7sc7p5t
+set row_height 0.27
+set channel_width 6.0
+set band_min_height 14.04
+set aspect_ratio 6.0
+set column_utilization 0.52
+
+# Units that stand in the spine band rather than in the center column
+set band_units {u_spine* u_relay_west u_relay_east}
+
+# The spine taps take the lower band beside their banks. The upper band is
+# kept for the relays, and elsewhere for port buffers, repair buffers and the
+# clock tree, which can stand in no region.
+set band_free_height 5.4
+
+# Relays stand this far from the die's center line, as the spine pipeline
+# plans, in a window of this width
+set relay_offset 200.0
+set relay_window 40.0
+
+# Pins: top pins on M5 at these pitches, in tracks of 48 nm
+set pin_layer M5
+set pin_hor_layer M4
+set access_pin_pitch 0.48
+set south_pin_pitch 0.288
+
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Power grid: M1 and M2 rails, M7 straps that cross the banks' M6 pins, and
+# the M8 and M9 straps that the parent feeds every 40 um along M9
+set m7_strap_width 0.544
+set m7_strap_pitch 10.8
+set m8_strap_width 1.6
+set m8_strap_pitch 21.6
+set m9_strap_width 1.6
+set m9_strap_pitch 40.0
+
+# Routing layers: signals up to M7, the clock from M4
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Scan flops of the top's own registers
+set scan_flop_map {
+  DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+  DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+  DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+}
+
+# Placement
+set place_density 0.60
+set repair_setup_margin 0
