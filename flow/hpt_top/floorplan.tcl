@@ -136,6 +136,40 @@ foreach {unit side} {u_relay_west -1 u_relay_east 1} {
     [dict get $band_members $unit]
 }
 
+# Keep the register slave and the push unit at the south end of the
+# column, with the inverters that their flops drive, and size the region for
+# them at the column utilization
+proc in_south {name} {
+  global south_units
+  foreach unit $south_units {
+    if {[string match $unit/* $name]} { return 1 }
+  }
+  return 0
+}
+set south_members {}
+set south_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set name [$inst getName]
+  set member [in_south $name]
+  if {!$member && [string first / $name] < 0 && [string match INV* [$master getName]]} {
+    set net [[$inst findITerm A] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [in_south [[$iterm getInst] getName]]} { set member 1 }
+    }
+  }
+  if {$member} {
+    lappend south_members $inst
+    set south_area [expr {$south_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+}
+set south_x0 [expr {$column_x0 + $column_side_strip}]
+set south_x1 [expr {$column_x1 - $column_side_strip}]
+set south_height [expr {$south_area / $column_utilization / ($south_x1 - $south_x0)}]
+set south_height [expr {ceil($south_height / $row_height) * $row_height}]
+add_region column_south [list $south_x0 0.0 $south_x1 $south_height] $south_members
+
 # Cut the rows over the banks and their channels, and place taps and end caps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $channel_width -halo_width_y 0

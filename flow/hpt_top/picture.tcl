@@ -8,11 +8,10 @@ foreach flavour {R L SL} {
 read_lef $::env(BANK_LEF)
 read_def $::env(PICTURE_DEF)
 
-# Show cells and pins, and hide the power straps that cover the strip
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M1" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-save_image -resolution 0.25 $::env(PICTURE_FILE)
+# Show cells, banks and pins, and hide the power straps that cover the strip
+set hidden {}
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+  lappend hidden -display_option [list "Layers/$layer" false]
+}
+save_image -resolution 0.25 {*}$hidden $::env(PICTURE_FILE)
 puts "picture: wrote $::env(PICTURE_FILE)"

@@ -22,6 +22,12 @@ set band_units {u_spine* u_relay_west u_relay_east}
 # clock tree, which can stand in no region.
 set band_free_height 5.4
 
+# The register slave and the push unit stand at the south end of the column,
+# next to their pins, in a region that leaves a strip free along each side
+# of the column for the buffers that repair adds
+set south_units {u_push u_axil}
+set column_side_strip 2.16
+
 # Relays stand this far from the die's center line, as the spine pipeline
 # plans, in a window of this width
 set relay_offset 200.0
