@@ -170,9 +170,11 @@ set south_height [expr {$south_area / $column_utilization / ($south_x1 - $south_
 set south_height [expr {ceil($south_height / $row_height) * $row_height}]
 add_region column_south [list $south_x0 0.0 $south_x1 $south_height] $south_members
 
-# Cut the rows over the banks and their channels, and place taps and end caps
+# Cut the rows over the banks and their channels, and place taps and end
+# caps. The band's first row is cut too, because the bank's obstructions
+# reach 23 nm past its outline and would lie under that row's rails.
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
-  -halo_width_x $channel_width -halo_width_y 0
+  -halo_width_x $channel_width -halo_width_y $row_height
 
 source flow/hpt_top/pdn.tcl
 

@@ -5,6 +5,29 @@ set track_offset 0.012
 set pin_depth 0.192
 set pin_width [ord::dbu_to_microns [$layer getWidth]]
 
+# Collect the M7 straps, under which the grid's via stacks reach M5, and keep
+# a track of clearance from them
+set m7 [[ord::get_db_tech] findLayer M7]
+set straps {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [$wire getTechLayer] ne $m7} continue
+      lappend straps [list [expr {[ord::dbu_to_microns [$wire xMin]] - 2 * $m5_pitch}] \
+        [expr {[ord::dbu_to_microns [$wire xMax]] + 2 * $m5_pitch}]]
+    }
+  }
+}
+set straps [lsort -unique $straps]
+
+proc clear_of_straps {x} {
+  global straps
+  foreach strap $straps {
+    if {$x > [lindex $strap 0] && $x < [lindex $strap 1]} { return 0 }
+  }
+  return 1
+}
+
 # Expand ports into bits, lowest bit first
 proc port_bits {ports} {
   global block
@@ -29,6 +52,10 @@ proc place_pin_row {bits x_start pitch edge} {
   set x $x_start
   foreach bit $bits {
     set track_x [expr {round(($x - $track_offset) / $m5_pitch) * $m5_pitch + $track_offset}]
+    while {![clear_of_straps $track_x]} {
+      set track_x [expr {$track_x + $m5_pitch}]
+      set x [expr {$x + $m5_pitch}]
+    }
     place_pin -pin_name $bit -layer [$layer getName] -location [list $track_x $y] \
       -pin_size [list $pin_width $pin_depth]
     set x [expr {$x + $pitch}]

@@ -37,7 +37,7 @@ set relay_window 40.0
 set pin_layer M5
 set pin_hor_layer M4
 set access_pin_pitch 0.48
-set south_pin_pitch 0.288
+set south_pin_pitch 0.24
 
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
