@@ -4,5 +4,5 @@ hpt_top,place_global,top_place_1,0685f5f,-94.9,-108.2,6.7,0.094,,3419.6
 hpt_top,place_detail,top_place_1,0685f5f,14.5,0.0,6.6,,,3439.5
 hpt_top,place_global,top_place_2,0882315,27.1,0.0,19.3,0.094,,3479.9
 hpt_top,place_detail,top_place_2,0882315,29.5,0.0,23.7,,,3500.3
-hpt_top,place_global,top_place_3,HEAD,4.2,0.0,10.8,0.095,,3499.8
-hpt_top,place_detail,top_place_3,HEAD,30.7,0.0,10.8,,,3627.5
+hpt_top,place_global,top_place_3,c8390da,4.2,0.0,10.8,0.095,,3499.8
+hpt_top,place_detail,top_place_3,c8390da,30.7,0.0,10.8,,,3627.5
