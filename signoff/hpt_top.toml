@@ -39,3 +39,48 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Budgets of the ports that the specification's limits leave to the plan
+[[timing.port]]
+name = "rst_core_n"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "rst_axil_n"
+modes = ["func", "shift"]
+input_ns = [0.0, 1.1]
+
+[[timing.port]]
+name = "evt_lookup*"
+modes = ["func", "shift"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "acc*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "hot_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "axil_*"
+modes = ["shift"]
+input_ns = [0.0, 1.1]
+output_ns = [0.0, 1.1]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
