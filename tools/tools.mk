@@ -17,8 +17,5 @@ EQUIV_RUN  = tools/equiv.sh
 # Simulation
 SIM_TOOL = poppy
 
-# Pictures of a layout
-VIEW_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(THREADS)
-
 # Messages that fail a flow log: an SDC name that matches nothing
 LOG_CHECK = tools/check_log.sh
