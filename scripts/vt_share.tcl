@@ -27,9 +27,15 @@ proc add_count {dict_name key amount} {
 set cells {}
 if {[string match *.def $file]} {
   # Read the components of a DEF
-  regexp {COMPONENTS\s+\d+\s*;(.*?)END COMPONENTS} $text -> body
-  foreach {- master} [regexp -all -inline {-\s+\S+\s+(\S+)} $body] {
-    add_count cells $master 1
+  set inside 0
+  foreach line [split $text \n] {
+    if {[string match "COMPONENTS *" $line]} {
+      set inside 1
+    } elseif {[string match "END COMPONENTS*" $line]} {
+      break
+    } elseif {$inside && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> master]} {
+      add_count cells $master 1
+    }
   }
 } else {
   # Read each module's cells and submodules line by line

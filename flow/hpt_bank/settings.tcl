@@ -2,12 +2,15 @@
 
 # Floorplan
 #
-# The height follows the strip, and the width gives 52% utilization as the
-# specification defines it (standard cells after synthesis and scan over the
-# core outside the macros and their keep-outs). The width is a whole number
-# of sites that is 0.024 um over a multiple of the M5 pitch, so that the pins
-# stay on M5 tracks in the mirrored (MY) copies too.
-set die_width  90.072
+# The height follows the strip. The width gives 52% utilization as the
+# specification defines it: the first synthesis has 3,324 um2 of cells, and
+# the scan swap adds 0.073 um2 to each of its 4,784 flops, so 3,673 um2 of
+# cells need 7,064 um2 of rows outside the macros and their keep-outs. The
+# macros with their keep-outs cover 2,800 um2, which gives 87.82 um. The
+# width is then rounded up to a whole number of sites that lies 0.024 um over
+# a multiple of the M5 pitch, so that the pins stay on M5 tracks in the
+# mirrored (MY) copies too.
+set die_width  87.912
 set die_height 112.32
 
 set site asap7sc7p5t
