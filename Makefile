@@ -268,3 +268,10 @@ bank-ci:
 	$(MAKE) --no-print-directory bank-place-global && \
 	$(MAKE) --no-print-directory bank-check-ci bank-check-bad bank-equiv bank-early-ci && \
 	echo "bank-ci: passed in $$(( $$(date +%s) - start )) s"
+
+# ---------------------------------------------------------------------------
+# Project
+# ---------------------------------------------------------------------------
+
+.PHONY: ci
+ci: bank-ci

@@ -44,8 +44,9 @@ proc check_macros {} {
 }
 
 # Fail on a supply pin of any instance that is on no supply net, or on a
-# supply net that the grid does not reach
-proc check_supplies {nets} {
+# supply net whose grid is broken. Cells reach the rails only once they are
+# legalized, so before that only the grid itself is checked.
+proc check_supplies {nets {legal 1}} {
   set block [ord::get_db_block]
   set open 0
   foreach inst [$block getInsts] {
@@ -62,7 +63,11 @@ proc check_supplies {nets} {
     error "check: $open supply pins are unconnected"
   }
   foreach net $nets {
-    check_power_grid -net $net
+    if {$legal} {
+      check_power_grid -net $net
+    } else {
+      check_power_grid -net $net -floorplanning
+    }
   }
   puts "check: every supply pin is on [join $nets { or }], and the grid reaches them"
 }

@@ -43,7 +43,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Check the macros and supplies before anything is placed
 check_macros
-check_supplies {VDD VSS}
+check_supplies {VDD VSS} 0
 
 report_design_area
 save_stage 2_floorplan

@@ -6,8 +6,13 @@ read_flow_constraints
 
 global_placement -timing_driven -density $place_density
 
-# Fail on any endpoint that the constraints miss
+# Join the new buffers to the supplies
+global_connect
+
+# Fail on an unconstrained endpoint, a moved macro or an open supply
 check_constrained
+check_macros
+check_supplies {VDD VSS} 0
 
 estimate_parasitics -placement
 report_worst_slack -max

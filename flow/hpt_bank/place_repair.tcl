@@ -11,4 +11,5 @@ repair_timing -setup -setup_margin $repair_setup_margin
 
 report_worst_slack -max
 report_tns
+global_connect
 save_stage 3_3_repair
