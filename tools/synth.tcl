@@ -29,7 +29,14 @@ if {[info exists ::env(SYNTH_BLACKBOXES)]} {
   }
 }
 
-read_rtl -top $top {*}$::env(RTL_FILES)
+# Read the RTL, with the lower levels that are built apart as black boxes
+set boxes {}
+if {[info exists ::env(SYNTH_BLACKBOXES)]} {
+  foreach module $::env(SYNTH_BLACKBOXES) {
+    lappend boxes -blackbox $module
+  }
+}
+read_rtl -top $top {*}$boxes {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # Hold the instantiated clock gates, also those that are always enabled
