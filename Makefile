@@ -36,6 +36,7 @@ help:
 	@echo "Bank partition (hpt_bank):"
 	@echo "  bank-synth bank-floorplan bank-scan bank-place-global bank-place-repair bank-place-detail"
 	@echo "  bank-ci bank-equiv bank-early bank-check bank-check-bad bank-picture"
+	@$(MAKE) --no-print-directory top-help
 
 # ---------------------------------------------------------------------------
 # Bank partition (hpt_bank)
@@ -91,6 +92,63 @@ $(BANK_BUILD)/3_3_repair.odb: $(BANK_BUILD)/3_2_global.odb flow/$(BANK)/place_re
 
 $(BANK_BUILD)/3_4_detail.odb: $(BANK_BUILD)/3_3_repair.odb flow/$(BANK)/place_detail.tcl
 	$(call bank_layout,place_detail)
+
+# Equivalence of the placed netlist with the RTL, scan held off
+.PHONY: bank-equiv
+bank-equiv: $(BANK_BUILD)/3_2_global.odb
+	RTL_FILES="$(BANK_RTL)" SLOW_LIBS="$(SS_LIBS)" $(EQUIV_RUN) $(BANK) \
+	  $(BANK_BUILD)/3_2_global.v $(BANK_BUILD)/synth/stages $(BANK_BUILD)/equiv
+
+# Floorplan and scan targets, on the placed bank and on the CI stage
+BANK_CHECK = $(OPENROAD_RUN) scripts/check_floorplan.tcl
+
+.PHONY: bank-check bank-check-ci bank-check-bad
+bank-check: $(BANK_BUILD)/3_4_detail.odb
+	CHECK_SETTINGS=flow/$(BANK)/settings.tcl CHECK_SCAN_DEF=$(BANK_BUILD)/3_1_scan.def \
+	  CHECK_PLACED_DEF=$(BANK_BUILD)/3_4_detail.def CHECK_LEGAL=1 $(BANK_CHECK)
+
+bank-check-ci: $(BANK_BUILD)/3_2_global.odb
+	CHECK_SETTINGS=flow/$(BANK)/settings.tcl CHECK_SCAN_DEF=$(BANK_BUILD)/3_1_scan.def \
+	  CHECK_PLACED_DEF=$(BANK_BUILD)/3_2_global.def CHECK_LEGAL=0 $(BANK_CHECK)
+
+# The check must fail on settings that turn a macro and route on M7
+bank-check-bad: $(BANK_BUILD)/3_2_global.odb
+	@if CHECK_SETTINGS=tests/cases/$(BANK)_bad_floorplan.tcl CHECK_SCAN_DEF=$(BANK_BUILD)/3_1_scan.def \
+	  CHECK_PLACED_DEF=$(BANK_BUILD)/3_2_global.def CHECK_LEGAL=0 $(BANK_CHECK) > $(BANK_BUILD)/logs/check_bad.log 2>&1; then \
+	  echo "bank-check-bad: the check passed faulty settings"; exit 1; fi
+	@grep '^FAIL' $(BANK_BUILD)/logs/check_bad.log
+	@grep -q 'settings place fakeram_256x128' $(BANK_BUILD)/logs/check_bad.log
+	@grep -q 'settings route signal nets up to M7' $(BANK_BUILD)/logs/check_bad.log
+	@echo "bank-check-bad: the check failed on the faulty settings, as it must"
+
+# Sign-off's early checks: constraints in both modes and taps
+.PHONY: bank-early bank-early-ci
+bank-early: $(BANK_BUILD)/3_4_detail.odb
+	signoff run signoff/$(BANK).toml --early $(BANK_BUILD)/3_4_detail.def
+
+bank-early-ci: $(BANK_BUILD)/3_2_global.odb
+	signoff run signoff/$(BANK).toml --early $(BANK_BUILD)/3_2_global.def
+
+# Picture of the placed bank
+BANK_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+
+.PHONY: bank-picture
+bank-picture: runs/$(BANK)_placed.png
+
+runs/$(BANK)_placed.png: $(BANK_BUILD)/3_4_detail.odb scripts/layout_picture.tcl
+	PICTURE_DEF=$(BANK_BUILD)/3_4_detail.def PICTURE_LEFS="$(BANK_LEFS)" PICTURE_PNG=$@ \
+	  $(VIEW_RUN) scripts/layout_picture.tcl
+
+# Continuous integration: the flow through global placement, its checks,
+# equivalence with the RTL and sign-off's early checks
+.PHONY: bank-ci
+bank-ci:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory bank-place-global && \
+	$(MAKE) --no-print-directory bank-check-ci bank-check-bad bank-equiv bank-early-ci && \
+	echo "bank-ci: passed in $$(( $$(date +%s) - start )) s"
 
 # ---------------------------------------------------------------------------
 # Top level (hpt_top)
@@ -212,66 +270,9 @@ runs/hpt_top_placed.png: $(TOP_BUILD)/3_3_detail.odb flow/$(TOP)/picture.tcl
 top-early: $(TOP_NETLIST)
 	signoff run signoff/$(TOP).toml --early $(TOP_NETLIST)
 
-# Equivalence of the placed netlist with the RTL, scan held off
-.PHONY: bank-equiv
-bank-equiv: $(BANK_BUILD)/3_2_global.odb
-	RTL_FILES="$(BANK_RTL)" SLOW_LIBS="$(SS_LIBS)" $(EQUIV_RUN) $(BANK) \
-	  $(BANK_BUILD)/3_2_global.v $(BANK_BUILD)/synth/stages $(BANK_BUILD)/equiv
-
-# Floorplan and scan targets, on the placed bank and on the CI stage
-BANK_CHECK = $(OPENROAD_RUN) scripts/check_floorplan.tcl
-
-.PHONY: bank-check bank-check-ci bank-check-bad
-bank-check: $(BANK_BUILD)/3_4_detail.odb
-	CHECK_SETTINGS=flow/$(BANK)/settings.tcl CHECK_SCAN_DEF=$(BANK_BUILD)/3_1_scan.def \
-	  CHECK_PLACED_DEF=$(BANK_BUILD)/3_4_detail.def CHECK_LEGAL=1 $(BANK_CHECK)
-
-bank-check-ci: $(BANK_BUILD)/3_2_global.odb
-	CHECK_SETTINGS=flow/$(BANK)/settings.tcl CHECK_SCAN_DEF=$(BANK_BUILD)/3_1_scan.def \
-	  CHECK_PLACED_DEF=$(BANK_BUILD)/3_2_global.def CHECK_LEGAL=0 $(BANK_CHECK)
-
-# The check must fail on settings that turn a macro and route on M7
-bank-check-bad: $(BANK_BUILD)/3_2_global.odb
-	@if CHECK_SETTINGS=tests/cases/$(BANK)_bad_floorplan.tcl CHECK_SCAN_DEF=$(BANK_BUILD)/3_1_scan.def \
-	  CHECK_PLACED_DEF=$(BANK_BUILD)/3_2_global.def CHECK_LEGAL=0 $(BANK_CHECK) > $(BANK_BUILD)/logs/check_bad.log 2>&1; then \
-	  echo "bank-check-bad: the check passed faulty settings"; exit 1; fi
-	@grep '^FAIL' $(BANK_BUILD)/logs/check_bad.log
-	@grep -q 'settings place fakeram_256x128' $(BANK_BUILD)/logs/check_bad.log
-	@grep -q 'settings route signal nets up to M7' $(BANK_BUILD)/logs/check_bad.log
-	@echo "bank-check-bad: the check failed on the faulty settings, as it must"
-
-# Sign-off's early checks: constraints in both modes and taps
-.PHONY: bank-early bank-early-ci
-bank-early: $(BANK_BUILD)/3_4_detail.odb
-	signoff run signoff/$(BANK).toml --early $(BANK_BUILD)/3_4_detail.def
-
-bank-early-ci: $(BANK_BUILD)/3_2_global.odb
-	signoff run signoff/$(BANK).toml --early $(BANK_BUILD)/3_2_global.def
-
-# Picture of the placed bank
-BANK_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-            $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-            $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
-
-.PHONY: bank-picture
-bank-picture: runs/$(BANK)_placed.png
-
-runs/$(BANK)_placed.png: $(BANK_BUILD)/3_4_detail.odb scripts/layout_picture.tcl
-	PICTURE_DEF=$(BANK_BUILD)/3_4_detail.def PICTURE_LEFS="$(BANK_LEFS)" PICTURE_PNG=$@ \
-	  $(VIEW_RUN) scripts/layout_picture.tcl
-
-# Continuous integration: the flow through global placement, its checks,
-# equivalence with the RTL and sign-off's early checks
-.PHONY: bank-ci
-bank-ci:
-	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory bank-place-global && \
-	$(MAKE) --no-print-directory bank-check-ci bank-check-bad bank-equiv bank-early-ci && \
-	echo "bank-ci: passed in $$(( $$(date +%s) - start )) s"
-
 # ---------------------------------------------------------------------------
 # Project
 # ---------------------------------------------------------------------------
 
 .PHONY: ci
-ci: bank-ci
+ci: bank-ci top-early
