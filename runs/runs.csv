@@ -6,3 +6,7 @@ hpt_top,place_global,top_place_2,0882315,27.1,0.0,19.3,0.094,,3479.9
 hpt_top,place_detail,top_place_2,0882315,29.5,0.0,23.7,,,3500.3
 hpt_top,place_global,top_place_3,c8390da,4.2,0.0,10.8,0.095,,3499.8
 hpt_top,place_detail,top_place_3,c8390da,30.7,0.0,10.8,,,3627.5
+hpt_bank,synth,bank_synth_1,d908540,-22.1,-96.2,,,,3324.5
+hpt_bank,place_global,bank_place_1,d908540,107.7,0.0,,0.099,,3783.9
+hpt_bank,place_repair,bank_place_1,d908540,57.8,0.0,,,,
+hpt_bank,place_detail,bank_place_1,d908540,42.8,0.0,36.7,,,3822.4
