@@ -53,6 +53,9 @@ critical. These paths went to the RTL designers with their logic.
 Floorplan and checks
 --------------------
 
+The picture ``runs/hpt_bank_placed.png`` is drawn from the placed DEF by
+``make bank-picture``.
+
 ``make bank-check`` passes: utilization 52.0% by the specification (3,673 um²
 of cells over 7,060 um² of rows) and 61.3% as sign-off counts it, the page
 table MY at the west edge, the slot map and register file R0 at the east
