@@ -106,6 +106,7 @@ BANK_CHECK = $(OPENROAD_RUN) scripts/check_floorplan.tcl
 bank-check: $(BANK_BUILD)/3_4_detail.odb
 	CHECK_SETTINGS=flow/$(BANK)/settings.tcl CHECK_SCAN_DEF=$(BANK_BUILD)/3_1_scan.def \
 	  CHECK_PLACED_DEF=$(BANK_BUILD)/3_4_detail.def CHECK_LEGAL=1 $(BANK_CHECK)
+	scripts/vt_share.tcl $(BANK_BUILD)/3_4_detail.def
 
 bank-check-ci: $(BANK_BUILD)/3_2_global.odb
 	CHECK_SETTINGS=flow/$(BANK)/settings.tcl CHECK_SCAN_DEF=$(BANK_BUILD)/3_1_scan.def \

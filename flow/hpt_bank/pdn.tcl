@@ -6,7 +6,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails under the rows, M5 straps across them and over the macros, and M6
-# straps that are the supply pins the top drops onto
+# straps that are the supply pins the top drops onto. The M5 offset keeps
+# every strap pair off the macros' edges, where it would get no via.
 define_pdn_grid -name bank -voltage_domains CORE -pins M6
 add_pdn_stripe -grid bank -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid bank -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

@@ -16,7 +16,10 @@ set die_height 112.32
 set site asap7sc7p5t
 
 # Macros by master: orientation, edge and distance from the south edge.
-# The page table faces east (MY) so that its pins on M4 face the logic.
+# The page table faces east (MY) so that its pins on M4 face the logic. The
+# page table and slot map stand on the south edge, which puts their address
+# pins high, toward the access registers under the north pins. The register
+# file stands near the north edge, by the response pins.
 set macro_plan {
   fakeram_256x128   MY west 0.0
   fakeram_256x64    R0 east 0.0
@@ -41,6 +44,7 @@ set pin_groups {
   clock    {clk_core rst_core_n}
 }
 
+# Taps every 25 um keep every cell within the kit's 30 um
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
