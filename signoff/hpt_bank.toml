@@ -32,3 +32,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Partition port budgets, one set for all eight instances, from the plan
+[[timing.port]]
+name = "*"
+input_ns = [0.03, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+against = "mean"
