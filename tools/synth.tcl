@@ -36,7 +36,13 @@ if {[info exists ::env(SYNTH_BLACKBOXES)]} {
     lappend boxes -blackbox $module
   }
 }
-read_rtl -top $top {*}$boxes {*}$::env(RTL_FILES)
+set parameters {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+  foreach setting $::env(SYNTH_PARAMETERS) {
+    lappend parameters -parameter $setting
+  }
+}
+read_rtl -top $top {*}$boxes {*}$parameters {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # Hold the instantiated clock gates, also those that are always enabled
