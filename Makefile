@@ -62,6 +62,19 @@ $(BANK_NETLIST): $(BANK_RTL) $(BANK_SDC) tools/synth.tcl
 	  RTL_FILES="$(BANK_RTL)" $(SYNTH_RUN) 2>&1 | tee $(BANK_BUILD)/synth/synth.log
 	scripts/vt_share.tcl $@ | tee $(BANK_BUILD)/synth/vt_share.rpt
 
+# Cells per unit at the smallest, planned and largest hot-list depth
+BANK_DEPTHS := 8 16 24
+
+.PHONY: bank-depth-counts
+bank-depth-counts:
+	@for depth in $(BANK_DEPTHS); do \
+	  dir=$(BANK_BUILD)/depth_$$depth; mkdir -p $$dir; \
+	  echo "bank-depth-counts: HOT_DEPTH=$$depth"; \
+	  DESIGN=$(BANK) SYNTH_DIR=$$dir SYNTH_NETLIST=$$dir/synth.v SYNTH_SDC=$(BANK_SDC) \
+	    SYNTH_PARAMETERS="HOT_DEPTH=$$depth" RTL_FILES="$(BANK_RTL)" $(SYNTH_RUN) > $$dir/synth.log 2>&1; \
+	  grep -m1 " cells$$" $$dir/cells.rpt; \
+	done
+
 # Layout stages: each writes a database and a DEF, and restarts from the last
 BANK_STAGE_ENV = $(bank_env) MACRO_NAMES="$(MACRO_NAMES)" SLOW_LIBS="$(SS_LIBS)"
 
