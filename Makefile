@@ -106,6 +106,46 @@ $(BANK_BUILD)/3_3_repair.odb: $(BANK_BUILD)/3_2_global.odb flow/$(BANK)/place_re
 $(BANK_BUILD)/3_4_detail.odb: $(BANK_BUILD)/3_3_repair.odb flow/$(BANK)/place_detail.tcl
 	$(call bank_layout,place_detail)
 
+# Stages from the clock tree on repair at the slow and the fast corner
+FF_LIBS = $(call TOP_CORNER_LIBS,FF)
+BANK_CORNERS_FLOW := flow/$(BANK)/setup_corners.tcl flow/$(BANK)/settings.tcl
+
+bank_corners_layout = @mkdir -p $(BANK_BUILD)/logs; \
+	$(BANK_STAGE_ENV) FAST_LIBS="$(FF_LIBS)" $(PNR_RUN) -log $(BANK_BUILD)/logs/$(1).log flow/$(BANK)/$(1).tcl > /dev/null; \
+	$(LOG_CHECK) $(BANK_BUILD)/logs/$(1).log
+
+.PHONY: bank-cts bank-cts-repair
+bank-cts: $(BANK_BUILD)/4_1_cts.odb
+bank-cts-repair: $(BANK_BUILD)/4_2_repair.odb
+
+$(BANK_BUILD)/4_1_cts.odb: $(BANK_BUILD)/3_4_detail.odb $(BANK_CORNERS_FLOW) flow/$(BANK)/clock_tree.tcl
+	$(call bank_corners_layout,clock_tree)
+
+$(BANK_BUILD)/4_2_repair.odb: $(BANK_BUILD)/4_1_cts.odb $(BANK_SDC) flow/$(BANK)/tree_repair.tcl
+	$(call bank_corners_layout,tree_repair)
+
+.PHONY: bank-global-route bank-detail-route bank-eco bank-fill bank-final bank-route
+bank-global-route: $(BANK_BUILD)/5_1_grt.odb
+bank-detail-route: $(BANK_BUILD)/5_2_route.odb
+bank-eco: $(BANK_BUILD)/5_3_eco.odb
+bank-fill: $(BANK_BUILD)/5_4_fill.odb
+bank-final bank-route: $(BANK_BUILD)/6_final.odb
+
+$(BANK_BUILD)/5_1_grt.odb: $(BANK_BUILD)/4_2_repair.odb flow/$(BANK)/global_route.tcl
+	$(call bank_corners_layout,global_route)
+
+$(BANK_BUILD)/5_2_route.odb: $(BANK_BUILD)/5_1_grt.odb flow/$(BANK)/detail_route.tcl
+	$(call bank_corners_layout,detail_route)
+
+$(BANK_BUILD)/5_3_eco.odb: $(BANK_BUILD)/5_2_route.odb flow/$(BANK)/eco.tcl
+	$(call bank_corners_layout,eco)
+
+$(BANK_BUILD)/5_4_fill.odb: $(BANK_BUILD)/5_3_eco.odb flow/$(BANK)/fill.tcl
+	$(call bank_corners_layout,fill)
+
+$(BANK_BUILD)/6_final.odb: $(BANK_BUILD)/5_4_fill.odb flow/$(BANK)/final.tcl
+	$(call bank_corners_layout,final)
+
 # Equivalence of the placed netlist with the RTL, scan held off
 .PHONY: bank-equiv
 bank-equiv: $(BANK_BUILD)/3_2_global.odb

@@ -67,3 +67,31 @@ set scan_flop_map {
 # Placement
 set place_density 0.62
 set repair_setup_margin 0
+
+# Clock tree
+#
+# Clock wires are estimated as M5, where the tree's trunks are routed, and
+# not by the platform's 51 ohm/um average. The skew bound is set well inside
+# the 30 ps that sign-off allows between a port register and the mean, so
+# the top's spine registers see the bank's edge together with its own.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 20
+set clock_max_slew 50
+set port_buffer BUFx4_ASAP7_75t_R
+
+# Repair after the tree, at the slow and fast corners. The hold margin
+# covers the few picoseconds by which flat timing reads hold inside a block
+# worse than the block alone.
+set tree_setup_margin 15
+set tree_hold_margin 10
+
+# Routing
+set global_route_adjustment 0.3
+set route_setup_margin 10
+set route_hold_margin 8
+set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set bottom_routing_layer M2
+set top_routing_layer M6

@@ -1,0 +1,101 @@
+# Bank clock tree
+
+source flow/hpt_bank/setup_corners.tcl
+open_stage 3_4_detail
+read_flow_constraints
+set_wire_rc -clock -layer $clock_wire_layer
+
+# Buffer every data port, so that the level above sees one known cell at
+# each pin
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+detailed_placement
+global_connect
+
+# Take the SRAM clock pins off the clock net. The tree builder would give
+# them a macro tree of their own, clocked well apart from the registers.
+set block [ord::get_db_block]
+set clock_net [$block findNet clk_core]
+set macro_clocks {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend macro_clocks $iterm
+  }
+}
+foreach iterm $macro_clocks {
+  $iterm disconnect
+}
+puts "clock: [llength $macro_clocks] macro clock pins taken off clk_core"
+
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -max_skew $clock_max_skew -max_slew $clock_max_slew
+
+# Find the ungated leaf nets of the register tree: nets that clock
+# registers alone and reach the clock port through tree buffers alone
+proc ungated_leaf_nets {clock_net} {
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set registers 0
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} continue
+      if {[string match *DFF* [[[$iterm getInst] getMaster] getName]] ||
+          [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+        incr registers
+      } else {
+        incr others
+      }
+    }
+    if {!$registers || $others} continue
+    set leaf_driver [$driver getInst]
+    set inst $leaf_driver
+    set gated 0
+    while 1 {
+      set master [[$inst getMaster] getName]
+      if {![string match BUF* $master]} { set gated 1; break }
+      set upstream [[$inst findITerm A] getNet]
+      if {$upstream eq $clock_net} break
+      set up_driver [$upstream getFirstOutput]
+      if {$up_driver eq "NULL"} { set gated 1; break }
+      set inst [$up_driver getInst]
+    }
+    if {!$gated} {
+      lappend leaves $net $leaf_driver
+    }
+  }
+  return $leaves
+}
+
+# Hang each SRAM clock pin on the nearest ungated leaf of the register tree,
+# so that the SRAMs are clocked with the registers around them
+set leaves [ungated_leaf_nets $clock_net]
+puts "clock: [expr {[llength $leaves] / 2}] ungated leaf nets"
+foreach iterm $macro_clocks {
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 1e12
+  foreach {net driver} $leaves {
+    lassign [[$driver findITerm Y] getAvgXY] found dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  puts "clock: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName], [format %.1f [ord::dbu_to_microns $best_distance]] um from its driver"
+}
+
+# Legalize the tree's cells and report it
+detailed_placement
+check_placement -verbose
+global_connect
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+save_stage 4_1_cts
+file mkdir $::env(BUILD_DIR)/reports
+report_corner_timing $::env(BUILD_DIR)/reports/4_1_cts
