@@ -330,3 +330,82 @@ top-early: $(TOP_NETLIST)
 
 .PHONY: ci
 ci: bank-ci top-early
+
+# ---------------------------------------------------------------------------
+# Project checks
+# ---------------------------------------------------------------------------
+
+# Targets of the specification that sign-off does not measure. Each check
+# reads the latest layout of each level: the routed one once it exists,
+# else the placed one.
+CHECK_DIR           := build/checks
+CHECK_BANK_DEF      ?= $(lastword $(wildcard $(BANK_BUILD)/3_4_detail.def $(BANK_BUILD)/6_final.def))
+CHECK_TOP_DEF       ?= $(lastword $(wildcard $(TOP_BUILD)/3_3_detail.def $(TOP_BUILD)/6_final.def))
+CHECK_BANK_SCAN_DEF ?= $(BANK_BUILD)/3_1_scan.def
+CHECK_BANK_REPORT   ?= build/signoff/$(BANK)/report.json
+CHECK_TOP_REPORT    ?= build/signoff/$(TOP)/report.json
+
+CHECKS := check-vt check-utilization check-channels check-pins check-layers check-macros check-ir
+
+.PHONY: checks checks-bad $(CHECKS) $(CHECKS:%=%-bad)
+checks:
+	@failed=""; \
+	for check in $(CHECKS); do \
+	  echo "== $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks: failed:$$failed"; exit 1; fi; \
+	echo "checks: all $(words $(CHECKS)) passed"
+
+check-vt:
+	scripts/vt_share.tcl $(CHECK_BANK_DEF)
+	scripts/vt_share.tcl $(CHECK_TOP_DEF)
+
+check-utilization:
+	scripts/check_utilization.tcl flow/$(BANK)/settings.tcl $(CHECK_BANK_SCAN_DEF) $(CHECK_BANK_DEF)
+
+check-channels:
+	scripts/check_channels.tcl $(CHECK_BANK_DEF) $(CHECK_TOP_DEF)
+
+check-pins:
+	scripts/check_pins.tcl $(CHECK_BANK_DEF) $(CHECK_TOP_DEF)
+
+check-layers:
+	scripts/check_layers.tcl flow/$(BANK)/settings.tcl $(CHECK_BANK_DEF) flow/$(TOP)/settings.tcl $(CHECK_TOP_DEF)
+
+check-macros:
+	scripts/check_macros.tcl $(CHECK_BANK_DEF) $(CHECK_TOP_DEF)
+
+check-ir:
+	scripts/check_ir.tcl $(CHECK_BANK_REPORT) $(CHECK_TOP_REPORT)
+
+# Each check must fail on its faulty case, with the message that names the fault
+expect_failure = @mkdir -p $(CHECK_DIR); \
+	if $(1) > $(CHECK_DIR)/$@.log 2>&1; then echo "$@: the check passed its faulty case"; exit 1; fi; \
+	grep '^FAIL' $(CHECK_DIR)/$@.log; \
+	grep -q '$(2)' $(CHECK_DIR)/$@.log || { echo "$@: the check failed for another reason"; exit 1; }; \
+	echo "$@: the check failed on its faulty case, as it must"
+
+checks-bad: $(CHECKS:%=%-bad)
+
+check-vt-bad:
+	$(call expect_failure,scripts/vt_share.tcl tests/cases/vt_share_bad.def,SLVT share 30.0% is over)
+
+check-utilization-bad:
+	$(call expect_failure,scripts/check_utilization.tcl flow/$(BANK)/settings.tcl \
+	  tests/cases/$(BANK)_bad_utilization.def tests/cases/$(BANK)_bad_utilization.def,is off the target)
+
+check-channels-bad:
+	$(call expect_failure,scripts/check_channels.tcl $(CHECK_BANK_DEF) tests/cases/$(TOP)_bad_channels.def,channel u_bank2 to u_bank3)
+
+check-pins-bad:
+	$(call expect_failure,scripts/check_pins.tcl $(CHECK_BANK_DEF) tests/cases/$(TOP)_bad_pins.def,hot_valid is on the north edge)
+
+check-layers-bad:
+	$(call expect_failure,scripts/check_layers.tcl flow/$(BANK)/settings.tcl $(CHECK_BANK_DEF) \
+	  flow/$(TOP)/settings.tcl tests/cases/$(TOP)_bad_layers.def,top VDD has no wires on M9)
+
+check-macros-bad:
+	$(call expect_failure,scripts/check_macros.tcl $(CHECK_BANK_DEF) tests/cases/$(TOP)_bad_macros.def,u_bank5 is R0)
+
+check-ir-bad:
+	$(call expect_failure,scripts/check_ir.tcl tests/cases/ir_drop_bad/$(BANK).json tests/cases/ir_drop_bad/$(TOP).json,over the limit of 3.0%)
