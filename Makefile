@@ -227,7 +227,7 @@ TOP_NETLIST := $(TOP_BUILD)/1_synth.v
 top-help:
 	@echo "Top level (hpt_top):"
 	@echo "  top-synth top-early bank-abstract top-floorplan top-place-global top-place-repair"
-	@echo "  top-place-detail top-place top-picture"
+	@echo "  top-place-detail top-place top-cts top-cts-repair top-clock-report top-picture"
 
 # Synthesis, with the bank as a black box
 .PHONY: top-synth
@@ -280,9 +280,16 @@ $(ABSTRACT_DIR)/$(BANK)_%.lib: $(BANK_ABSTRACT_DB) $(BANK_SDC) flow/common/abstr
 	$(LOG_CHECK) $(ABSTRACT_DIR)/logs/$*.log
 
 # Layout stages of the top with the bank's abstract at the slow corner; each
-# writes a database and a DEF
+# writes a database and a DEF. The top reads the views that the bank
+# publishes, and is laid out again from the floorplan on when the bank notes
+# a new set of them. TOP_VIEWS_DIR names other views, such as provisional
+# ones from an earlier bank database. The views have no rule here, so that
+# a top stage never rebuilds the bank.
+TOP_VIEWS_DIR ?= $(ABSTRACT_DIR)
+TOP_VIEWS_NOTE := $(wildcard $(BANK_BUILD)/VIEWS_READY)
+TOP_BANK_LEF = $(TOP_VIEWS_DIR)/$(BANK).lef
 TOP_STAGE_ENV = DESIGN=$(TOP) BUILD_DIR=$(TOP_BUILD) FLOW_SDC=$(TOP_SDC) MACRO_NAMES="$(MACRO_NAMES)" \
-                SLOW_LIBS="$(SS_LIBS)" BANK_LEF=$(BANK_LEF) BANK_LIB=$(ABSTRACT_DIR)/$(BANK)_SS.lib
+                SLOW_LIBS="$(SS_LIBS)" BANK_LEF=$(TOP_BANK_LEF) BANK_LIB=$(TOP_VIEWS_DIR)/$(BANK)_SS.lib
 
 top_layout = @mkdir -p $(TOP_BUILD)/logs; \
 	$(TOP_STAGE_ENV) $(PNR_RUN) -log $(TOP_BUILD)/logs/$(1).log flow/$(TOP)/$(1).tcl > /dev/null; \
@@ -298,7 +305,7 @@ top-place-global: $(TOP_BUILD)/3_1_global.odb
 top-place-repair: $(TOP_BUILD)/3_2_repair.odb
 top-place-detail top-place: $(TOP_BUILD)/3_3_detail.odb
 
-$(TOP_BUILD)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_FLOW) $(BANK_LEF) $(BANK_VIEWS) \
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_FLOW) $(TOP_VIEWS_NOTE) \
     flow/$(TOP)/floorplan.tcl flow/$(TOP)/pdn.tcl flow/$(TOP)/pins.tcl flow/$(TOP)/scan.tcl
 	$(call top_layout,floorplan)
 
@@ -311,12 +318,45 @@ $(TOP_BUILD)/3_2_repair.odb: $(TOP_BUILD)/3_1_global.odb flow/$(TOP)/place_repai
 $(TOP_BUILD)/3_3_detail.odb: $(TOP_BUILD)/3_2_repair.odb flow/$(TOP)/place_detail.tcl
 	$(call top_layout,place_detail)
 
+# Clock trees at the slow corner, and repair after them at the slow and
+# the fast corner with the bank's view of each
+TOP_CORNER_ENV = FAST_LIBS="$(call TOP_CORNER_LIBS,FF)" BANK_FAST_LIB=$(TOP_VIEWS_DIR)/$(BANK)_FF.lib
+
+top_corners_layout = @mkdir -p $(TOP_BUILD)/logs; \
+	$(TOP_STAGE_ENV) $(TOP_CORNER_ENV) $(PNR_RUN) -log $(TOP_BUILD)/logs/$(1).log flow/$(TOP)/$(1).tcl > /dev/null; \
+	$(LOG_CHECK) $(TOP_BUILD)/logs/$(1).log
+
+TOP_TREE_STAGES := $(TOP_BUILD)/4_1_cts.odb $(TOP_BUILD)/4_2_repair.odb
+$(TOP_TREE_STAGES): THREADS = $(TOP_THREADS)
+
+.PHONY: top-cts top-cts-repair
+top-cts: $(TOP_BUILD)/4_1_cts.odb
+top-cts-repair: $(TOP_BUILD)/4_2_repair.odb
+
+$(TOP_BUILD)/4_1_cts.odb: $(TOP_BUILD)/3_3_detail.odb flow/$(TOP)/clock_tree.tcl flow/$(TOP)/clock_balance.tcl
+	$(call top_layout,clock_tree)
+
+$(TOP_BUILD)/4_2_repair.odb: $(TOP_BUILD)/4_1_cts.odb $(TOP_SDC) flow/$(TOP)/tree_repair.tcl
+	$(call top_corners_layout,tree_repair)
+
+# Clock balance of a stage at each corner, each in a session of its own
+CLOCK_STAGE ?= 4_2_repair
+
+.PHONY: top-clock-report
+top-clock-report: THREADS = $(TOP_THREADS)
+top-clock-report:
+	@for corner in SS TT FF; do \
+	  $(TOP_STAGE_ENV) CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_CORNER=$$corner \
+	    CORNER_LIBS="$(call TOP_CORNER_LIBS,$${corner})" BANK_LIB=$(TOP_VIEWS_DIR)/$(BANK)_$${corner}.lib \
+	    $(PNR_RUN) flow/$(TOP)/clock_report.tcl 2>&1 | grep -v '^read \|^\[INFO\|^generated-by'; \
+	done
+
 # Picture of the placed top
 .PHONY: top-picture
 top-picture: runs/hpt_top_placed.png
 
 runs/hpt_top_placed.png: $(TOP_BUILD)/3_3_detail.odb flow/$(TOP)/picture.tcl
-	PICTURE_DEF=$(TOP_BUILD)/3_3_detail.def PICTURE_FILE=$@ BANK_LEF=$(BANK_LEF) \
+	PICTURE_DEF=$(TOP_BUILD)/3_3_detail.def PICTURE_FILE=$@ BANK_LEF=$(TOP_BANK_LEF) \
 	  $(VIEW_RUN) flow/$(TOP)/picture.tcl
 
 # Sign-off of the constraints on the synthesized top, as CI runs it

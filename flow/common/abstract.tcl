@@ -42,6 +42,10 @@ close $sdc_out
 read_sdc $views_sdc
 source $platform_dir/setRC.tcl
 
+# Time the clock through the partition's own tree, so that the view carries
+# its insertion delay and the level above can balance against it
+set_propagated_clock [all_clocks]
+
 # Time the placed or routed database
 if {[catch {estimate_parasitics -placement} message]} {
   puts "abstract: no placement parasitics ($message), timing with ideal wires"

@@ -65,3 +65,30 @@ set scan_flop_map {
 # Placement
 set place_density 0.60
 set repair_setup_margin 0
+
+# Clock tree
+#
+# Clock wires are estimated as M5, not by the platform's 51 ohm/um average.
+# The tree is built from low-threshold buffers, which keep the insertion
+# delay along the 790 um band short.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 25
+set clock_max_slew 60
+
+# clk_axil is delayed at its root by a chain of tree buffers until its mean
+# arrival is within half a stage of the mean arrival of clk_core. Buffers of
+# the same kind as the core tree keep the two clocks matched at every corner.
+set axil_delay_buffer BUFx4_ASAP7_75t_L
+
+# A bank whose registers see the edge this far ahead of the top's mean gets
+# a buffer in front of its clock pin
+set bank_clock_tolerance 12.0
+set bank_delay_buffer BUFx8_ASAP7_75t_L
+
+# Repair after the tree, at the slow corner for setup and at both for hold.
+# The hold margin covers the few picoseconds by which extraction reads
+# short paths worse than the placement estimate.
+set tree_setup_margin 15
+set tree_hold_margin 10

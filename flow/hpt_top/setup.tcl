@@ -1,16 +1,37 @@
 # Top flow setup
 
-source flow/common/platform.tcl
+# Read the slow corner alone up to placement, and the slow and the fast
+# corner together from the clock tree on, each with its bank view
+if {[info exists ::env(FAST_LIBS)]} {
+  set platform_dir $::env(PLATFORM_DIR)
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach flavour {R L SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  }
+  foreach macro $::env(MACRO_NAMES) {
+    read_lef $platform_dir/lef/$macro.lef
+  }
+  read_lef $::env(BANK_LEF)
+  define_corners slow fast
+  foreach lib [concat $::env(SLOW_LIBS) $::env(BANK_LIB)] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $::env(FAST_LIBS) $::env(BANK_FAST_LIB)] {
+    read_liberty -corner fast $lib
+  }
+  set_dont_use $::env(DONT_USE_CELLS)
+} else {
+  source flow/common/platform.tcl
+  read_lef $::env(BANK_LEF)
+  read_liberty $::env(BANK_LIB)
+}
+
 source flow/common/stage.tcl
 source flow/common/scan.tcl
 source flow/hpt_top/scan.tcl
 source flow/common/checks.tcl
 source flow/common/reports.tcl
 source flow/hpt_top/settings.tcl
-
-# Read the bank's abstract at the slow corner
-read_lef $::env(BANK_LEF)
-read_liberty $::env(BANK_LIB)
 
 # Give M8 and M9 the extraction rules' resistance, which the platform leaves
 # out and without which the grid's drop analysis stops
@@ -26,4 +47,17 @@ proc read_top_constraints {} {
   read_flow_constraints
   set_input_delay -clock clk_core -max 400 [get_ports scan_en]
   set_input_delay -clock clk_core -min 0 [get_ports scan_en]
+}
+
+# Report setup and hold at both corners of a stage
+proc report_corner_timing {prefix} {
+  report_placed_timing $prefix
+  set summary [open $prefix.summary.rpt a]
+  foreach corner {slow fast} {
+    puts $summary "setup_wns_ps_$corner [format %.1f [worst_slack -corner $corner -max]]"
+    puts $summary "setup_tns_ps_$corner [format %.1f [total_negative_slack -corner $corner -max]]"
+    puts $summary "hold_wns_ps_$corner [format %.1f [worst_slack -corner $corner -min]]"
+  }
+  close $summary
+  puts [exec cat $prefix.summary.rpt]
 }
