@@ -35,6 +35,8 @@ export DONT_USE_CELLS
 help:
 	@echo "Bank partition (hpt_bank):"
 	@echo "  bank-synth bank-floorplan bank-scan bank-place-global bank-place-repair bank-place-detail"
+	@echo "  bank-cts bank-cts-repair bank-global-route bank-detail-route bank-eco bank-fill bank-final"
+	@echo "  bank-gds bank-views bank-routed-picture"
 	@echo "  bank-ci bank-equiv bank-early bank-check bank-check-bad bank-picture"
 	@$(MAKE) --no-print-directory top-help
 
@@ -146,6 +148,47 @@ $(BANK_BUILD)/5_4_fill.odb: $(BANK_BUILD)/5_3_eco.odb flow/$(BANK)/fill.tcl
 $(BANK_BUILD)/6_final.odb: $(BANK_BUILD)/5_4_fill.odb flow/$(BANK)/final.tcl
 	$(call bank_corners_layout,final)
 
+# GDS of the final layout, merged with the cells' own layouts by the
+# platform's stream script. The fakerams have no layout and stay empty.
+FLOW_HOME ?= /opt/orfs/flow
+BANK_CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+BANK_GDS := $(BANK_BUILD)/6_final.gds
+
+.PHONY: bank-gds
+bank-gds: $(BANK_GDS)
+
+$(BANK_BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(BANK_LEFS) --reference-dir $(BANK_BUILD)
+
+$(BANK_GDS): $(BANK_BUILD)/6_final.odb $(BANK_BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(BANK) -rd in_def=$(BANK_BUILD)/6_final.def \
+	  -rd in_files="$(BANK_CELL_GDS)" -rd seal_file="" -rd out_file=$(BANK_BUILD)/6_final.tmp.gds \
+	  -rd tech_file=$(BANK_BUILD)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BANK_BUILD)/logs/gds.log
+	mv $(BANK_BUILD)/6_final.tmp.gds $@
+
+# Views for the level above: the abstract of the final database, each file
+# written under a staging folder and renamed into place, then a note of the
+# time once LEF, Liberty and GDS agree
+BANK_VIEWS_READY := $(BANK_BUILD)/VIEWS_READY
+BANK_STAGING := $(BANK_BUILD)/abstract.staging
+
+.PHONY: bank-views
+bank-views: $(BANK_GDS)
+	rm -rf $(BANK_STAGING)
+	$(MAKE) --no-print-directory bank-abstract ABSTRACT_DIR=$(BANK_STAGING) \
+	  BANK_ABSTRACT_DB=$(BANK_BUILD)/6_final.odb
+	@mkdir -p $(ABSTRACT_DIR)/logs
+	for file in $(BANK).lef $(BANK)_SS.lib $(BANK)_TT.lib $(BANK)_FF.lib $(BANK).views.sdc; do \
+	  cp $(BANK_STAGING)/$$file $(ABSTRACT_DIR)/.$$file.tmp; \
+	  mv $(ABSTRACT_DIR)/.$$file.tmp $(ABSTRACT_DIR)/$$file; \
+	done
+	cp $(BANK_STAGING)/logs/* $(ABSTRACT_DIR)/logs/
+	echo "$$(date -u '+%Y-%m-%d %H:%M:%S UTC') hpt_bank views from 6_final.odb of $$(git rev-parse --short HEAD): LEF, SS TT FF Liberty, 6_final.gds" \
+	  > $(BANK_VIEWS_READY).tmp
+	mv $(BANK_VIEWS_READY).tmp $(BANK_VIEWS_READY)
+
 # Equivalence of the placed netlist with the RTL, scan held off
 .PHONY: bank-equiv
 bank-equiv: $(BANK_BUILD)/3_2_global.odb
@@ -193,6 +236,14 @@ bank-picture: runs/$(BANK)_placed.png
 
 runs/$(BANK)_placed.png: $(BANK_BUILD)/3_4_detail.odb scripts/layout_picture.tcl
 	PICTURE_DEF=$(BANK_BUILD)/3_4_detail.def PICTURE_LEFS="$(BANK_LEFS)" PICTURE_PNG=$@ \
+	  $(VIEW_RUN) scripts/layout_picture.tcl
+
+# Picture of the routed bank
+.PHONY: bank-routed-picture
+bank-routed-picture: runs/$(BANK)_routed.png
+
+runs/$(BANK)_routed.png: $(BANK_BUILD)/6_final.odb scripts/layout_picture.tcl
+	PICTURE_DEF=$(BANK_BUILD)/6_final.def PICTURE_LEFS="$(BANK_LEFS)" PICTURE_PNG=$@ \
 	  $(VIEW_RUN) scripts/layout_picture.tcl
 
 # Continuous integration: the flow through global placement, its checks,
@@ -368,8 +419,27 @@ top-early: $(TOP_NETLIST)
 # Project
 # ---------------------------------------------------------------------------
 
+# Function checks of sign-off on both levels, side by side: lock, design,
+# bench and mutants. The bank's bench is the top's bench run on every copy.
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CORES  ?= 5
+
+.PHONY: ci-function ci-function-bank ci-function-top
+ci-function: ci-function-bank ci-function-top
+
+ci-function-bank:
+	signoff run signoff/$(BANK).toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_CORES) \
+	  --out build/signoff/$(BANK).function
+
+ci-function-top:
+	signoff run signoff/$(TOP).toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_CORES) \
+	  --out build/signoff/$(TOP).function
+
+# The README's test command
 .PHONY: ci
-ci: bank-ci top-early
+ci:
+	$(MAKE) --no-print-directory -j 3 ci-function bank-ci
+	$(MAKE) --no-print-directory top-early
 
 # ---------------------------------------------------------------------------
 # Project checks

@@ -41,3 +41,11 @@ output_ns = [0.0, 0.45]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 against = "mean"
+
+# Macro powers for IR analysis, the requirements' estimates, since the SRAM
+# views have no power model
+[power]
+mode = "func"
+macro_mw.fakeram_256x128 = 4.0
+macro_mw.fakeram_256x64 = 2.5
+macro_mw.fakeregfile_64x64 = 1.5

@@ -91,7 +91,16 @@ set tree_hold_margin 10
 set global_route_adjustment 0.3
 set route_setup_margin 10
 set route_hold_margin 8
-set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# Fill: decaps and fillers of every flavour, since a gap between cells of
+# one flavour takes a filler of the same implant
+set fill_cells {}
+foreach flavour {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
 set bottom_routing_layer M2
 set top_routing_layer M6
+set eco_setup_margin 5
+set eco_hold_margin 5
