@@ -519,3 +519,59 @@ check-macros-bad:
 
 check-ir-bad:
 	$(call expect_failure,scripts/check_ir.tcl tests/cases/ir_drop_bad/$(BANK).json tests/cases/ir_drop_bad/$(TOP).json,over the limit of 3.0%)
+
+# Flat timing across both levels at each corner and mode, which also holds
+# every bank instance to the partition budgets. It reads a level's netlist and
+# parasitics from its finished sign-off run, and otherwise writes them here
+# from the level's latest database: extracted where it is routed, estimated
+# where it is only placed. Clocks stay ideal until both levels have trees.
+FLAT_DIR     := $(CHECK_DIR)/flat
+FLAT_THREADS ?= 2
+FLAT_CORNERS ?= SS FF
+FLAT_MODES   ?= func shift
+FLAT_BUDGETS ?=
+FLAT_BANK_DB ?= $(lastword $(wildcard $(BANK_BUILD)/3_4_detail.odb $(BANK_BUILD)/6_final.odb))
+FLAT_TOP_DB  ?= $(lastword $(wildcard $(TOP_BUILD)/3_3_detail.odb $(TOP_BUILD)/6_final.odb))
+
+flat_signed  = $(and $(wildcard build/signoff/$(1)/report.json),$(wildcard build/signoff/$(1)/layout/final.v), \
+                 $(wildcard build/signoff/$(1)/parasitics/*.spef))
+flat_netlist = $(if $(call flat_signed,$(1)),build/signoff/$(1)/layout/final.v,$(FLAT_DIR)/$(1)/final.v)
+flat_spef    = $(if $(call flat_signed,$(1)),build/signoff/$(1)/parasitics/$(2).spef,$(FLAT_DIR)/$(1)/parasitics.spef)
+flat_note    = $(if $(call flat_signed,$(1)),extracted by sign-off,$$(cat $(FLAT_DIR)/$(1)/parasitics.txt))
+flat_tree    = $(or $(call flat_signed,$(1)),$(filter %6_final.odb,$(2)))
+FLAT_CLOCKS  = $(if $(and $(call flat_tree,$(BANK),$(FLAT_BANK_DB)),$(call flat_tree,$(TOP),$(FLAT_TOP_DB))),propagated,ideal)
+
+# Write a level's netlist and parasitics again when its database is newer.
+# The databases belong to the layout targets, so they are no prerequisites
+# here: make would otherwise run layout stages under the flow's own runs.
+flat_inputs = if [ ! -f $(FLAT_DIR)/$(1)/final.v ] || [ $(2) -nt $(FLAT_DIR)/$(1)/final.v ] || \
+	    [ scripts/flat_parasitics.tcl -nt $(FLAT_DIR)/$(1)/final.v ]; then \
+	  mkdir -p $(FLAT_DIR)/$(1); \
+	  FLAT_DB=$(2) FLAT_OUT=$(FLAT_DIR)/$(1) FLAT_LIBS="$(SS_LIBS)" \
+	    $(PNR_RUN) -log $(FLAT_DIR)/$(1)/parasitics.log scripts/flat_parasitics.tcl > /dev/null; \
+	fi; \
+	echo "flat: $(1) parasitics $$(cat $(FLAT_DIR)/$(1)/parasitics.txt)"
+
+.PHONY: flat-inputs
+flat-inputs: THREADS = $(FLAT_THREADS)
+flat-inputs:
+	@$(if $(call flat_signed,$(BANK)),echo "flat: $(BANK) from sign-off",$(call flat_inputs,$(BANK),$(FLAT_BANK_DB)))
+	@$(if $(call flat_signed,$(TOP)),echo "flat: $(TOP) from sign-off",$(call flat_inputs,$(TOP),$(FLAT_TOP_DB)))
+
+flat_run = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_LIBS="$(call TOP_CORNER_LIBS,$(1))" \
+	FLAT_SDC=constraints/$(TOP).$(2).sdc FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_BUDGETS="$(FLAT_BUDGETS)" \
+	FLAT_BANK_NETLIST=$(call flat_netlist,$(BANK)) FLAT_TOP_NETLIST=$(call flat_netlist,$(TOP)) \
+	FLAT_BANK_SPEF=$(call flat_spef,$(BANK),$(1)) FLAT_TOP_SPEF=$(call flat_spef,$(TOP),$(1)) \
+	FLAT_BANK_PARASITICS="$(call flat_note,$(BANK),$(1))" FLAT_TOP_PARASITICS="$(call flat_note,$(TOP),$(1))" \
+	FLAT_REPORT=$(FLAT_DIR)/$(2)_$(1) $(PNR_RUN) scripts/flat_timing.tcl 2>&1 | tee $(FLAT_DIR)/$(2)_$(1).log \
+	| grep -E '^(flat|FIGURE|FAIL|  )'
+
+.PHONY: flat-timing
+flat-timing: THREADS = $(FLAT_THREADS)
+flat-timing: flat-inputs
+	@mkdir -p $(FLAT_DIR); failed=""; \
+	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES), \
+	  echo "== flat timing, $(mode) mode at $(corner)"; \
+	  $(call flat_run,$(corner),$(mode)) || failed="$$failed $(mode)/$(corner)";)) \
+	if [ -n "$$failed" ]; then echo "flat-timing: failed:$$failed"; exit 1; fi; \
+	echo "flat-timing: passed at $(FLAT_CORNERS) in $(FLAT_MODES) mode"
