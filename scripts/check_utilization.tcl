@@ -15,9 +15,9 @@ set lefs [lmap flavour {R L SL} { file join $platform lef asap7sc7p5t_28_${flavo
 foreach {master orient edge offset} $macro_plan { lappend lefs $platform/lef/$master.lef }
 set sizes [lef_sizes $lefs]
 
-# Sum the area of a layout's components: cells, physical cells and macros
+# Sum the area of a layout's components: cells, taps, fill and macros
 proc component_areas {def sizes} {
-  set areas {cells 0.0 physical 0.0 macros 0.0}
+  set areas {cells 0.0 taps 0.0 fill 0.0 macros 0.0}
   dict for {name component} [dict get $def components] {
     set master [lindex $component 0]
     if {![dict exists $sizes $master]} {
@@ -25,7 +25,8 @@ proc component_areas {def sizes} {
       exit 2
     }
     lassign [dict get $sizes $master] width height
-    set kind [expr {[string match fake* $master] ? "macros" : [regexp {^(TAPCELL|FILLER|DECAP)} $master] ? "physical" : "cells"}]
+    set kind [expr {[string match fake* $master] ? "macros" : [string match TAPCELL* $master] ? "taps" :
+                    [regexp {^(FILLER|DECAP)} $master] ? "fill" : "cells"}]
     dict set areas $kind [expr {[dict get $areas $kind] + $width * $height}]
   }
   return $areas
@@ -69,10 +70,11 @@ set scan_areas [component_areas $scan $sizes]
 set layout_areas [component_areas $layout $sizes]
 set free_area [expr {$core_area - $zone_area}]
 set specified [expr {100.0 * [dict get $scan_areas cells] / $free_area}]
-set with_macros [expr {100.0 * ([dict get $layout_areas cells] + [dict get $layout_areas physical] + [dict get $layout_areas macros]) / $core_area}]
+set counted [expr {[dict get $layout_areas cells] + [dict get $layout_areas taps] + [dict get $layout_areas macros]}]
+set with_macros [expr {100.0 * $counted / $core_area}]
 puts [format "check: core %.1f um2, macros with halos %.1f um2, free %.1f um2" $core_area $zone_area $free_area]
-puts [format "check: cells after scan %.1f um2; cells, taps and macros of the layout %.1f um2" \
-  [dict get $scan_areas cells] [expr {[dict get $layout_areas cells] + [dict get $layout_areas physical] + [dict get $layout_areas macros]}]]
+puts [format "check: cells after scan %.1f um2; cells, taps and macros of the layout %.1f um2, without fill" \
+  [dict get $scan_areas cells] $counted]
 puts [format "FIGURE utilization_pct %.1f" $specified]
 puts [format "FIGURE utilization_with_macros_pct %.1f" $with_macros]
 if {abs($specified - $target) > $tolerance} {
