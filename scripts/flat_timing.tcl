@@ -87,7 +87,7 @@ foreach {side label} {max setup min hold} {
       [string trim [lindex [split $end " "] end] {"}]
   }]
   puts "flat: worst $label paths across a bank boundary"
-  foreach path [lrange [lsort -real -index 0 $paths] 0 4] {
+  foreach path [lrange [lsort -real -index 0 [lsort -unique $paths]] 0 4] {
     puts [format "  %8.1f ps  %s -> %s" {*}$path]
   }
 }
