@@ -170,13 +170,18 @@ class Case:
         if probe:
             self.probe_depth()
 
-    def core_reset(self, length=4, with_axil=False, access=None):
+    def core_reset(self, length=4, with_axil=False, access=None, during=None):
         """Reset the core domain, and give an access in the first cycle after it"""
         self.wait_channels()
         self.idle_until(self.quiet_until)
         self.evt(False)
         self.reset_pins(True, with_axil)
-        self.idle(length - 1)
+        # the pins stay low for exactly length edges, with accesses that must be ignored
+        if during is None:
+            self.idle(length)
+        else:
+            for _ in range(length):
+                self.cycle(*during())
         self.reset_pins(False, False)
         release = self.k + 1
         if access is not None:

@@ -303,8 +303,59 @@ def window():
             case.check_evt()
     case.note("compare counters and curve with the model")
     check_state(case, points=range(64))
+    short_reuse(case)
     case.finish()
     return case
+
+
+def short_reuse(case):
+    """Reuse at short distances in every slot of every bank, across a core reset"""
+    # Each bank keeps its pages in 128 sets: three long pages a set, taken
+    # in turn every 576 slots, and one short page, taken three times or as
+    # A B A B in every third slot. A distance one off anywhere in the tree
+    # moves a short hit to another bin. The long pages hold three ways, so
+    # the short page of a set mostly takes the fourth, is evicted by the
+    # wrap and comes back 1,075 slots after it left.
+    def short_pages(bank):
+        pages = [addr(bank, (32 * bank + i) % 256, 0xA00) for i in range(128)]
+        position = 0
+        while True:
+            if position % 50 < 40:
+                for _ in range(3):
+                    yield pages[position]
+                position = (position + 1) % len(pages)
+            else:
+                first = pages[position]
+                second = pages[(position + 1) % len(pages)]
+                for page in (first, second, first, second):
+                    yield page
+                position = (position + 2) % len(pages)
+
+    def long_pages(bank):
+        pages = [addr(bank, (32 * bank + i % 128) % 256, 0xB00 + i // 128) for i in range(384)]
+        while True:
+            yield from pages
+
+    def stream(bank):
+        long = long_pages(bank)
+        for short in short_pages(bank):
+            yield next(long)
+            yield next(long)
+            yield short
+
+    streams = [stream(bank) for bank in range(8)]
+
+    def run(accesses):
+        # lane 0 serves banks 0 to 3 and lane 1 banks 4 to 7, each bank every fourth cycle
+        for i in range(4 * accesses):
+            quarter = i % 4
+            case.cycle((next(streams[quarter]), i % 5 == 0), (next(streams[4 + quarter]), i % 7 == 0))
+
+    case.note("short and long reuse in every bank through three windows, core reset after 900 accesses")
+    run(900)
+    case.core_reset(4)
+    run(2100)
+    check_state(case, points=[0, 7, 8, 9, 10, 11, 12, 21, 22, 23, 24, 63])
 
 
 # R2 and R4: core reset in mid-traffic and the bins after reset
@@ -339,7 +390,7 @@ def reset_core():
         traffic(case, 30, one_bank(phase + 2))
         if (case.k + 1) % 2 != phase:
             case.cycle(*mixed())
-        case.core_reset(4, access=(pools[3].pick(), 0) if phase else (pools[4].pick(), 1))
+        case.core_reset(4, access=(pools[3].pick(), 0) if phase else (pools[4].pick(), 1), during=mixed)
         traffic(case, 600, mixed)
         check_state(case)
 
@@ -459,6 +510,16 @@ def handshake():
             case.idle(20)
             case.check_curve([0, 20, 63])
             case.check_all_counters()
+
+    # A request toggle left set by a reset would start a read of its own,
+    # whose end can fall into the handshake of the next read.
+    case.note("core reset after one or two counter reads, then a counter read at each later cycle")
+    for delay in range(24):
+        for _ in range(1 + delay % 2):
+            case.counter(5, 0)
+        case.core_reset(4)
+        case.idle(delay)
+        case.counter(3, 1)
 
     case.note("both resets together during a curve read")
     case.wait_channels()
@@ -645,8 +706,63 @@ def hammer():
     firsts = [(a >> 12) for a in first]
     case.check_push(never=firsts)
     check_state(case)
+    list_order(case)
+    early_slots(case)
     case.finish()
     return case
+
+
+def list_order(case):
+    """Fill two bank lists at a time past their depth, with scores against the key order"""
+    # Of 24 pages a bank, the later ones take more hits but have lower keys,
+    # and five pages share a set, so entries move, are replaced at the end
+    # and leave as victims.
+    # Both lists fit the top 32 together, so every place shows in the pushes.
+    for pair in range(4):
+        banks = (pair, pair + 4)
+        case.note("hot-list order in banks %d and %d" % banks)
+        case.core_reset(4)
+        case.clear_push()
+        pages = [[addr(bank, 40 + j % 5, 0x3FF - 3 * j) for j in range(24)] for bank in banks]
+        for round_index in range(13):
+            for j in range(24):
+                if j // 2 >= round_index:
+                    case.cycle((pages[0][j], 0), (pages[1][j], 1))
+                    case.idle(1)
+        case.settle()
+        case.check_push(exact_last=True)
+
+
+def early_slots(case):
+    """Keep hot pages in their lists while the slots of their earlier accesses pass"""
+    # Sixteen pages in each end bank reach the saturated reuse score, then
+    # fresh pages move the slot counter past their early slots but not past
+    # their last one. The pages must stay listed, so a last hit with a lower
+    # score pushes nothing.
+    case.note("hot pages of banks 0 and 7 stay listed while their early slots leave the window")
+    case.core_reset(4)
+    case.clear_push(increasing=True)
+    banks = (0, 7)
+    hot = [[addr(bank, 240 + i, 0x280 + i) for i in range(16)] for bank in banks]
+    fresh = [0, 0]
+
+    # fresh pages stay out of the hot sets, so no hot page becomes a victim
+    def filler(side):
+        fresh[side] += 1
+        return addr(banks[side], fresh[side] % 240, 0x1000 + fresh[side] // 240)
+
+    def feed(lists):
+        for first, second in zip(*lists):
+            case.cycle((first, 0), (second, 1))
+            case.idle(1)
+
+    for _ in range(50):
+        feed([hot[side] + [filler(side) for _ in range(4)] for side in range(2)])
+    feed([[filler(side) for _ in range(880)] for side in range(2)])
+    case.idle(1000)
+    feed(hot)
+    case.settle()
+    case.check_push()
 
 
 # R8 and the second-review case of a threshold change
@@ -678,6 +794,8 @@ def scale():
         run_threshold(threshold, scale_encode(524288 / threshold), 3000)
     case.note("out-of-range distances with the largest SCALE")
     run_threshold(65536, 0xFFFF, 1200)
+    case.note("distances of one page at SCALE 1.0 fill bin 1")
+    run_threshold(65536, 0x0400, 1200)
 
     case.note("threshold change with a resample marker")
     case.resample(65536, SCALE_RESET)
@@ -739,6 +857,17 @@ def epoch():
     case.read(ADDR_SCALE)
     case.write(ADDR_SCALE, SCALE_RESET)
     case.read(ADDR_EPOCH)
+
+    case.note("register rules: address bits 1 and 0 and unused data bits are ignored")
+    case.write(ADDR_THRESHOLD | 3, 0xFFFFFFFF)
+    case.read(ADDR_THRESHOLD | 1)
+    case.write(ADDR_SCALE | 2, 0xFFFF5A5A)
+    case.read(ADDR_SCALE | 3)
+    case.write(ADDR_EPOCH | 1, 0xFFFFFFFC)
+    case.read(ADDR_EPOCH | 2)
+    case.write(ADDR_THRESHOLD | 1, THRESHOLD_RESET)
+    case.write(ADDR_SCALE | 3, SCALE_RESET)
+    case.read(ADDR_SCALE)
 
     case.note("close marker freezes bins and counters under traffic")
     traffic(case, 800, mixed)
@@ -806,8 +935,51 @@ def epoch():
         if (case.k + 1) % 2 != k % 2:
             case.idle(1)
         case.curve(8 * k + 3, delay=k % 3)
+    dropped_carrier(case, pools)
     case.finish()
     return case
+
+
+def dropped_carrier(case, pools):
+    """A marker whose access is dropped behind seven entries enters the queue alone"""
+    for kind, bank in ((1, 0), (2, 0), (3, 0), (1, 5), (2, 3), (3, 6)):
+        case.note("%s marker on an access dropped in the full queue of bank %d"
+                  % (("close", "open", "resample")[kind - 1], bank))
+        case.wait_channels()
+        case.wait_quiet()
+        if kind == 3:
+            case.write(ADDR_THRESHOLD, THRESHOLD_RESET)
+            case.write(ADDR_SCALE, SCALE_RESET)
+            case.wait_channels()
+
+        def both():
+            case.cycle((pools[bank].pick(), 0), (pools[bank].pick(), 1))
+
+        # fill the queue from an even edge, so that it holds seven entries at
+        # the marker's arrival, then send the marker with two more accesses
+        if (case.k + 1) % 2:
+            case.idle(1)
+        for _ in range(8):
+            both()
+        lone = case.model.banks[bank].lone_markers
+        n = case.epoch(kind, wait=False)
+        while case.k + 1 <= n + 2:
+            both()
+        for _ in range(6):
+            both()
+        assert case.model.banks[bank].lone_markers == lone + 1, \
+            "%s: the marker's access in bank %d was not dropped" % (case.name, bank)
+
+        # the counters of the bank and of a bank that took the marker alone
+        case.wait_channels()
+        case.wait_quiet()
+        case.read(ADDR_EPOCH)
+        for index in range(5):
+            case.counter(bank, index)
+        for index in range(3):
+            case.counter((bank + 2) % 8, index)
+        case.curve(0)
+        case.curve(63)
 
 
 # Random traffic with same-set accesses, shared banks and drops

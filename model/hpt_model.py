@@ -143,6 +143,7 @@ class Bank:
         self.index = index
         self.depths = depths
         self.drops = 0
+        self.lone_markers = 0
         self.queue = []
         self.last_issue = None
         self.scale = SCALE_RESET
@@ -189,6 +190,7 @@ class Bank:
                 self.drops += 1
                 if entry[0] is None:
                     continue
+                self.lone_markers += 1
                 entry = [entry[0], None, None, None]
             self.queue.append(entry)
         if self.queue and self.last_issue != edge - 1:

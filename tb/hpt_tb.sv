@@ -828,6 +828,11 @@ module hpt_tb;
 
       if (in_reset_long() && (axil_awready || axil_wready || axil_arready))
         fail("a ready output is high while a reset is in force");
+      // Ready outputs fall at the first even edge of either reset, hot_valid at the first edge of a core reset
+      if (axil_edge && (core_low_history[0] || axil_low_history[0]) && (axil_awready || axil_wready || axil_arready))
+        fail("a ready output is high after an even edge at which a reset pin was low");
+      if (core_low_history[0] && hot_valid)
+        fail("hot_valid is high after an edge at which rst_core_n was low");
       // Outputs count once the first reset of both domains has ended
       if (!armed && core_low_history[1] && axil_low_history[1] && !core_low_history[0] && !axil_low_history[0])
         armed = 1'b1;
