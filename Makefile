@@ -575,3 +575,40 @@ flat-timing: flat-inputs
 	  $(call flat_run,$(corner),$(mode)) || failed="$$failed $(mode)/$(corner)";)) \
 	if [ -n "$$failed" ]; then echo "flat-timing: failed:$$failed"; exit 1; fi; \
 	echo "flat-timing: passed at $(FLAT_CORNERS) in $(FLAT_MODES) mode"
+
+# ---------------------------------------------------------------------------
+# Verification
+# ---------------------------------------------------------------------------
+
+VERIF_BUILD ?= build/verif
+VERIF_RTL := $(wildcard rtl/mem/*.sv) $(wildcard rtl/bank/*.sv) rtl/top/hpt_top_pkg.sv \
+             $(filter-out rtl/top/hpt_top_pkg.sv,$(wildcard rtl/top/*.sv))
+VERIF_MODELS := sim/models/ICGx1_ASAP7_75t_R.v $(foreach m,$(MACRO_NAMES),sim/models/$(m).v)
+
+# Testbench cases, written by the reference model
+.PHONY: cases
+cases:
+	python3 model/gen_cases.py
+
+# Four-state runs from an unknown start, both resets at their minimum length
+# in each clk_core phase: no control output may be unknown after the reset
+FOURSTATE_TB   := tests/fourstate/hpt_fourstate_tb.sv
+FOURSTATE_RUNS := +phase=0,+phase=1
+
+.PHONY: fourstate fourstate-bad
+fourstate:
+	$(FOURSTATE_RUN) $(VERIF_BUILD)/fourstate hpt_fourstate_tb "$(FOURSTATE_RUNS)" \
+	  $(VERIF_MODELS) $(VERIF_RTL) $(FOURSTATE_TB)
+
+# The runs must fail on a copy of the RTL whose push unit loses one reset
+FOURSTATE_BAD := $(VERIF_BUILD)/fourstate_bad
+
+fourstate-bad:
+	@rm -rf $(FOURSTATE_BAD) && mkdir -p $(FOURSTATE_BAD) && cp -r rtl $(FOURSTATE_BAD)/
+	@patch -s -d $(FOURSTATE_BAD) -p1 < tests/cases/fourstate_lost_reset.patch
+	@if $(FOURSTATE_RUN) $(FOURSTATE_BAD)/run hpt_fourstate_tb "+phase=0" \
+	  $(VERIF_MODELS) $(addprefix $(FOURSTATE_BAD)/,$(VERIF_RTL)) $(FOURSTATE_TB) > $(FOURSTATE_BAD)/check.log 2>&1; then \
+	  echo "fourstate-bad: the runs passed a lost reset"; exit 1; fi
+	@grep -m3 'ERROR' $(FOURSTATE_BAD)/check.log
+	@grep -q 'unknown control output: hot_valid x' $(FOURSTATE_BAD)/check.log
+	@echo "fourstate-bad: the runs failed on the lost reset, as they must"
