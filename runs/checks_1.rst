@@ -12,7 +12,7 @@ What was read
 
 The bank had just been routed (``build/hpt_bank/6_final.def``, with
 ``3_1_scan.def`` for the cell area after scan). The top is placed, not routed
-(``build/hpt_top/3_3_detail.def``, placed again at 00:08 on the new bank
+(``build/hpt_top/3_3_detail.def``, placed again on the new bank
 abstract). An earlier pass on the placed bank (``3_4_detail.def``) and the
 earlier top placement gave the figures in the second column. No sign-off run
 of either level had finished, so the IR-drop share could not be read.
