@@ -278,7 +278,9 @@ of a reset and an access in the first cycle after a core reset is captured.
        rise at a + 2.
 
 The bank reset pin is driven through four registers from ``rst_core_n``
-(the registered core reset and three more). Each bank registers the pin once
+(the registered core reset and three more). The first three stand in
+``u_reset`` and the fourth in each position's ``u_spine`` register beside its
+bank, so the reset reaches every bank within the partition input budget. Each bank registers the pin once
 more before its input registers use it, so the reset reaches the bank's input
 registers through five registers, as many as an access passes from the port
 (E0 to E4). An access in the first cycle after a core reset is therefore kept

@@ -57,7 +57,11 @@ module hpt_spine_tap #(
   input  logic [24:0]             bank_list_key,
   input  logic [7:0]              bank_list_score,
   input  logic                    bank_evt_lookup,
-  output logic                    evt
+  output logic                    evt,
+
+  // Bank reset, last of its four top registers
+  input  logic                    bank_rst_n_in,
+  output logic                    bank_rst_n
 );
 
   logic                 access_clk;
@@ -86,6 +90,11 @@ module hpt_spine_tap #(
       evt        <= bank_evt_lookup;
     end
   end
+
+  // Drive the bank reset from beside the bank. The register is not reset
+  // itself: it only passes the reset on.
+  always_ff @(posedge clk_core)
+    bank_rst_n <= bank_rst_n_in;
 
   // Access payload, E4
   hpt_clock_gate u_access_gate (

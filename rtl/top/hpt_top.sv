@@ -53,7 +53,15 @@ module hpt_top
   // Resets
   logic core_reset;
   logic axil_reset;
-  logic bank_rst_n;
+  logic bank_rst_stage_n;
+  logic bank0_rst_n;
+  logic bank1_rst_n;
+  logic bank2_rst_n;
+  logic bank3_rst_n;
+  logic bank4_rst_n;
+  logic bank5_rst_n;
+  logic bank6_rst_n;
+  logic bank7_rst_n;
   logic core_ready;
 
   // Register slave
@@ -339,7 +347,7 @@ module hpt_top
     .rst_axil_n (rst_axil_n),
     .core_reset (core_reset),
     .axil_reset (axil_reset),
-    .bank_rst_n (bank_rst_n),
+    .bank_rst_stage_n (bank_rst_stage_n),
     .core_ready (core_ready)
   );
 
@@ -535,7 +543,9 @@ module hpt_top
     .bank_list_key   (bank0_list_key),
     .bank_list_score (bank0_list_score),
     .bank_evt_lookup (bank0_evt_lookup),
-    .evt             (bank0_evt_tap)
+    .evt             (bank0_evt_tap),
+    .bank_rst_n_in   (bank_rst_stage_n),
+    .bank_rst_n      (bank0_rst_n)
   );
 
   // Spine beside bank 1
@@ -584,7 +594,9 @@ module hpt_top
     .bank_list_key   (bank1_list_key),
     .bank_list_score (bank1_list_score),
     .bank_evt_lookup (bank1_evt_lookup),
-    .evt             (bank1_evt_tap)
+    .evt             (bank1_evt_tap),
+    .bank_rst_n_in   (bank_rst_stage_n),
+    .bank_rst_n      (bank1_rst_n)
   );
 
   // Spine beside bank 2
@@ -633,7 +645,9 @@ module hpt_top
     .bank_list_key   (bank2_list_key),
     .bank_list_score (bank2_list_score),
     .bank_evt_lookup (bank2_evt_lookup),
-    .evt             (bank2_evt_tap)
+    .evt             (bank2_evt_tap),
+    .bank_rst_n_in   (bank_rst_stage_n),
+    .bank_rst_n      (bank2_rst_n)
   );
 
   // Spine beside bank 3
@@ -682,7 +696,9 @@ module hpt_top
     .bank_list_key   (bank3_list_key),
     .bank_list_score (bank3_list_score),
     .bank_evt_lookup (bank3_evt_lookup),
-    .evt             (bank3_evt_tap)
+    .evt             (bank3_evt_tap),
+    .bank_rst_n_in   (bank_rst_stage_n),
+    .bank_rst_n      (bank3_rst_n)
   );
 
   // Spine beside bank 7
@@ -731,7 +747,9 @@ module hpt_top
     .bank_list_key   (bank7_list_key),
     .bank_list_score (bank7_list_score),
     .bank_evt_lookup (bank7_evt_lookup),
-    .evt             (bank7_evt_tap)
+    .evt             (bank7_evt_tap),
+    .bank_rst_n_in   (bank_rst_stage_n),
+    .bank_rst_n      (bank7_rst_n)
   );
 
   // Spine beside bank 6
@@ -780,7 +798,9 @@ module hpt_top
     .bank_list_key   (bank6_list_key),
     .bank_list_score (bank6_list_score),
     .bank_evt_lookup (bank6_evt_lookup),
-    .evt             (bank6_evt_tap)
+    .evt             (bank6_evt_tap),
+    .bank_rst_n_in   (bank_rst_stage_n),
+    .bank_rst_n      (bank6_rst_n)
   );
 
   // Spine beside bank 5
@@ -829,7 +849,9 @@ module hpt_top
     .bank_list_key   (bank5_list_key),
     .bank_list_score (bank5_list_score),
     .bank_evt_lookup (bank5_evt_lookup),
-    .evt             (bank5_evt_tap)
+    .evt             (bank5_evt_tap),
+    .bank_rst_n_in   (bank_rst_stage_n),
+    .bank_rst_n      (bank5_rst_n)
   );
 
   // Spine beside bank 4
@@ -878,13 +900,15 @@ module hpt_top
     .bank_list_key   (bank4_list_key),
     .bank_list_score (bank4_list_score),
     .bank_evt_lookup (bank4_evt_lookup),
-    .evt             (bank4_evt_tap)
+    .evt             (bank4_evt_tap),
+    .bank_rst_n_in   (bank_rst_stage_n),
+    .bank_rst_n      (bank4_rst_n)
   );
 
   // Banks, 0 at the west end and 7 at the east end
   hpt_bank u_bank0 (
     .clk_core   (clk_core),
-    .rst_core_n (bank_rst_n),
+    .rst_core_n (bank0_rst_n),
     .acc_valid  (bank0_acc_valid),
     .acc_write  (bank0_acc_write),
     .acc_key0   (bank0_acc_key0),
@@ -908,7 +932,7 @@ module hpt_top
 
   hpt_bank u_bank1 (
     .clk_core   (clk_core),
-    .rst_core_n (bank_rst_n),
+    .rst_core_n (bank1_rst_n),
     .acc_valid  (bank1_acc_valid),
     .acc_write  (bank1_acc_write),
     .acc_key0   (bank1_acc_key0),
@@ -932,7 +956,7 @@ module hpt_top
 
   hpt_bank u_bank2 (
     .clk_core   (clk_core),
-    .rst_core_n (bank_rst_n),
+    .rst_core_n (bank2_rst_n),
     .acc_valid  (bank2_acc_valid),
     .acc_write  (bank2_acc_write),
     .acc_key0   (bank2_acc_key0),
@@ -956,7 +980,7 @@ module hpt_top
 
   hpt_bank u_bank3 (
     .clk_core   (clk_core),
-    .rst_core_n (bank_rst_n),
+    .rst_core_n (bank3_rst_n),
     .acc_valid  (bank3_acc_valid),
     .acc_write  (bank3_acc_write),
     .acc_key0   (bank3_acc_key0),
@@ -980,7 +1004,7 @@ module hpt_top
 
   hpt_bank u_bank4 (
     .clk_core   (clk_core),
-    .rst_core_n (bank_rst_n),
+    .rst_core_n (bank4_rst_n),
     .acc_valid  (bank4_acc_valid),
     .acc_write  (bank4_acc_write),
     .acc_key0   (bank4_acc_key0),
@@ -1004,7 +1028,7 @@ module hpt_top
 
   hpt_bank u_bank5 (
     .clk_core   (clk_core),
-    .rst_core_n (bank_rst_n),
+    .rst_core_n (bank5_rst_n),
     .acc_valid  (bank5_acc_valid),
     .acc_write  (bank5_acc_write),
     .acc_key0   (bank5_acc_key0),
@@ -1028,7 +1052,7 @@ module hpt_top
 
   hpt_bank u_bank6 (
     .clk_core   (clk_core),
-    .rst_core_n (bank_rst_n),
+    .rst_core_n (bank6_rst_n),
     .acc_valid  (bank6_acc_valid),
     .acc_write  (bank6_acc_write),
     .acc_key0   (bank6_acc_key0),
@@ -1052,7 +1076,7 @@ module hpt_top
 
   hpt_bank u_bank7 (
     .clk_core   (clk_core),
-    .rst_core_n (bank_rst_n),
+    .rst_core_n (bank7_rst_n),
     .acc_valid  (bank7_acc_valid),
     .acc_write  (bank7_acc_write),
     .acc_key0   (bank7_acc_key0),
