@@ -612,3 +612,44 @@ fourstate-bad:
 	@grep -m3 'ERROR' $(FOURSTATE_BAD)/check.log
 	@grep -q 'unknown control output: hot_valid x' $(FOURSTATE_BAD)/check.log
 	@echo "fourstate-bad: the runs failed on the lost reset, as they must"
+
+# Scan shift through every chain of the top at 10 ns, on the netlists of the
+# latest layout databases, with the kit's cell models. The models have no
+# LVT or SLVT copies, so those are written from the RVT ones.
+SCAN_BUILD   := $(VERIF_BUILD)/scan
+SCAN_STDCELL := $(PLATFORM_DIR)/verilog/stdcell
+SCAN_CELLS   := asap7sc7p5t_AO_RVT_TT_201020 asap7sc7p5t_INVBUF_RVT_TT_201020 asap7sc7p5t_OA_RVT_TT_201020 \
+                asap7sc7p5t_SEQ_RVT_TT_220101 asap7sc7p5t_SIMPLE_RVT_TT_201020 empty
+SCAN_CELL_FILES := $(foreach f,$(SCAN_CELLS),$(SCAN_STDCELL)/$(f).v $(SCAN_BUILD)/cells/$(f)_L.v \
+                     $(SCAN_BUILD)/cells/$(f)_SL.v)
+SCAN_BANK_DB ?= $(lastword $(wildcard $(BANK_BUILD)/3_4_detail.odb $(BANK_BUILD)/6_final.odb))
+SCAN_TOP_DB  ?= $(lastword $(wildcard $(TOP_BUILD)/3_3_detail.odb $(TOP_BUILD)/4_1_cts.odb \
+                  $(TOP_BUILD)/4_2_repair.odb $(TOP_BUILD)/6_final.odb))
+SCAN_FILES = $(SCAN_CELL_FILES) $(foreach m,$(MACRO_NAMES),sim/models/$(m).v) $(SCAN_BUILD)/$(1).v \
+             $(SCAN_BUILD)/hpt_top.v tests/scan/hpt_scan_tb.sv
+
+.PHONY: scan-netlists scan-sim scan-sim-bad
+scan-netlists: THREADS = 3
+scan-netlists:
+	@test -n "$(SCAN_BANK_DB)" -a -n "$(SCAN_TOP_DB)" || { echo "scan-sim: no placed database of both levels"; exit 1; }
+	@mkdir -p $(SCAN_BUILD)/cells
+	@$(foreach f,$(SCAN_CELLS),$(foreach vt,L SL, \
+	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$(vt)/g' $(SCAN_STDCELL)/$(f).v > $(SCAN_BUILD)/cells/$(f)_$(vt).v;))
+	NETLIST_DB=$(SCAN_BANK_DB) NETLIST_FILE=$(SCAN_BUILD)/hpt_bank.v $(PNR_RUN) scripts/write_netlist.tcl | grep '^netlist'
+	NETLIST_DB=$(SCAN_TOP_DB) NETLIST_FILE=$(SCAN_BUILD)/hpt_top.v $(PNR_RUN) scripts/write_netlist.tcl | grep '^netlist'
+	python3 tests/scan/scan_chains.py --top $(SCAN_BUILD)/hpt_top.v --bank $(SCAN_BUILD)/hpt_bank.v \
+	  --plusargs $(SCAN_BUILD)/chains.txt
+
+scan-sim: scan-netlists
+	$(SCAN_RUN) $(SCAN_BUILD)/run hpt_scan_tb $(SCAN_BUILD)/chains.txt $(call SCAN_FILES,hpt_bank)
+
+# Both the chain trace and the shift must fail on a bank whose chain 1 skips a flop
+scan-sim-bad: scan-netlists
+	python3 tests/cases/scan_broken_chain.py $(SCAN_BUILD)/hpt_bank.v $(SCAN_BUILD)/hpt_bank_broken.v
+	@if python3 tests/scan/scan_chains.py --top $(SCAN_BUILD)/hpt_top.v --bank $(SCAN_BUILD)/hpt_bank_broken.v \
+	  --plusargs $(SCAN_BUILD)/broken_chains.txt; then echo "scan-sim-bad: the trace passed a broken chain"; exit 1; fi
+	@if $(SCAN_RUN) $(SCAN_BUILD)/broken hpt_scan_tb $(SCAN_BUILD)/chains.txt $(call SCAN_FILES,hpt_bank_broken) \
+	  > $(SCAN_BUILD)/broken.log 2>&1; then echo "scan-sim-bad: the shift passed a broken chain"; exit 1; fi
+	@grep -E '^\[hpt_scan_tb\] chain|SCAN' $(SCAN_BUILD)/broken.log
+	@grep -q '^SCAN FAIL: 8 chains' $(SCAN_BUILD)/broken.log
+	@echo "scan-sim-bad: the trace and the shift failed on the broken chain, as they must"
