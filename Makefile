@@ -390,6 +390,61 @@ $(TOP_BUILD)/4_1_cts.odb: $(TOP_BUILD)/3_3_detail.odb flow/$(TOP)/clock_tree.tcl
 $(TOP_BUILD)/4_2_repair.odb: $(TOP_BUILD)/4_1_cts.odb $(TOP_SDC) flow/$(TOP)/tree_repair.tcl
 	$(call top_corners_layout,tree_repair)
 
+# Global route with repair on its wires
+.PHONY: top-global-route
+top-global-route: $(TOP_BUILD)/5_1_grt.odb
+
+$(TOP_BUILD)/5_1_grt.odb: THREADS = $(TOP_THREADS)
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_2_repair.odb flow/$(TOP)/global_route.tcl
+	$(call top_corners_layout,global_route)
+
+# Detailed route, the ECO on the routed database, fill and the final database
+TOP_ROUTE_STAGES := $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_4_fill.odb \
+                    $(TOP_BUILD)/6_final.odb
+$(TOP_ROUTE_STAGES): THREADS = $(TOP_THREADS)
+
+.PHONY: top-detail-route top-eco top-fill top-final
+top-detail-route: $(TOP_BUILD)/5_2_route.odb
+top-eco: $(TOP_BUILD)/5_3_eco.odb
+top-fill: $(TOP_BUILD)/5_4_fill.odb
+top-final: $(TOP_BUILD)/6_final.odb
+
+$(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb flow/$(TOP)/detail_route.tcl
+	$(call top_corners_layout,detail_route)
+
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb flow/$(TOP)/eco.tcl
+	$(call top_corners_layout,eco)
+
+$(TOP_BUILD)/5_4_fill.odb: $(TOP_BUILD)/5_3_eco.odb flow/$(TOP)/fill.tcl
+	$(call top_corners_layout,fill)
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_4_fill.odb flow/$(TOP)/final.tcl
+	$(call top_corners_layout,final)
+
+# GDS of the final top, merged with the cells' layouts and the eight bank
+# instances' layout. The fakerams inside the banks have no layout.
+FLOW_HOME ?= /opt/orfs/flow
+TOP_BANK_GDS ?= $(BANK_BUILD)/6_final.gds
+TOP_GDS := $(TOP_BUILD)/6_final.gds
+TOP_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+           $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+           $(TOP_BANK_LEF)
+TOP_CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+.PHONY: top-gds
+top-gds: $(TOP_GDS)
+
+$(TOP_BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TOP_LEFS) --reference-dir $(TOP_BUILD)
+
+$(TOP_GDS): $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/klayout.lyt $(TOP_BANK_GDS)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(TOP_BUILD)/6_final.def \
+	  -rd in_files="$(TOP_CELL_GDS) $(TOP_BANK_GDS)" -rd seal_file="" -rd out_file=$(TOP_BUILD)/6_final.tmp.gds \
+	  -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP_BUILD)/logs/gds.log
+	mv $(TOP_BUILD)/6_final.tmp.gds $@
+
 # Clock balance of a stage at each corner, each in a session of its own
 CLOCK_STAGE ?= 4_2_repair
 

@@ -136,9 +136,9 @@ foreach {unit side} {u_relay_west -1 u_relay_east 1} {
     [dict get $band_members $unit]
 }
 
-# Keep the register slave and the push unit at the south end of the
-# column, with the inverters that their flops drive, and size the region for
-# them at the column utilization
+# Keep the register slave at the south end of the column, with the
+# inverters that its flops drive, and size the region for them at the
+# column utilization
 proc in_south {name} {
   global south_units
   foreach unit $south_units {

@@ -45,8 +45,9 @@ proc port_bits {ports} {
   return $bits
 }
 
-# Place a row of pins on an edge from x_start eastward, each on an M5 track
-proc place_pin_row {bits x_start pitch edge} {
+# Place a row of pins on an edge from x_start eastward, each on an M5 track,
+# and return the place of the last. With place 0 the row is only measured.
+proc place_pin_row {bits x_start pitch edge {place 1}} {
   global layer pin_width pin_depth die_height m5_pitch track_offset
   set y [expr {$edge eq "north" ? $die_height - $pin_depth / 2 : $pin_depth / 2}]
   set x $x_start
@@ -56,8 +57,10 @@ proc place_pin_row {bits x_start pitch edge} {
       set track_x [expr {$track_x + $m5_pitch}]
       set x [expr {$x + $m5_pitch}]
     }
-    place_pin -pin_name $bit -layer [$layer getName] -location [list $track_x $y] \
-      -pin_size [list $pin_width $pin_depth]
+    if {$place} {
+      place_pin -pin_name $bit -layer [$layer getName] -location [list $track_x $y] \
+        -pin_size [list $pin_width $pin_depth]
+    }
     set x [expr {$x + $pitch}]
   }
   return [expr {$x - $pitch}]
@@ -82,15 +85,19 @@ puts [format "pins: north edge from %.2f to %.2f um, middle third %.2f to %.2f u
   $stream0_start $north_end [expr {$die_width / 3}] [expr {2 * $die_width / 3}]]
 
 # South edge: hot-page port under the push unit, then events, scan and the
-# register slave, centred under the column
+# register slave, centred under the column with the tracks that the
+# straps take counted in
 set south_bits [port_bits {hot_valid hot_ready hot_score hot_page evt_lookup scan_en scan_in scan_out
   axil_awvalid axil_awready axil_awaddr axil_wvalid axil_wready axil_wdata
   axil_bvalid axil_bready axil_bresp axil_arvalid axil_arready axil_araddr
   axil_rvalid axil_rready axil_rdata axil_rresp}]
-set south_span [expr {([llength $south_bits] - 1) * $south_pin_pitch}]
-set south_start [expr {$die_width / 2 - $south_span / 2}]
+set south_start [expr {$die_width / 2}]
+foreach pass {1 2} {
+  set south_span [expr {[place_pin_row $south_bits $south_start $south_pin_pitch south 0] - $south_start}]
+  set south_start [expr {$die_width / 2 - $south_span / 2}]
+}
 set south_end [place_pin_row $south_bits $south_start $south_pin_pitch south]
-if {$south_start < $column_x0 - $channel_width || $south_end > $column_x1 + $channel_width} {
+if {$south_start < $column_x0 || $south_end > $column_x1} {
   error "pins: the south pins leave the span of the center column"
 }
 puts [format "pins: south edge from %.2f to %.2f um, column %.2f to %.2f um" \

@@ -22,22 +22,26 @@ set band_units {u_spine* u_relay_west u_relay_east}
 # clock tree, which can stand in no region.
 set band_free_height 5.4
 
-# The register slave and the push unit stand at the south end of the column,
-# next to their pins, in a region that leaves a strip free along each side
-# of the column for the buffers that repair adds
-set south_units {u_push u_axil}
+# The register slave stands at the south end of the column, next to its
+# pins, in a region that leaves a strip free along each side of the column
+# for the buffers that repair adds. The push unit is left free to stand
+# beside the merge: a region of its own put the 1,150-bit candidate and
+# record buses across one line of the column, which global routing could
+# not carry.
+set south_units {u_axil}
 set column_side_strip 2.16
 
 # Relays stand this far from the die's center line, as the spine pipeline
-# plans, in a window of this width
+# plans, in a window of this width. A 40 um window crowded the band's upper
+# tracks at its ends.
 set relay_offset 200.0
-set relay_window 40.0
+set relay_window 60.0
 
 # Pins: top pins on M5 at these pitches, in tracks of 48 nm
 set pin_layer M5
 set pin_hor_layer M4
 set access_pin_pitch 0.48
-set south_pin_pitch 0.24
+set south_pin_pitch 0.192
 
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
@@ -92,3 +96,24 @@ set bank_delay_buffer BUFx8_ASAP7_75t_L
 # short paths worse than the placement estimate.
 set tree_setup_margin 15
 set tree_hold_margin 10
+
+# Routing
+#
+# Global routing keeps a quarter of every layer's tracks for the detailed
+# router, as the platform does. The band's tracks are counted in the
+# specification, where the spine takes about half of M4 and M6.
+set route_bottom_layer M2
+set route_top_layer M7
+set global_route_adjustment 0.25
+set route_setup_margin 10
+set route_hold_margin 8
+
+# A detailed route that has not closed in this time is stopped, and its
+# violations are read before anything else is tried
+set route_time_limit 5400
+set eco_setup_margin 5
+set eco_hold_margin 5
+
+# Fill, the larger decaps first
+set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -42,11 +42,20 @@ proc set_power_layer_rc {} {
 
 # Read the functional constraints for the layout with scan_en free, so that
 # shift paths are repaired too. scan_en then gets the access budget, so that
-# its buffer tree reaches every scan flop within a core cycle.
+# its buffer tree reaches every scan flop within a core cycle. Like every
+# other port it counts from the mean clock arrival once the tree is built,
+# or the whole tree's delay would read as a hold miss at each scan flop.
 proc read_top_constraints {} {
   read_flow_constraints
-  set_input_delay -clock clk_core -max 400 [get_ports scan_en]
-  set_input_delay -clock clk_core -min 0 [get_ports scan_en]
+  set outside [at_mean_arrival clk_core]
+  set_input_delay {*}$outside -max 400 [get_ports scan_en]
+  set_input_delay {*}$outside -min 0 [get_ports scan_en]
+
+  # Hold the bank reset to the partition input budget of 450 ps. One
+  # register in the column drives all eight banks, and the banks' own setup
+  # checks would let repair leave the outer banks past the budget.
+  set_max_delay 420 -ignore_clock_latency -from [get_cells {u_reset/bank_rst_n*}] \
+    -to [get_pins {u_bank*/rst_core_n}]
 }
 
 # Report setup and hold at both corners of a stage
@@ -60,4 +69,27 @@ proc report_corner_timing {prefix} {
   }
   close $summary
   puts [exec cat $prefix.summary.rpt]
+}
+
+# Time a routed stage on extracted wires, with the parasitics read for each
+# corner, since one reading leaves the fast corner's hold a few ps off
+proc report_routed_timing {name} {
+  set spef [file join $::env(BUILD_DIR) $name.spef]
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  report_corner_timing [file join $::env(BUILD_DIR) reports $name]
+}
+
+# Open a stage from the clock tree on, with the budgets from the trees and
+# the clock wires estimated as they will be routed
+proc open_tree_stage {name} {
+  global clock_wire_layer
+  open_stage $name
+  set ::clock_tree_built 1
+  read_top_constraints
+  set_propagated_clock [all_clocks]
+  set_wire_rc -clock -layer $clock_wire_layer
 }
