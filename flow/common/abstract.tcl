@@ -53,10 +53,68 @@ if {[catch {estimate_parasitics -placement} message]} {
 report_worst_slack -max
 report_worst_slack -min
 
+# Obstructions of one layer from the OBS section of a LEF: a dict of layer
+# to rectangles
+proc lef_obstructions {text} {
+  set section [string range $text [string first "\n  OBS" $text] [string first "\n  END" $text [string first "\n  OBS" $text]]]
+  set found {}
+  foreach line [split $section \n] {
+    if {[regexp {LAYER (\S+) ;} $line -> layer]} continue
+    if {[regexp {RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x0 y0 x1 y1]} {
+      dict lappend found $layer [list $x0 $y0 $x1 $y1]
+    }
+  }
+  return $found
+}
+
+# Write the physical view. Each layer is obstructed over the whole outline,
+# as the level above must not route through the partition, but the pin layer
+# and its neighbours carry the partition's own shapes along the north pin
+# edge. Obstructed up to the edge, and 23 nm past it where the edge rails
+# stand, the pins could not be reached from outside without a short.
+proc write_pin_edge_lef {path} {
+  global pin_edge_layers pin_edge_strip
+  write_abstract_lef -bloat_occupied_layers $path.bloated
+  write_abstract_lef $path.shapes
+  set bloated [read [set channel [open $path.bloated]]]
+  close $channel
+  set shapes [read [set channel [open $path.shapes]]]
+  close $channel
+  regexp {SIZE (\S+) BY (\S+) ;} $bloated -> width height
+  set cut [expr {$height - $pin_edge_strip}]
+  set obstructions [lef_obstructions $bloated]
+  set edge_shapes [lef_obstructions $shapes]
+  set lines [list "  OBS"]
+  dict for {layer boxes} $obstructions {
+    lappend lines "    LAYER $layer ;"
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$layer in $pin_edge_layers} {
+        set y1 $cut
+      }
+      lappend lines [format "     RECT  %s %s %s %s ;" $x0 $y0 $x1 $y1]
+    }
+    if {$layer ni $pin_edge_layers || ![dict exists $edge_shapes $layer]} continue
+    foreach box [dict get $edge_shapes $layer] {
+      lassign $box x0 y0 x1 y1
+      if {$y1 <= $cut} continue
+      lappend lines [format "     RECT  %s %s %s %s ;" $x0 [expr {max($y0, $cut)}] $x1 $y1]
+    }
+  }
+  set start [string first "\n  OBS" $bloated]
+  set end [string first "\n  END" $bloated $start]
+  set channel [open $path w]
+  puts -nonewline $channel "[string range $bloated 0 $start][join $lines \n][string range $bloated $end end]"
+  close $channel
+  file delete $path.bloated $path.shapes
+}
+set pin_edge_layers {M4 M5 M6}
+set pin_edge_strip 1.0
+
 # Write the timing view, and the physical view once
 write_timing_model -library_name ${design}_$corner $out_dir/${design}_$corner.lib
 puts "abstract: wrote $out_dir/${design}_$corner.lib"
 if {[info exists ::env(ABSTRACT_LEF)] && $::env(ABSTRACT_LEF)} {
-  write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
+  write_pin_edge_lef $out_dir/$design.lef
   puts "abstract: wrote $out_dir/$design.lef"
 }
