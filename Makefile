@@ -242,9 +242,9 @@ runs/$(BANK)_placed.png: $(BANK_BUILD)/3_4_detail.odb scripts/layout_picture.tcl
 .PHONY: bank-routed-picture
 bank-routed-picture: runs/$(BANK)_routed.png
 
-runs/$(BANK)_routed.png: $(BANK_BUILD)/6_final.odb scripts/layout_picture.tcl
-	PICTURE_DEF=$(BANK_BUILD)/6_final.def PICTURE_LEFS="$(BANK_LEFS)" PICTURE_PNG=$@ \
-	  $(VIEW_RUN) scripts/layout_picture.tcl
+runs/$(BANK)_routed.png: $(BANK_BUILD)/6_final.odb flow/$(BANK)/picture.tcl
+	PICTURE_DEF=$(BANK_BUILD)/6_final.def PICTURE_LEFS="$(BANK_LEFS)" PICTURE_PNG=$@ PICTURE_RESOLUTION=0.12 \
+	  $(VIEW_RUN) flow/$(BANK)/picture.tcl
 
 # Continuous integration: the flow through global placement, its checks,
 # equivalence with the RTL and sign-off's early checks
@@ -279,6 +279,7 @@ top-help:
 	@echo "Top level (hpt_top):"
 	@echo "  top-synth top-early bank-abstract top-floorplan top-place-global top-place-repair"
 	@echo "  top-place-detail top-place top-cts top-cts-repair top-clock-report top-picture"
+	@echo "  top-global-route top-detail-route top-eco top-fill top-final top-gds top-routed-picture"
 
 # Synthesis, with the bank as a black box
 .PHONY: top-synth
@@ -464,6 +465,14 @@ top-picture: runs/hpt_top_placed.png
 runs/hpt_top_placed.png: $(TOP_BUILD)/3_3_detail.odb flow/$(TOP)/picture.tcl
 	PICTURE_DEF=$(TOP_BUILD)/3_3_detail.def PICTURE_FILE=$@ BANK_LEF=$(TOP_BANK_LEF) \
 	  $(VIEW_RUN) flow/$(TOP)/picture.tcl
+
+# Picture of the routed top, with the M1 rails and the M7 to M9 straps hidden
+.PHONY: top-routed-picture
+top-routed-picture: runs/hpt_top_routed.png
+
+runs/hpt_top_routed.png: $(TOP_BUILD)/6_final.odb flow/$(TOP)/picture.tcl
+	PICTURE_DEF=$(TOP_BUILD)/6_final.def PICTURE_FILE=$@ BANK_LEF=$(TOP_BANK_LEF) \
+	  PICTURE_HIDDEN="M1 V1 M7 V7 M8 V8 M9" $(VIEW_RUN) flow/$(TOP)/picture.tcl
 
 # Sign-off of the constraints on the synthesized top, as CI runs it
 .PHONY: top-early

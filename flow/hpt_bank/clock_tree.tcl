@@ -68,24 +68,41 @@ proc ungated_leaf_nets {clock_net} {
   return $leaves
 }
 
-# Hang each SRAM clock pin on the nearest ungated leaf of the register tree,
-# so that the SRAMs are clocked with the registers around them
+# Clock each SRAM from a buffer of its own, a copy of the nearest ungated
+# leaf buffer on that leaf's input, so that the SRAM sees the edge with the
+# registers around it. Hung on the leaf net itself, the SRAM clock pins
+# load the leaf so much that its registers' clock slew breaks the limit.
 set leaves [ungated_leaf_nets $clock_net]
 puts "clock: [expr {[llength $leaves] / 2}] ungated leaf nets"
+set macro_pins {}
 foreach iterm $macro_clocks {
-  lassign [$iterm getAvgXY] found x y
+  dict lappend macro_pins [[$iterm getInst] getName] $iterm
+}
+set count 0
+dict for {macro pins} $macro_pins {
+  lassign [[lindex $pins 0] getAvgXY] found x y
   set best ""
   set best_distance 1e12
   foreach {net driver} $leaves {
     lassign [[$driver findITerm Y] getAvgXY] found dx dy
     set distance [expr {abs($dx - $x) + abs($dy - $y)}]
     if {$distance < $best_distance} {
-      set best $net
+      set best $driver
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts "clock: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName], [format %.1f [ord::dbu_to_microns $best_distance]] um from its driver"
+  set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_sram_$count]
+  set net [odb::dbNet_create $block clknet_sram_$count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  puts "clock: $macro on [$buffer getName], a copy of [$best getName] [format %.1f [ord::dbu_to_microns $best_distance]] um away"
+  incr count
 }
 
 # Legalize the tree's cells and report it

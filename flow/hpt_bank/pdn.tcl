@@ -17,9 +17,14 @@ add_pdn_connect -grid bank -layers {M1 M2}
 add_pdn_connect -grid bank -layers {M2 M5}
 add_pdn_connect -grid bank -layers {M5 M6}
 
-# Join each macro's M4 supply pins to the M5 straps that cross it
+# Join each macro's M4 supply pins to M5 straps that cross it at a close
+# pitch, and those to the M6 straps. The drop analysis feeds a macro's whole
+# current into one point of its pins, and the core's straps alone leave that
+# point up to 4 um of thin M4 away from a via.
 define_pdn_grid -name macros -macro -default -voltage_domains CORE \
   -halo "$macro_keepout $macro_keepout $macro_keepout $macro_keepout"
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch $macro_strap_pitch -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen

@@ -1,6 +1,7 @@
 # Bank pins on the north edge
 
-# Collect the M5 supply straps, and keep a free track between them and any pin
+# Collect the M5 supply straps that reach the north edge, and keep a free
+# track between them and any pin
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set layer [[ord::get_db_tech] findLayer $pin_layer]
@@ -11,6 +12,7 @@ foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     foreach wire [$swire getWires] {
       if {[$wire getTechLayer] ne $layer} continue
+      if {[ord::dbu_to_microns [$wire yMax]] < $die_height - $pin_depth - $clearance} continue
       lappend straps [list [ord::dbu_to_microns [$wire xMin]] [ord::dbu_to_microns [$wire xMax]]]
     }
   }

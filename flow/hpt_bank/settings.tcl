@@ -48,8 +48,9 @@ set pin_groups {
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
-# Power grid: strap pitch on M5 and M6
+# Power grid: strap pitch on M5 and M6, and of the M5 straps over macros
 set strap_pitch 5.4
+set macro_strap_pitch 1.08
 
 # Routing layers: M1 to M6 only, the clock from M4
 set signal_layers M2-M6
