@@ -84,3 +84,31 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# Feed points of the parent grid: every M9 strap at 40 um steps along it,
+# centred on the strip (VDD straps at x = 25 + 40k um, VSS at x = 5 + 40k um)
+[power]
+sources.VDD = [
+  ["M9", 25.00, 25.88], ["M9", 25.00, 65.88], ["M9", 25.00, 105.88], ["M9", 65.00, 25.88], ["M9", 65.00, 65.88], ["M9", 65.00, 105.88],
+  ["M9", 105.00, 25.88], ["M9", 105.00, 65.88], ["M9", 105.00, 105.88], ["M9", 145.00, 25.88], ["M9", 145.00, 65.88], ["M9", 145.00, 105.88],
+  ["M9", 185.00, 25.88], ["M9", 185.00, 65.88], ["M9", 185.00, 105.88], ["M9", 225.00, 25.88], ["M9", 225.00, 65.88], ["M9", 225.00, 105.88],
+  ["M9", 265.00, 25.88], ["M9", 265.00, 65.88], ["M9", 265.00, 105.88], ["M9", 305.00, 25.88], ["M9", 305.00, 65.88], ["M9", 305.00, 105.88],
+  ["M9", 345.00, 25.88], ["M9", 345.00, 65.88], ["M9", 345.00, 105.88], ["M9", 385.00, 25.88], ["M9", 385.00, 65.88], ["M9", 385.00, 105.88],
+  ["M9", 425.00, 25.88], ["M9", 425.00, 65.88], ["M9", 425.00, 105.88], ["M9", 465.00, 25.88], ["M9", 465.00, 65.88], ["M9", 465.00, 105.88],
+  ["M9", 505.00, 25.88], ["M9", 505.00, 65.88], ["M9", 505.00, 105.88], ["M9", 545.00, 25.88], ["M9", 545.00, 65.88], ["M9", 545.00, 105.88],
+  ["M9", 585.00, 25.88], ["M9", 585.00, 65.88], ["M9", 585.00, 105.88], ["M9", 625.00, 25.88], ["M9", 625.00, 65.88], ["M9", 625.00, 105.88],
+  ["M9", 665.00, 25.88], ["M9", 665.00, 65.88], ["M9", 665.00, 105.88], ["M9", 705.00, 25.88], ["M9", 705.00, 65.88], ["M9", 705.00, 105.88],
+  ["M9", 745.00, 25.88], ["M9", 745.00, 65.88], ["M9", 745.00, 105.88], ["M9", 785.00, 25.88], ["M9", 785.00, 65.88], ["M9", 785.00, 105.88]
+]
+sources.VSS = [
+  ["M9", 5.00, 25.88], ["M9", 5.00, 65.88], ["M9", 5.00, 105.88], ["M9", 45.00, 25.88], ["M9", 45.00, 65.88], ["M9", 45.00, 105.88],
+  ["M9", 85.00, 25.88], ["M9", 85.00, 65.88], ["M9", 85.00, 105.88], ["M9", 125.00, 25.88], ["M9", 125.00, 65.88], ["M9", 125.00, 105.88],
+  ["M9", 165.00, 25.88], ["M9", 165.00, 65.88], ["M9", 165.00, 105.88], ["M9", 205.00, 25.88], ["M9", 205.00, 65.88], ["M9", 205.00, 105.88],
+  ["M9", 245.00, 25.88], ["M9", 245.00, 65.88], ["M9", 245.00, 105.88], ["M9", 285.00, 25.88], ["M9", 285.00, 65.88], ["M9", 285.00, 105.88],
+  ["M9", 325.00, 25.88], ["M9", 325.00, 65.88], ["M9", 325.00, 105.88], ["M9", 365.00, 25.88], ["M9", 365.00, 65.88], ["M9", 365.00, 105.88],
+  ["M9", 405.00, 25.88], ["M9", 405.00, 65.88], ["M9", 405.00, 105.88], ["M9", 445.00, 25.88], ["M9", 445.00, 65.88], ["M9", 445.00, 105.88],
+  ["M9", 485.00, 25.88], ["M9", 485.00, 65.88], ["M9", 485.00, 105.88], ["M9", 525.00, 25.88], ["M9", 525.00, 65.88], ["M9", 525.00, 105.88],
+  ["M9", 565.00, 25.88], ["M9", 565.00, 65.88], ["M9", 565.00, 105.88], ["M9", 605.00, 25.88], ["M9", 605.00, 65.88], ["M9", 605.00, 105.88],
+  ["M9", 645.00, 25.88], ["M9", 645.00, 65.88], ["M9", 645.00, 105.88], ["M9", 685.00, 25.88], ["M9", 685.00, 65.88], ["M9", 685.00, 105.88],
+  ["M9", 725.00, 25.88], ["M9", 725.00, 65.88], ["M9", 725.00, 105.88], ["M9", 765.00, 25.88], ["M9", 765.00, 65.88], ["M9", 765.00, 105.88]
+]

@@ -8,9 +8,14 @@ foreach flavour {R L SL} {
 read_lef $::env(BANK_LEF)
 read_def $::env(PICTURE_DEF)
 
-# Show cells, banks and pins, and hide the power straps that cover the strip
+# Show cells, banks and pins, and hide the power straps that cover the
+# strip, or the layers that PICTURE_HIDDEN names
+set hidden_layers {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8}
+if {[info exists ::env(PICTURE_HIDDEN)]} {
+  set hidden_layers $::env(PICTURE_HIDDEN)
+}
 set hidden {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+foreach layer $hidden_layers {
   lappend hidden -display_option [list "Layers/$layer" false]
 }
 save_image -resolution 0.25 {*}$hidden $::env(PICTURE_FILE)

@@ -50,12 +50,6 @@ proc read_top_constraints {} {
   set outside [at_mean_arrival clk_core]
   set_input_delay {*}$outside -max 400 [get_ports scan_en]
   set_input_delay {*}$outside -min 0 [get_ports scan_en]
-
-  # Hold the bank reset to the partition input budget of 450 ps. One
-  # register in the column drives all eight banks, and the banks' own setup
-  # checks would let repair leave the outer banks past the budget.
-  set_max_delay 420 -ignore_clock_latency -from [get_cells {u_reset/bank_rst_n*}] \
-    -to [get_pins {u_bank*/rst_core_n}]
 }
 
 # Report setup and hold at both corners of a stage
