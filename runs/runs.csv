@@ -10,3 +10,10 @@ hpt_bank,synth,bank_synth_1,d908540,-22.1,-96.2,,,,3324.5
 hpt_bank,place_global,bank_place_1,d908540,107.7,0.0,,0.099,,3783.9
 hpt_bank,place_repair,bank_place_1,d908540,57.8,0.0,,,,
 hpt_bank,place_detail,bank_place_1,d908540,42.8,0.0,36.7,,,3822.4
+hpt_bank,cts_repair,bank_route_1,571ae13,51.2,0.0,10.0,,,3959.8
+hpt_bank,global_route,bank_route_1,571ae13,47.8,0.0,10.9,0,,3990.5
+hpt_bank,detail_route,bank_route_1,571ae13,54.3,0.0,11.6,,0,3990.5
+hpt_bank,signoff,bank_route_1,571ae13,64.7,0.0,11.4,,0,3952.5
+hpt_bank,cts_repair,bank_route_2,ec980e6,39.4,0.0,10.0,,,3941.1
+hpt_bank,global_route,bank_route_2,ec980e6,39.0,0.0,11.2,0,,3972.4
+hpt_bank,detail_route,bank_route_2,ec980e6,52.9,0.0,11.5,,0,3972.4
