@@ -597,13 +597,15 @@ FLAT_BUDGETS ?=
 FLAT_BANK_DB ?= $(lastword $(wildcard $(BANK_BUILD)/3_4_detail.odb $(BANK_BUILD)/6_final.odb))
 FLAT_TOP_DB  ?= $(lastword $(wildcard $(TOP_BUILD)/3_3_detail.odb $(TOP_BUILD)/6_final.odb))
 
-flat_signed  = $(and $(wildcard build/signoff/$(1)/report.json),$(wildcard build/signoff/$(1)/layout/final.v), \
-                 $(wildcard build/signoff/$(1)/parasitics/*.spef))
+# A sign-off run counts once it has finished on the level's latest database
+flat_db      = $(if $(filter $(BANK),$(1)),$(FLAT_BANK_DB),$(FLAT_TOP_DB))
+flat_signed  = $(and $(wildcard build/signoff/$(1)/report.json),$(wildcard build/signoff/$(1)/parasitics/*.spef), \
+                 $(shell [ build/signoff/$(1)/layout/final.v -nt $(call flat_db,$(1)) ] && echo yes))
 flat_netlist = $(if $(call flat_signed,$(1)),build/signoff/$(1)/layout/final.v,$(FLAT_DIR)/$(1)/final.v)
 flat_spef    = $(if $(call flat_signed,$(1)),build/signoff/$(1)/parasitics/$(2).spef,$(FLAT_DIR)/$(1)/parasitics.spef)
 flat_note    = $(if $(call flat_signed,$(1)),extracted by sign-off,$$(cat $(FLAT_DIR)/$(1)/parasitics.txt))
-flat_tree    = $(or $(call flat_signed,$(1)),$(filter %6_final.odb,$(2)))
-FLAT_CLOCKS  = $(if $(and $(call flat_tree,$(BANK),$(FLAT_BANK_DB)),$(call flat_tree,$(TOP),$(FLAT_TOP_DB))),propagated,ideal)
+flat_tree    = $(or $(call flat_signed,$(1)),$(filter %6_final.odb,$(call flat_db,$(1))))
+FLAT_CLOCKS  = $(if $(and $(call flat_tree,$(BANK)),$(call flat_tree,$(TOP))),propagated,ideal)
 
 # Write a level's netlist and parasitics again when its database is newer.
 # The databases belong to the layout targets, so they are no prerequisites
