@@ -26,6 +26,16 @@ foreach {level path share} $shares {
     puts "FAIL: cannot run, $path ($name, verdict [dict get $report verdict]) holds no static drop: its ir check did not run"
     exit 2
   }
+  # Judge only a report of the level's current layout
+  set inputs [expr {[dict exists $report inputs] ? [dict get $report inputs] : {}}]
+  dict for {input hash} $inputs {
+    if {![string match *.def $input]} continue
+    if {![file readable $input] || [lindex [exec sha256sum $input] 0] ne $hash} {
+      puts "FAIL: cannot run, $path is of an older $input than the one that stands now"
+      exit 2
+    }
+  }
+
   set drop [dict get $report figures ir_drop_pct]
   set status [dict get $report checks ir status]
   set total [expr {$total + $drop}]
