@@ -302,7 +302,7 @@ def window():
         if i % 1024 == 1023:
             case.check_evt()
     case.note("compare counters and curve with the model")
-    check_state(case, points=range(64))
+    check_state(case)
     short_reuse(case)
     case.finish()
     return case
