@@ -101,4 +101,5 @@ top's, on a machine under a load of about nine, against 28.7 s before the new
 cases under the same kind of load. After these runs, the R1 streams of
 ``test=wrap`` compare the curve only at the points where it changes, which
 takes 4,900 of its 26,900 cycles away and still catches the mutants that the
-case caught before.
+case caught before. The top's bench check then took 31.2 s for the twelve
+runs (``build/signoff/top_bench_final``), with all of them passing.
