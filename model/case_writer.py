@@ -147,6 +147,9 @@ class Case:
         self.emit(word(OP_HOT_READY, mode | (percent << 8)))
 
     def scan(self, enable):
+        # the testbench stops judging the outputs from the shift to the next reset
+        if enable:
+            self.wait_channels()
         self.emit(word(OP_SCAN, 1 if enable else 0))
 
     def evt(self, enable):

@@ -833,6 +833,11 @@ module hpt_tb;
         fail("a ready output is high after an even edge at which a reset pin was low");
       if (core_low_history[0] && hot_valid)
         fail("hot_valid is high after an edge at which rst_core_n was low");
+      // A scan shift moves chain data through the output registers of a
+      // stitched netlist, so outputs count again only after the next reset of
+      // both domains
+      if (scan_en)
+        armed = 1'b0;
       // Outputs count once the first reset of both domains has ended
       if (!armed && core_low_history[1] && axil_low_history[1] && !core_low_history[0] && !axil_low_history[0])
         armed = 1'b1;
