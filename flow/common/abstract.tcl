@@ -53,10 +53,27 @@ if {[catch {estimate_parasitics -placement} message]} {
 report_worst_slack -max
 report_worst_slack -min
 
-# Obstructions of one layer from the OBS section of a LEF: a dict of layer
+# Rectangles of a LEF's OBS section, or of its signal pins: a dict of layer
 # to rectangles
 proc lef_obstructions {text} {
   set section [string range $text [string first "\n  OBS" $text] [string first "\n  END" $text [string first "\n  OBS" $text]]]
+  lef_rectangles $section
+}
+
+proc lef_pin_shapes {text} {
+  set found {}
+  set pins [string range $text [string first "\n  PIN" $text] [string first "\n  OBS" $text]]
+  foreach pin [lrange [split [string map [list "\n  PIN " \x01] $pins] \x01] 1 end] {
+    if {[string match "*USE SIGNAL*" $pin]} {
+      dict for {layer boxes} [lef_rectangles $pin] {
+        dict lappend found $layer {*}$boxes
+      }
+    }
+  }
+  return $found
+}
+
+proc lef_rectangles {section} {
   set found {}
   foreach line [split $section \n] {
     if {[regexp {LAYER (\S+) ;} $line -> layer]} continue
@@ -84,6 +101,7 @@ proc write_pin_edge_lef {path} {
   set cut [expr {$height - $pin_edge_strip}]
   set obstructions [lef_obstructions $bloated]
   set edge_shapes [lef_obstructions $shapes]
+  set pins [lef_pin_shapes $bloated]
   set lines [list "  OBS"]
   dict for {layer boxes} $obstructions {
     lappend lines "    LAYER $layer ;"
@@ -97,7 +115,7 @@ proc write_pin_edge_lef {path} {
     if {$layer ni $pin_edge_layers || ![dict exists $edge_shapes $layer]} continue
     foreach box [dict get $edge_shapes $layer] {
       lassign $box x0 y0 x1 y1
-      if {$y1 <= $cut} continue
+      if {$y1 <= $cut || [overlaps_pin $box $layer $pins]} continue
       lappend lines [format "     RECT  %s %s %s %s ;" $x0 [expr {max($y0, $cut)}] $x1 $y1]
     }
   }
@@ -108,6 +126,19 @@ proc write_pin_edge_lef {path} {
   close $channel
   file delete $path.bloated $path.shapes
 }
+# Leave out a shape that runs on from a north pin within the pin's own
+# width: it is the pin's wire inside the partition, and as an obstruction it would
+# break the end-of-line rule of every wire that reaches the pin
+proc overlaps_pin {box layer pins} {
+  if {![dict exists $pins $layer]} { return 0 }
+  lassign $box x0 y0 x1 y1
+  foreach pin [dict get $pins $layer] {
+    lassign $pin px0 py0 px1 py1
+    if {$x0 >= $px0 && $x1 <= $px1 && $y0 < $py1 && $py0 < $y1} { return 1 }
+  }
+  return 0
+}
+
 set pin_edge_layers {M4 M5 M6}
 set pin_edge_strip 1.0
 
