@@ -66,3 +66,18 @@ applying from the first even edge that samples a reset: a core reset that
 starts at an odd edge leaves the ready outputs as they were until the next
 even edge, and a request taken there is answered by the rules of a transfer
 during a core reset.
+
+Outputs during a scan shift
+---------------------------
+
+``test=reset_core`` shifts random data through the chains for 300 cycles
+before a reset of both domains. On the bank's routed netlist the output
+registers are on the chains, so ``evt_lookup`` pulsed with the chain data and
+the bench counted about three times the model's page-table reads in every
+bank (the gate simulation miss in ``signoff/pending``). The bench now stops
+judging every output when ``scan_en`` rises and starts again after the next
+reset of both domains, and the case writer lets register transfers finish
+before a shift. ``test=reset_core`` then passed on the bank's routed netlist
+from two random starts, and ``test=epoch``, ``test=hot_expire`` and
+``test=reset_axil`` from a start of all ones, in the same gate simulation
+build as sign-off's, rebuilt with the new bench.
