@@ -38,7 +38,12 @@ is working on for the register slave; the result of that request is discarded.
 While the core domain is in reset, ``hot_valid`` is low and accesses at the
 ports are ignored and not counted. A register reset alone does not touch the
 hot-page port. While either domain is in reset, ``axil_awready``,
-``axil_wready`` and ``axil_arready`` are low. A core reset is stretched
+``axil_wready`` and ``axil_arready`` are low: they are low after every even
+edge at which either reset pin is sampled low. A core reset that starts at an
+odd edge therefore leaves them high until the next even edge, and a request
+taken there ends with SLVERR. ``evt_lookup`` is low from the second edge after
+``rst_core_n`` is first sampled low until the first page-table read of an
+access that the block takes after the reset. A core reset is stretched
 inside the block until a ``clk_axil`` edge has seen it, so a core reset of
 minimum length is always seen by the register slave.
 

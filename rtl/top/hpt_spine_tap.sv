@@ -79,7 +79,6 @@ module hpt_spine_tap #(
       sum_valid  <= 1'b0;
       list_valid <= 1'b0;
       list_last  <= 1'b0;
-      evt        <= 1'b0;
     end else begin
       acc_valid  <= acc_select_in;
       acc_epoch  <= acc_epoch_in;
@@ -87,8 +86,17 @@ module hpt_spine_tap #(
       sum_valid  <= sum_valid_in || bank_rsp_valid;
       list_valid <= list_valid_in || bank_list_valid;
       list_last  <= list_last_in || bank_list_last;
-      evt        <= bank_evt_lookup;
     end
+  end
+
+  // Hold the event clear until the bank's own reset has cleared its event
+  // output, which it does some edges after the top's registers. Without
+  // this, a power-up value of the bank's register reaches evt_lookup.
+  always_ff @(posedge clk_core) begin
+    if (core_reset || !bank_rst_n)
+      evt <= 1'b0;
+    else
+      evt <= bank_evt_lookup;
   end
 
   // Drive the bank reset from beside the bank. The register is not reset
