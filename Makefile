@@ -719,3 +719,38 @@ scan-sim-bad: scan-netlists
 	@grep -E '^\[hpt_scan_tb\] chain|SCAN' $(SCAN_BUILD)/broken.log
 	@grep -q '^SCAN FAIL: 8 chains' $(SCAN_BUILD)/broken.log
 	@echo "scan-sim-bad: the trace and the shift failed on the broken chain, as they must"
+
+# ---------------------------------------------------------------------------
+# Release
+# ---------------------------------------------------------------------------
+
+# Both levels from the RTL to GDS, sign-off on the bank and then on the top
+# (one whole run at a time), and the project's own scripts. Every part runs
+# even when an earlier one fails, and the target fails if any did.
+.PHONY: signoff signoff-bank signoff-top
+signoff:
+	$(MAKE) --no-print-directory -k signoff-top checks flat-timing scan-sim fourstate
+
+signoff-bank: bank-views
+	signoff run signoff/$(BANK).toml
+
+signoff-top: signoff-bank top-gds
+	signoff run signoff/$(TOP).toml
+
+# Hand-off views for chip integration
+HANDOFF := build/handoff
+
+.PHONY: handoff
+handoff: bank-views top-gds
+	@mkdir -p $(HANDOFF)
+	cp $(TOP_BUILD)/6_final.gds $(HANDOFF)/$(TOP).gds
+	cp $(BANK_BUILD)/6_final.gds $(HANDOFF)/$(BANK).gds
+	cp $(TOP_BUILD)/6_final.v $(HANDOFF)/$(TOP).v
+	cp $(BANK_BUILD)/6_final.v $(HANDOFF)/$(BANK).v
+	cp $(TOP_BUILD)/6_final.spef $(HANDOFF)/$(TOP).spef
+	cp $(BANK_BUILD)/6_final.spef $(HANDOFF)/$(BANK).spef
+	cp $(BANK_BUILD)/abstract/$(BANK).lef $(BANK_BUILD)/abstract/$(BANK)_*.lib $(HANDOFF)/
+	cp constraints/$(TOP).*.sdc constraints/$(BANK).*.sdc $(HANDOFF)/
+	python3 scripts/pin_order.py $(TOP_BUILD)/6_final.def > $(HANDOFF)/$(TOP).pins
+	python3 scripts/pin_order.py $(BANK_BUILD)/6_final.def > $(HANDOFF)/$(BANK).pins
+	@echo "handoff: views in $(HANDOFF)"
