@@ -472,7 +472,7 @@ top-routed-picture: runs/hpt_top_routed.png
 
 runs/hpt_top_routed.png: $(TOP_BUILD)/6_final.odb flow/$(TOP)/picture.tcl
 	PICTURE_DEF=$(TOP_BUILD)/6_final.def PICTURE_FILE=$@ BANK_LEF=$(TOP_BANK_LEF) \
-	  PICTURE_HIDDEN="M1 V1 M7 V7 M8 V8 M9" $(VIEW_RUN) flow/$(TOP)/picture.tcl
+	  PICTURE_HIDDEN="M1 V1 M7 V7 M8 V8 M9" PICTURE_RESOLUTION=0.6 $(VIEW_RUN) flow/$(TOP)/picture.tcl
 
 # Sign-off of the constraints on the synthesized top, as CI runs it
 .PHONY: top-early

@@ -28,9 +28,15 @@ proc table_value {table x} {
   }
 }
 
-# Mid arrival of a rising clock at a pin
-proc mid_arrival {pin} {
-  expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}
+# Mid arrival of a rising clock at a pin, at one scene where several are
+# loaded
+proc mid_arrival {pin {scene ""}} {
+  if {$scene eq ""} {
+    return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+  }
+  with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+  regexp {\^\) r ([-\d.]+):([-\d.]+)} $text -> early late
+  expr {($early + $late) / 2}
 }
 
 # Collect the registers of a clock, leaving out clock gates and banks
@@ -44,8 +50,8 @@ proc clock_registers {clock} {
   return $pins
 }
 
-proc arrival_summary {pins} {
-  set times [lmap pin $pins { mid_arrival $pin }]
+proc arrival_summary {pins {scene ""}} {
+  set times [lmap pin $pins { mid_arrival $pin $scene }]
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   list [llength $times] [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]
 }
@@ -59,6 +65,20 @@ proc bank_insertion {pin lib_file} {
 }
 
 # Mean arrival of a clock at the top's own registers
-proc register_mean {clock} {
-  lindex [arrival_summary [clock_registers $clock]] 2
+proc register_mean {clock {scene ""}} {
+  lindex [arrival_summary [clock_registers $clock] $scene] 2
+}
+
+# Delay of a buffer of the clock tree at one scene
+proc stage_delay {buffer scene} {
+  expr {[mid_arrival [get_pins $buffer/Y] $scene] - [mid_arrival [get_pins $buffer/A] $scene]}
+}
+
+# Take a hand-placed clock buffer out and return the net that now carries
+# its loads, whose wires must be routed again
+proc remove_clock_buffer {buffer} {
+  set load [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $buffer/Y]] -filter "direction == input"] 0]
+  unset_dont_touch [get_cells $buffer]
+  remove_buffers [list $buffer]
+  get_full_name [get_nets -of_objects $load]
 }

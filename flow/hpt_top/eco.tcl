@@ -1,6 +1,7 @@
 # Top ECO on the routed database
 
 source flow/hpt_top/setup.tcl
+source flow/hpt_top/clock_balance.tcl
 open_tree_stage 5_2_route
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -10,6 +11,58 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $spef
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
+}
+
+# Trim the clock balance on extracted wires at the slow corner. The tree
+# was balanced on estimates, which read the long clk_core trunks slower than
+# extraction does, so a buffer comes out of the clk_axil delay chain, or out
+# of the feed of a bank clock pin, wherever that brings the clock nearer the
+# mean arrival of clk_core.
+set core_mean [register_mean clk_core slow]
+set offset [expr {[register_mean clk_axil slow] - $core_mean}]
+set surplus {}
+set chain [lmap cell [get_cells -quiet axil_delay*] { get_full_name $cell }]
+if {[llength $chain]} {
+  set stage [stage_delay [lindex $chain 0] slow]
+  while {$offset > $stage / 2 && [llength $chain] > 1} {
+    lappend surplus [lindex $chain 0]
+    set chain [lrange $chain 1 end]
+    set offset [expr {$offset - $stage}]
+  }
+}
+puts [format "eco: clk_axil comes %+.1f ps from the mean of clk_core with %d delay buffers" $offset [llength $chain]]
+for {set index 0} {$index < 8} {incr index} {
+  set pin [get_pins u_bank$index/clk_core]
+  set late [expr {[mid_arrival $pin slow] + [bank_insertion $pin $::env(BANK_LIB)] - $core_mean}]
+  foreach buffer [lmap cell [get_cells -quiet bank${index}_clock*] { get_full_name $cell }] {
+    set stage [stage_delay $buffer slow]
+    if {$late <= $stage / 2} break
+    lappend surplus $buffer
+    set late [expr {$late - $stage}]
+  }
+  puts [format "eco: u_bank%d registers come %+.1f ps from the mean" $index $late]
+}
+
+# Take the surplus buffers out and route their nets again
+if {[llength $surplus]} {
+  global_route -start_incremental
+  set nets [lmap buffer $surplus { remove_clock_buffer $buffer }]
+  foreach name $nets {
+    set wire [[[ord::get_db_block] findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -keep_to_tracks
+  detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+    -droute_end_iter 64 -droute_time_limit $route_time_limit \
+    -output_drc $::env(BUILD_DIR)/reports/5_3_clock_drc.rpt -verbose 1
+  puts "eco: [llength $surplus] clock buffers taken out"
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
 }
 
 proc eco_misses {} {

@@ -18,5 +18,6 @@ set hidden {}
 foreach layer $hidden_layers {
   lappend hidden -display_option [list "Layers/$layer" false]
 }
-save_image -resolution 0.25 {*}$hidden $::env(PICTURE_FILE)
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.25}]
+save_image -resolution $resolution {*}$hidden $::env(PICTURE_FILE)
 puts "picture: wrote $::env(PICTURE_FILE)"
