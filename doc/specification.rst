@@ -203,30 +203,37 @@ Clock gates are instances of ``ICGx1_ASAP7_75t_R`` behind ``hpt_clock_gate``.
 Sizes
 -----
 
-The cell counts below are planned. The first synthesis counts every unit at
-``HOT_DEPTH`` 8, 16 and 24 and replaces them.
+The table gives the planned cells of each unit and the count of the first
+synthesis at the slow corner with registers kept (bank at ``HOT_DEPTH`` 16,
+runs ``hpt_bank_synth_1`` and ``hpt_top_synth_1``). The counts include the
+clock gates and leave out the SRAMs.
 
-=======================================================  =====  =============
-Unit                                                     Level  Planned cells
-=======================================================  =====  =============
-Counter tree, 1,024 leaves and the counters that the     bank   15,000
+=======================================================  =====  =======  ========
+Unit                                                     Level  Planned  Measured
+=======================================================  =====  =======  ========
+Counter tree, 1,024 leaves and the counters that the     bank   15,000   7,830
 prefix query reads
-Lookup, valid bits, way update, slot-map control         bank   5,700
-Hot list at ``HOT_DEPTH`` 16, about 200 cells an entry   bank   3,300
-Distance scaling, bins, counters, queue, command decode  bank   2,500
-Ingest lanes and crossbar select                         top    1,500
-Spine registers, padding and running-sum adders          top    4,000
-Merge with its 32-entry list, push unit, inverse hash    top    7,500
-Curve engine, AXI4-Lite slave, registers, resets,        top    4,500
+Lookup, valid bits, way update, slot-map control         bank   5,700    7,879
+Hot list at ``HOT_DEPTH`` 16, about 200 cells an entry   bank   3,300    4,004
+Distance scaling, bins, counters, queue, command         bank   2,500    4,186
+decode, bank-level registers and clock gates
+Ingest lanes and crossbar select                         top    1,500    610
+Spine registers, padding and running-sum adders          top    4,000    4,092
+Merge with its 32-entry list, push unit, inverse hash    top    7,500    9,801
+Curve engine, AXI4-Lite slave, registers, resets,        top    4,500    1,154
 events
-=======================================================  =====  =============
+Inverters and buffers between the top's units            top    0        2,430
+=======================================================  =====  =======  ========
 
-The bank is planned at about 24,000 cells. The unit estimates add up to
-26,500 at ``HOT_DEPTH`` 16 and 24,800 at 8, so ``HOT_DEPTH`` is set from the
-first synthesis, within 8 to 24, to bring the bank nearest 24,000. If the
-bank is still off that figure, the planned size is corrected, and the design
-is neither padded nor cut. The top is planned at about 17,500 cells, and no
-parameter moves it.
+The counter tree came out at half its estimate, because it keeps counters
+only from level 5 up and counts the 32 leaves of a group directly (see the
+bank pipeline note).
+
+The bank is planned at about 24,000 cells. The first synthesis gave 22,194,
+23,899, 24,127 and 25,447 cells at ``HOT_DEPTH`` 8, 16, 17 and 24 (run
+``hpt_bank_depth_1``), so ``HOT_DEPTH`` stays at 16, the depth nearest
+24,000, and the planned size needs no correction. The top came to 18,087
+cells against about 17,500 planned, and no parameter moves it.
 
 At most 25% of the cells of each level may be SLVT. Regular-threshold cells
 are the default, and SLVT cells go only on the bank's critical loop and the
@@ -247,18 +254,24 @@ eight to ten points higher (60% for the planned bank below).
 Bank outline
 ~~~~~~~~~~~~
 
-The bank outline follows from the estimated cell area and the macros. Its
-figures are planned until the first synthesis measures the cell area.
+The bank outline follows from the cell area after synthesis and scan and
+the macros. The plan estimated the cells, and the first synthesis fixed the
+outline (run ``hpt_bank_place_1``).
 
-================================  ===========================================
-Item                              Planned value
-================================  ===========================================
-Standard-cell area after scan     4,000 um² (about 0.155 um² a cell)
-Area for cells at 52%             7,690 um²
-Macros with their halos           2,840 um² (the macros alone 2,341 um²)
-Bank area                         10,530 um²
-Outline                           about 89 x 118 um
-================================  ===========================================
+================================  =====================  =====================
+Item                              Planned                Fixed at RTL freeze
+================================  =====================  =====================
+Standard-cell area after scan     4,000 um²              3,673 um²
+Core outside macros and halos     7,690 um²              7,060 um²
+Macros                            2,341 um²              2,341 um², 2.16 um
+                                                         halos
+Outline                           about 89 x 118 um      87.912 x 112.320 um
+Utilization, this definition      52%                    52.0%
+Utilization, sign-off's figure    about 60%              61.3%
+================================  =====================  =====================
+
+The width is a whole number of M5 track steps, so that the pins of the
+mirrored east banks stay on the top's tracks.
 
 The bank has 170 pins on its north edge, on M5, with the clock in the middle
 of the edge. Its supply pins are M6 straps.
@@ -276,18 +289,22 @@ the curve engine in the middle, and the AXI4-Lite slave and push unit at the
 south. The spine band runs the full width along the north edge, above the
 banks' pin edges.
 
-=============  ============================================  ===============
-Item           Derivation                                    Planned value
-=============  ============================================  ===============
-Height         Spine band plus bank height                   about 132 um
-Center column  13,500 top cells outside the band, about      about 34 um
-               2,090 um², at 52%, over the bank height       wide
-Width          Eight banks, eight channels and the column,   about 794 um
+=============  ============================================  ============  ====================
+Item           Derivation                                    Planned       Fixed at RTL freeze
+=============  ============================================  ============  ====================
+Height         Spine band plus bank height                   about 132 um  131.760 um
+Center column  Top cells outside the band at 52%, over the   about 34 um   39.05 um
+               bank height
+Width          Eight banks, eight channels and the column,   about 794 um  790.344 um
                set to six times the height
-=============  ============================================  ===============
+Spine band     The height left above the banks               about 14 um   19.44 um
+Area                                                                       104,136 um²
+=============  ============================================  ============  ====================
 
-The outline is fixed at RTL freeze from the first synthesis, with the same
-aspect ratio and the bank at 52%.
+The outline keeps the 6:1 aspect (5.998:1) with the bank of 87.912 by
+112.320 um. At that bank height a 14 um band would give 6.25:1, so the band
+takes the 5.4 um that the aspect leaves, which also eases the busiest
+cross-section of the band below (run ``hpt_top_place_1``).
 
 Spine band
 ~~~~~~~~~~
@@ -320,9 +337,10 @@ Total                                                      270
 =========================================================  =====
 
 M4 has a 48 nm pitch (20.8 tracks per um) and M6 a 64 nm pitch (15.6 tracks
-per um), together 36.5 tracks per um of band height. The 14 um band thus has
-510 tracks on the two layers, and the 270 wires take 53% of them, about half
-as planned. The other half serves the wiring of the spine registers that
+per um), together 36.5 tracks per um of band height. A 14 um band would
+have 510 tracks on the two layers, and the 270 wires would take 53% of them,
+about half as planned. The band of 19.44 um that the outline leaves has 709
+tracks, of which the wires take 38%. The other half serves the wiring of the spine registers that
 stand in the band, the drops to the bank pins and the vias of the power grid.
 Next to the center column the count falls to 184, and beyond the relay
 to 204. The first top placement checks the congestion at the relay.
@@ -460,6 +478,13 @@ shift simulation runs through every chain at the top level.
 RTL freeze
 ----------
 
-The outline of both levels is fixed at RTL freeze, from the first synthesis,
-as the sections above derive it. After the freeze an RTL change needs a reason
-from a report, a review finding or a failing test.
+The RTL and the outline of both levels are frozen: the bank at 87.912 by
+112.320 um (9,874 um²) and the top at 790.344 by 131.760 um (104,136 um²), as
+the sections above derive them. Two changes came after the first layouts,
+each from a report: the fourth register of each bank's reset stands beside
+its bank, because flat timing showed the reset of the outer banks 150 ps past
+the partition input budget, and the event output of each spine register is
+held clear until its bank's own reset has acted, because the four-state run
+showed ``evt_lookup`` unknown for one cycle after reset. After the freeze an
+RTL change needs a reason from a report, a review finding or a failing
+test.
