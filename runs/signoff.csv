@@ -1,0 +1,16 @@
+name,figure,value
+hpt_bank,bench_bank_cycles_per_access,2
+hpt_bank,bench_bin_read_cycles,10
+hpt_bank,bench_ingest_latency_cycles,7
+hpt_bank,cell_area_um2,3934.38
+hpt_bank,core_area_um2,9874.28
+hpt_bank,die_area_um2,9874.28
+hpt_bank,excepted_endpoints,0
+hpt_bank,exceptions,2
+hpt_bank,hold_slack_ns,0.011654
+hpt_bank,period_ns,1.111
+hpt_bank,power_mw,23.3776
+hpt_bank,setup_slack_ns,0.056476
+hpt_bank,synth_cells,23896
+hpt_bank,timed_endpoints,19888
+hpt_bank,wire_length_um,139798
