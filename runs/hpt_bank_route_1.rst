@@ -67,9 +67,15 @@ anywhere among the cells. The macro grid now lays M5 strap pairs every
 placement now skips only the M5 straps that reach the north edge, so the 170
 pins keep their places.
 
-Gate simulation. See ``runs/hpt_bank_route_2.rst``: the miss is in the
-bench and stands in ``signoff/pending``. The record check fails until a run
-with ``--record``.
+Gate simulation. The failing step of ``reset_core`` shifts random data
+through the scan chains and then resets both domains. The bench counted
+``evt_lookup`` pulses during the shift, and in the stitched netlist the
+bank's output registers shift that data too, so every bank showed about
+three times the model's reads. The RTL and the synthesized netlist have no
+chains and never show it. The miss was listed in ``signoff/pending`` as a
+fault of the bench, and the bench was then changed to judge no output from
+a shift until the next reset of both domains. The record check fails until
+a run with ``--record``.
 
 Not checked
 -----------

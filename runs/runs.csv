@@ -17,3 +17,4 @@ hpt_bank,signoff,bank_route_1,571ae13,64.7,0.0,11.4,,0,3952.5
 hpt_bank,cts_repair,bank_route_2,ec980e6,39.4,0.0,10.0,,,3941.1
 hpt_bank,global_route,bank_route_2,ec980e6,39.0,0.0,11.2,0,,3972.4
 hpt_bank,detail_route,bank_route_2,ec980e6,52.9,0.0,11.5,,0,3972.4
+hpt_bank,signoff,bank_route_2,ec980e6,56.5,0.0,11.7,,0,3934.4
