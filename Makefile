@@ -484,8 +484,9 @@ top-early: $(TOP_NETLIST)
 # ---------------------------------------------------------------------------
 
 # Function checks of sign-off on both levels, side by side: lock, design,
-# bench and mutants. The bank's bench is the top's bench run on every copy.
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+# bench, coverage (from RTL freeze on) and mutants. The bank's bench is the
+# top's bench run on every copy.
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 FUNCTION_CORES  ?= 5
 
 .PHONY: ci-function ci-function-bank ci-function-top

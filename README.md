@@ -18,7 +18,33 @@ the slow corner (SS, 0.63 V, 100 C), with 24 SRAMs.
 
 ## Targets and results
 
-RESULTS_TABLE
+Figures come from the sign-off command unless the source says otherwise.
+The bank's run is on its second routed layout (commit `ec980e6`, run
+`hpt_bank_route_2`); the top's is on its routed layout of commit `24af032`
+(runs `hpt_top_route_1` and `hpt_top_route_2`), which is one RTL change
+behind the frozen RTL. SRAM timing rests on typical-only views, so every
+figure through an SRAM is an estimate.
+
+| Target | Specification | Bank | Top | Source |
+| --- | --- | --- | --- | --- |
+| Setup slack at SS, 900 MHz, 30 ps uncertainty, 5% OCV | >= 0 | +56.5 ps | +47.8 ps | sign-off |
+| Hold slack at FF, 8 ps uncertainty | >= 0 | +11.7 ps | +7.7 ps | sign-off |
+| Flat timing across both levels, SS setup and FF hold | >= 0 | +52.8 ps, +7.7 ps | | `make flat-timing`, run `checks_1` |
+| Every bank instance within the partition budgets (30 to 450 ps in, 450 ps out) | all | all eight | | `make flat-timing`, run `checks_1` |
+| Ingest latency, empty queue | <= 8 cycles | 7, all eight banks | | bench, `test=workload` |
+| Bin read latency | <= 11 cycles | 10 | | bench |
+| Bank throughput | 1 access in 2 cycles | 2.0 cycles an access | | bench |
+| SLVT share of cells | <= 25% | 1.9% | 2.1% | `make checks` |
+| Static IR drop | <= 3% per rail, 1% bank + 2% top | 0.41% | 1.00% | sign-off |
+| Bank utilization, the specification's definition | 52% | 51.9% (63.9% with macros) | | `make checks` |
+| Channels between partitions | <= 10 um | | 6.02 um | `make checks` |
+| Outline | 6:1 strip | 87.912 x 112.320 um | 790.344 x 131.760 um (5.998:1) | sign-off placement |
+| Signal layers | bank M1-M6, top to M7 | M1-M6 | M2-M7 | sign-off routing |
+| Cells | bank about 24,000, top about 16,000 | 23,896 (`HOT_DEPTH` 16) | 18,129 | sign-off size |
+| DRC, LVS | clean | 0 markers, pass | 30,894 V5/V6 markers, LVS pass | sign-off |
+| Line and branch coverage | >= 90% | 100%, 99.05% | 99.92%, 99.34% | sign-off coverage |
+| Mutants caught | 26 of 30, 14 of 20 | 27, 19 | 29, 19 | sign-off mutants |
+| Sign-off verdict | SIGNOFF PASS | FAIL only on a stale pending row, since removed | FAIL, misses in `signoff/pending` | sign-off |
 
 ## Running it
 
@@ -26,7 +52,7 @@ The test command is:
 
     make ci
 
-It runs sign-off's lock, design, bench and mutant checks on both levels, the
+It runs sign-off's lock, design, bench, coverage and mutant checks on both levels, the
 bank's flow through global placement with its floorplan and scan check (and
 that check failing on a faulty case), the equivalence proof of that netlist
 against the RTL, and sign-off's early checks on the placed bank and the
