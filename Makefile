@@ -423,7 +423,9 @@ $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_4_fill.odb flow/$(TOP)/final.tcl
 	$(call top_corners_layout,final)
 
 # GDS of the final top, merged with the cells' layouts and the eight bank
-# instances' layout. The fakerams inside the banks have no layout.
+# instances' layout, each cell drawn once. The fakerams inside the banks
+# have no layout. The bank's GDS comes with its views and, like them, has no
+# rule here.
 FLOW_HOME ?= /opt/orfs/flow
 TOP_BANK_GDS ?= $(BANK_BUILD)/6_final.gds
 TOP_GDS := $(TOP_BUILD)/6_final.gds
@@ -439,11 +441,10 @@ $(TOP_BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(TOP_LEFS) --reference-dir $(TOP_BUILD)
 
-$(TOP_GDS): $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/klayout.lyt $(TOP_BANK_GDS)
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(TOP_BUILD)/6_final.def \
-	  -rd in_files="$(TOP_CELL_GDS) $(TOP_BANK_GDS)" -rd seal_file="" -rd out_file=$(TOP_BUILD)/6_final.tmp.gds \
-	  -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP_BUILD)/logs/gds.log
+$(TOP_GDS): $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/klayout.lyt $(TOP_VIEWS_NOTE) flow/$(TOP)/gds_merge.py
+	test -f $(TOP_BANK_GDS)
+	python3 flow/$(TOP)/gds_merge.py $(TOP_BUILD)/klayout.lyt $(TOP) $(TOP_BUILD)/6_final.def \
+	  $(TOP_BUILD)/6_final.tmp.gds $(TOP_BANK_GDS) $(TOP_CELL_GDS) 2>&1 | tee $(TOP_BUILD)/logs/gds.log
 	mv $(TOP_BUILD)/6_final.tmp.gds $@
 
 # Clock balance of a stage at each corner, each in a session of its own

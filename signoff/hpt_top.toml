@@ -36,9 +36,29 @@ model = ["sim/models/fakeregfile_64x64.v"]
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_bank*/scan_in[0]"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement, and each chain runs through the top's flops before it enters its bank, so the banks' first scan inputs are rewired"
+
+[[allow]]
+what = "unread_input"
+names = ["acc0_addr[0]", "acc0_addr[1]", "acc0_addr[2]", "acc0_addr[3]", "acc0_addr[4]", "acc0_addr[5]",
+         "acc0_addr[6]", "acc0_addr[7]", "acc0_addr[8]", "acc0_addr[9]", "acc0_addr[10]", "acc0_addr[11]",
+         "acc1_addr[0]", "acc1_addr[1]", "acc1_addr[2]", "acc1_addr[3]", "acc1_addr[4]", "acc1_addr[5]",
+         "acc1_addr[6]", "acc1_addr[7]", "acc1_addr[8]", "acc1_addr[9]", "acc1_addr[10]", "acc1_addr[11]"]
+reason = "the tracker works on 4 KB pages, addr[39:12], so the offset inside the page is never read (interface, Access streams)"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
+reason = "register addresses are word addresses, and address bits 1 and 0 are ignored (interface, Top-level ports)"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_wdata[17]", "axil_wdata[18]", "axil_wdata[19]", "axil_wdata[20]", "axil_wdata[21]",
+         "axil_wdata[22]", "axil_wdata[23]", "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]",
+         "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]"]
+reason = "the widest writable register, THRESHOLD, holds bits 16 to 0, so write data bits 31 to 17 are never stored (interface, Registers)"
 
 # Budgets of the ports that the specification's limits leave to the plan
 [[timing.port]]

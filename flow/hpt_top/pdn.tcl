@@ -17,8 +17,11 @@ add_pdn_stripe -grid top -layer M8 -width $m8_strap_width -pitch $m8_strap_pitch
 add_pdn_stripe -grid top -layer M9 -width $m9_strap_width -pitch $m9_strap_pitch \
   -spacing [expr {$m9_strap_pitch / 2 - $m9_strap_width}] -offset 5.0
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
 add_pdn_connect -grid top -layers {M7 M8}
+
+# Space the cuts of the stacks from the rails up to M7 at 78 nm, since the
+# generator's 66 nm leaves the V6 cuts closer than the layout rules allow
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 
 # Space the M8 to M9 cuts wider than the via generator would, which the
 # layout rules need on these layers

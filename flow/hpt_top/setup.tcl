@@ -47,6 +47,12 @@ proc set_power_layer_rc {} {
 # or the whole tree's delay would read as a hold miss at each scan flop.
 proc read_top_constraints {} {
   read_flow_constraints
+
+  # Let repair size and buffer, but rebuild no logic: sign-off's
+  # equivalence with the RTL left five registers of the merge undecided
+  # behind the cones that repair had written anew
+  set_opt_config -keep_logic 1
+
   set outside [at_mean_arrival clk_core]
   set_input_delay {*}$outside -max 400 [get_ports scan_en]
   set_input_delay {*}$outside -min 0 [get_ports scan_en]
