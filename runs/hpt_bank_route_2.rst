@@ -83,7 +83,16 @@ machine. Every check passed but one:
    SIGNOFF FAIL hpt_bank (not signed off): 26 passed; failed: gatesim
 
 The final netlist now passes ``reset_core`` with the changed bench, so the
-pending row was stale, and it was removed. The figures are those of the
+pending row was stale, and it was removed. A second full run on the same
+layout at ``ea493cc`` then passed every check in 37 minutes:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 1622 s
+   PASS  ir           2 of 2 items passed, 1678 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS hpt_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+ The figures are those of the
 run between layouts above. The deck found no violation outside the 10
 rules that stock blocks break (14,382 markers there, not judged), and
 lvs, routing and equivalence passed.
