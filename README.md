@@ -95,6 +95,6 @@ The flow needs:
 | `tb/`, `tests/` | The self-checking testbench, its cases, and the project's own scripts' cases |
 | `constraints/` | SDC of each level and mode |
 | `flow/` | Floorplan, power grid, placement, clock tree, routing and ECO scripts of each level |
-| `scripts/` | The project's own checks and helpers |
+| `scripts/` | The project's own checks and utilities |
 | `signoff/`, `designs/` | Sign-off configurations, the locked limits and the open items |
 | `tools/` | Everything that names a particular tool |
