@@ -48,7 +48,9 @@ BANK       := hpt_bank
 BANK_BUILD ?= build/$(BANK)
 BANK_RTL   ?= $(wildcard rtl/mem/*.sv) $(wildcard rtl/bank/*.sv)
 BANK_SDC   := constraints/$(BANK).func.sdc
-BANK_FLOW  := $(wildcard flow/common/*.tcl) flow/$(BANK)/setup.tcl flow/$(BANK)/settings.tcl
+# The abstract script writes views only and moves no layout stage
+BANK_FLOW  := $(filter-out flow/common/abstract.tcl,$(wildcard flow/common/*.tcl)) \
+              flow/$(BANK)/setup.tcl flow/$(BANK)/settings.tcl
 
 BANK_NETLIST := $(BANK_BUILD)/1_synth.v
 
