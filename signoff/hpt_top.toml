@@ -36,9 +36,9 @@ model = ["sim/models/fakeregfile_64x64.v"]
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_bank*/scan_in[0]"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after global placement, and each chain runs through the top's flops before it enters its bank, so the banks' first scan inputs are rewired"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
 [[allow]]
 what = "unread_input"

@@ -48,9 +48,11 @@ proc thread_chain {start_net flops} {
 }
 
 # Stitch the top's own flops. Chains 0 to 7 take an equal share of the
-# clk_core flops, split from west to east, ahead of the four chains of their
-# bank, so chain b enters at scan_in[b], runs through its share and then
-# into bank b. Chain 8 takes every clk_axil flop and ends at scan_out[8].
+# clk_core flops, split from west to east, behind the four chains of their
+# bank, so chain b enters bank b at scan_in[b], leaves it, runs through its
+# share and ends at scan_out[b]. Every bank pin then stays on the net that
+# synthesis gave it, and only the scan outputs are rewired. Chain 8 takes
+# every clk_axil flop and ends at scan_out[8].
 proc stitch_top_chains {flop_masters band_um} {
   set block [ord::get_db_block]
   set core {}
@@ -70,14 +72,15 @@ proc stitch_top_chains {flop_masters band_um} {
   set total [llength $core]
   for {set chain 0} {$chain < 8} {incr chain} {
     set share [lrange $core [expr {$chain * $total / 8}] [expr {($chain + 1) * $total / 8 - 1}]]
-    set bank_pin [[$block findInst u_bank$chain] findITerm "scan_in\[0\]"]
-    set start [$bank_pin getNet]
-    if {[llength [$start getBTerms]] == 0} {
-      error "scan: u_bank$chain/scan_in\[0\] is not on scan_in\[$chain\]"
+    set out_term [$block findBTerm "scan_out\[$chain\]"]
+    set start [$out_term getNet]
+    set bank_pin [[$block findInst u_bank$chain] findITerm "scan_out\[3\]"]
+    if {$start eq "NULL" || [$bank_pin getNet] ne $start} {
+      error "scan: scan_out\[$chain\] is not on u_bank$chain/scan_out\[3\]"
     }
     set last [thread_chain $start [serpentine $share $band_um]]
-    $bank_pin disconnect
-    $bank_pin connect $last
+    $out_term disconnect
+    $out_term connect $last
     puts "scan: chain $chain has [llength $share] top flops and the chains of u_bank$chain"
   }
 
