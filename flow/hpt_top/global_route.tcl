@@ -3,6 +3,18 @@
 source flow/hpt_top/setup.tcl
 open_tree_stage 4_2_repair
 
+# Keep V5 cuts off each bank's clock pin. The bank feeds the pin from M6
+# through a V5 of its own, which its abstract does not show, and a top cut
+# on the pin beside it breaks the V5 spacing rule, so the top reaches the
+# pin along M5 from above the bank instead.
+set block [ord::get_db_block]
+set cut [[ord::get_db_tech] findLayer V5]
+for {set index 0} {$index < 8} {incr index} {
+  set box [[[$block findInst u_bank$index] findITerm clk_core] getBBox]
+  odb::dbObstruction_create $block $cut [expr {[$box xMin] - 60}] [expr {[$box yMin] - 60}] \
+    [expr {[$box xMax] + 60}] [expr {[$box yMax] + 60}]
+}
+
 # Route signals on M2 to M7 and the clocks from M4, and keep to the tracks
 # on every layer, since closer tracks on the upper layers break spacing rules
 set_routing_layers -signal $signal_layers -clock $clock_layers
