@@ -18,3 +18,12 @@ hpt_bank,cts_repair,bank_route_2,ec980e6,39.4,0.0,10.0,,,3941.1
 hpt_bank,global_route,bank_route_2,ec980e6,39.0,0.0,11.2,0,,3972.4
 hpt_bank,detail_route,bank_route_2,ec980e6,52.9,0.0,11.5,,0,3972.4
 hpt_bank,signoff,bank_route_2,ec980e6,56.5,0.0,11.7,,0,3934.4
+hpt_top,global_route,top_route_1,1b43415,,,,6815,,
+hpt_top,global_route,top_route_1b,e099fa3,44.4,0.0,8.6,9,,3598.6
+hpt_top,detail_route,top_route_2,e099fa3,75.1,0.0,7.4,,1626,3598.6
+hpt_top,detail_route,top_route_2b,2d98e72,71.8,0.0,3.1,,0,3598.6
+hpt_top,final,top_route_2c,24af032,29.6,0.0,7.8,9,0,3570.4
+hpt_top,clock_tree,top_route_3,9194d8b,42.4,0.0,10.0,,,3598.7
+hpt_top,global_route,top_route_3,9194d8b,30.7,0.0,8.0,6,,3624.4
+hpt_top,final,top_route_3,9194d8b,61.4,0.0,6.6,6,0,3623.5
+hpt_top,signoff,top_signoff_1,24af032,47.8,0.0,7.7,,30894,3502.9
