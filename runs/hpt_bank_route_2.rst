@@ -97,6 +97,14 @@ run between layouts above. The deck found no violation outside the 10
 rules that stock blocks break (14,382 markers there, not judged), and
 lvs, routing and equivalence passed.
 
+A change of the abstract script then rebuilt the bank from its floorplan,
+since the layout stages listed every script of the common flow. The new
+``6_final.def`` is the same file as the one judged, byte for byte, but the
+GDS was streamed again, and its bytes differ, so a level above would not
+find a run on that GDS. The abstract script is now kept out of the layout
+stages, and a third full run on the restreamed GDS at ``5045785`` passed
+every check in 29 minutes (``SIGNOFF PASS hpt_bank: 28 passed``).
+
 Not checked
 -----------
 
