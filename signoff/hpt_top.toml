@@ -106,7 +106,8 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
 # Feed points of the parent grid: every M9 strap at 40 um steps along it,
-# centred on the strip (VDD straps at x = 25 + 40k um, VSS at x = 5 + 40k um)
+# centred on the strip (on the VDD straps at x = 25 + 40k um and the VSS
+# straps at x = 15 + 40k um)
 [power]
 sources.VDD = [
   ["M9", 25.00, 25.88], ["M9", 25.00, 65.88], ["M9", 25.00, 105.88], ["M9", 65.00, 25.88], ["M9", 65.00, 65.88], ["M9", 65.00, 105.88],
@@ -121,14 +122,14 @@ sources.VDD = [
   ["M9", 745.00, 25.88], ["M9", 745.00, 65.88], ["M9", 745.00, 105.88], ["M9", 785.00, 25.88], ["M9", 785.00, 65.88], ["M9", 785.00, 105.88]
 ]
 sources.VSS = [
-  ["M9", 5.00, 25.88], ["M9", 5.00, 65.88], ["M9", 5.00, 105.88], ["M9", 45.00, 25.88], ["M9", 45.00, 65.88], ["M9", 45.00, 105.88],
-  ["M9", 85.00, 25.88], ["M9", 85.00, 65.88], ["M9", 85.00, 105.88], ["M9", 125.00, 25.88], ["M9", 125.00, 65.88], ["M9", 125.00, 105.88],
-  ["M9", 165.00, 25.88], ["M9", 165.00, 65.88], ["M9", 165.00, 105.88], ["M9", 205.00, 25.88], ["M9", 205.00, 65.88], ["M9", 205.00, 105.88],
-  ["M9", 245.00, 25.88], ["M9", 245.00, 65.88], ["M9", 245.00, 105.88], ["M9", 285.00, 25.88], ["M9", 285.00, 65.88], ["M9", 285.00, 105.88],
-  ["M9", 325.00, 25.88], ["M9", 325.00, 65.88], ["M9", 325.00, 105.88], ["M9", 365.00, 25.88], ["M9", 365.00, 65.88], ["M9", 365.00, 105.88],
-  ["M9", 405.00, 25.88], ["M9", 405.00, 65.88], ["M9", 405.00, 105.88], ["M9", 445.00, 25.88], ["M9", 445.00, 65.88], ["M9", 445.00, 105.88],
-  ["M9", 485.00, 25.88], ["M9", 485.00, 65.88], ["M9", 485.00, 105.88], ["M9", 525.00, 25.88], ["M9", 525.00, 65.88], ["M9", 525.00, 105.88],
-  ["M9", 565.00, 25.88], ["M9", 565.00, 65.88], ["M9", 565.00, 105.88], ["M9", 605.00, 25.88], ["M9", 605.00, 65.88], ["M9", 605.00, 105.88],
-  ["M9", 645.00, 25.88], ["M9", 645.00, 65.88], ["M9", 645.00, 105.88], ["M9", 685.00, 25.88], ["M9", 685.00, 65.88], ["M9", 685.00, 105.88],
-  ["M9", 725.00, 25.88], ["M9", 725.00, 65.88], ["M9", 725.00, 105.88], ["M9", 765.00, 25.88], ["M9", 765.00, 65.88], ["M9", 765.00, 105.88]
+  ["M9", 15.00, 25.88], ["M9", 15.00, 65.88], ["M9", 15.00, 105.88], ["M9", 55.00, 25.88], ["M9", 55.00, 65.88], ["M9", 55.00, 105.88],
+  ["M9", 95.00, 25.88], ["M9", 95.00, 65.88], ["M9", 95.00, 105.88], ["M9", 135.00, 25.88], ["M9", 135.00, 65.88], ["M9", 135.00, 105.88],
+  ["M9", 175.00, 25.88], ["M9", 175.00, 65.88], ["M9", 175.00, 105.88], ["M9", 215.00, 25.88], ["M9", 215.00, 65.88], ["M9", 215.00, 105.88],
+  ["M9", 255.00, 25.88], ["M9", 255.00, 65.88], ["M9", 255.00, 105.88], ["M9", 295.00, 25.88], ["M9", 295.00, 65.88], ["M9", 295.00, 105.88],
+  ["M9", 335.00, 25.88], ["M9", 335.00, 65.88], ["M9", 335.00, 105.88], ["M9", 375.00, 25.88], ["M9", 375.00, 65.88], ["M9", 375.00, 105.88],
+  ["M9", 415.00, 25.88], ["M9", 415.00, 65.88], ["M9", 415.00, 105.88], ["M9", 455.00, 25.88], ["M9", 455.00, 65.88], ["M9", 455.00, 105.88],
+  ["M9", 495.00, 25.88], ["M9", 495.00, 65.88], ["M9", 495.00, 105.88], ["M9", 535.00, 25.88], ["M9", 535.00, 65.88], ["M9", 535.00, 105.88],
+  ["M9", 575.00, 25.88], ["M9", 575.00, 65.88], ["M9", 575.00, 105.88], ["M9", 615.00, 25.88], ["M9", 615.00, 65.88], ["M9", 615.00, 105.88],
+  ["M9", 655.00, 25.88], ["M9", 655.00, 65.88], ["M9", 655.00, 105.88], ["M9", 695.00, 25.88], ["M9", 695.00, 65.88], ["M9", 695.00, 105.88],
+  ["M9", 735.00, 25.88], ["M9", 735.00, 65.88], ["M9", 735.00, 105.88], ["M9", 775.00, 25.88], ["M9", 775.00, 65.88], ["M9", 775.00, 105.88]
 ]

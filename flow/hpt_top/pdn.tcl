@@ -15,7 +15,7 @@ add_pdn_stripe -grid top -layer M7 -width $m7_strap_width -pitch $m7_strap_pitch
 add_pdn_stripe -grid top -layer M8 -width $m8_strap_width -pitch $m8_strap_pitch \
   -spacing [expr {$m8_strap_pitch / 2 - $m8_strap_width}] -offset 4.0
 add_pdn_stripe -grid top -layer M9 -width $m9_strap_width -pitch $m9_strap_pitch \
-  -spacing [expr {$m9_strap_pitch / 2 - $m9_strap_width}] -offset 5.0
+  -spacing [expr {$m9_strap_pitch / 2 - $m9_strap_width}] -offset $m9_strap_offset
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M7 M8}
 

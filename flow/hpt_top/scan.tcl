@@ -81,6 +81,10 @@ proc stitch_top_chains {flop_masters band_um} {
     set last [thread_chain $start [serpentine $share $band_um]]
     $out_term disconnect
     $out_term connect $last
+
+    # Rename the bank's output net, which still bears the port's name and
+    # would be written out as a second driver of the port
+    $start rename "u_bank${chain}_scan_out"
     puts "scan: chain $chain has [llength $share] top flops and the chains of u_bank$chain"
   }
 

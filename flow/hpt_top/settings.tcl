@@ -47,13 +47,19 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # Power grid: M1 and M2 rails, M7 straps that cross the banks' M6 pins, and
-# the M8 and M9 straps that the parent feeds every 40 um along M9
+# the M8 and M9 straps that the parent feeds every 40 um along M9. The banks
+# draw nearly all of the current through their M6 pins, and M8 and M9 straps
+# of 1.6 um at twice these pitches left 3.7% of drop from the feed points to
+# the bank pins, so both layers carry straps of the widest size at twice the
+# density; no signal runs on them. VDD straps stand at x = 25 + 20k um and
+# VSS straps at x = 15 + 20k um.
 set m7_strap_width 0.544
 set m7_strap_pitch 10.8
-set m8_strap_width 1.6
-set m8_strap_pitch 21.6
-set m9_strap_width 1.6
-set m9_strap_pitch 40.0
+set m8_strap_width 2.0
+set m8_strap_pitch 10.8
+set m9_strap_width 2.0
+set m9_strap_pitch 20.0
+set m9_strap_offset 15.0
 
 # Routing layers: signals up to M7, the clock from M4
 set signal_layers M2-M7
