@@ -27,3 +27,4 @@ hpt_top,clock_tree,top_route_3,9194d8b,42.4,0.0,10.0,,,3598.7
 hpt_top,global_route,top_route_3,9194d8b,30.7,0.0,8.0,6,,3624.4
 hpt_top,final,top_route_3,9194d8b,61.4,0.0,6.6,6,0,3623.5
 hpt_top,signoff,top_signoff_1,24af032,47.8,0.0,7.7,,30894,3502.9
+hpt_top,signoff,top_signoff_2,0c41c99,78.8,0.0,6.2,6,0,3555.9
