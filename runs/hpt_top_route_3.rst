@@ -80,5 +80,6 @@ V5 and V6 spacing markers  7 and 30,892    0 and 0
 Timing is the flow's, on extracted wires with each corner's parasitics read
 on their own. The spacing markers were counted over the whole merged GDS by
 a check of the two cut rules alone, while sign-off's deck reads a fifth of
-the die. The end-of-line markers at the bank's evt_lookup pin stay until
-the bank publishes views from the abstract script of ``58e93f3``.
+the die. The end-of-line markers at the bank's evt_lookup pin did not come
+back in this layout, although the bank's published abstract still holds
+that pin's own wire; sign-off's routing check passed on it.
