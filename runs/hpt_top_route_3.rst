@@ -3,8 +3,10 @@ Top routed layout after the first sign-off
 
 The first full sign-off of the top (``hpt_top_signoff_1``) left five misses
 that the layout could mend. The top was then laid out again from synthesis
-on the frozen RTL (``f0d000c``), with the bank views of the bank's second
-routed database (published at 00:40), up to commit ``9194d8b``.
+on the frozen RTL (``f0d000c``), up to commit ``9194d8b``, with the bank
+views that the bank published at 03:45 from ``99bc9a6``. Their LEF was the
+first written by the abstract script of ``58e93f3``, which leaves the wire
+under the bank's evt_lookup pin out of the obstructions.
 
 Causes and fixes
 ----------------
@@ -80,6 +82,5 @@ V5 and V6 spacing markers  7 and 30,892    0 and 0
 Timing is the flow's, on extracted wires with each corner's parasitics read
 on their own. The spacing markers were counted over the whole merged GDS by
 a check of the two cut rules alone, while sign-off's deck reads a fifth of
-the die. The end-of-line markers at the bank's evt_lookup pin did not come
-back in this layout, although the bank's published abstract still holds
-that pin's own wire; sign-off's routing check passed on it.
+the die. With the new abstract, the end-of-line markers at the bank's
+evt_lookup pin were gone, and sign-off's routing check passed.

@@ -3,7 +3,7 @@ Top sign-off, passing run
 
 The sign-off command ran in full on the routed top of commit ``0c41c99``
 (``signoff run signoff/hpt_top.toml -j 4 --record``), with the bank views and
-GDS of the bank's second routed layout, whose own full run had passed. The
+GDS that the bank published at 03:45, whose own full run had passed. The
 verdict was SIGNOFF PASS, with 29 checks passed and none pending. The run
 took 1 hour 12 minutes of wall time, and its largest process held 9.4 GB.
 It wrote the top's rows of ``runs/signoff.csv``.
