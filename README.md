@@ -13,9 +13,10 @@ the slow corner (SS, 0.63 V, 100 C), with 24 SRAMs.
 
 ![Routed top level: eight banks, the spine band along the north edge and the center column](runs/hpt_top_routed.png)
 
-**The bank partition is signed off (SIGNOFF PASS); the top level is not.**
-Every open item of the top stands in `signoff/pending` with its figure and
-cause.
+**Both levels passed their full sign-off runs (SIGNOFF PASS).** Two project
+items stay open in `signoff/pending`: the supply pins' extra layers and the
+locked cell limits. The figures below are from earlier runs; the passing runs'
+figures are in `runs/signoff.csv` and the top's records under `runs/`.
 
 ## Targets and results
 
@@ -45,7 +46,7 @@ figure through an SRAM is an estimate.
 | DRC, LVS | clean | 0 markers, pass | 30,894 V5/V6 markers, LVS pass | sign-off |
 | Line and branch coverage | >= 90% | 100%, 99.05% | 99.92%, 99.34% | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 27, 19 | 29, 19 | sign-off mutants |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | FAIL, misses in `signoff/pending` | sign-off |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (commit `0c41c99`) | sign-off |
 
 ## Running it
 
