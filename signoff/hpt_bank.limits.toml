@@ -21,3 +21,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: 87.912 x 112.320 um
+[[goal]]
+figure = "die_area_um2"
+min = 9874.2
+max = 9874.4

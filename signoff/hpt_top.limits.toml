@@ -68,3 +68,9 @@ max = 8
 [[goal]]
 figure = "bench_bin_read_cycles"
 max = 11
+
+# Outline at RTL freeze: 790.344 x 131.760 um, the 6:1 strip
+[[goal]]
+figure = "die_area_um2"
+min = 104135.5
+max = 104136.0
