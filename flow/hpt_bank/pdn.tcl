@@ -1,5 +1,7 @@
 # Bank power grid
 
+source flow/common/power.tcl
+
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -28,3 +30,6 @@ add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
+
+# Leave the M6 straps as the only supply pins
+keep_supply_pins {VDD VSS} {M6}

@@ -1,5 +1,7 @@
 # Top power grid
 
+source flow/common/power.tcl
+
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -33,3 +35,6 @@ define_pdn_grid -name banks -macro -cells hpt_bank -voltage_domains CORE
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
+
+# Leave the M9 straps, where the parent feeds the grid, as the only supply pins
+keep_supply_pins {VDD VSS} {M9}
