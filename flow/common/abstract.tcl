@@ -46,9 +46,16 @@ source $platform_dir/setRC.tcl
 # its insertion delay and the level above can balance against it
 set_propagated_clock [all_clocks]
 
-# Time the placed or routed database
-if {[catch {estimate_parasitics -placement} message]} {
+# Time a routed database on its extracted wires, as the partition's own
+# sign-off does, and an earlier one on wires estimated from placement. The
+# extraction rules have one corner, so every view reads the same file.
+if {[info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne ""} {
+  read_spef $::env(ABSTRACT_SPEF)
+  puts "abstract: extracted wires from $::env(ABSTRACT_SPEF)"
+} elseif {[catch {estimate_parasitics -placement} message]} {
   puts "abstract: no placement parasitics ($message), timing with ideal wires"
+} else {
+  puts "abstract: wires estimated from placement"
 }
 report_worst_slack -max
 report_worst_slack -min
