@@ -235,6 +235,12 @@ The bank is planned at about 24,000 cells. The first synthesis gave 22,194,
 24,000, and the planned size needs no correction. The top came to 18,087
 cells against about 17,500 planned, and no parameter moves it.
 
+The sign-off limits give each level a cell ceiling for synthesis of twice
+its estimate, 48,000 for the bank and 32,000 for the top, because synthesis
+settings alone can move a count by about half. The ceiling only catches a
+runaway netlist. The estimates above, 24,000 and 16,000, are the figures
+that the measured counts are compared with.
+
 At most 25% of the cells of each level may be SLVT. Regular-threshold cells
 are the default, and SLVT cells go only on the bank's critical loop and the
 other paths that need them.
