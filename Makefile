@@ -316,6 +316,8 @@ TOP_CORNER_LIBS = $(foreach vt,$(VT_FLAVOURS), \
 ABSTRACT_DIR ?= $(BANK_BUILD)/abstract
 BANK_ABSTRACT_DB ?= $(lastword $(wildcard $(BANK_BUILD)/2_floorplan.odb $(BANK_BUILD)/3_4_detail.odb \
                       $(BANK_BUILD)/4_cts.odb $(BANK_BUILD)/5_route.odb $(BANK_BUILD)/6_final.odb))
+# The final database comes with its extracted parasitics
+BANK_ABSTRACT_SPEF ?= $(if $(filter %/6_final.odb,$(BANK_ABSTRACT_DB)),$(BANK_ABSTRACT_DB:.odb=.spef))
 BANK_LEF   := $(ABSTRACT_DIR)/$(BANK).lef
 BANK_VIEWS := $(foreach c,SS FF TT,$(ABSTRACT_DIR)/$(BANK)_$(c).lib)
 
@@ -328,7 +330,8 @@ $(ABSTRACT_DIR)/$(BANK)_%.lib: THREADS = $(TOP_THREADS)
 $(ABSTRACT_DIR)/$(BANK)_%.lib: $(BANK_ABSTRACT_DB) $(BANK_SDC) flow/common/abstract.tcl
 	@mkdir -p $(ABSTRACT_DIR)/logs
 	DESIGN=$(BANK) MACRO_NAMES="$(MACRO_NAMES)" ABSTRACT_CORNER=$* ABSTRACT_DIR=$(ABSTRACT_DIR) \
-	  ABSTRACT_DB=$(BANK_ABSTRACT_DB) ABSTRACT_SDC=$(BANK_SDC) ABSTRACT_LEF=$(if $(filter SS,$*),1,0) \
+	  ABSTRACT_DB=$(BANK_ABSTRACT_DB) ABSTRACT_SPEF=$(BANK_ABSTRACT_SPEF) \
+	  ABSTRACT_SDC=$(BANK_SDC) ABSTRACT_LEF=$(if $(filter SS,$*),1,0) \
 	  ABSTRACT_LIBS="$(call TOP_CORNER_LIBS,$*)" \
 	  $(PNR_RUN) -log $(ABSTRACT_DIR)/logs/$*.log flow/common/abstract.tcl > /dev/null
 	$(LOG_CHECK) $(ABSTRACT_DIR)/logs/$*.log
@@ -360,7 +363,7 @@ top-place-repair: $(TOP_BUILD)/3_2_repair.odb
 top-place-detail top-place: $(TOP_BUILD)/3_3_detail.odb
 
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_FLOW) $(TOP_VIEWS_NOTE) \
-    flow/$(TOP)/floorplan.tcl flow/$(TOP)/pdn.tcl flow/$(TOP)/pins.tcl flow/$(TOP)/scan.tcl
+    flow/$(TOP)/floorplan.tcl flow/$(TOP)/pdn.tcl flow/common/power.tcl flow/$(TOP)/pins.tcl flow/$(TOP)/scan.tcl
 	$(call top_layout,floorplan)
 
 $(TOP_BUILD)/3_1_global.odb: $(TOP_BUILD)/2_floorplan.odb flow/$(TOP)/place_global.tcl
@@ -728,17 +731,29 @@ scan-sim-bad: scan-netlists
 # Release
 # ---------------------------------------------------------------------------
 
-# Both levels from the RTL to GDS, sign-off on the bank and then on the top
-# (one whole run at a time), and the project's own scripts. Every part runs
-# even when an earlier one fails, and the target fails if any did.
-.PHONY: signoff signoff-bank signoff-top
+# Both levels from the RTL to GDS and the sign-off command on each, then the
+# project's own scripts on the same layouts. The bank's sign-off runs beside
+# the top's layout, which needs only the bank's views. Every part runs even
+# when an earlier one fails, and the target fails if any did.
+.PHONY: signoff signoff-bank signoff-top signoff-bank-run signoff-top-run
 signoff:
-	$(MAKE) --no-print-directory -k signoff-top checks flat-timing scan-sim fourstate
+	@failed=""; \
+	$(MAKE) --no-print-directory bank-views || failed="$$failed bank-views"; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-bank-run top-gds || failed="$$failed signoff-bank/top-gds"; \
+	$(MAKE) --no-print-directory -k signoff-top-run checks flat-timing scan-sim fourstate || failed="$$failed top/scripts"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: both levels and the project's scripts passed"
 
 signoff-bank: bank-views
+	$(MAKE) --no-print-directory signoff-bank-run
+
+signoff-top: top-gds
+	$(MAKE) --no-print-directory signoff-top-run
+
+signoff-bank-run:
 	signoff run signoff/$(BANK).toml
 
-signoff-top: signoff-bank top-gds
+signoff-top-run:
 	signoff run signoff/$(TOP).toml
 
 # Hand-off views for chip integration
