@@ -493,24 +493,25 @@ top-early: $(TOP_NETLIST)
 # bench, coverage (from RTL freeze on) and mutants. The bank's bench is the
 # top's bench run on every copy.
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-FUNCTION_CORES  ?= 5
+BANK_FUNCTION_CORES ?= 4
+TOP_FUNCTION_CORES  ?= 7
 
 .PHONY: ci-function ci-function-bank ci-function-top
 ci-function: ci-function-bank ci-function-top
 
 ci-function-bank:
-	signoff run signoff/$(BANK).toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_CORES) \
+	signoff run signoff/$(BANK).toml --only $(FUNCTION_CHECKS) -j $(BANK_FUNCTION_CORES) \
 	  --out build/signoff/$(BANK).function
 
 ci-function-top:
-	signoff run signoff/$(TOP).toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_CORES) \
+	signoff run signoff/$(TOP).toml --only $(FUNCTION_CHECKS) -j $(TOP_FUNCTION_CORES) \
 	  --out build/signoff/$(TOP).function
 
-# The README's test command
+# The README's test command. The top's mutants take longest, so they get
+# the most cores, and the layout runs beside the function checks.
 .PHONY: ci
 ci:
-	$(MAKE) --no-print-directory -j 3 ci-function bank-ci
-	$(MAKE) --no-print-directory top-early
+	$(MAKE) --no-print-directory -j 4 ci-function-top ci-function-bank bank-ci top-early
 
 # ---------------------------------------------------------------------------
 # Project checks
