@@ -46,8 +46,28 @@ for {set index 0} {$index < 8} {incr index} {
 # Take the surplus buffers out and route their nets again
 if {[llength $surplus]} {
   global_route -start_incremental
-  set nets [lmap buffer $surplus { remove_clock_buffer $buffer }]
-  foreach name $nets {
+
+  # Note each buffer's load before it goes. A removal merges the buffer's
+  # two nets, so in a chain the net named after one removal can be gone
+  # after the next, and the loads that remain name the nets to route.
+  set loads {}
+  set kept 0
+  foreach buffer $surplus {
+    lappend loads [get_full_name [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $buffer/Y]] -filter "direction == input"] 0]]
+    remove_clock_buffer $buffer
+    if {[llength [get_cells -quiet $buffer]]} {
+      puts "eco: $buffer stays, since the resizer would not remove it"
+      incr kept
+    }
+  }
+  set nets {}
+  foreach load $loads {
+    set pin [get_pins -quiet $load]
+    if {[llength $pin]} {
+      dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+    }
+  }
+  foreach name [dict keys $nets] {
     set wire [[[ord::get_db_block] findNet $name] getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -57,7 +77,7 @@ if {[llength $surplus]} {
   detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
     -droute_end_iter 64 -droute_time_limit $route_time_limit \
     -output_drc $::env(BUILD_DIR)/reports/5_3_clock_drc.rpt -verbose 1
-  puts "eco: [llength $surplus] clock buffers taken out"
+  puts "eco: [expr {[llength $surplus] - $kept}] clock buffers taken out, $kept kept"
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $spef
   foreach corner {slow fast} {
