@@ -1,0 +1,31 @@
+/* Faulty view for the read-back: the file ends inside its cell */
+library (views_bad_FF) {
+  delay_model : table_lookup;
+  capacitive_load_unit (1,fF);
+  leakage_power_unit : 1pW;
+  current_unit : "1mA";
+  pulling_resistance_unit : "1kohm";
+  time_unit : "1ps";
+  voltage_unit : "1V";
+  nom_process : 1.0;
+  nom_temperature : 100.0;
+  nom_voltage : 0.63;
+  voltage_map("VDD", 0.63);
+  voltage_map("VSS", 0.00);
+  type (data_in_type) {
+    base_type : array;
+    data_type : bit;
+    bit_width : 2;
+    bit_from : 1;
+    bit_to : 0;
+  }
+  cell ("views_bad") {
+    area : 200;
+    pg_pin("VDD") {
+      pg_type : primary_power;
+      voltage_name : "VDD";
+    }
+    pg_pin("VSS") {
+      pg_type : primary_ground;
+      voltage_name : "VSS";
+    }
