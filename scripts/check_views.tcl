@@ -1,11 +1,7 @@
-# Read-back of a level's abstract against its routed DEF
+# Read-back of a level's views
 
-# Reads the technology LEF, the level's LEF and each Liberty view once, and
-# compares the pins that they give with the pins of the routed DEF: names,
-# direction, use, and in the LEF every pin shape, and the LEF's size with
-# the die. Inputs come from VIEWS_TECH_LEF, VIEWS_DEF, VIEWS_LEF and
-# VIEWS_LIBS (a list). Exit 1 on a difference or a read error, 2 when an
-# input is missing.
+# Inputs: VIEWS_TECH_LEF, VIEWS_DEF, VIEWS_LEF and VIEWS_LIBS (a list)
+
 source [file join [file dirname [info script]] def_read.tcl]
 set failures 0
 
