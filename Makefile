@@ -758,19 +758,116 @@ signoff-top-run:
 	signoff run signoff/$(TOP).toml
 
 # Hand-off views for chip integration
-HANDOFF := build/handoff
+#
+# The views are written from the signed-off layouts of both levels as they
+# stand. No layout file is a prerequisite here, so the hand-off never lays a
+# level out again, and it stops when one is missing. Every file goes into a
+# staging folder, which takes the place of build/handoff only once each LEF
+# and Liberty view has been read back against its routed DEF and each GDS
+# against its DEF.
+HANDOFF          ?= build/handoff
+HANDOFF_STAGING  := $(HANDOFF).staging
+HANDOFF_THREADS  ?= 4
+HANDOFF_CORNERS  := SS TT FF
+HANDOFF_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+HANDOFF_LOGS     := $(HANDOFF_STAGING)/logs
+HANDOFF_SOURCES  := $(foreach dir,$(BANK_BUILD) $(TOP_BUILD),$(foreach kind,odb def v spef gds,$(dir)/6_final.$(kind)))
 
-.PHONY: handoff
-handoff: bank-views top-gds
-	@mkdir -p $(HANDOFF)
-	cp $(TOP_BUILD)/6_final.gds $(HANDOFF)/$(TOP).gds
-	cp $(BANK_BUILD)/6_final.gds $(HANDOFF)/$(BANK).gds
-	cp $(TOP_BUILD)/6_final.v $(HANDOFF)/$(TOP).v
-	cp $(BANK_BUILD)/6_final.v $(HANDOFF)/$(BANK).v
-	cp $(TOP_BUILD)/6_final.spef $(HANDOFF)/$(TOP).spef
-	cp $(BANK_BUILD)/6_final.spef $(HANDOFF)/$(BANK).spef
-	cp $(BANK_BUILD)/abstract/$(BANK).lef $(BANK_BUILD)/abstract/$(BANK)_*.lib $(HANDOFF)/
-	cp constraints/$(TOP).*.sdc constraints/$(BANK).*.sdc $(HANDOFF)/
-	python3 scripts/pin_order.py $(TOP_BUILD)/6_final.def > $(HANDOFF)/$(TOP).pins
-	python3 scripts/pin_order.py $(BANK_BUILD)/6_final.def > $(HANDOFF)/$(BANK).pins
-	@echo "handoff: views in $(HANDOFF)"
+# One extraction corner serves every timing corner
+HANDOFF_SPEF_SUFFIX := $(subst $(eval) ,_,$(HANDOFF_CORNERS)).spef
+
+# Read-back of one level's LEF and Liberty views against its routed DEF
+handoff_read_back = VIEWS_TECH_LEF=$(HANDOFF_TECH_LEF) VIEWS_DEF=$(2) VIEWS_LEF=$(HANDOFF_STAGING)/$(1).lef \
+	VIEWS_LIBS="$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_STAGING)/$(1)_$(corner).lib)" \
+	$(OPENROAD_RUN) scripts/check_views.tcl > $(HANDOFF_LOGS)/check_views_$(1).log 2>&1
+
+.PHONY: handoff handoff-bad
+handoff: THREADS = $(HANDOFF_THREADS)
+handoff:
+	@for file in $(HANDOFF_SOURCES); do \
+	  test -s $$file || { echo "handoff: $$file is missing, run make signoff first"; exit 1; }; \
+	done
+	@rm -rf $(HANDOFF_STAGING) && mkdir -p $(HANDOFF_LOGS) && date +%s > $(HANDOFF_LOGS)/started
+# Bank abstract from the bank's final database and extracted parasitics
+	@echo "handoff: $(BANK) LEF and Liberty at $(HANDOFF_CORNERS)"
+	@$(MAKE) --no-print-directory -o $(BANK_BUILD)/6_final.odb bank-abstract TOP_THREADS=$(HANDOFF_THREADS) \
+	  ABSTRACT_DIR=$(HANDOFF_LOGS)/$(BANK)_abstract BANK_ABSTRACT_DB=$(BANK_BUILD)/6_final.odb \
+	  > $(HANDOFF_LOGS)/$(BANK)_abstract.log 2>&1 || { tail -5 $(HANDOFF_LOGS)/$(BANK)_abstract.log; exit 1; }
+	@grep -H '^worst slack' $(HANDOFF_LOGS)/$(BANK)_abstract/logs/*.log | sed 's|^.*/|handoff:   |'
+	@mv $(HANDOFF_LOGS)/$(BANK)_abstract/$(BANK).lef $(HANDOFF_LOGS)/$(BANK)_abstract/$(BANK)_*.lib $(HANDOFF_STAGING)/
+# Top abstract, one corner a session, with the bank's view of that corner
+	@for corner in $(HANDOFF_CORNERS); do \
+	  echo "handoff: $(TOP) $$([ $$corner = SS ] && echo 'LEF and ')Liberty at $$corner"; \
+	  log=$(HANDOFF_LOGS)/$(TOP)_abstract/logs/$$corner.log; mkdir -p $$(dirname $$log); \
+	  ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(HANDOFF_LOGS)/$(TOP)_abstract ABSTRACT_LEF=$$([ $$corner = SS ] && echo 1 || echo 0) \
+	    ABSTRACT_DB=$(TOP_BUILD)/6_final.odb ABSTRACT_SPEF=$(TOP_BUILD)/6_final.spef ABSTRACT_SDC=$(TOP_SDC) \
+	    ABSTRACT_LIBS="$(call TOP_CORNER_LIBS,$${corner})" \
+	    BANK_LEF=$(HANDOFF_STAGING)/$(BANK).lef BANK_LIB=$(HANDOFF_STAGING)/$(BANK)_$${corner}.lib \
+	    $(PNR_RUN) -log $$log flow/$(TOP)/abstract.tcl > /dev/null && $(LOG_CHECK) $$log > /dev/null || \
+	    { echo "handoff: the $(TOP) views at $$corner failed, see $$log"; exit 1; }; \
+	  grep '^worst slack' $$log | sed "s/^/handoff:   $$corner.log:/"; \
+	done
+	@mv $(HANDOFF_LOGS)/$(TOP)_abstract/$(TOP).lef $(HANDOFF_LOGS)/$(TOP)_abstract/$(TOP)_*.lib $(HANDOFF_STAGING)/
+# Layouts, netlists, parasitics and constraints as signed off
+	@echo "handoff: GDS, netlists, parasitics and constraints"
+	@cp $(TOP_GDS) $(HANDOFF_STAGING)/$(TOP).gds
+	@cp $(BANK_GDS) $(HANDOFF_STAGING)/$(BANK).gds
+	@cp $(TOP_BUILD)/6_final.v $(HANDOFF_STAGING)/$(TOP).v
+	@cp $(BANK_BUILD)/6_final.v $(HANDOFF_STAGING)/$(BANK).v
+	@cp $(TOP_BUILD)/6_final.spef $(HANDOFF_STAGING)/$(TOP).$(HANDOFF_SPEF_SUFFIX)
+	@cp $(BANK_BUILD)/6_final.spef $(HANDOFF_STAGING)/$(BANK).$(HANDOFF_SPEF_SUFFIX)
+	@cp $(TOP_SDCS) constraints/$(BANK).*.sdc $(HANDOFF_STAGING)/
+# Partition budgets against the bank's mean clock arrival
+	@echo "handoff: $(BANK) budgets"
+	@MACRO_NAMES="$(MACRO_NAMES)" ARRIVAL_CORNERS="$(HANDOFF_CORNERS)" ARRIVAL_CLOCK=clk_core \
+	  $(foreach corner,$(HANDOFF_CORNERS),ARRIVAL_LIBS_$(corner)="$(call TOP_CORNER_LIBS,$(corner))") \
+	  ARRIVAL_DB=$(BANK_BUILD)/6_final.odb ARRIVAL_SPEF=$(BANK_BUILD)/6_final.spef ARRIVAL_SDC=$(BANK_SDC) \
+	  ARRIVAL_OUT=$(HANDOFF_LOGS)/$(BANK)_arrival.txt \
+	  $(PNR_RUN) -log $(HANDOFF_LOGS)/$(BANK)_arrival.log scripts/mean_arrival.tcl | grep '^arrival' | sed 's/^/handoff:   /'
+	@python3 scripts/partition_budgets.py --config signoff/$(BANK).toml --sdc $(BANK_SDC) \
+	  --arrival $(HANDOFF_LOGS)/$(BANK)_arrival.txt --source $(BANK_BUILD)/6_final.odb \
+	  > $(HANDOFF_STAGING)/$(BANK).budgets.sdc
+# Pin order of both levels
+	@python3 scripts/pin_order.py $(TOP_BUILD)/6_final.def > $(HANDOFF_STAGING)/$(TOP).pins
+	@python3 scripts/pin_order.py $(BANK_BUILD)/6_final.def > $(HANDOFF_STAGING)/$(BANK).pins
+# Read every view back, and each GDS against its DEF, before failing on any
+	@failed=""; \
+	echo "handoff: reading back the $(BANK) views"; \
+	$(call handoff_read_back,$(BANK),$(BANK_BUILD)/6_final.def) || failed="$$failed $(BANK)-views"; \
+	grep -E '^(check|FAIL|PASS)' $(HANDOFF_LOGS)/check_views_$(BANK).log | sed 's/^/handoff:   /' || true; \
+	echo "handoff: reading back the $(TOP) views"; \
+	$(call handoff_read_back,$(TOP),$(TOP_BUILD)/6_final.def) || failed="$$failed $(TOP)-views"; \
+	grep -E '^(check|FAIL|PASS)' $(HANDOFF_LOGS)/check_views_$(TOP).log | sed 's/^/handoff:   /' || true; \
+	echo "handoff: checking each GDS against its DEF"; \
+	python3 scripts/check_gds.py $(HANDOFF_STAGING)/$(BANK).gds $(BANK_BUILD)/6_final.def \
+	  > $(HANDOFF_LOGS)/check_gds_$(BANK).log 2>&1 || failed="$$failed $(BANK)-gds"; \
+	python3 scripts/check_gds.py $(HANDOFF_STAGING)/$(TOP).gds $(TOP_BUILD)/6_final.def --block $(HANDOFF_STAGING)/$(BANK).gds \
+	  > $(HANDOFF_LOGS)/check_gds_$(TOP).log 2>&1 || failed="$$failed $(TOP)-gds"; \
+	grep -hE '^(FAIL|PASS)' $(HANDOFF_LOGS)/check_gds_*.log | sed 's/^/handoff:   /' || true; \
+	if [ -n "$$failed" ]; then \
+	  echo "handoff: failed:$$failed after $$(( $$(date +%s) - $$(cat $(HANDOFF_LOGS)/started) )) s; the views stay in $(HANDOFF_STAGING)"; \
+	  exit 1; \
+	fi
+# Describe the folder and put it in place
+	@python3 scripts/handoff_readme.py $(HANDOFF_STAGING) --commit $$(git describe --always --dirty) --sources $(HANDOFF_SOURCES)
+	@seconds=$$(( $$(date +%s) - $$(cat $(HANDOFF_LOGS)/started) )); rm $(HANDOFF_LOGS)/started; \
+	rm -rf $(HANDOFF) && mv $(HANDOFF_STAGING) $(HANDOFF); \
+	echo "handoff: $$(ls $(HANDOFF) | wc -l) files in $(HANDOFF), written in $$seconds s"
+
+# The read-back must fail on a small view whose LEF lacks a pin and has one
+# on the wrong layer, whose Liberty turns an output into an input, and whose
+# second Liberty does not read
+HANDOFF_BAD := tests/cases/handoff_views_bad
+
+handoff-bad:
+	@mkdir -p $(CHECK_DIR)
+	@if VIEWS_TECH_LEF=$(HANDOFF_TECH_LEF) VIEWS_DEF=$(HANDOFF_BAD)/views_bad.def VIEWS_LEF=$(HANDOFF_BAD)/views_bad.lef \
+	  VIEWS_LIBS="$(HANDOFF_BAD)/views_bad_SS.lib $(HANDOFF_BAD)/views_bad_FF.lib" \
+	  $(OPENROAD_RUN) scripts/check_views.tcl > $(CHECK_DIR)/$@.log 2>&1; then \
+	  echo "$@: the read-back passed faulty views"; exit 1; fi
+	@grep '^FAIL' $(CHECK_DIR)/$@.log
+	@grep -q 'views_bad.lef has no pin data_in\[1\]' $(CHECK_DIR)/$@.log
+	@grep -q 'views_bad.lef pin data_in\[0\] has shapes on M4' $(CHECK_DIR)/$@.log
+	@grep -q 'pin data_out is input, the DEF.s is output' $(CHECK_DIR)/$@.log
+	@grep -q 'views_bad_FF.lib does not read' $(CHECK_DIR)/$@.log
+	@echo "$@: the read-back failed on the faulty views, as it must"
