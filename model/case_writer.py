@@ -71,8 +71,9 @@ class Case:
         self.words = []
         self.model = Tracker()
         self.k = 1
-        self.core_low = True
-        self.axil_low = True
+        # the testbench holds both reset pins high at the first edge
+        self.core_low = False
+        self.axil_low = False
         self.core_low_edges = []
         self.axil_low_edges = []
         self.scheduled = {}
@@ -103,6 +104,9 @@ class Case:
             action()
         if self.core_low:
             self._drain_lookups()
+            if not self.core_low_edges or self.core_low_edges[-1] != edge - 1:
+                # evt_lookup is low from the second edge after the pin is first sampled low
+                self.pulses = [[pulse for pulse in pulses if pulse < edge + 2] for pulses in self.pulses]
             self.core_low_edges.append(edge)
             self.model.reset_core()
         if self.axil_low:
@@ -162,35 +166,76 @@ class Case:
         return self.evt_changes[i][1]
 
     # Resets
-    def start(self, probe=False):
+    def start(self, probe=False, opening=None):
         self.note(self.description)
-        self.reset_pins(True, True)
-        self.idle(8)
-        self.reset_pins(False, False)
-        self.idle(16)
-        self.evt(True)
-        self.hot_ready(1)
+        if opening is None:
+            self.reset_pins(True, True)
+            self.idle(8)
+            self.reset_pins(False, False)
+            self.idle(16)
+            self.evt(True)
+            self.hot_ready(1)
+        else:
+            self.power_up(*opening)
         if probe:
             self.probe_depth()
 
-    def core_reset(self, length=4, with_axil=False, access=None, during=None):
+    def power_up(self, order, phase):
+        """Open with both resets at their minimum length, from the start state"""
+        # Under a random start the design runs a few cycles before the first
+        # reset edge, which falls on an edge of the given parity. The outputs
+        # count once both domains have left reset.
+        self.evt(True)
+        self.hot_ready(1)
+        self.idle(3)
+        if (self.k + 1) % 2 != phase:
+            self.idle(1)
+        assert order in ("together", "register_then_core")
+        if order == "together":
+            self.note("both resets together at their minimum length from the start state, phase %d" % phase)
+            self.reset_pins(True, True)
+            self.idle(4)
+        else:
+            # a register reset first, so that no request from an unreset register slave reaches the
+            # core side after its reset
+            self.note("register reset and then core reset, each alone at its minimum length from the "
+                      "start state, phase %d" % phase)
+            self.reset_pins(False, True)
+            self.idle(4)
+            self.reset_pins(False, False)
+            self.idle(3)
+            self.reset_pins(True, False)
+            self.idle(4)
+        self.reset_pins(False, False)
+        self.after_core_reset(self.k + 1)
+        self.after_register_reset(self.k - self.k % 2)
+
+    def core_reset(self, length=4, with_axil=False, access=None, during=None, phase=None):
         """Reset the core domain, and give an access in the first cycle after it"""
         self.wait_channels()
         self.idle_until(self.quiet_until)
-        self.evt(False)
+        # the first low edge falls on an edge of the given parity
+        if phase is not None and (self.k + 1) % 2 != phase:
+            if during is None:
+                self.idle(1)
+            else:
+                self.cycle(*during())
         self.reset_pins(True, with_axil)
+        counting = self.evt_changes[-1][1]
         # the pins stay low for exactly length edges, with accesses that must be ignored
-        if during is None:
-            self.idle(length)
-        else:
-            for _ in range(length):
+        for edge in range(length):
+            # a pulse may still leave after the second edge of the reset, and none later
+            if counting and edge in (1, 2):
+                self.evt(edge == 2)
+            if during is None:
+                self.idle(1)
+            else:
                 self.cycle(*during())
         self.reset_pins(False, False)
         release = self.k + 1
         if access is not None:
             self.cycle(access)
         self.idle(5)
-        self.evt(True)
         self.after_core_reset(release)
         return release
 

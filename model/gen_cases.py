@@ -362,7 +362,7 @@ def short_reuse(case):
 def reset_core():
     case = Case("reset_core", "reset_core: core reset in mid-traffic, bins after reset")
     rng = random.Random(31)
-    case.start()
+    case.start(opening=("register_then_core", 1))
     pools = [Pool(rng, bank, 60) for bank in range(8)]
 
     def mixed():
@@ -388,21 +388,22 @@ def reset_core():
         case.note("core reset with full queues, clk_core phase %d" % phase)
         traffic(case, 700, mixed)
         traffic(case, 30, one_bank(phase + 2))
-        if (case.k + 1) % 2 != phase:
-            case.cycle(*mixed())
-        case.core_reset(4, access=(pools[3].pick(), 0) if phase else (pools[4].pick(), 1), during=mixed)
+        case.core_reset(4, access=(pools[3].pick(), 0) if phase else (pools[4].pick(), 1), during=mixed,
+                        phase=phase)
         traffic(case, 600, mixed)
         check_state(case)
 
-    case.note("both resets together from a busy state, with the staged settings written")
-    case.write(ADDR_THRESHOLD, 40000)
-    case.write(ADDR_SCALE, scale_encode(524288 / 40000))
-    traffic(case, 300, mixed)
-    traffic(case, 20, one_bank(6))
-    case.core_reset(4, with_axil=True, access=(pools[6].pick(), 0))
-    traffic(case, 400, mixed)
-    case.read(ADDR_THRESHOLD)
-    case.read(ADDR_SCALE)
+    for phase in range(2):
+        case.note("both resets together at their minimum length from a busy state, with the staged settings "
+                  "written, clk_core phase %d" % phase)
+        case.write(ADDR_THRESHOLD, 40000 + phase)
+        case.write(ADDR_SCALE, scale_encode(524288 / (40000 + phase)))
+        traffic(case, 300 - 200 * phase, mixed)
+        traffic(case, 20, one_bank(6 - phase))
+        case.core_reset(4, with_axil=True, access=(pools[6 - phase].pick(), phase), during=mixed, phase=phase)
+        traffic(case, 400 - 250 * phase, mixed)
+        case.read(ADDR_THRESHOLD)
+        case.read(ADDR_SCALE)
     check_state(case)
 
     case.note("register reset alone under traffic leaves the banks and the accesses")
@@ -416,6 +417,22 @@ def reset_core():
     case.after_register_reset(case.k)
     traffic(case, 300, mixed)
     case.read(ADDR_THRESHOLD)
+    for phase in range(2):
+        case.note("register reset alone at its minimum length under traffic, clk_core phase %d, and an access "
+                  "in the first cycle after it" % phase)
+        case.write(ADDR_THRESHOLD, 20000 + phase)
+        case.write(ADDR_SCALE, 0x2000 + phase)
+        traffic(case, 100, mixed)
+        if (case.k + 1) % 2 != phase:
+            case.cycle(*mixed())
+        case.reset_pins(False, True)
+        traffic(case, 4, mixed)
+        case.reset_pins(False, False)
+        case.after_register_reset(case.k - case.k % 2)
+        case.cycle((pools[2 + phase].pick(), 1), (pools[5].pick(), 0))
+        traffic(case, 100, mixed)
+        case.read(ADDR_THRESHOLD)
+        case.read(ADDR_SCALE)
     check_state(case)
 
     case.note("scan shift of random data, then both resets: curve reads as zero")
@@ -441,14 +458,13 @@ def reset_core():
 def handshake():
     case = Case("reset_axil", "reset_axil: each reset at every cycle of a read and a write")
     rng = random.Random(41)
-    case.start()
+    case.start(opening=("together", 0))
     pools = [Pool(rng, bank, 30) for bank in range(8)]
     case.note("fill the bins")
     for _ in range(600):
         case.cycle((pools[rng.randrange(8)].pick(), 0), (pools[rng.randrange(8)].pick(), 1))
     case.wait_quiet()
     case.check_evt()
-    case.evt(False)
 
     transfers = [
         ("read", ADDR_CURVE + 4 * 24),
@@ -467,36 +483,46 @@ def handshake():
             return EXACT
         return SLVERR_BY if reset_edge <= n + latency - 6 else EITHER_BY
 
+    def reset_slot(core, offset):
+        """Line up a request and return its handshake edge, the pin slot and the first edge that sees the reset"""
+        case.wait_channels()
+        case.idle(4)
+        # the earliest offset needs the request in the first clk_core phase
+        phase = 0 if offset < (0 if core else 1) else rng.randrange(2)
+        if case.k % 2 != phase:
+            case.idle(1)
+        n = case.k + 1 if (case.k + 1) % 2 == 0 else case.k + 2
+        # the pin falls before edge n + offset for a core reset and before edge n + offset - 1 for a
+        # register reset, so consecutive offsets put a register reset in both clk_core phases
+        pin_slot = max(case.k, n + offset - (1 if core else 2))
+        reset_edge = pin_slot + 1 if core else pin_slot + 2 - (pin_slot + 2) % 2
+        return n, pin_slot, reset_edge
+
+    def pulse_reset(core, pin_slot):
+        case.idle_until(pin_slot)
+        case.reset_pins(core, not core)
+        case.idle(4)
+        case.reset_pins(False, False)
+        if core:
+            case.after_core_reset(case.k + 1)
+        else:
+            case.after_register_reset(case.k - case.k % 2)
+
     for core in (False, True):
         for kind, address in transfers:
             latency = response_time(address, kind == "write")
             slow = latency > 2
-            offsets = range(-1, latency + 3) if core else range(0, latency + 3, 2)
+            offsets = range(-1 if core else 0, latency + 3)
             case.note("%s reset at every cycle of a %s of 0x%03x" % ("core" if core else "register", kind, address))
             for offset in offsets:
-                case.wait_channels()
-                case.idle(4)
-                # offset -1 needs the request in the first clk_core phase
-                phase = 0 if offset < 0 else rng.randrange(2)
-                if case.k % 2 != phase:
-                    case.idle(1)
-                n = case.k + 1 if (case.k + 1) % 2 == 0 else case.k + 2
-                pin_slot = max(case.k, n + offset - (1 if core else 2))
-                reset_edge = pin_slot + 1 if core else pin_slot + 2 - (pin_slot + 2) % 2
+                n, pin_slot, reset_edge = reset_slot(core, offset)
                 mode = expectation(slow, n, latency, reset_edge, core)
                 if kind == "read":
                     case.read(address, mode=mode, expect=(0, RESP_SLVERR) if mode == SLVERR_BY else None)
                 else:
                     data = 1 if address == ADDR_EPOCH else rng.randrange(1, 65536)
                     case.write(address, data, mode=mode, expect=RESP_SLVERR if mode == SLVERR_BY else None)
-                case.idle_until(pin_slot)
-                case.reset_pins(core, not core)
-                case.idle(4)
-                case.reset_pins(False, False)
-                if core:
-                    case.after_core_reset(case.k + 1)
-                else:
-                    case.after_register_reset(case.k - case.k % 2)
+                pulse_reset(core, pin_slot)
                 # a request on each channel in the first cycle after release
                 case.read(ADDR_CURVE + 4 * 8, handshake=False, wait=False)
                 case.write(ADDR_THRESHOLD, rng.randrange(1, 65536), handshake=False, wait=False)
@@ -521,6 +547,29 @@ def handshake():
         case.idle(delay)
         case.counter(3, 1)
 
+    # A SCALE write reaches the banks as a configuration write, which a reset
+    # of either domain must neither lose nor leave stale. A resample after
+    # each case takes the banks' copy, and one hit at distance 1 then lands
+    # in bin 6, 8 or 12 for SCALE 8 (its reset value), 16 or 64.
+    case.note("each reset at every cycle of a SCALE write, then a resample with the banks' copy")
+    case.write(ADDR_THRESHOLD, THRESHOLD_RESET)
+    scales = (0x2400, 0x3400)
+    for core in (False, True):
+        for offset in range(-1 if core else 0, 5):
+            n, pin_slot, reset_edge = reset_slot(core, offset)
+            mode = expectation(False, n, 2, reset_edge, core)
+            case.write(ADDR_SCALE, scales[offset % 2], mode=mode)
+            pulse_reset(core, pin_slot)
+            case.epoch(3)
+            case.wait_channels()
+            bank = (offset + 3 * core) % 8
+            for tag in (0x610, 0x611, 0x610):
+                case.cycle((addr(bank, 90 + offset, tag), 0))
+                case.idle(1)
+            case.wait_quiet()
+            case.curve(7)
+            case.curve(11)
+
     case.note("both resets together during a curve read")
     case.wait_channels()
     if case.k % 2:
@@ -534,7 +583,6 @@ def handshake():
     case.after_core_reset(case.k + 1)
     case.read(ADDR_CURVE, handshake=False, wait=False)
     case.idle(40)
-    case.evt(True)
     case.wait_channels()
     case.read(ADDR_THRESHOLD)
     case.finish()
@@ -545,7 +593,7 @@ def handshake():
 def stall():
     case = Case("push_stall", "push_stall: hot_ready low for three merge rounds")
     rng = random.Random(51)
-    case.start()
+    case.start(opening=("together", 1))
     case.clear_push(increasing=True)
     used = set()
 

@@ -35,8 +35,8 @@ module hpt_tb;
   // Design ports
   logic        clk_core = 1'b0;
   logic        clk_axil = 1'b0;
-  logic        rst_core_n = 1'b0;
-  logic        rst_axil_n = 1'b0;
+  logic        rst_core_n = 1'b1;
+  logic        rst_axil_n = 1'b1;
   logic        acc0_valid = 1'b0;
   logic [39:0] acc0_addr = '0;
   logic        acc0_write = 1'b0;
@@ -191,6 +191,8 @@ module hpt_tb;
   logic [7:0] core_low_history = '0;
   logic [7:0] axil_low_history = '0;
   bit         armed = 1'b0;
+  bit         core_reset_done = 1'b0;
+  bit         axil_reset_done = 1'b0;
 
   function automatic bit in_reset_long();
     return (&core_low_history[3:0]) || (&axil_low_history[3:0]);
@@ -836,10 +838,17 @@ module hpt_tb;
       // A scan shift moves chain data through the output registers of a
       // stitched netlist, so outputs count again only after the next reset of
       // both domains
-      if (scan_en)
+      if (scan_en) begin
         armed = 1'b0;
-      // Outputs count once the first reset of both domains has ended
-      if (!armed && core_low_history[1] && axil_low_history[1] && !core_low_history[0] && !axil_low_history[0])
+        core_reset_done = 1'b0;
+        axil_reset_done = 1'b0;
+      end
+      // Outputs count once each domain has been through a reset, together or one after the other
+      if (core_low_history[1] && !core_low_history[0])
+        core_reset_done = 1'b1;
+      if (axil_low_history[1] && !axil_low_history[0])
+        axil_reset_done = 1'b1;
+      if (!armed && core_reset_done && axil_reset_done && !core_low_history[0] && !axil_low_history[0])
         armed = 1'b1;
       if (armed) begin
         lookup_events();
