@@ -14,6 +14,7 @@ OP_RESET = 0x03
 OP_HOT_READY = 0x04
 OP_SCAN = 0x05
 OP_EVT = 0x06
+OP_REPEAT = 0x07
 OP_WRITE = 0x10
 OP_READ = 0x11
 OP_CHECK_EVT = 0x20
@@ -29,7 +30,7 @@ OP_NOTE_END = 0x41
 OP_END = 0xFF
 
 # Response checking modes
-EXACT, SLVERR_BY, EITHER_BY, NO_RESPONSE = range(4)
+EXACT, SLVERR_BY, EITHER_BY, NO_RESPONSE, BETWEEN = range(5)
 
 FREE = 0xFFFFFFFF
 
@@ -304,7 +305,11 @@ class Case:
         assert self.k >= self.free["r"] or not handshake, "read channel busy"
         n = self._handshake_edge(0)
         latency = response_time(address, False)
-        if expect is None:
+        span = 0
+        if mode == BETWEEN:
+            self.model.read(address)
+            (data, span), resp = expect, RESP_OKAY
+        elif expect is None:
             data, resp = self.model.read(address)
         else:
             data, resp = expect
@@ -315,7 +320,7 @@ class Case:
             self.marker_quiet_until = max(self.marker_quiet_until, n + latency)
         payload = ((address & 0x3FF) | ((data & 0xFFFFFFFF) << 10) | ((n if handshake else FREE) << 42)
                    | (latency << 74) | (resp << 82) | (mode << 84) | ((1 if check else 0) << 87)
-                   | (delay << 89) | ((1 if record else 0) << 96))
+                   | (delay << 89) | ((1 if record else 0) << 96) | (span << 97))
         self.emit(word(OP_READ, payload))
         self.free["r"] = self._busy_until("r", n, handshake, latency, delay)
         return data
@@ -371,6 +376,44 @@ class Case:
         self.write(ADDR_THRESHOLD, threshold)
         self.write(ADDR_SCALE, scale)
         self.epoch(3)
+
+    # Long streams
+    def periodic(self, period, until):
+        """Run a stream over and over, of which the testbench repeats one written copy"""
+        # The model runs the period until two runs leave the same state, and
+        # then adds the counts of the runs left. until() gives the number of
+        # runs from the counts after the second and the counts of one run.
+        # Lookup events are not counted meanwhile.
+        self.evt(False)
+        period()
+        first = len(self.words)
+        start = self.k
+        period()
+        length = self.k - start
+        block = len(self.words) - first
+        assert self.model.quiet(), "%s: the period does not end quiet" % self.name
+        state = [bank.tracking_state() for bank in self.model.banks]
+        counts = [bank.counts() for bank in self.model.banks]
+        period()
+        del self.words[first + block:]
+        assert self.k - start == 2 * length and self.model.quiet()
+        assert [bank.tracking_state() for bank in self.model.banks] == state, \
+            "%s: the period does not repeat its state" % self.name
+        delta = [[now - then for now, then in zip(bank.counts(), before)]
+                 for bank, before in zip(self.model.banks, counts)]
+        times = until(counts, delta)
+        assert times >= 3
+        skipped = times - 2
+        for bank, step in zip(self.model.banks, delta):
+            bank.add_counts(step, skipped - 1)
+        self.k += (skipped - 1) * length
+        self.last_lookup += (skipped - 1) * length
+        self.pulses = [[] for _ in range(8)]
+        self.emit(word(OP_REPEAT, skipped | (block << 32)))
+        # the last lookups of the stream leave before the events count again
+        self.idle(8)
+        self.evt(True)
+        return counts, delta
 
     # Lookup events
     def check_evt(self):

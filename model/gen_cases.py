@@ -9,7 +9,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from case_writer import (  # noqa: E402
-    EITHER_BY, EXACT, NO_RESPONSE, SLVERR_BY, Case, address_of, response_time,
+    BETWEEN, EITHER_BY, EXACT, NO_RESPONSE, SLVERR_BY, Case, address_of, response_time,
 )
 from hpt_model import (  # noqa: E402
     ADDR_CURVE, ADDR_EPOCH, ADDR_READ_HI, ADDR_SCALE, ADDR_THRESHOLD, RESP_OKAY, RESP_SLVERR, SCALE_RESET,
@@ -17,6 +17,9 @@ from hpt_model import (  # noqa: E402
 )
 
 GENERATOR = "model/gen_cases.py"
+
+# Handshake of a curve read after the E0 of an access whose increment its bin read meets
+ORDER_OFFSETS = range(9, 16)
 
 
 # Page choice
@@ -984,8 +987,38 @@ def epoch():
             case.idle(1)
         case.curve(8 * k + 3, delay=k % 3)
     dropped_carrier(case, pools)
+    bin_read_order(case)
     case.finish()
     return case
+
+
+def bin_read_order(case):
+    """Curve reads whose bin read in bank 0 meets an increment of the same bin"""
+    # A bin read that meets an increment of its bin may see it or not, so
+    # each read is held between the counts before and after the two
+    # increments in flight. The offsets put the read of bin 0 in bank 0 on
+    # every edge around the write of the second increment.
+    case.note("curve reads that meet an increment of their bin in bank 0 see the count before or after it")
+    page = addr(0, 33, 0x5A5)
+    case.wait_channels()
+    case.wait_quiet()
+    for _ in range(2):
+        case.cycle((page, 0))
+        case.idle(1)
+    for delta in ORDER_OFFSETS:
+        case.wait_channels()
+        case.wait_quiet()
+        before = case.model.curve(0)
+        # the second access at E0 = e, the read's handshake at n = e + delta on an even edge
+        if (case.k + 3 + delta) % 2:
+            case.idle(1)
+        case.cycle((page, 0))
+        case.idle(1)
+        case.cycle((page, 1))
+        case.idle_until(case.k + delta - 1)
+        case.curve(0, wait=False, mode=BETWEEN, expect=(before, 2))
+        case.wait_quiet()
+        assert case.model.curve(0) == before + 2, "%s: bin 0 of bank 0 did not take two hits" % case.name
 
 
 def dropped_carrier(case, pools):
@@ -1089,6 +1122,91 @@ def random_traffic(seed):
     return case
 
 
+# Long runs, by hand only: counter carries that no short run reaches
+def drops_carry():
+    """DROPS of bank 0 through the value at which bit 15 joins its carry flag, and across the carry"""
+    # The count steps by one and two, so the first overload is trimmed until
+    # the count passes exactly through 0xF7FFF.
+    for trim in range(4):
+        case, reached = drops_stream(trim)
+        if reached:
+            return case
+    raise AssertionError("drops_carry: no trim passes DROPS through 0xf7fff")
+
+
+def drops_stream(trim):
+    case = Case("drops_carry", "drops_carry: DROPS of bank 0 across its carries, a long run by hand")
+    case.start()
+    bank = case.model.banks[0]
+    page = addr(0, 17, 0x123)
+    steps = []
+    runs = []
+
+    def period():
+        start = bank.x
+        base = bank.drops
+        steps.clear()
+        for _ in range(4080 - (0 if runs else trim)):
+            case.cycle((page, 0), (page, 1))
+            steps.append(bank.drops - base)
+        while not case.model.quiet():
+            case.idle(1)
+            steps.append(bank.drops - base)
+        # fill the accesses up to a whole window, so that the slot counter comes back
+        for _ in range((start - bank.x) % 1024):
+            case.cycle((page, 0))
+            case.idle(1)
+        while not case.model.quiet():
+            case.idle(1)
+        runs.append(1)
+
+    case.note("both lanes into bank 0 until DROPS passes 2^20")
+    counts, delta = case.periodic(period, lambda counts, delta: 2 + -(-((1 << 20) + 4096 - counts[0][68])
+                                                                       // delta[0][68]))
+    # the steady periods from the third on start at these counts
+    target = 0xF7FFF
+    before = counts[0][68] + (target - counts[0][68]) // delta[0][68] * delta[0][68]
+    reached = target - before in set(steps) | {0}
+    case.wait_quiet()
+    for index in range(5):
+        case.counter(0, index)
+    case.counter(1, 4)
+    case.finish()
+    return case, reached
+
+
+def curve_carry():
+    """Bins 0 and 6 of all banks to more than 2^25 counts together, across the curve's carry"""
+    # Each bank takes P P Q Q in turn, so that half of its hits are at
+    # distance 0 (bin 0) and half at distance 1 (bin 6 at SCALE 8). The low
+    # half of the curve sum then carries at CURVE[6], each bank's bins and
+    # ACCESSES cross 2^20, and the sum of bin 0 alone passes 2^24.
+    case = Case("curve_carry", "curve_carry: curve sums across their carry, a long run by hand")
+    case.start()
+    pages = [[addr(bank, 60 + bank, 0x3330), addr(bank, 70 + bank, 0x3331)] for bank in range(8)]
+
+    def period():
+        # lane 0 feeds banks 0 to 3 and lane 1 banks 4 to 7, each bank every fourth cycle
+        for i in range(4096):
+            quarter = i % 4
+            which = (i // 8) % 2
+            case.cycle((pages[quarter][which], 0), (pages[4 + quarter][which], 1))
+        while not case.model.quiet():
+            case.idle(1)
+
+    def hits(counts):
+        return sum(bank[0] + bank[6] for bank in counts)
+
+    case.note("every bank at a quarter of the peak rate until bins 0 and 6 pass 2^25 together")
+    case.periodic(period, lambda counts, delta: 2 + -(-((1 << 25) + 16384 - hits(counts)) // hits(delta)))
+    case.wait_quiet()
+    assert case.model.curve(6) >= 1 << 25 and case.model.curve(0) >= 1 << 24
+    case.check_curve([0, 1, 5, 6, 7, 63])
+    case.check_all_counters(indices=range(5))
+    case.finish()
+    return case
+
+
 TESTS = {
     "workload": workload,
     "latency": latency,
@@ -1102,6 +1220,8 @@ TESTS = {
     "epoch": epoch,
     "random_1": lambda: random_traffic(1),
     "random_2": lambda: random_traffic(2),
+    "drops_carry": drops_carry,
+    "curve_carry": curve_carry,
 }
 
 

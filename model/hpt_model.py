@@ -287,6 +287,22 @@ class Bank:
     def valid_count(self):
         return sum(sum(1 for v in row if v) for row in self.valid)
 
+    # State apart from the counts, and the counts, for streams that repeat
+    def tracking_state(self):
+        lists = tuple((depth, tuple(sorted(hot.entries.items()))) for depth, hot in sorted(self.lists.items()))
+        return (tuple(map(tuple, self.valid)), tuple(map(tuple, self.tag)), tuple(map(tuple, self.slot)),
+                tuple(map(tuple, self.reuse)), tuple(self.owner), tuple(self.tree.tree), self.x, lists,
+                tuple(tuple(entry) for entry in self.queue), self.frozen, self.scale)
+
+    def counts(self):
+        return self.bins + self.counters + [self.drops]
+
+    def add_counts(self, delta, times):
+        values = [value + times * step for value, step in zip(self.counts(), delta)]
+        self.bins = values[:64]
+        self.counters = values[64:68]
+        self.drops = values[68]
+
 
 class Tracker:
     """The whole block, stepped one clk_core edge at a time"""

@@ -13,6 +13,7 @@ module hpt_tb;
   localparam logic [7:0] OP_HOT_READY = 8'h04;
   localparam logic [7:0] OP_SCAN = 8'h05;
   localparam logic [7:0] OP_EVT = 8'h06;
+  localparam logic [7:0] OP_REPEAT = 8'h07;
   localparam logic [7:0] OP_WRITE = 8'h10;
   localparam logic [7:0] OP_READ = 8'h11;
   localparam logic [7:0] OP_CHECK_EVT = 8'h20;
@@ -31,6 +32,7 @@ module hpt_tb;
   localparam int SLVERR_BY = 1;
   localparam int EITHER_BY = 2;
   localparam int NO_RESPONSE = 3;
+  localparam int BETWEEN = 4;
 
   // Design ports
   logic        clk_core = 1'b0;
@@ -120,6 +122,7 @@ module hpt_tb;
   logic [127:0] commands [COMMANDS];
   int           pc = 0;
   int           idle_left = 0;
+  int           repeat_left = -1;
 
   // Clocks: clk_axil rises with every even clk_core edge
   initial begin
@@ -264,6 +267,7 @@ module hpt_tb;
     bit          record;
     int          order;
     int          slot;
+    logic [31:0] span;
   } transfer_t;
 
   logic [127:0]   read_queue [$];
@@ -295,6 +299,7 @@ module hpt_tb;
     t.order = int'(command[88:87]);
     t.delay = int'(command[95:89]);
     t.record = command[96];
+    t.span = 32'(command[119:97]);
     t.slot = slot;
     return t;
   endfunction
@@ -336,6 +341,17 @@ module hpt_tb;
         end else if (!write && t.check && data != t.data) begin
           fail($sformatf("%s: data 0x%08h, expected 0x%08h", describe(t, write), data, t.data));
         end
+      end
+      BETWEEN: begin
+        // a read that meets updates may see each one or not, so its value lies between the two
+        if (when != n + t.latency)
+          fail($sformatf("%s: response after edge %0d, expected n + %0d = %0d", describe(t, write), when,
+                         t.latency, n + t.latency));
+        if (resp != t.resp)
+          fail($sformatf("%s: response %0d, expected %0d", describe(t, write), resp, t.resp));
+        else if (data < t.data || data - t.data > t.span)
+          fail($sformatf("%s: data 0x%08h, expected 0x%08h to 0x%08h", describe(t, write), data, t.data,
+                         t.data + t.span));
       end
       default:
         fail($sformatf("%s: a response after a register reset", describe(t, write)));
@@ -736,6 +752,17 @@ module hpt_tb;
         end
         OP_SCAN: scan_en = command[0];
         OP_EVT: evt_on = command[0];
+        OP_REPEAT: begin
+          // run the block of commands before this one again, the given number of times
+          if (repeat_left < 0)
+            repeat_left = int'(command[31:0]);
+          if (repeat_left > 0) begin
+            repeat_left--;
+            pc = pc - int'(command[63:32]) - 1;
+          end else begin
+            repeat_left = -1;
+          end
+        end
         OP_WRITE: write_queue.push_back(command);
         OP_READ: read_queue.push_back(command);
         OP_CHECK_EVT: check_events();
