@@ -345,8 +345,21 @@ $(ABSTRACT_DIR)/$(BANK)_%.lib: $(BANK_ABSTRACT_DB) $(BANK_SDC) flow/common/abstr
 TOP_VIEWS_DIR ?= $(ABSTRACT_DIR)
 TOP_VIEWS_NOTE := $(wildcard $(BANK_BUILD)/VIEWS_READY)
 TOP_BANK_LEF = $(TOP_VIEWS_DIR)/$(BANK).lef
+
+# The layout times each bank through a copy of its view whose input
+# requirements are the partition budgets of constraints/hpt_bank.func.sdc,
+# so that repair holds every bank input to them. Sign-off and flat timing
+# read the bank's own views.
+TOP_BUDGET_DIR := $(TOP_BUILD)/bank_budget
+TOP_BUDGET_LIBS := $(TOP_BUDGET_DIR)/$(BANK)_SS.lib $(TOP_BUDGET_DIR)/$(BANK)_FF.lib
+BANK_BUDGET_ARGS := --period 1111 --input-min 30 --input-max 450
+
+$(TOP_BUDGET_DIR)/$(BANK)_%.lib: $(TOP_VIEWS_NOTE) scripts/budget_view.py
+	@mkdir -p $(@D)
+	python3 scripts/budget_view.py $(TOP_VIEWS_DIR)/$(BANK)_$*.lib $@ $(BANK_BUDGET_ARGS)
+
 TOP_STAGE_ENV = DESIGN=$(TOP) BUILD_DIR=$(TOP_BUILD) FLOW_SDC=$(TOP_SDC) MACRO_NAMES="$(MACRO_NAMES)" \
-                SLOW_LIBS="$(SS_LIBS)" BANK_LEF=$(TOP_BANK_LEF) BANK_LIB=$(TOP_VIEWS_DIR)/$(BANK)_SS.lib
+                SLOW_LIBS="$(SS_LIBS)" BANK_LEF=$(TOP_BANK_LEF) BANK_LIB=$(TOP_BUDGET_DIR)/$(BANK)_SS.lib
 
 top_layout = @mkdir -p $(TOP_BUILD)/logs; \
 	$(TOP_STAGE_ENV) $(PNR_RUN) -log $(TOP_BUILD)/logs/$(1).log flow/$(TOP)/$(1).tcl > /dev/null; \
@@ -362,7 +375,7 @@ top-place-global: $(TOP_BUILD)/3_1_global.odb
 top-place-repair: $(TOP_BUILD)/3_2_repair.odb
 top-place-detail top-place: $(TOP_BUILD)/3_3_detail.odb
 
-$(TOP_BUILD)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_FLOW) $(TOP_VIEWS_NOTE) \
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_FLOW) $(TOP_VIEWS_NOTE) $(TOP_BUDGET_LIBS) \
     flow/$(TOP)/floorplan.tcl flow/$(TOP)/pdn.tcl flow/common/power.tcl flow/$(TOP)/pins.tcl flow/$(TOP)/scan.tcl
 	$(call top_layout,floorplan)
 
@@ -377,7 +390,7 @@ $(TOP_BUILD)/3_3_detail.odb: $(TOP_BUILD)/3_2_repair.odb flow/$(TOP)/place_detai
 
 # Clock trees at the slow corner, and repair after them at the slow and
 # the fast corner with the bank's view of each
-TOP_CORNER_ENV = FAST_LIBS="$(call TOP_CORNER_LIBS,FF)" BANK_FAST_LIB=$(TOP_VIEWS_DIR)/$(BANK)_FF.lib
+TOP_CORNER_ENV = FAST_LIBS="$(call TOP_CORNER_LIBS,FF)" BANK_FAST_LIB=$(TOP_BUDGET_DIR)/$(BANK)_FF.lib
 
 top_corners_layout = @mkdir -p $(TOP_BUILD)/logs; \
 	$(TOP_STAGE_ENV) $(TOP_CORNER_ENV) $(PNR_RUN) -log $(TOP_BUILD)/logs/$(1).log flow/$(TOP)/$(1).tcl > /dev/null; \
