@@ -55,13 +55,18 @@ set_output_delay {*}$axil_outside -max 1100 $axil_outputs
 set_output_delay {*}$axil_outside -min 0 $axil_outputs
 
 # Scan chains, 0 to 7 on clk_core and 8 on clk_axil
+#
+# Chains 0 to 7 enter their bank straight from the scan input pin, so those
+# pins get 100 ps, as in functional mode, to leave the wire to the bank
+# within the partition's 450 ps input budget. The outputs leave from the
+# top's own flops and keep 2 ns.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay {*}$core_outside -max 2000 $core_scan_in
+set_input_delay {*}$core_outside -max 100 $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
 set_output_delay {*}$core_outside -max 2000 $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
-set_input_delay {*}$axil_outside -max 2000 [get_ports {scan_in[8]}]
+set_input_delay {*}$axil_outside -max 100 [get_ports {scan_in[8]}]
 set_input_delay {*}$axil_outside -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$axil_outside -max 2000 [get_ports {scan_out[8]}]
 set_output_delay {*}$axil_outside -min 0 [get_ports {scan_out[8]}]

@@ -100,9 +100,13 @@ input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]
 
 [[timing.port]]
-name = "scan_*"
+name = "scan_in*"
 modes = ["shift"]
-input_ns = [0.0, 2.0]
+input_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
 output_ns = [0.0, 2.0]
 
 # Feed points of the parent grid: every M9 strap at 40 um steps along it,
