@@ -307,8 +307,36 @@ def window():
     case.note("compare counters and curve with the model")
     check_state(case)
     short_reuse(case)
+    wrap_other_set(case)
     case.finish()
     return case
+
+
+def wrap_other_set(case):
+    """Window wrap of an owner in another set than the access that takes its slot, in banks 4 to 7"""
+    # Page P(s) of set s takes slot s, a hit page fills the slots up to the
+    # wrap, and then the access at slot 1024 + s returns P(s - 1), so that
+    # the wrap drops P(s) while the lookup reads another set. P(s) then comes
+    # back as a cold miss. Banks 0 to 3 see every set wrap in the scans above.
+    banks = (4, 5, 6, 7)
+    case.note("window wrap of an owner in another set than the access, every set of banks 4 to 7")
+    case.core_reset(4)
+
+    def stream(bank):
+        pages = [addr(bank, s, 0x6C0 + s % 7) for s in range(256)]
+        filler = addr(bank, 7, 0x6BF)
+        return pages + [filler] * 769 + pages
+
+    streams = [stream(bank) for bank in banks]
+    for i in range(len(streams[0])):
+        # lane 0 feeds banks 4 and 6, lane 1 banks 5 and 7, each bank once every second cycle
+        for half in range(2):
+            case.cycle((streams[half][i], i % 5 == 0), (streams[2 + half][i], i % 3 == 0))
+    case.wait_quiet()
+    case.check_evt()
+    for bank in banks:
+        case.counter(bank, 2)
+    case.curve(63)
 
 
 def short_reuse(case):
