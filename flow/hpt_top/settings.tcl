@@ -48,15 +48,16 @@ set tap_distance 25
 
 # Power grid: M1 and M2 rails, M7 straps that cross the banks' M6 pins, and
 # the M8 and M9 straps that the parent feeds every 40 um along M9. The banks
-# draw nearly all of the current through their M6 pins, and M8 and M9 straps
-# of 1.6 um at twice these pitches left 3.7% of drop from the feed points to
-# the bank pins, so both layers carry straps of the widest size at twice the
-# density; no signal runs on them. VDD straps stand at x = 25 + 20k um and
-# VSS straps at x = 15 + 20k um.
+# draw nearly all of the current through their M6 pins. M8 carries no
+# signal, so its straps stand at half the M7 pitch, 1.6 um wide to keep the
+# 1 um spacing that the layout rules ask between wide parallel wires: at
+# 2 um and twice this pitch the drop from the feed points to the banks' M6
+# pins read 2.20% on VDD against the top's 2%, and at this pitch 1.59%.
+# VDD straps on M9 stand at x = 25 + 20k um and VSS straps at x = 15 + 20k um.
 set m7_strap_width 0.544
 set m7_strap_pitch 10.8
-set m8_strap_width 2.0
-set m8_strap_pitch 10.8
+set m8_strap_width 1.6
+set m8_strap_pitch 5.4
 set m9_strap_width 2.0
 set m9_strap_pitch 20.0
 set m9_strap_offset 15.0
