@@ -431,6 +431,12 @@ minimum while the skew to the bank stays under about 10 ps, and the top's
 hold repair pads any input that falls short. The bank's outputs change at
 least one clock-to-output after the edge, which meets the 0 ps minimum.
 
+The top's layout times each bank through a copy of its timing view in which
+every input's setup and hold requirement is this budget, counted from the
+mean clock arrival that the view gives, so that the top's repair holds every
+bank input between 30 and 450 ps. Sign-off and flat timing read the bank's
+own views, and flat timing checks every instance against the budgets.
+
 Top ports
 ~~~~~~~~~
 
@@ -444,9 +450,15 @@ Ports                                         Clock            Input delay  Outp
 ``hot_ready`` in, the other ``hot_*`` out     ``clk_core``     500 ps       500 ps
 ``evt_lookup``                                ``clk_core``                  500 ps
 ``axil_*``, ``rst_axil_n``                    ``clk_axil``     1,100 ps     1,100 ps
-``scan_in``, ``scan_out`` (``shift`` only)    the chain's      2,000 ps     2,000 ps
+``scan_in`` (``shift`` only)                  the chain's      100 ps
+                                              clock
+``scan_out`` (``shift`` only)                 the chain's                   2,000 ps
                                               clock
 ============================================  ===============  ===========  ============
+
+Chains 0 to 7 enter their bank straight from the ``scan_in`` pin, so the
+scan inputs get 100 ps in ``shift`` mode as in ``func``, which leaves the
+wire to the bank within the partition's 450 ps input budget.
 
 ``scan_en`` is a constant in each mode. Since every port register stands next
 to its pin, the tightest port paths, on the hot-page and event ports, still
