@@ -570,13 +570,16 @@ def handshake():
 
     # A request toggle left set by a reset would start a read of its own,
     # whose end can fall into the handshake of the next read.
-    case.note("core reset after one or two counter reads, then a counter read at each later cycle")
+    # One and two reads before each reset leave the toggle set for one of
+    # them, whatever the reads before.
+    case.note("core reset after one and after two counter reads, then a counter read at each later cycle")
     for delay in range(24):
-        for _ in range(1 + delay % 2):
-            case.counter(5, 0)
-        case.core_reset(4)
-        case.idle(delay)
-        case.counter(3, 1)
+        for reads in (1, 2):
+            for _ in range(reads):
+                case.counter(5, 0)
+            case.core_reset(4)
+            case.idle(delay)
+            case.counter(3, 1)
 
     # A SCALE write reaches the banks as a configuration write, which a reset
     # of either domain must neither lose nor leave stale. A resample after
