@@ -1,0 +1,325 @@
+Hot-page tracker test plan
+==========================
+
+The hot-page tracker is verified at the top level by one self-checking
+testbench, ``tb/hpt_tb.sv``, with ``hpt_top`` as the design under test. The
+bank partition is verified where it stands, as the eight ``hpt_bank``
+instances inside the top, so the bank's sign-off runs the same testbench.
+
+The testbench reads a command stream from ``tests/cases/NAME.hex`` and drives
+it one ``clk_core`` cycle at a time: accesses on both lanes, reset pins,
+register transfers, ``hot_ready`` and scan enable. The reference model
+(``model/hpt_model.py``) writes these streams together with every result that
+the testbench compares, so you regenerate them with ``make cases`` whenever
+the model or ``model/gen_cases.py`` changes, and commit them with the
+generator.
+
+What every run checks
+---------------------
+
+In every cycle, once both domains have been through a reset, the testbench
+checks the ports against the *Hot-page tracker interface*:
+
+- Each register read returns the model's data and response at the stated
+  edge after its handshake. Reads that meet a reset are held to the
+  outcome that the interface gives for that reset and cycle.
+- No ready output is high after an even edge at which either reset pin was
+  low, no transfer is taken while a reset is in force or before the banks
+  have left a core reset, and responses hold until they are taken.
+- ``hot_valid`` is low after every edge at which ``rst_core_n`` was low, the
+  hot-page outputs hold until ``hot_ready``, and the pushes match the model's
+  global top 32 at the points where the case checks them.
+- Every ``evt_lookup`` pulse of each bank is counted and its edges are
+  folded into a digest that must equal the model's. Around a core reset a
+  pulse may still leave after the second edge of the reset, and none may
+  leave later until the first lookup of an access taken after it.
+
+A run passes when its last line is ``BENCH PASS``. The testbench stops a run
+with a watchdog 20,000 cycles after the end of its case.
+
+Runs
+----
+
+Sign-off runs the twelve runs of the bench list in ``designs/hpt_top.json``
+and ``designs/hpt_bank.json``. The cycles are ``clk_core`` cycles of the
+case. The wall time is that of one run in sign-off's bench check, on a
+machine loaded by other work. The twelve runs take 29 s together (253 µs of
+simulated time), and the whole bench check about 40 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18, 58, 12, 12
+
+   * - Run
+     - What it checks
+     - Cycles
+     - Wall time
+   * - ``+test=workload``
+     - Ingest latency of every bank (7 cycles), each bank at its peak rate
+       of one access every 2 cycles, drops from an overloaded bank, the
+       whole curve read under traffic after a close marker with its bin-read
+       latency (10 cycles), an open marker, the final state and the pushes
+     - 17,422
+     - 2.3 s
+   * - ``+test=latency``
+     - Ingest latency of each bank on each lane in both ``clk_core`` phases,
+       accesses queued behind others and behind a marker alone, the response
+       time of every curve point, counter and register
+     - 8,068
+     - 1.1 s
+   * - ``+test=wrap``
+     - Cyclic scans over 1,023 and 1,024 pages, misses into the set of the
+       slot owner, no stale leaf after the wrap, short and long reuse in
+       every bank through three windows across a core reset, and in banks 4
+       to 7 the wrap of an owner in another set than the access, for every
+       set
+     - 24,838
+     - 3.2 s
+   * - ``+test=reset_core``
+     - The reset matrix below for the core reset, the register reset under
+       traffic and both resets together, bins read as zero after a core reset
+       and after a scan shift of random data
+     - 26,018
+     - 3.4 s
+   * - ``+test=reset_axil``
+     - The reset matrix below for resets during register transfers, with a
+       request on both channels in the first cycle after every release, a
+       counter read at each delay after a core reset that follows one and
+       two reads, and each reset during a ``SCALE`` write followed by a
+       resample that shows the banks' copy of ``SCALE``
+     - 41,622
+     - 4.9 s
+   * - ``+test=push_stall``
+     - ``hot_ready`` held low for three merge rounds while new pages become
+       hot: outputs stable, every page pushed once
+     - 6,957
+     - 0.9 s
+   * - ``+test=stream``
+     - List entries that move, leave or enter during a poll stream: each page
+       sent at most once a poll, with its current score
+     - 12,610
+     - 1.6 s
+   * - ``+test=hot_expire``
+     - Sixteen hammered pages leave their list with the window, the order of
+       two lists at a time past their depth, hot pages kept while their early
+       slots pass
+     - 22,834
+     - 2.9 s
+   * - ``+test=scale``
+     - Bin indices at thresholds of 2, 9 and 61,681, out-of-range distances
+       at the largest ``SCALE``, ``SCALE`` 1.0, and a threshold change with a
+       resample marker
+     - 22,472
+     - 2.8 s
+   * - ``+test=epoch``
+     - Register map rules, close and open markers under traffic in both
+       phases, a curve read right after a close response with a full queue,
+       markers on dropped accesses, and curve reads that meet an increment of
+       their bin (the value lies between the counts before and after it)
+     - 14,307
+     - 1.9 s
+   * - ``+test=random +seed=1``, ``+seed=2``
+     - Mixed traffic, back-to-back accesses to one set, both lanes into one
+       bank, drops, epochs and a resample at a random threshold, all against
+       the model
+     - 15,682 and 15,146
+     - 2.0 and 1.9 s
+
+Runs by hand
+------------
+
+Three kinds of runs stay out of the bench list. The list holds twelve runs at
+most, all of them together must stay under 40 seconds, and sign-off's
+simulator starts every register at zero.
+
+**Random start.** ``reset_core``, ``reset_axil`` and ``push_stall`` open with
+both resets at exactly their minimum length (see the reset matrix below). You
+run these three in the simulator named in ``tools/README.rst`` with every
+register and memory of ``hpt_top`` started from random two-state values,
+eight seeds each. The 24 runs take about a minute on one core. Every other run
+passes from a random start as well. The full sign-off also runs every bench
+run from three random starts and from all ones on the synthesized and the
+final netlist.
+
+**Long counter runs.** Two cases drive counters across carries that no short
+run reaches. The testbench repeats one written period of the stream, and the
+generator checks that the model leaves the same state after each period
+before it adds the counts of the periods that it does not step through. The
+wall times are those of the simulator of ``tools/``, which runs these streams
+more than ten times faster than sign-off's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18, 58, 12, 12
+
+   * - Run
+     - What it checks
+     - Cycles
+     - Wall time
+   * - ``+test=drops_carry``
+     - Both lanes into bank 0 until ``DROPS`` passes 2^20: the count passes
+       exactly through 0xF7FFF and across the carry into its upper half
+     - 710,554
+     - 7 s
+   * - ``+test=curve_carry``
+     - Every bank at a quarter of the peak rate until bins 0 and 6 of all
+       banks hold more than 2^25 counts together: the low half of the curve
+       sum carries at ``CURVE[6]``, and each bank's bins and ``ACCESSES``
+       cross 2^20
+     - 16,815,358
+     - 2.5 min
+
+Run both before a release and after any change to the counters, the bins or
+the curve engine.
+
+Reset matrix
+------------
+
+The minimum lengths are those of the *Hot-page tracker specification*
+(section Resets): four ``clk_core`` edges for ``rst_core_n`` and two
+``clk_axil`` edges for ``rst_axil_n``. The testbench holds either pin low for
+exactly four ``clk_core`` edges, which spans exactly two ``clk_axil`` edges in
+either phase. A phase is the parity of the first ``clk_core`` edge at which
+the pin is low. A random start state is either the power-up state of the
+random-start runs above, or a busy state of random traffic with queues full
+and transfers in flight.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28, 24, 24, 24
+
+   * - Case
+     - ``rst_core_n`` alone
+     - ``rst_axil_n`` alone
+     - Both together
+   * - In mid-traffic
+     - ``reset_core``: full queues, both phases, accesses during the reset
+     - ``reset_core``: under traffic, 24 edges and at the minimum in both
+       phases
+     - ``reset_core``: busy state, both phases
+   * - Access in the first cycle after the release
+     - ``reset_core``: a stream access, checked through the counters and the
+       lookup events; ``reset_axil``: a read and a write
+     - ``reset_core``: a stream access; ``reset_axil``: a read and a
+       write
+     - ``reset_core``: a stream access; ``reset_axil``: a read and a write
+   * - Minimum length from the power-up state
+     - ``reset_core`` opening in phase 0, after the register reset
+     - ``reset_core`` opening in phase 1, from the power-up state of both
+       domains
+      
+     - ``reset_axil`` opening in phase 0, ``push_stall`` opening in phase 1
+      
+   * - Minimum length from a busy state
+     - ``reset_core``: both phases
+     - ``reset_core``: both phases
+     - ``reset_core``: both phases
+   * - Every cycle of a curve read and a counter read, request to
+       ``clk_core`` and result back
+     - ``reset_axil``: every edge from n - 1 to n + latency + 2
+     - ``reset_axil``: every edge from n - 1 to n + latency + 1, both phases
+       of each ``clk_axil`` cycle
+     - ``reset_axil``: one curve read
+   * - Every cycle of an ``EPOCH`` write and a ``SCALE`` write, request to
+       ``clk_core`` and response back
+     - ``reset_axil``: ``EPOCH`` as above, ``SCALE`` with the banks' copy
+       checked by a resample
+     - ``reset_axil``: ``EPOCH`` as above, both phases;
+       ``SCALE`` with the banks' copy checked
+     -
+   * - Every cycle of a register-only transfer (``THRESHOLD`` write,
+       ``SCALE`` read)
+     - ``reset_axil``
+     - ``reset_axil``, both phases
+     -
+
+A core reset alone from the power-up state is tested only after a register
+reset. Until the register slave has been reset, its power-up state can
+complete a write of its own, such as an ``EPOCH`` marker, into a core side
+that has just left reset. The interface gives no outcome for that order.
+
+No case of the matrix fails on the design as it stands.
+
+Faulty designs
+--------------
+
+Every check added with the matrix and the long runs was seen to fail on a copy
+of the RTL with a one-line fault, or on one of sign-off's mutants:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30, 40, 30
+
+   * - Check
+     - Fault
+     - Run that fails
+   * - Lookup events through a core reset
+     - The spine's event register cleared by the top's reset only, not
+       held until the bank's own reset (``hpt_spine_tap``)
+     - ``reset_core``: three banks with one pulse more than the model
+   * - Curve read that meets an increment
+     - A bin read adds 3 while the bin register file writes
+       (``hpt_bank_bins``)
+     - ``epoch``: two reads outside their range
+   * - ``SCALE`` copy after either reset
+     - The configuration write is repeated after a core reset only
+       (``hpt_command``)
+     - ``reset_axil``: four curve reads of the resample after register
+       resets
+   * - Minimum-length openings from a random start
+     - The push unit's offer register loses its reset
+       (``tests/cases/fourstate_lost_reset.patch``)
+     - ``push_stall`` with a random start (one seed in three): a push of a
+       page that is not hot
+   * - ``DROPS`` across 0xF7FFF
+     - Bit 15 of the drops counter stuck at 1 in its carry flag
+     - ``drops_carry``: ``DROPS`` 2^20 too high
+   * - Curve sum across its carry
+     - The curve accumulator takes its carry one edge late
+     - ``curve_carry``: ``CURVE[1]`` and ``CURVE[5]`` 2^25 too high
+   * - Wrap of an owner in another set, banks 4 to 7
+     - The wrap no longer clears the owner's valid bit in set 152 of bank 7
+     - ``wrap``: ``COLD`` of bank 7 one too low
+
+Mutants
+-------
+
+Sign-off's mutant check draws 30 mutants over all modules and 20 in control
+logic at each level.
+
+=========  =====================  =====================
+Level      All modules            Control logic
+=========  =====================  =====================
+hpt_bank   27 of 30 caught        19 of 20 caught
+hpt_top    30 of 30 caught        19 of 20 caught
+=========  =====================  =====================
+
+Each mutant that the bench list leaves alive has a case that reaches it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30, 70
+
+   * - Mutant
+     - Why it survives the bench list
+   * - ``DROPS`` counter, bit 15 stuck at 1 in its carry flag
+       (``hpt_bank_counter``)
+     - It acts only after 1,015,807 drops in one bank, about 680,000 cycles.
+       ``drops_carry`` kills it, but it is a run by hand.
+   * - Curve accumulator takes its carry one edge late (``hpt_mrc``)
+     - It acts only when the bins of one curve point hold 2^24 counts or more,
+       about 8 million cycles. ``curve_carry`` kills it, but it is a run by
+       hand.
+   * - Bin register file written on the falling edge (``hpt_rf_64x64``)
+     - A bin read that meets the write of its bin then sees the new count
+       instead of the old one. The interface leaves that order free (section
+       Register transfers), so the curve reads of ``epoch`` that meet the
+       write see either count and pass.
+   * - Reset value of one hot-list entry's way (``hpt_bank_hotlist``)
+     - The way of an entry is read only while the entry is valid, and it is
+       loaded together with the valid bit, so its reset value never reaches
+       an output.
+   * - Bank ``rsp_valid`` stuck at 1 (``hpt_bank_cmd``)
+     - At the top it only opens the clock gates of the running sums, and
+       ``rsp_data`` is zero whenever the bank has no reply, so the sums do
+       not change. Only a bench of the bank alone could see it.
