@@ -20,14 +20,16 @@ or the *Hot-page tracker interface*.
    miss.", "test=wrap, test=random"
    "R2 Reset behind closed clock gates", "No access arrives during a core reset, so the gated counter-tree
    groups, hot list and spine stages keep stale or unknown values, and stale leaves add to later
-   distances.", "serious", "Every clock gate's enable includes its domain's registered reset.", "test=reset_core
-   from a random start state, four-state reset simulation"
+   distances.", "serious", "Every clock gate's enable includes its domain's registered reset.", "test=reset_core,
+   test=reset_axil and test=push_stall at the minimum reset lengths, also from a random start,
+   four-state reset simulation"
    "R3 Reset of one domain during a register transfer", "A core reset loses a read's response or
    answers zeros as OKAY, a register reset lets the next read take the old result, and a ready still
    high in the first reset cycle completes a request that the reset forgets.", "serious", "Ready
    outputs are low while either domain is in reset, and a core reset is stretched to a ``clk_axil``
    edge. A core reset ends the transfer with SLVERR, and a register reset discards the core-side
-   result. Either reset clears both ends of every toggle.", "test=reset_core, test=reset_axil"
+   result. Either reset clears both ends of every toggle.", "test=reset_axil at every cycle of each
+   transfer in both phases, test=reset_core"
    "R4 Bins never cleared", "The bin register file returns unknown data after power-up, old counts
    after a core reset and scan data after a shift. A clearing sweep of 64 cycles is slower than
    the first access.", "serious", "Each bank marks the bins written since the last reset or open
