@@ -27,7 +27,8 @@ Clocks and resets
        4 ``clk_core`` cycles.
    * - ``rst_axil_n``
      - Register reset, active low, synchronous to ``clk_axil``. Minimum
-       length 2 ``clk_axil`` cycles.
+       length 2 ``clk_axil`` cycles, that is, low at two consecutive
+       ``clk_axil`` edges.
 
 A core reset alone clears the access pipeline, every bank (valid bits, time
 slots, bins, counters, hot list, queue), the merge, the push unit, the curve
@@ -41,11 +42,16 @@ hot-page port. While either domain is in reset, ``axil_awready``,
 ``axil_wready`` and ``axil_arready`` are low: they are low after every even
 edge at which either reset pin is sampled low. A core reset that starts at an
 odd edge therefore leaves them high until the next even edge, and a request
-taken there ends with SLVERR. ``evt_lookup`` is low from the second edge after
-``rst_core_n`` is first sampled low until the first page-table read of an
-access that the block takes after the reset. A core reset is stretched
+taken there ends with SLVERR. If ``rst_core_n`` is first sampled low at
+edge e, ``evt_lookup`` is low after every edge from e + 2 on until the first
+page-table read of an access that the block takes after the reset. A core reset is stretched
 inside the block until a ``clk_axil`` edge has seen it, so a core reset of
 minimum length is always seen by the register slave.
+
+After power-up, apply ``rst_axil_n`` no later than ``rst_core_n``. Until
+both resets have been applied, the outputs are undefined, and a core reset
+that ends before the register slave has ever been reset can be followed by a
+request from the slave's power-up state.
 
 If ``rst_core_n`` is last low at edge r - 1, the access captured at E0 = r is
 the first one that counts, and the ready outputs may rise at the first even

@@ -74,8 +74,10 @@ Reset           Minimum length         A reset of this domain alone
                                        next request is answered normally.
 ==============  =====================  =============================================
 
-While either reset is asserted, the slave holds its ready outputs low,
-``hot_valid`` is low, and accesses at the ports are ignored and not counted.
+While either reset is asserted, the slave holds its ready outputs low. While
+``rst_core_n`` is asserted, ``hot_valid`` is also low, and accesses at the
+ports are ignored and not counted. A register reset alone touches neither
+the hot-page port nor the access streams.
 Inside the block a core reset is stretched until a ``clk_axil`` edge has seen
 it, and either reset clears both ends of every toggle. The *Hot-page tracker
 interface* (section Register transfers) gives the outcome of a reset during
