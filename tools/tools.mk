@@ -18,6 +18,7 @@ EQUIV_RUN  = tools/equiv.sh
 SIM_TOOL = poppy
 FOURSTATE_RUN = tools/fourstate.sh
 SCAN_RUN      = tools/scan_sim.sh
+BENCH_HAND_RUN = tools/bench_hand.sh
 
 # Messages that fail a flow log: an SDC name that matches nothing
 LOG_CHECK = tools/check_log.sh
