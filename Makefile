@@ -677,6 +677,20 @@ VERIF_MODELS := sim/models/ICGx1_ASAP7_75t_R.v $(foreach m,$(MACRO_NAMES),sim/mo
 cases:
 	python3 model/gen_cases.py
 
+# Testbench runs that stay out of sign-off's list: the reset openings from
+# random two-state starts, eight seeds each, and the long counter runs
+BENCH_HAND_FILES := $(VERIF_MODELS) $(VERIF_RTL) tb/hpt_tb.sv
+BENCH_RANDOM_RUNS := +test=reset_core,+test=reset_axil,+test=push_stall
+BENCH_RANDOM_SEEDS ?= 8
+BENCH_LONG_RUNS := +test=drops_carry,+test=curve_carry
+
+.PHONY: bench-random bench-long
+bench-random:
+	$(BENCH_HAND_RUN) $(VERIF_BUILD)/bench_random $(BENCH_RANDOM_SEEDS) "$(BENCH_RANDOM_RUNS)" $(BENCH_HAND_FILES)
+
+bench-long:
+	$(BENCH_HAND_RUN) $(VERIF_BUILD)/bench_long 0 "$(BENCH_LONG_RUNS)" $(BENCH_HAND_FILES)
+
 # Four-state runs from an unknown start, both resets at their minimum length
 # in each clk_core phase: no control output may be unknown after the reset
 FOURSTATE_TB   := tests/fourstate/hpt_fourstate_tb.sv
@@ -754,7 +768,7 @@ signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory bank-views || failed="$$failed bank-views"; \
 	$(MAKE) --no-print-directory -k -j 2 signoff-bank-run top-gds || failed="$$failed signoff-bank/top-gds"; \
-	$(MAKE) --no-print-directory -k signoff-top-run checks flat-timing scan-sim fourstate || failed="$$failed top/scripts"; \
+	$(MAKE) --no-print-directory -k signoff-top-run checks flat-timing scan-sim fourstate bench-random bench-long || failed="$$failed top/scripts"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: both levels and the project's scripts passed"
 

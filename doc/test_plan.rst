@@ -136,7 +136,8 @@ simulator starts every register at zero.
 both resets at exactly their minimum length (see the reset matrix below). You
 run these three in the simulator named in ``tools/README.rst`` with every
 register and memory of ``hpt_top`` started from random two-state values,
-eight seeds each. The 24 runs take about a minute on one core. Every other run
+eight seeds each (``make bench-random``). The 24 runs take about a minute on
+one core. Every other run
 passes from a random start as well. The full sign-off also runs every bench
 run from three random starts and from all ones on the synthesized and the
 final netlist.
@@ -169,8 +170,9 @@ more than ten times faster than sign-off's.
      - 16,815,358
      - 2.5 min
 
-Run both before a release and after any change to the counters, the bins or
-the curve engine.
+``make bench-long`` runs both. Run them before a release and after any
+change to the counters, the bins or the curve engine. ``make signoff`` runs
+both kinds after the sign-off command.
 
 Reset matrix
 ------------
