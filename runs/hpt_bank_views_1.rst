@@ -24,22 +24,22 @@ The views carry no on-chip variation derate, which the top applies itself,
 so the extracted figures below are divided by the bank's derates (0.95
 early, 1.05 late) to compare like with like.
 
-=====  ==============================  ==========  =========  =========
-Corner Arc                             Placement   Extracted  Extracted
-                                       estimates   wires      timing
-=====  ==============================  ==========  =========  =========
-SS     Earliest register clock (ps)    154.7       143.5      143.5
-SS     Latest register clock (ps)      199.6       190.4      190.5
-SS     ``clk_core`` to ``rsp_valid``   367.8       347.4      364.4
-SS     Hold at ``acc_valid[0]``        122.5       112.3
-SS     Setup at ``cmd_valid``          -67.7       -54.5
-FF     Earliest register clock (ps)    95.7        89.5       89.5
-FF     Latest register clock (ps)      121.1       115.0      115.0
-FF     ``clk_core`` to ``rsp_valid``   197.1       185.9      193.7
-FF     Hold at ``acc_valid[0]``        83.4        76.5
-TT     Earliest register clock (ps)    117.6       109.4
-TT     Latest register clock (ps)      149.6       142.1
-=====  ==============================  ==========  =========  =========
+======  ==============================  ==========  =========  =========
+Corner  Arc                             Placement   Extracted  Extracted
+                                        estimates   wires      timing
+======  ==============================  ==========  =========  =========
+SS      Earliest register clock (ps)    154.7       143.5      143.5
+SS      Latest register clock (ps)      199.6       190.4      190.5
+SS      ``clk_core`` to ``rsp_valid``   367.8       347.4      364.4
+SS      Hold at ``acc_valid[0]``        122.5       112.3
+SS      Setup at ``cmd_valid``          -67.7       -54.5
+FF      Earliest register clock (ps)    95.7        89.5       89.5
+FF      Latest register clock (ps)      121.1       115.0      115.0
+FF      ``clk_core`` to ``rsp_valid``   197.1       185.9      193.7
+FF      Hold at ``acc_valid[0]``        83.4        76.5
+TT      Earliest register clock (ps)    117.6       109.4
+TT      Latest register clock (ps)      149.6       142.1
+======  ==============================  ==========  =========  =========
 
 The clock paths of the new views equal the extracted timing to within
 0.1 ps at SS and FF. The placement estimates had put the clock 6 to 11 ps

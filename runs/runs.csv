@@ -28,3 +28,9 @@ hpt_top,global_route,top_route_3,9194d8b,30.7,0.0,8.0,6,,3624.4
 hpt_top,final,top_route_3,9194d8b,61.4,0.0,6.6,6,0,3623.5
 hpt_top,signoff,top_signoff_1,24af032,47.8,0.0,7.7,,30894,3502.9
 hpt_top,signoff,top_signoff_2,0c41c99,78.8,0.0,6.2,6,0,3555.9
+hpt_top,signoff,closure_attempt_2,8b85cbf,77.4,0.0,6.7,,0,3590.6
+hpt_bank,global_route,closure_1,36d88db,60.8,0.0,10.9,1,,3972.6
+hpt_bank,signoff,closure_1,36d88db,76.2,0.0,11.5,,0,3934.6
+hpt_top,global_route,closure_1,36d88db,27.7,0.0,8.0,5,,3585.8
+hpt_top,final,closure_1,36d88db,62.2,0.0,1.6,5,0,
+hpt_top,signoff,closure_1,36d88db,81.7,0.0,7.5,,0,3518.2

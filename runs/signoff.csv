@@ -2,30 +2,30 @@ name,figure,value
 hpt_bank,bench_bank_cycles_per_access,2
 hpt_bank,bench_bin_read_cycles,10
 hpt_bank,bench_ingest_latency_cycles,7
-hpt_bank,cell_area_um2,3934.38
+hpt_bank,cell_area_um2,3934.6
 hpt_bank,core_area_um2,9874.28
 hpt_bank,die_area_um2,9874.28
 hpt_bank,excepted_endpoints,0
 hpt_bank,exceptions,2
-hpt_bank,hold_slack_ns,0.011654
+hpt_bank,hold_slack_ns,0.011513
 hpt_bank,period_ns,1.111
-hpt_bank,power_mw,23.3776
-hpt_bank,setup_slack_ns,0.056476
+hpt_bank,power_mw,23.3807
+hpt_bank,setup_slack_ns,0.076156
 hpt_bank,synth_cells,23896
 hpt_bank,timed_endpoints,19888
-hpt_bank,wire_length_um,139798
+hpt_bank,wire_length_um,139871
 hpt_top,bench_bank_cycles_per_access,2
 hpt_top,bench_bin_read_cycles,10
 hpt_top,bench_ingest_latency_cycles,7
-hpt_top,cell_area_um2,3555.9
+hpt_top,cell_area_um2,3518.17
 hpt_top,core_area_um2,104136
 hpt_top,die_area_um2,104136
 hpt_top,excepted_endpoints,0
 hpt_top,exceptions,2
-hpt_top,hold_slack_ns,0.00618
+hpt_top,hold_slack_ns,0.00752
 hpt_top,period_ns,1.111
-hpt_top,power_mw,192.104
-hpt_top,setup_slack_ns,0.078804
+hpt_top,power_mw,192.015
+hpt_top,setup_slack_ns,0.081742
 hpt_top,synth_cells,18095
 hpt_top,timed_endpoints,20776
-hpt_top,wire_length_um,328703
+hpt_top,wire_length_um,320106
