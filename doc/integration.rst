@@ -10,57 +10,203 @@ surroundings. The behaviour at the ports is in the *Hot-page tracker
 interface*, and the derivations behind the figures are in the *Hot-page
 tracker specification*.
 
+Every measured figure below names the run that gave it. Run ``closure_1`` is
+the ``make signoff`` run of both levels recorded in ``runs/closure_1.rst``.
+Figures through the SRAMs rest on their typical-only timing views and are
+estimates.
+
 Hand-off views
 --------------
 
-``make handoff`` collects the views of the last routed databases in
-``build/handoff``.
+``make handoff`` writes the views of the signed-off databases into
+``build/handoff``, after ``make signoff``. It reads every LEF and Liberty view
+back with the kit's technology LEF and compares its pins with the routed DEF,
+and compares each GDS with its DEF, before it puts the folder in place.
 
-=========================  ==================================================
-File                       Contents
-=========================  ==================================================
-``hpt_top.gds``            Top level with the eight banks' layouts merged
-``hpt_bank.gds``           Bank partition
-``hpt_top.v``,             Netlists of the routed levels, scan stitched
-``hpt_bank.v``
-``hpt_top.spef``,          Parasitics of the routed levels
-``hpt_bank.spef``
-``hpt_bank.lef``           Abstract of the bank, with its own shapes on M4 to
-                           M6 along the pin edge and the rest of each layer
-                           obstructed
-``hpt_bank_SS.lib``,       Timing views of the bank, each written with its
-``hpt_bank_TT.lib``,       corner alone
-``hpt_bank_FF.lib``
-``*.sdc``                  Constraints of each level and mode
-``hpt_top.pins``,          Pin order by edge and position, written by
-``hpt_bank.pins``          ``scripts/pin_order.py``
-=========================  ==================================================
+==================================  ================================================
+File                                Contents
+==================================  ================================================
+``hpt_top.gds``                     Top level with the eight banks' layouts merged,
+                                    each cell drawn once
+``hpt_bank.gds``                    Bank partition
+``hpt_top.lef``                     Abstract that you place: signal pins, the M9
+                                    straps as supply pins, M8 and every lower layer
+                                    obstructed
+``hpt_top_SS.lib``,                 Timing views of the top at each corner, from
+``hpt_top_TT.lib``,                 its extracted parasitics, each written with its
+``hpt_top_FF.lib``                  corner alone
+``hpt_bank.lef``,                   Abstract and timing views of the bank, written
+``hpt_bank_{SS,TT,FF}.lib``         the same way
+``hpt_top.v``, ``hpt_bank.v``       Routed netlists, scan stitched
+``*.SS_TT_FF.spef``                 Parasitics of each level. The kit's extraction
+                                    rules have one corner, so one file serves all
+                                    three timing corners
+``*.func.sdc``, ``*.shift.sdc``     Constraints of each level and mode
+``hpt_bank.budgets.sdc``            Partition budgets, one file for every bank
+                                    instance
+``hpt_top.pins``,                   Pin order: pin, edge, position and layer
+``hpt_bank.pins``
+``README.rst``, ``SHA256SUMS``      Contents, sources and checksums
+==================================  ================================================
 
-The SRAMs have only a typical timing view. Every timing figure that passes
-through them is an estimate.
+The mode constraints count their port budgets from the mean clock arrival
+with a procedure of the sign-off tool (``at_mean_arrival``). The budgets file
+needs no such procedure.
 
 Floorplan
 ---------
 
-=====================  =====================================================
-Item                   Value
-=====================  =====================================================
-Outline                790.344 x 131.760 um (104,136 um²), 6:1
-Banks                  87.912 x 112.320 um, one row, 0 to 3 west in R0, 4 to
-                       7 east in MY, 6.0 um channels
-Center column          39.05 um wide, between banks 3 and 4
-Spine band             19.44 um along the whole north edge
-Access pins            North edge, within the middle third
-Clock and reset pins   North edge, at the middle
-Other signal pins      South edge, below the center column
-Signal layers          M2 to M7 at the top, M1 to M6 in the banks
-Power                  M8 and M9 straps at the top, M6 straps in the banks
-=====================  =====================================================
+.. image:: ../runs/hpt_top_routed.png
+   :width: 100%
+   :alt: Routed top level, eight banks below the spine band
 
-Nothing of yours may route over the macro below M8. Its M9 straps take the
-supply from your grid at feed points every 40 um. The static IR-drop limit of
-3% per rail is shared as 2% inside the top, from those feed points, and 1%
-inside each bank, from its M6 pins.
+.. image:: ../runs/hpt_bank_routed.png
+   :width: 35%
+   :alt: Routed bank, page table to the west, slot map and register file to the east
+
+Outline
+~~~~~~~
+
+The macro is 790.344 by 131.760 um (104,136 um²), a 6:1 strip (5.998:1). The
+outline was fixed at RTL freeze from the measured cell area and is a goal of
+the sign-off limits.
+
+The bank's outline follows from 52% starting utilization. Utilization here is
+the standard-cell area after synthesis and scan over the core area outside
+the macros and their keep-outs. The first synthesis gave 3,324 um² of cells
+(run ``hpt_bank_synth_1``), and the scan flops add 0.073 um² to each of 4,784
+flops, so 3,673 um² of cells need 7,064 um² of rows. The three SRAMs with
+their 2.16 um keep-outs take 2,800 um², and at the strip's height of
+112.320 um the bank is 87.82 um wide. The width is rounded up to 87.912 um,
+a whole number of sites that keeps the pins on M5 tracks in the mirrored
+copies too. The routed bank reads 51.9% by this definition and 63.9% with the
+macros counted, as sign-off counts it (run ``closure_1``, ``make checks``).
+
+Banks, channels and bands
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========  ===========  ===========  ==============================
+Instance    x (um)       Orientation  Side
+==========  ===========  ===========  ==============================
+u_bank0     0.000        R0           West
+u_bank1     93.936       R0           West
+u_bank2     187.824      R0           West
+u_bank3     281.760      R0           West
+u_bank4     420.672      MY           East
+u_bank5     514.608      MY           East
+u_bank6     608.496      MY           East
+u_bank7     702.432      MY           East
+==========  ===========  ===========  ==============================
+
+Every bank stands on the south edge (y = 0), so the east banks' pins face the
+west banks' pins in mirror image. The channels between neighbouring banks are
+6.024 um wide, under the 10 um limit (run ``closure_1``, ``make checks``).
+The center column between banks 3 and 4 is 51.0 um wide with its two
+channels and holds the ingest logic at the north, the merge and the curve
+engine in the middle, and the AXI4-Lite slave and the push unit at the
+south. The spine band is the 19.44 um above the banks and runs the full
+width. It carries the spine registers beside each bank and the relays about
+200 um out on each side.
+
+Pins and keep-outs
+~~~~~~~~~~~~~~~~~~
+
+The access pins (``acc0_*``, ``acc1_*``) sit on M5 within the middle third
+of the north edge, and the clock and reset pins at its middle. The hot-page,
+AXI4-Lite, event and scan pins sit on M5 on the south edge, below the center
+column. ``hpt_top.pins`` gives every pin's place. Route nothing of yours
+over the macro below M8, and keep your M8 and M9 wires off it except for
+your grid's connection to its M9 straps.
+
+Inside the bank every signal pin is on M5 on the north edge, in groups from
+west to east (access, command, response, list, event, scan, and the clock
+and reset). The bank's LEF obstructs M1 to M6 except a 1 um strip along its
+pin edge.
+
+Macros inside the bank
+~~~~~~~~~~~~~~~~~~~~~~
+
+The loop from the page-table SRAM through the hit check into the counter
+tree is the bank's critical path, so the lookup and the tree stand between
+the SRAMs, next to the page table's pins.
+
+=====================  ===================  ============  ===========  =========
+Macro                  Wrapper              Place         Orientation  Keep-out
+=====================  ===================  ============  ===========  =========
+``fakeram_256x128``    page table           West edge,    MY, pins     2.16 um
+                                            south         face east
+``fakeram_256x64``     slot map             East edge,    R0, pins     2.16 um
+                                            south         face west
+``fakeregfile_64x64``  bins                 East edge,    R0, pins     2.16 um
+                                            y = 74.4 um   face west
+=====================  ===================  ============  ===========  =========
+
+The page table and the slot map stand on the south edge, which puts their
+address pins high, toward the access registers under the north pins. The
+register file stands near the response pins, since a bin read must reach the
+top within 11 cycles.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+============  ====================================  ====================
+Level         Straps                                Supply pins
+============  ====================================  ====================
+``hpt_bank``  M1 and M2 rails, M5 straps 0.12 um    M6 straps
+              and M6 straps 0.288 um, both at a
+              5.4 um pitch, M5 at 1.08 um over
+              the SRAMs
+``hpt_top``   M1 and M2 rails, M7 straps 0.544 um   M9 straps
+              at 10.8 um, M8 straps 1.6 um at
+              5.4 um, M9 straps 2.0 um at 20 um
+============  ====================================  ====================
+
+Your grid feeds the macro on its M9 straps. The analysis takes a feed point
+every 40 um along each strap: VDD at x = 25 + 40k um and VSS at
+x = 15 + 40k um, at y = 25.88, 65.88 and 105.88 um. The top's M7 straps drop
+onto the banks' M6 supply pins through via arrays.
+
+The static IR-drop limit of 3% per rail is shared because the drops add: 2%
+for the top, from the feed points to the banks' pins, and 1% inside each
+bank, from its M6 pins.
+
+=====  ============  ============  ============
+Rail   Top           Bank          Sum
+=====  ============  ============  ============
+VDD    1.591%        0.414%        2.005%
+VSS    1.549%        0.341%        1.890%
+=====  ============  ============  ============
+
+Figures from run ``closure_1`` (sign-off's ``ir`` check of each level, summed
+by ``make check-ir``). The analysis is static, with the SRAM powers of the
+requirements (4 mW, 2.5 mW and 1.5 mW) and the cell activity of the
+testbench's sustained workload.
+
+Clocks
+~~~~~~
+
+``clk_core`` enters at the middle of the north edge and runs along the spine
+band to the eight bank clock pins, the spine registers and the center
+column. Each bank's clock pin is balanced against the bank's own insertion
+delay from its timing view, so that the bank's registers and the top's see
+the edge together. ``clk_axil`` has a small tree in the south of the center
+column, delayed at its root by a chain of buffers until its mean arrival
+matches that of ``clk_core``.
+
+======================================  ==========  ==========  ==========
+Figure (run ``closure_1``)              SS          TT          FF
+======================================  ==========  ==========  ==========
+Mean ``clk_core`` arrival, top          394.0 ps    296.7 ps    242.7 ps
+Mean ``clk_axil`` arrival, top          381.9 ps    281.6 ps    223.4 ps
+Mean ``clk_core`` arrival, in a bank    181.1 ps    133.5 ps    107.7 ps
+Port register skew, top ``clk_core``    16.3 ps     13.6 ps     11.4 ps
+======================================  ==========  ==========  ==========
+
+The bank figure counts from the bank's clock pin. At the top, each bank's
+registers were balanced to within 13 ps of the mean arrival of ``clk_core``
+on extracted wires at SS (the ECO stage's report), and the clock skew over
+all of the top's registers is 41.5 ps. The largest clock slew is 42.9 ps at
+the top and 33.5 ps in the bank, at TT.
 
 Clocks, resets and budgets
 --------------------------
@@ -70,20 +216,27 @@ source, with every ``clk_axil`` edge on a ``clk_core`` edge at the pins. The
 block has no synchronizer between them. Port budgets count from the mean
 clock arrival at the block's registers.
 
-============================  =======  ===========================
+============================  =======  ==================================
 Ports                         Clock    Budget
-============================  =======  ===========================
+============================  =======  ==================================
 ``acc*``                      core     400 ps input delay
 ``hot_*``                     core     500 ps each way
 ``axil_*``                    axil     1,100 ps each way
 ``rst_core_n``                core     400 ps input delay
 ``rst_axil_n``                axil     1,100 ps input delay
 ``evt_lookup``                core     500 ps output delay
-============================  =======  ===========================
+``scan_in`` (shift mode)      chain    100 ps input delay
+``scan_out`` (shift mode)     chain    2,000 ps output delay
+============================  =======  ==================================
 
 Both resets are synchronous to their clocks. Hold ``rst_core_n`` low for at
 least 4 ``clk_core`` cycles and ``rst_axil_n`` for at least 2 ``clk_axil``
 cycles.
+
+The partitions' budgets apply to every bank instance: each input arrives 30
+to 450 ps after the mean clock arrival at the bank's registers, and each
+output is taken 450 ps before the next edge. ``hpt_bank.budgets.sdc`` gives
+them for one instance.
 
 Test
 ----
