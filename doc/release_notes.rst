@@ -36,13 +36,13 @@ kept in the repository. Each one is rebuilt from the committed files.
 Results
 -------
 
-Figures of run ``closure_1`` of commit ``36d88db``, which the release run
-repeats (``runs/release_1.rst``).
+Figures of the release run (``runs/release_1.rst``, commit ``cf30f89``), which
+repeated those of run ``closure_1``.
 
 =================================  ================  ================
 Figure                             ``hpt_bank``      ``hpt_top``
 =================================  ================  ================
-Sign-off verdict                   SIGNOFF PASS      all but the record
+Sign-off verdict                   SIGNOFF PASS      SIGNOFF PASS
 Setup slack at SS                  +76.2 ps          +81.7 ps
 Hold slack at FF                   +11.5 ps          +7.5 ps
 Static IR drop, worst rail         0.41%             1.59%

@@ -34,3 +34,5 @@ hpt_bank,signoff,closure_1,36d88db,76.2,0.0,11.5,,0,3934.6
 hpt_top,global_route,closure_1,36d88db,27.7,0.0,8.0,5,,3585.8
 hpt_top,final,closure_1,36d88db,62.2,0.0,1.6,5,0,
 hpt_top,signoff,closure_1,36d88db,81.7,0.0,7.5,,0,3518.2
+hpt_bank,signoff,release_1,cf30f89,76.2,0.0,11.5,,0,3934.6
+hpt_top,signoff,release_1,cf30f89,81.7,0.0,7.5,,0,3518.2

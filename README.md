@@ -13,18 +13,18 @@ the slow corner (SS, 0.63 V, 100 C), with 24 SRAMs.
 
 ![Routed top level: eight banks, the spine band along the north edge and the center column](runs/hpt_top_routed.png)
 
-**Both levels are signed off.** In run `closure_1` (`make signoff` from a
-clean checkout of commit `36d88db`, recorded in `runs/closure_1.rst`) the
-bank gave SIGNOFF PASS, and the top passed every check but its record, whose
-wire length moved with the planned re-layout and was renewed from that run.
-The project's own scripts (`make checks`, flat timing, scan shift and the
-four-state runs) passed on the same layouts. `signoff/pending` is empty.
-The release run that confirms these figures is recorded in
-`runs/release_1.rst`.
+**Both levels are signed off.** The release run of 1.0 (`make signoff` from a
+clean checkout of commit `cf30f89`, then `make handoff`, recorded in
+`runs/release_1.rst`) gave SIGNOFF PASS at `hpt_bank` and at `hpt_top`, and
+the project's own scripts (`make checks`, flat timing, scan shift, the
+four-state runs and the testbench runs by hand) passed on the same layouts.
+`signoff/pending` is empty. The layouts are those of run `closure_1`
+(`runs/closure_1.rst`), whose figures the release run repeated.
 
 ## Targets and results
 
-Figures come from run `closure_1` unless the source says otherwise. SRAM
+Figures come from the release run (`release_1`, commit `cf30f89`), which
+repeated those of run `closure_1`, unless the source says otherwise. SRAM
 timing rests on typical-only views, so every figure through an SRAM is an
 estimate.
 
@@ -46,9 +46,9 @@ estimate.
 | Cells | bank about 24,000, top about 16,000 | 23,896 (`HOT_DEPTH` 16) | 18,095 | sign-off size |
 | DRC, LVS | clean | 0 judged markers, pass | 0 judged markers, pass | sign-off |
 | Line and branch coverage | >= 90% | 100%, 99.05% | 99.92%, 99.34% | sign-off coverage |
-| Mutants caught | 26 of 30, 14 of 20 | 27, 19 | 30, 18 | sign-off mutants |
+| Mutants caught | 26 of 30, 14 of 20 | 27, 19 | 30, 19 | sign-off mutants |
 | Scan shift through every chain | all 9 chains | | pass | `make scan-sim` |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | record only, renewed | sign-off |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | sign-off |
 
 The cell counts are held to the specification's estimates. The limits'
 `cells` setting is a synthesis ceiling of twice each estimate (see the
