@@ -343,7 +343,8 @@ that has not been written since the last reset or open marker reads as zero.
 Counters
 ~~~~~~~~
 
-Each bank has five 40-bit counters, which wrap at 2^40.
+Each bank has five 40-bit counters, which wrap at 2^40, except ``DROPS`` from
+release 1.1 on (below).
 
 .. list-table::
    :header-rows: 1
@@ -376,6 +377,42 @@ Each bank has five 40-bit counters, which wrap at 2^40.
 Indices 5 to 7 read as zero. While frozen, bins and the four counters keep
 their values, and the hits and misses of the accesses still update the page
 table, the time slots and the hot list.
+
+``DROPS`` limit
+^^^^^^^^^^^^^^^
+
+In release 1.0 ``DROPS`` wraps at 2^40 like the other counters. A bank can
+drop two accesses in one cycle, so under a sustained overload it wraps after
+about ten minutes and then reads as a small count. From release 1.1
+``DROPS`` stops at 2^40 - 1 instead. When n accesses (0, 1 or 2) are dropped
+at an edge, the counter's next value is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Next value of ``DROPS``
+   * - 1.0
+     - (DROPS + n) mod 2^40
+   * - 1.1
+     - min(DROPS + n, 2^40 - 1)
+
+So in release 1.1:
+
+- An increment of one from 2^40 - 2, or of two from 2^40 - 3, ends exactly at
+  2^40 - 1.
+- An increment of two from 2^40 - 2 also ends at 2^40 - 1.
+- At 2^40 - 1 the counter holds, whatever further drops come. Epoch markers
+  never clear it, and only a core reset brings it back to zero.
+- Read as ``COUNTER[b][4]``, the held value returns 0xFFFFFFFF, and
+  ``READ_HI`` then reads 0x000000FF.
+- A read that meets an increment at the same edge returns the value before
+  or after that increment, as for every counter, so it never returns a value
+  above 2^40 - 1 or below the value before the increment.
+
+``ACCESSES``, ``WRITES``, ``COLD``, ``OUT_OF_RANGE`` and the bins keep
+wrapping at 2^40 in both releases, and every other behaviour, reads and
+latencies included, is the same in both.
 
 Hot score and hot list
 ~~~~~~~~~~~~~~~~~~~~~~

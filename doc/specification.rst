@@ -508,3 +508,38 @@ held clear until its bank's own reset has acted, because the four-state run
 showed ``evt_lookup`` unknown for one cycle after reset. After the freeze an
 RTL change needs a reason from a report, a review finding or a failing
 test.
+
+Release 1.1
+-----------
+
+Release 1.1 changes one behaviour of the bank. ``DROPS`` is the only bank
+counter that no epoch marker clears, and a bank can drop two accesses in a
+cycle, so under a sustained overload the count of release 1.0 wraps at 2^40
+after about ten minutes (2^40 over 1.8e9 drops a second), and software then
+reads a small count after the heaviest overload. From release 1.1 ``DROPS``
+stops at 2^40 - 1 and holds until a core reset. The *Hot-page tracker
+interface* (section Counters) gives the rule for each release. The other
+counters and the bins keep wrapping at 2^40.
+
+The change is made as a functional ECO on the released layouts, so that chip
+integration receives new views of the bank without a new floorplan,
+placement or pin order. The released RTL, testbench and flow stay as they
+are, and make still rebuilds the release 1.0 databases from them. The
+change itself is a set of patches in ``eco/eco1``, which make applies to a
+copy of the sources under ``build/``:
+
+- the RTL patch adds a saturating option to the bank's event counter and
+  sets it on the ``DROPS`` instance only,
+- the model patch makes the reference model's ``DROPS`` saturate,
+- the testbench patch adds the run that preloads ``DROPS`` near its limit.
+
+In the counter, the carry into the upper half already comes from flags
+registered with the lower half. The patch adds one condition: a carry while
+the upper half is all ones sets both halves to all ones instead. The ECO
+stage synthesizes the patched RTL with the released synthesis script,
+compares it module by module with the released synthesis, and brings only
+the logic of the ``DROPS`` counter that changed into the routed bank database
+of release 1.0, where the new cells take free sites and every other cell
+stays where it is. The top is not laid out again: its netlist, placement,
+clock tree and wires stay those of release 1.0, and only the bank under it
+changes.
