@@ -756,6 +756,30 @@ scan-sim-bad: scan-netlists
 	@echo "scan-sim-bad: the trace and the shift failed on the broken chain, as they must"
 
 # ---------------------------------------------------------------------------
+# ECO 1: DROPS stops at 2^40 - 1 (release 1.1)
+# ---------------------------------------------------------------------------
+
+# The released sources stay as they are. The ECO's patches apply to a copy,
+# in this order, and the copy is made again when a source or a patch changes.
+ECO1          := eco/eco1
+ECO1_BUILD    ?= build/eco1
+ECO1_SRC      := $(ECO1_BUILD)/src
+ECO1_PATCHES  := $(wildcard $(addprefix $(ECO1)/,rtl.patch model.patch bench.patch))
+ECO1_SOURCES  := $(shell find rtl tb model tests sim -type f 2>/dev/null)
+
+.PHONY: eco1-source
+eco1-source: $(ECO1_SRC)/applied.txt
+
+$(ECO1_SRC)/applied.txt: $(ECO1_PATCHES) $(ECO1_SOURCES)
+	@rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
+	@cp -r rtl tb model tests sim $(ECO1_SRC)/
+	@for patch in $(ECO1_PATCHES); do \
+	  echo "eco1-source: applying $$patch"; \
+	  patch -s -d $(ECO1_SRC) -p1 --no-backup-if-mismatch < $$patch; \
+	done
+	@printf '%s\n' $(ECO1_PATCHES) > $@
+
+# ---------------------------------------------------------------------------
 # Release
 # ---------------------------------------------------------------------------
 
