@@ -1,0 +1,91 @@
+{
+  "top": "hpt_bank",
+  "files": [
+    "build/eco1/src/rtl/mem/hpt_clock_gate.sv",
+    "build/eco1/src/rtl/mem/hpt_sram_256x128.sv",
+    "build/eco1/src/rtl/mem/hpt_sram_256x64.sv",
+    "build/eco1/src/rtl/mem/hpt_rf_64x64.sv",
+    "build/eco1/src/rtl/bank/hpt_bank_counter.sv",
+    "build/eco1/src/rtl/bank/hpt_bank_queue.sv",
+    "build/eco1/src/rtl/bank/hpt_bank_lookup.sv",
+    "build/eco1/src/rtl/bank/hpt_bank_tree.sv",
+    "build/eco1/src/rtl/bank/hpt_bank_bins.sv",
+    "build/eco1/src/rtl/bank/hpt_bank_hotlist.sv",
+    "build/eco1/src/rtl/bank/hpt_bank_cmd.sv",
+    "build/eco1/src/rtl/bank/hpt_bank.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "hpt_tb",
+    "files": [
+      "build/eco1/src/rtl/top/hpt_top_pkg.sv",
+      "build/eco1/src/rtl/top/hpt_reset.sv",
+      "build/eco1/src/rtl/top/hpt_hash.sv",
+      "build/eco1/src/rtl/top/hpt_unhash.sv",
+      "build/eco1/src/rtl/top/hpt_ingest.sv",
+      "build/eco1/src/rtl/top/hpt_spine_relay.sv",
+      "build/eco1/src/rtl/top/hpt_spine_tap.sv",
+      "build/eco1/src/rtl/top/hpt_command.sv",
+      "build/eco1/src/rtl/top/hpt_merge.sv",
+      "build/eco1/src/rtl/top/hpt_push.sv",
+      "build/eco1/src/rtl/top/hpt_mrc.sv",
+      "build/eco1/src/rtl/top/hpt_axil.sv",
+      "build/eco1/src/rtl/top/hpt_top.sv",
+      "build/eco1/src/tb/hpt_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "build/eco1/src/tests/cases/*.hex"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_bank0",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=wrap",
+      "+test=reset_core",
+      "+test=reset_axil",
+      "+test=push_stall",
+      "+test=stream",
+      "+test=hot_expire",
+      "+test=scale",
+      "+test=epoch",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/eco1/src/model/hpt_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/hpt_bank.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_bank_cycles_per_access",
+    "claimed": 2.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
