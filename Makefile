@@ -779,6 +779,107 @@ $(ECO1_SRC)/applied.txt: $(ECO1_PATCHES) $(ECO1_SOURCES)
 	done
 	@printf '%s\n' $(ECO1_PATCHES) > $@
 
+# Synthesis of the patched bank with the released script
+ECO1_BANK_BUILD ?= build/$(BANK)_eco1
+ECO1_BANK_RTL   := $(addprefix $(ECO1_SRC)/,$(BANK_RTL))
+ECO1_BANK_NETLIST := $(ECO1_BANK_BUILD)/1_synth.v
+
+.PHONY: eco1-bank-synth
+eco1-bank-synth: $(ECO1_BANK_NETLIST)
+
+$(ECO1_BANK_NETLIST): $(ECO1_SRC)/applied.txt $(BANK_SDC) tools/synth.tcl
+	@mkdir -p $(ECO1_BANK_BUILD)/synth
+	DESIGN=$(BANK) SYNTH_DIR=$(ECO1_BANK_BUILD)/synth SYNTH_NETLIST=$@ SYNTH_SDC=$(BANK_SDC) \
+	  RTL_FILES="$(ECO1_BANK_RTL)" $(SYNTH_RUN) 2>&1 | tee $(ECO1_BANK_BUILD)/synth/synth.log
+
+# The patch: the logic of the patched synthesis that the released layout
+# lacks, found by simulating both netlists from the same register values
+ECO1_PATCH := $(ECO1_BANK_BUILD)/eco/edits.tcl
+ECO1_LEFS  := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+              $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+
+.PHONY: eco1-bank-patch
+eco1-bank-patch: $(ECO1_PATCH)
+
+$(ECO1_PATCH): $(ECO1_BANK_NETLIST) $(BANK_BUILD)/6_final.odb scripts/eco_patch.py
+	@mkdir -p $(@D)
+	python3 scripts/eco_patch.py --new $(ECO1_BANK_NETLIST) --layout $(BANK_BUILD)/6_final.v --top $(BANK) \
+	  --lef $(ECO1_LEFS) --lib $(SS_LIBS) --ignore-port 'scan_out*' --prefix eco1_ \
+	  --tcl $@.tmp --report $(@D)/patch.rpt
+	mv $@.tmp $@
+
+# The ECO stage on the routed bank of release 1.0, then the released fill
+# and final scripts in the ECO's own folder
+eco1_bank_layout = @mkdir -p $(ECO1_BANK_BUILD)/logs; \
+	$(BANK_STAGE_ENV) BUILD_DIR=$(ECO1_BANK_BUILD) FAST_LIBS="$(FF_LIBS)" $(2) \
+	  $(PNR_RUN) -log $(ECO1_BANK_BUILD)/logs/$(1).log flow/$(BANK)/$(1).tcl > /dev/null; \
+	$(LOG_CHECK) $(ECO1_BANK_BUILD)/logs/$(1).log
+
+.PHONY: eco1-bank-eco eco1-bank-final
+eco1-bank-eco: $(ECO1_BANK_BUILD)/5_3_eco.odb
+eco1-bank-final: $(ECO1_BANK_BUILD)/6_final.odb
+
+$(ECO1_BANK_BUILD)/5_3_eco.odb: $(ECO1_PATCH) flow/$(BANK)/functional_eco.tcl $(BANK_CORNERS_FLOW)
+	$(call eco1_bank_layout,functional_eco,ECO_START_DB=$(BANK_BUILD)/6_final.odb ECO_EDITS=$(ECO1_PATCH))
+
+$(ECO1_BANK_BUILD)/5_4_fill.odb: $(ECO1_BANK_BUILD)/5_3_eco.odb flow/$(BANK)/fill.tcl
+	$(call eco1_bank_layout,fill)
+
+$(ECO1_BANK_BUILD)/6_final.odb: $(ECO1_BANK_BUILD)/5_4_fill.odb flow/$(BANK)/final.tcl
+	$(call eco1_bank_layout,final)
+
+# GDS and views of the changed bank, as for release 1.0
+ECO1_BANK_GDS     := $(ECO1_BANK_BUILD)/6_final.gds
+ECO1_ABSTRACT_DIR := $(ECO1_BANK_BUILD)/abstract
+
+.PHONY: eco1-bank-gds eco1-bank-views
+eco1-bank-gds: $(ECO1_BANK_GDS)
+eco1-bank-views: $(ECO1_BANK_BUILD)/VIEWS_READY
+
+$(ECO1_BANK_BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(BANK_LEFS) --reference-dir $(ECO1_BANK_BUILD)
+
+$(ECO1_BANK_GDS): $(ECO1_BANK_BUILD)/6_final.odb $(ECO1_BANK_BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(BANK) -rd in_def=$(ECO1_BANK_BUILD)/6_final.def \
+	  -rd in_files="$(BANK_CELL_GDS)" -rd seal_file="" -rd out_file=$(ECO1_BANK_BUILD)/6_final.tmp.gds \
+	  -rd tech_file=$(ECO1_BANK_BUILD)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ECO1_BANK_BUILD)/logs/gds.log
+	mv $(ECO1_BANK_BUILD)/6_final.tmp.gds $@
+
+$(ECO1_BANK_BUILD)/VIEWS_READY: $(ECO1_BANK_GDS) $(BANK_SDC) flow/common/abstract.tcl
+	rm -rf $(ECO1_ABSTRACT_DIR)
+	$(MAKE) --no-print-directory bank-abstract ABSTRACT_DIR=$(ECO1_ABSTRACT_DIR) \
+	  BANK_ABSTRACT_DB=$(ECO1_BANK_BUILD)/6_final.odb
+	echo "$$(date -u '+%Y-%m-%d %H:%M:%S UTC') hpt_bank ECO 1 views from 6_final.odb of $$(git rev-parse --short HEAD)" > $@
+
+# The top keeps its release 1.0 database, netlist, clock tree and wires, and
+# takes the changed bank's views and GDS
+ECO1_TOP_BUILD ?= build/$(TOP)_eco1
+ECO1_TOP_GDS   := $(ECO1_TOP_BUILD)/6_final.gds
+ECO1_TOP_FILES := $(foreach kind,odb def v spef sdc,$(ECO1_TOP_BUILD)/6_final.$(kind))
+
+.PHONY: eco1-top eco1-top-gds
+eco1-top: $(ECO1_TOP_FILES)
+eco1-top-gds: $(ECO1_TOP_GDS)
+
+$(ECO1_TOP_BUILD)/6_final.%: $(TOP_BUILD)/6_final.%
+	@mkdir -p $(@D)
+	cp $< $@.tmp
+	mv $@.tmp $@
+
+$(ECO1_TOP_BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(ECO1_BANK_BUILD)/VIEWS_READY
+	@mkdir -p $(@D)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(filter-out $(TOP_BANK_LEF),$(TOP_LEFS)) $(ECO1_ABSTRACT_DIR)/$(BANK).lef --reference-dir $(ECO1_TOP_BUILD)
+
+$(ECO1_TOP_GDS): $(ECO1_TOP_FILES) $(ECO1_TOP_BUILD)/klayout.lyt $(ECO1_BANK_GDS) flow/$(TOP)/gds_merge.py
+	@mkdir -p $(ECO1_TOP_BUILD)/logs
+	python3 flow/$(TOP)/gds_merge.py $(ECO1_TOP_BUILD)/klayout.lyt $(TOP) $(ECO1_TOP_BUILD)/6_final.def \
+	  $(ECO1_TOP_BUILD)/6_final.tmp.gds $(ECO1_BANK_GDS) $(TOP_CELL_GDS) 2>&1 | tee $(ECO1_TOP_BUILD)/logs/gds.log
+	mv $(ECO1_TOP_BUILD)/6_final.tmp.gds $@
+
 # ---------------------------------------------------------------------------
 # Release
 # ---------------------------------------------------------------------------
