@@ -174,6 +174,23 @@ more than ten times faster than sign-off's.
 change to the counters, the bins or the curve engine. ``make signoff`` runs
 both kinds after the sign-off command.
 
+**Four-state runs.** ``tests/fourstate/hpt_fourstate_tb.sv`` starts with
+every register and memory unknown, holds both resets at their minimum length
+in each ``clk_core`` phase (``+phase=0`` and ``+phase=1``), and fails when a
+control output is unknown after the reset. ``make fourstate`` runs it on the
+RTL. ``make fourstate-netlist`` runs it on the routed netlists: the top's
+netlist with its eight bank instances taken from the bank's netlist, about
+234,000 instances besides fill, decap and tap cells, with the kit's cell
+models and without their timing blocks. By default it takes
+``build/hpt_bank/6_final.v`` and ``build/hpt_top/6_final.v``. For another
+pair, such as the ECO netlists, you set ``FOURSTATE_BANK_NETLIST``,
+``FOURSTATE_TOP_NETLIST`` and ``FOURSTATE_NETLIST_BUILD``. Both phases take
+about 11 s together, with one simulation thread, and 0.7 GB. ``make
+fourstate-netlist-bad`` runs phase 0 on a copy of the top's netlist in which
+the register behind ``hot_valid`` holds its value while the core reset is
+set (``tests/cases/fourstate_netlist_lost_reset.py``), and passes only when
+the run fails on an unknown ``hot_valid``.
+
 Reset matrix
 ------------
 
