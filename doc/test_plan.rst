@@ -342,3 +342,133 @@ Each mutant that the bench list leaves alive has a case that reaches it:
      - At the top it only opens the clock gates of the running sums, and
        ``rsp_data`` is zero whenever the bank has no reply, so the sums do
        not change. Only a bench of the bank alone could see it.
+
+Release 1.1
+-----------
+
+From release 1.1 ``DROPS`` stops at 2^40 - 1 (*Hot-page tracker
+interface*, section Counters). The change is made as ECO 1, and the released
+RTL, model, testbench and cases stay as they are. ``make eco1-source`` copies
+them to ``build/eco1/src`` and applies the patches of ``eco/eco1`` there in
+this order:
+
+- the RTL patch;
+- the model patch, which stops ``DROPS`` at all ones in the reference model
+  and adds the case ``drops_limit`` to the generator;
+- the bench patch, which adds a command that loads ``DROPS`` and the case
+  file that the patched generator writes.
+
+The patched generator writes the 14 committed case files unchanged. On the
+patched copy, the twelve runs of the bench list pass in sign-off's design and
+bench check of ``hpt_bank_eco1``. The 24 random-start runs
+(``make eco1-bench-random``, about 1.5 minutes) and the two long counter runs
+(``make eco1-bench-long``, about 3 minutes) pass there as well.
+
+Limit run
+~~~~~~~~~
+
+2^40 drops cannot be simulated, so ``drops_limit`` loads ``DROPS`` close to
+its limit through the testbench. Between two edges, with no access on its way
+to a bank, the testbench writes both halves of the bank's drops counter and
+the carry flags that go with the lower half. Sign-off's bench may not reach
+inside the design, so these writes are compiled only when ``HPT_TB_PRELOAD``
+is defined, and the run stays out of the bench list. Without the define it
+fails at its first load. ``make eco1-bench`` runs it on the patched copy in
+the simulator of ``tools/``: 9,590 cycles in about 3 s.
+
+The drops come from an idle bank whose queue is first filled to seven
+entries. One or both lanes are then sent to it at its issue edges, so every
+step is exactly one or two drops. After each step or burst the bank is left
+idle, and the testbench reads ``COUNTER[b][4]`` and then ``READ_HI`` and compares both
+with the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22, 12, 66
+
+   * - Part
+     - Banks
+     - What it checks
+   * - Steps from zero
+     - 0
+     - One single and one double drop count 3
+   * - Steps to the limit
+     - 0, 5
+     - From 2^40 - 5, one drop and then two reach 2^40 - 2, and an increment
+       of two from 2^40 - 2 ends at 2^40 - 1. A single drop, a double drop
+       and a burst of six steps then leave it there, read as 0xFFFFFFFF with
+       ``READ_HI`` 0xFF
+   * - Other starts
+     - 0, 5
+     - One drop from 2^40 - 2, two from 2^40 - 3, and bursts of 1, 2, 1 from
+       2^40 - 3 and 1, 2, 2, 1 from 2^40 - 4 all end at 2^40 - 1
+   * - Markers
+     - 0, 5
+     - Close, open and resample markers, with drops after each, leave
+       2^40 - 1
+   * - Reads at the limiting edge
+     - 0, 5
+     - Counter reads with their handshake from 8 edges before to 5 edges
+       after the E0 of a double drop. From 2^40 - 2 each returns 0xFFFFFFFE
+       or 0xFFFFFFFF, and from 2^40 - 1 each returns 0xFFFFFFFF
+   * - Each bit of either half
+     - all
+     - One bit of the upper half clear with the lower half at 2^20 - 2, and
+       one bit of the lower half clear with the upper half all ones, 20 of
+       each, then a double drop. Each ends at the sum, or at 2^40 - 1 where
+       the sum passes it
+   * - Core reset
+     - all
+     - Once the counters, the curve and the lookup events of every bank
+       match the model, a core reset brings ``DROPS`` of every bank to zero,
+       and bank 5 then counts from zero
+
+The reads at the limiting edge show where the increment meets a read. In
+bank 0, reads with their handshake up to E0 - 1 return 2^40 - 2 and those
+from E0 on return 2^40 - 1. Bank 5 stands two places nearer the center than
+bank 0, so its command arrives two edges later, and the change comes between
+E0 - 3 and E0 - 2. In each bank one read of the sweep therefore samples the counter at
+the edge at which the increment is written.
+
+The run also passes in sign-off's simulator when you build the bench with
+the define.
+
+Faulty counters
+~~~~~~~~~~~~~~~
+
+``make eco1-bench-bad`` applies each patch of ``eco/eco1/mutants`` to a fresh
+copy of the patched sources, and runs ``drops_limit`` once more with the
+released RTL. It passes only when every run fails and its first error is the
+one that the patch names. It takes about 13 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40, 60
+
+   * - Fault
+     - First error of ``drops_limit``
+   * - The limit sets the upper half only, and the lower half wraps
+       (``hold_upper_only``)
+     - Bank 0 after the increment of two from 2^40 - 2: 0xFFF00000 instead
+       of 0xFFFFFFFF
+   * - The limit test leaves out bit 39 (``limit_upper_part``)
+     - Bank 3 after a double drop from 2^39 - 2: 0xFFFFFFFF instead of
+       0x00000000, and ``READ_HI`` 0xFF instead of 0x80
+   * - The limit test needs the lower half at all ones, so an increment of
+       two from 2^40 - 2 wraps (``double_wraps``)
+     - Bank 0 after the increment of two from 2^40 - 2: 0x00000000 instead
+       of 0xFFFFFFFF
+   * - Released RTL, in which ``DROPS`` wraps at 2^40
+     - As ``double_wraps``
+
+A mutant that sign-off can draw in the limit logic acts only near
+2^40 - 1, which no run of the list reaches. Like the carry mutants above, it
+survives the list, and only a run by hand, here ``drops_limit``, kills it.
+
+Netlists
+~~~~~~~~
+
+Sign-off runs the bench list on the synthesized and the final netlist. A
+netlist has none of the register names of the RTL, so ``drops_limit`` cannot
+load ``DROPS`` there. The equivalence proof of the ECO netlist against the
+patched RTL covers the netlist instead, the limit logic included.
