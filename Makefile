@@ -619,11 +619,14 @@ FLAT_BANK_DB ?= $(lastword $(wildcard $(BANK_BUILD)/3_4_detail.odb $(BANK_BUILD)
 FLAT_TOP_DB  ?= $(lastword $(wildcard $(TOP_BUILD)/3_3_detail.odb $(TOP_BUILD)/6_final.odb))
 
 # A sign-off run counts once it has finished on the level's latest database
+FLAT_BANK_SIGNOFF ?= build/signoff/$(BANK)
+FLAT_TOP_SIGNOFF  ?= build/signoff/$(TOP)
 flat_db      = $(if $(filter $(BANK),$(1)),$(FLAT_BANK_DB),$(FLAT_TOP_DB))
-flat_signed  = $(and $(wildcard build/signoff/$(1)/report.json),$(wildcard build/signoff/$(1)/parasitics/*.spef), \
-                 $(shell [ build/signoff/$(1)/layout/final.v -nt $(call flat_db,$(1)) ] && echo yes))
-flat_netlist = $(if $(call flat_signed,$(1)),build/signoff/$(1)/layout/final.v,$(FLAT_DIR)/$(1)/final.v)
-flat_spef    = $(if $(call flat_signed,$(1)),build/signoff/$(1)/parasitics/$(2).spef,$(FLAT_DIR)/$(1)/parasitics.spef)
+flat_run_dir = $(if $(filter $(BANK),$(1)),$(FLAT_BANK_SIGNOFF),$(FLAT_TOP_SIGNOFF))
+flat_signed  = $(and $(wildcard $(call flat_run_dir,$(1))/report.json),$(wildcard $(call flat_run_dir,$(1))/parasitics/*.spef), \
+                 $(shell [ $(call flat_run_dir,$(1))/layout/final.v -nt $(call flat_db,$(1)) ] && echo yes))
+flat_netlist = $(if $(call flat_signed,$(1)),$(call flat_run_dir,$(1))/layout/final.v,$(FLAT_DIR)/$(1)/final.v)
+flat_spef    = $(if $(call flat_signed,$(1)),$(call flat_run_dir,$(1))/parasitics/$(2).spef,$(FLAT_DIR)/$(1)/parasitics.spef)
 flat_note    = $(if $(call flat_signed,$(1)),extracted by sign-off,$$(cat $(FLAT_DIR)/$(1)/parasitics.txt))
 flat_tree    = $(or $(call flat_signed,$(1)),$(filter %6_final.odb,$(call flat_db,$(1))))
 FLAT_CLOCKS  = $(if $(and $(call flat_tree,$(BANK)),$(call flat_tree,$(TOP))),propagated,ideal)
@@ -779,6 +782,9 @@ $(ECO1_SRC)/applied.txt: $(ECO1_PATCHES) $(ECO1_SOURCES)
 	done
 	@printf '%s\n' $(ECO1_PATCHES) > $@
 
+# Testbench runs of the patched copy outside sign-off's list
+include $(ECO1)/bench.mk
+
 # Synthesis of the patched bank with the released script
 ECO1_BANK_BUILD ?= build/$(BANK)_eco1
 ECO1_BANK_RTL   := $(addprefix $(ECO1_SRC)/,$(BANK_RTL))
@@ -880,6 +886,37 @@ $(ECO1_TOP_GDS): $(ECO1_TOP_FILES) $(ECO1_TOP_BUILD)/klayout.lyt $(ECO1_BANK_GDS
 	  $(ECO1_TOP_BUILD)/6_final.tmp.gds $(ECO1_BANK_GDS) $(TOP_CELL_GDS) 2>&1 | tee $(ECO1_TOP_BUILD)/logs/gds.log
 	mv $(ECO1_TOP_BUILD)/6_final.tmp.gds $@
 
+# Equivalence of the ECO's routed bank with the patched RTL, scan held off
+.PHONY: eco1-equiv
+eco1-equiv: $(ECO1_BANK_BUILD)/6_final.odb
+	RTL_FILES="$(ECO1_BANK_RTL)" SLOW_LIBS="$(SS_LIBS)" $(EQUIV_RUN) $(BANK) \
+	  $(ECO1_BANK_BUILD)/6_final.v $(ECO1_BANK_BUILD)/synth/stages $(ECO1_BANK_BUILD)/equiv
+
+# The project's scripts on the pair after the ECO: the targets not measured
+# by sign-off, flat timing with sign-off's parasitics of both changed
+# levels, the scan shift and the four-state runs on their netlists, and the
+# four-state run of the patched RTL
+ECO1_PAIR_VARS = CHECK_DIR=build/checks/eco1 VERIF_BUILD=build/verif/eco1 \
+  CHECK_BANK_DEF=$(ECO1_BANK_BUILD)/6_final.def CHECK_TOP_DEF=$(ECO1_TOP_BUILD)/6_final.def \
+  CHECK_BANK_REPORT=build/signoff/$(BANK)_eco1/report.json CHECK_TOP_REPORT=build/signoff/$(TOP)_eco1/report.json \
+  FLAT_BANK_DB=$(ECO1_BANK_BUILD)/6_final.odb FLAT_TOP_DB=$(ECO1_TOP_BUILD)/6_final.odb \
+  FLAT_BANK_SIGNOFF=build/signoff/$(BANK)_eco1 FLAT_TOP_SIGNOFF=build/signoff/$(TOP)_eco1 \
+  SCAN_BANK_DB=$(ECO1_BANK_BUILD)/6_final.odb SCAN_TOP_DB=$(ECO1_TOP_BUILD)/6_final.odb \
+  FOURSTATE_BANK_NETLIST=$(ECO1_BANK_BUILD)/6_final.v FOURSTATE_TOP_NETLIST=$(ECO1_TOP_BUILD)/6_final.v \
+  FOURSTATE_NETLIST_BUILD=build/verif/eco1/fourstate_netlist
+
+.PHONY: eco1-scripts
+eco1-scripts: $(ECO1_SRC)/applied.txt
+	@failed=""; \
+	$(MAKE) --no-print-directory -k checks flat-timing scan-sim fourstate-netlist $(ECO1_PAIR_VARS) || failed="$$failed pair"; \
+	$(MAKE) --no-print-directory fourstate VERIF_BUILD=build/verif/eco1 \
+	  VERIF_RTL="$(addprefix $(ECO1_SRC)/,$(VERIF_RTL))" || failed="$$failed fourstate"; \
+	if [ -n "$$failed" ]; then echo "eco1-scripts: failed:$$failed"; exit 1; fi; \
+	echo "eco1-scripts: the project's scripts passed on the pair after ECO 1"
+
+# Four-state runs on the netlists of a pair
+include tests/fourstate/netlist.mk
+
 # ---------------------------------------------------------------------------
 # Release
 # ---------------------------------------------------------------------------
@@ -916,14 +953,20 @@ signoff-top-run:
 # level out again, and it stops when one is missing. Every file goes into a
 # staging folder, which takes the place of build/handoff only once each LEF
 # and Liberty view has been read back against its routed DEF and each GDS
-# against its DEF.
-HANDOFF          ?= build/handoff
+# against its DEF. HANDOFF_RELEASE=1.0 writes the views of release 1.0
+# into build/handoff-1.0.
+HANDOFF_RELEASE  ?= 1.1
+HANDOFF          ?= build/handoff$(if $(filter 1.0,$(HANDOFF_RELEASE)),-1.0)
 HANDOFF_STAGING  := $(HANDOFF).staging
 HANDOFF_THREADS  ?= 4
 HANDOFF_CORNERS  := SS TT FF
 HANDOFF_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 HANDOFF_LOGS     := $(HANDOFF_STAGING)/logs
-HANDOFF_SOURCES  := $(foreach dir,$(BANK_BUILD) $(TOP_BUILD),$(foreach kind,odb def v spef gds,$(dir)/6_final.$(kind)))
+# Release 1.1 comes from the ECO's databases, release 1.0 from the layouts
+# that the released flow builds
+HANDOFF_BANK     := $(if $(filter 1.0,$(HANDOFF_RELEASE)),$(BANK_BUILD),$(ECO1_BANK_BUILD))
+HANDOFF_TOP      := $(if $(filter 1.0,$(HANDOFF_RELEASE)),$(TOP_BUILD),$(ECO1_TOP_BUILD))
+HANDOFF_SOURCES  := $(foreach dir,$(HANDOFF_BANK) $(HANDOFF_TOP),$(foreach kind,odb def v spef gds,$(dir)/6_final.$(kind)))
 
 # One extraction corner serves every timing corner
 HANDOFF_SPEF_SUFFIX := $(subst $(eval) ,_,$(HANDOFF_CORNERS)).spef
@@ -941,9 +984,10 @@ handoff:
 	done
 	@rm -rf $(HANDOFF_STAGING) && mkdir -p $(HANDOFF_LOGS) && date +%s > $(HANDOFF_LOGS)/started
 # Bank abstract from the bank's final database and extracted parasitics
+	@echo "handoff: release $(HANDOFF_RELEASE) from $(HANDOFF_BANK) and $(HANDOFF_TOP)"
 	@echo "handoff: $(BANK) LEF and Liberty at $(HANDOFF_CORNERS)"
-	@$(MAKE) --no-print-directory -o $(BANK_BUILD)/6_final.odb bank-abstract TOP_THREADS=$(HANDOFF_THREADS) \
-	  ABSTRACT_DIR=$(HANDOFF_LOGS)/$(BANK)_abstract BANK_ABSTRACT_DB=$(BANK_BUILD)/6_final.odb \
+	@$(MAKE) --no-print-directory -o $(HANDOFF_BANK)/6_final.odb bank-abstract TOP_THREADS=$(HANDOFF_THREADS) \
+	  ABSTRACT_DIR=$(HANDOFF_LOGS)/$(BANK)_abstract BANK_ABSTRACT_DB=$(HANDOFF_BANK)/6_final.odb \
 	  > $(HANDOFF_LOGS)/$(BANK)_abstract.log 2>&1 || { tail -5 $(HANDOFF_LOGS)/$(BANK)_abstract.log; exit 1; }
 	@grep -H '^worst slack' $(HANDOFF_LOGS)/$(BANK)_abstract/logs/*.log | sed 's|^.*/|handoff:   |'
 	@mv $(HANDOFF_LOGS)/$(BANK)_abstract/$(BANK).lef $(HANDOFF_LOGS)/$(BANK)_abstract/$(BANK)_*.lib $(HANDOFF_STAGING)/
@@ -952,7 +996,7 @@ handoff:
 	  echo "handoff: $(TOP) $$([ $$corner = SS ] && echo 'LEF and ')Liberty at $$corner"; \
 	  log=$(HANDOFF_LOGS)/$(TOP)_abstract/logs/$$corner.log; mkdir -p $$(dirname $$log); \
 	  ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(HANDOFF_LOGS)/$(TOP)_abstract ABSTRACT_LEF=$$([ $$corner = SS ] && echo 1 || echo 0) \
-	    ABSTRACT_DB=$(TOP_BUILD)/6_final.odb ABSTRACT_SPEF=$(TOP_BUILD)/6_final.spef ABSTRACT_SDC=$(TOP_SDC) \
+	    ABSTRACT_DB=$(HANDOFF_TOP)/6_final.odb ABSTRACT_SPEF=$(HANDOFF_TOP)/6_final.spef ABSTRACT_SDC=$(TOP_SDC) \
 	    ABSTRACT_LIBS="$(call TOP_CORNER_LIBS,$${corner})" \
 	    BANK_LEF=$(HANDOFF_STAGING)/$(BANK).lef BANK_LIB=$(HANDOFF_STAGING)/$(BANK)_$${corner}.lib \
 	    $(PNR_RUN) -log $$log flow/$(TOP)/abstract.tcl > /dev/null && $(LOG_CHECK) $$log > /dev/null || \
@@ -962,38 +1006,38 @@ handoff:
 	@mv $(HANDOFF_LOGS)/$(TOP)_abstract/$(TOP).lef $(HANDOFF_LOGS)/$(TOP)_abstract/$(TOP)_*.lib $(HANDOFF_STAGING)/
 # Layouts, netlists, parasitics and constraints as signed off
 	@echo "handoff: GDS, netlists, parasitics and constraints"
-	@cp $(TOP_GDS) $(HANDOFF_STAGING)/$(TOP).gds
-	@cp $(BANK_GDS) $(HANDOFF_STAGING)/$(BANK).gds
-	@cp $(TOP_BUILD)/6_final.v $(HANDOFF_STAGING)/$(TOP).v
-	@cp $(BANK_BUILD)/6_final.v $(HANDOFF_STAGING)/$(BANK).v
-	@cp $(TOP_BUILD)/6_final.spef $(HANDOFF_STAGING)/$(TOP).$(HANDOFF_SPEF_SUFFIX)
-	@cp $(BANK_BUILD)/6_final.spef $(HANDOFF_STAGING)/$(BANK).$(HANDOFF_SPEF_SUFFIX)
+	@cp $(HANDOFF_TOP)/6_final.gds $(HANDOFF_STAGING)/$(TOP).gds
+	@cp $(HANDOFF_BANK)/6_final.gds $(HANDOFF_STAGING)/$(BANK).gds
+	@cp $(HANDOFF_TOP)/6_final.v $(HANDOFF_STAGING)/$(TOP).v
+	@cp $(HANDOFF_BANK)/6_final.v $(HANDOFF_STAGING)/$(BANK).v
+	@cp $(HANDOFF_TOP)/6_final.spef $(HANDOFF_STAGING)/$(TOP).$(HANDOFF_SPEF_SUFFIX)
+	@cp $(HANDOFF_BANK)/6_final.spef $(HANDOFF_STAGING)/$(BANK).$(HANDOFF_SPEF_SUFFIX)
 	@cp $(TOP_SDCS) constraints/$(BANK).*.sdc $(HANDOFF_STAGING)/
 # Partition budgets against the bank's mean clock arrival
 	@echo "handoff: $(BANK) budgets"
 	@MACRO_NAMES="$(MACRO_NAMES)" ARRIVAL_CORNERS="$(HANDOFF_CORNERS)" ARRIVAL_CLOCK=clk_core \
 	  $(foreach corner,$(HANDOFF_CORNERS),ARRIVAL_LIBS_$(corner)="$(call TOP_CORNER_LIBS,$(corner))") \
-	  ARRIVAL_DB=$(BANK_BUILD)/6_final.odb ARRIVAL_SPEF=$(BANK_BUILD)/6_final.spef ARRIVAL_SDC=$(BANK_SDC) \
+	  ARRIVAL_DB=$(HANDOFF_BANK)/6_final.odb ARRIVAL_SPEF=$(HANDOFF_BANK)/6_final.spef ARRIVAL_SDC=$(BANK_SDC) \
 	  ARRIVAL_OUT=$(HANDOFF_LOGS)/$(BANK)_arrival.txt \
 	  $(PNR_RUN) -log $(HANDOFF_LOGS)/$(BANK)_arrival.log scripts/mean_arrival.tcl | grep '^arrival' | sed 's/^/handoff:   /'
 	@python3 scripts/partition_budgets.py --config signoff/$(BANK).toml --sdc $(BANK_SDC) \
-	  --arrival $(HANDOFF_LOGS)/$(BANK)_arrival.txt --source $(BANK_BUILD)/6_final.odb \
+	  --arrival $(HANDOFF_LOGS)/$(BANK)_arrival.txt --source $(HANDOFF_BANK)/6_final.odb \
 	  > $(HANDOFF_STAGING)/$(BANK).budgets.sdc
 # Pin order of both levels
-	@python3 scripts/pin_order.py $(TOP_BUILD)/6_final.def > $(HANDOFF_STAGING)/$(TOP).pins
-	@python3 scripts/pin_order.py $(BANK_BUILD)/6_final.def > $(HANDOFF_STAGING)/$(BANK).pins
+	@python3 scripts/pin_order.py $(HANDOFF_TOP)/6_final.def > $(HANDOFF_STAGING)/$(TOP).pins
+	@python3 scripts/pin_order.py $(HANDOFF_BANK)/6_final.def > $(HANDOFF_STAGING)/$(BANK).pins
 # Read every view back, and each GDS against its DEF, before failing on any
 	@failed=""; \
 	echo "handoff: reading back the $(BANK) views"; \
-	$(call handoff_read_back,$(BANK),$(BANK_BUILD)/6_final.def) || failed="$$failed $(BANK)-views"; \
+	$(call handoff_read_back,$(BANK),$(HANDOFF_BANK)/6_final.def) || failed="$$failed $(BANK)-views"; \
 	grep -E '^(check|FAIL|PASS)' $(HANDOFF_LOGS)/check_views_$(BANK).log | sed 's/^/handoff:   /' || true; \
 	echo "handoff: reading back the $(TOP) views"; \
-	$(call handoff_read_back,$(TOP),$(TOP_BUILD)/6_final.def) || failed="$$failed $(TOP)-views"; \
+	$(call handoff_read_back,$(TOP),$(HANDOFF_TOP)/6_final.def) || failed="$$failed $(TOP)-views"; \
 	grep -E '^(check|FAIL|PASS)' $(HANDOFF_LOGS)/check_views_$(TOP).log | sed 's/^/handoff:   /' || true; \
 	echo "handoff: checking each GDS against its DEF"; \
-	python3 scripts/check_gds.py $(HANDOFF_STAGING)/$(BANK).gds $(BANK_BUILD)/6_final.def \
+	python3 scripts/check_gds.py $(HANDOFF_STAGING)/$(BANK).gds $(HANDOFF_BANK)/6_final.def \
 	  > $(HANDOFF_LOGS)/check_gds_$(BANK).log 2>&1 || failed="$$failed $(BANK)-gds"; \
-	python3 scripts/check_gds.py $(HANDOFF_STAGING)/$(TOP).gds $(TOP_BUILD)/6_final.def --block $(HANDOFF_STAGING)/$(BANK).gds \
+	python3 scripts/check_gds.py $(HANDOFF_STAGING)/$(TOP).gds $(HANDOFF_TOP)/6_final.def --block $(HANDOFF_STAGING)/$(BANK).gds \
 	  > $(HANDOFF_LOGS)/check_gds_$(TOP).log 2>&1 || failed="$$failed $(TOP)-gds"; \
 	grep -hE '^(FAIL|PASS)' $(HANDOFF_LOGS)/check_gds_*.log | sed 's/^/handoff:   /' || true; \
 	if [ -n "$$failed" ]; then \
@@ -1001,7 +1045,7 @@ handoff:
 	  exit 1; \
 	fi
 # Describe the folder and put it in place
-	@python3 scripts/handoff_readme.py $(HANDOFF_STAGING) --commit $$(git describe --always --dirty) --sources $(HANDOFF_SOURCES)
+	@python3 scripts/handoff_readme.py $(HANDOFF_STAGING) --release $(HANDOFF_RELEASE) --commit $$(git describe --always --dirty) --sources $(HANDOFF_SOURCES)
 	@seconds=$$(( $$(date +%s) - $$(cat $(HANDOFF_LOGS)/started) )); rm $(HANDOFF_LOGS)/started; \
 	rm -rf $(HANDOFF) && mv $(HANDOFF_STAGING) $(HANDOFF); \
 	echo "handoff: $$(ls $(HANDOFF) | wc -l) files in $(HANDOFF), written in $$seconds s"

@@ -382,8 +382,9 @@ table, the time slots and the hot list.
 ^^^^^^^^^^^^^^^
 
 In release 1.0 ``DROPS`` wraps at 2^40 like the other counters. A bank can
-drop two accesses in one cycle, so under a sustained overload it wraps after
-about ten minutes and then reads as a small count. From release 1.1
+drop two accesses in one cycle and 1.5 a cycle on average when both lanes hit
+it in every cycle, so under such an overload it wraps after about 14 minutes
+and then reads as a small count. From release 1.1
 ``DROPS`` stops at 2^40 - 1 instead. When n accesses (0, 1 or 2) are dropped
 at an edge, the counter's next value is:
 

@@ -513,10 +513,11 @@ Release 1.1
 -----------
 
 Release 1.1 changes one behaviour of the bank. ``DROPS`` is the only bank
-counter that no epoch marker clears, and a bank can drop two accesses in a
-cycle, so under a sustained overload the count of release 1.0 wraps at 2^40
-after about ten minutes (2^40 over 1.8e9 drops a second), and software then
-reads a small count after the heaviest overload. From release 1.1 ``DROPS``
+counter that no epoch marker clears. When both lanes hit one bank in every
+cycle, the bank takes one access every second cycle and drops the other 1.5
+accesses a cycle, so under such an overload the count of release 1.0 wraps at
+2^40 after about 14 minutes (2^40 over 1.35e9 drops a second), and software
+then reads a small count after the heaviest overload. From release 1.1 ``DROPS``
 stops at 2^40 - 1 and holds until a core reset. The *Hot-page tracker
 interface* (section Counters) gives the rule for each release. The other
 counters and the bins keep wrapping at 2^40.

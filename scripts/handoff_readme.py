@@ -65,6 +65,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder")
     parser.add_argument("--commit", required=True)
+    parser.add_argument("--release", required=True)
     parser.add_argument("--sources", nargs="+", required=True, help="the layout files that the views come from")
     args = parser.parse_args()
 
@@ -85,7 +86,8 @@ def main():
         "Hot-page tracker hand-off views",
         "===============================",
         "",
-        f"These views were written by ``make handoff`` at commit ``{args.commit}`` from these layout files:",
+        f"These views of release {args.release} were written by ``make handoff`` at commit ``{args.commit}``",
+        "from these layout files:",
         "",
     ]
     for path in args.sources:

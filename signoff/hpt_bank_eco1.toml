@@ -57,4 +57,25 @@ macro_mw.fakeregfile_64x64 = 1.5
 [frozen]
 start = "build/hpt_bank/6_final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "functional ECO 1 on the routed bank of release 1.0"
+# The cells of the DROPS counter's old sum and carry logic, which the ECO
+# stage removes because they drive nothing once the counter's registers
+# take the patched logic (build/hpt_bank_eco1/eco/patch.rpt lists them)
+except = [
+  "u_drops._142_", "u_drops._143_", "u_drops._146_", "u_drops._149_", "u_drops._150_", "u_drops._152_",
+  "u_drops._153_", "u_drops._156_", "u_drops._157_", "u_drops._158_", "u_drops._160_", "u_drops._161_",
+  "u_drops._162_", "u_drops._164_", "u_drops._165_", "u_drops._166_", "u_drops._172_", "u_drops._173_",
+  "u_drops._175_", "u_drops._176_", "u_drops._180_", "u_drops._181_", "u_drops._183_", "u_drops._184_",
+  "u_drops._185_", "u_drops._186_", "u_drops._189_", "u_drops._191_", "u_drops._192_", "u_drops._193_",
+  "u_drops._194_", "u_drops._196_", "u_drops._198_", "u_drops._199_", "u_drops._201_", "u_drops._202_",
+  "u_drops._203_", "u_drops._204_", "u_drops._208_", "u_drops._209_", "u_drops._211_", "u_drops._212_",
+  "u_drops._214_", "u_drops._217_", "u_drops._218_", "u_drops._219_", "u_drops._222_", "u_drops._223_",
+  "u_drops._224_", "u_drops._225_", "u_drops._226_", "u_drops._227_", "u_drops._228_", "u_drops._229_",
+  "u_drops._230_", "u_drops._231_", "u_drops._232_", "u_drops._233_", "u_drops._234_", "u_drops._235_",
+  "u_drops._236_", "u_drops._237_", "u_drops._238_", "u_drops._239_", "u_drops._240_", "u_drops._241_",
+  "u_drops._244_", "u_drops._245_", "u_drops._246_", "u_drops._248_", "u_drops._249_", "u_drops._250_",
+  "u_drops._251_", "u_drops._252_", "u_drops._253_", "u_drops._254_", "u_drops._255_", "u_drops._256_",
+  "u_drops._257_", "u_drops._259_", "u_drops._261_", "u_drops._262_", "u_drops._263_", "u_drops._264_",
+  "u_drops._265_", "u_drops._266_", "u_drops._267_", "u_drops._268_", "u_drops._269_", "u_drops._270_",
+  "u_drops._271_", "u_drops.remap2856", "u_drops.remap2857", "u_drops.remap2868"
+]
+reason = "functional ECO 1 on the routed bank of release 1.0: 94 cells of the DROPS counter's old logic are removed, and no cell moves"
