@@ -520,11 +520,28 @@ ci-function-top:
 	signoff run signoff/$(TOP).toml --only $(FUNCTION_CHECKS) -j $(TOP_FUNCTION_CORES) \
 	  --out build/signoff/$(TOP).function
 
+# Checks of the ECO 1 configurations that the patch can change: lock and
+# design of both, the bench, coverage and mutants of the patched bank, the
+# bench of the patched copy at the top, whose own RTL the patch leaves as
+# it is, and the patched bench's limit run with its faulty counters
+.PHONY: ci-eco1
+ci-eco1:
+	$(MAKE) --no-print-directory eco1-source
+	signoff run signoff/$(BANK)_eco1.toml --only $(FUNCTION_CHECKS) -j $(BANK_FUNCTION_CORES) \
+	  --out build/signoff/$(BANK)_eco1.function
+	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench -j 2 --out build/signoff/$(TOP)_eco1.function
+	$(MAKE) --no-print-directory eco1-bench eco1-bench-bad
+
 # The README's test command. The top's mutants take longest, so they get
-# the most cores, and the layout runs beside the function checks.
-.PHONY: ci
+# the most cores. The layout runs beside the function checks, and the ECO's
+# checks take its cores once it has finished.
+.PHONY: ci ci-layout-eco1
 ci:
-	$(MAKE) --no-print-directory -j 4 ci-function-top ci-function-bank bank-ci top-early
+	$(MAKE) --no-print-directory -j 4 ci-function-top ci-function-bank ci-layout-eco1 top-early
+
+ci-layout-eco1:
+	$(MAKE) --no-print-directory bank-ci
+	$(MAKE) --no-print-directory ci-eco1
 
 # ---------------------------------------------------------------------------
 # Project checks
@@ -886,6 +903,30 @@ $(ECO1_TOP_GDS): $(ECO1_TOP_FILES) $(ECO1_TOP_BUILD)/klayout.lyt $(ECO1_BANK_GDS
 	  $(ECO1_TOP_BUILD)/6_final.tmp.gds $(ECO1_BANK_GDS) $(TOP_CELL_GDS) 2>&1 | tee $(ECO1_TOP_BUILD)/logs/gds.log
 	mv $(ECO1_TOP_BUILD)/6_final.tmp.gds $@
 
+# The top's layout after the ECO must be release 1.0's, byte for byte, which
+# holds every frozen item at once. Sign-off's own comparison refuses a final
+# layout that equals its start, so this stands in for it. The comparison
+# must fail on a copy of the DEF with one cell moved.
+ECO1_TOP_SAME := def v
+
+.PHONY: eco1-top-frozen eco1-top-frozen-bad
+eco1-top-frozen:
+	@for kind in $(ECO1_TOP_SAME); do \
+	  test -s $(TOP_BUILD)/6_final.$$kind -a -s $(ECO1_TOP_BUILD)/6_final.$$kind || \
+	    { echo "FAIL: no 6_final.$$kind of release 1.0 or of the ECO"; exit 1; }; \
+	  cmp $(TOP_BUILD)/6_final.$$kind $(ECO1_TOP_BUILD)/6_final.$$kind || \
+	    { echo "FAIL: the top's 6_final.$$kind differs from release 1.0's"; exit 1; }; \
+	  echo "eco1-top-frozen: 6_final.$$kind equals release 1.0's"; \
+	done
+	@echo "PASS: the top's layout and netlist after ECO 1 are those of release 1.0"
+
+eco1-top-frozen-bad:
+	@mkdir -p $(CHECK_DIR)/eco1_top_frozen_bad
+	@awk '!done && /[+] PLACED \( [0-9]+ [0-9]+ \)/ { sub(/ \( [0-9]+ /, " ( 0 "); done = 1 } { print }' \
+	  $(ECO1_TOP_BUILD)/6_final.def > $(CHECK_DIR)/eco1_top_frozen_bad/6_final.def
+	@cp $(ECO1_TOP_BUILD)/6_final.v $(CHECK_DIR)/eco1_top_frozen_bad/6_final.v
+	$(call expect_failure,$(MAKE) --no-print-directory eco1-top-frozen ECO1_TOP_BUILD=$(CHECK_DIR)/eco1_top_frozen_bad,6_final.def differs)
+
 # Equivalence of the ECO's routed bank with the patched RTL, scan held off
 .PHONY: eco1-equiv
 eco1-equiv: $(ECO1_BANK_BUILD)/6_final.odb
@@ -921,18 +962,27 @@ include tests/fourstate/netlist.mk
 # Release
 # ---------------------------------------------------------------------------
 
-# Both levels from the RTL to GDS and the sign-off command on each, then the
-# project's own scripts on the same layouts. The bank's sign-off runs beside
-# the top's layout, which needs only the bank's views. Every part runs even
-# when an earlier one fails, and the target fails if any did.
+# Both levels of release 1.0 from the RTL to GDS and the sign-off command
+# on each, the ECO 1 stages on those layouts and the sign-off command on both
+# changed levels, then the project's scripts on each pair. The bank's
+# sign-off runs beside the top's layout, and the ECO's stages and the
+# changed bank's sign-off beside the top's. Every part runs even when an
+# earlier one fails, and the target fails if any did.
+RELEASE_SCRIPTS := checks flat-timing scan-sim fourstate fourstate-netlist bench-random bench-long
+ECO1_RELEASE_SCRIPTS := eco1-scripts eco1-equiv eco1-top-frozen eco1-top-frozen-bad \
+                        eco1-bench eco1-bench-bad eco1-bench-random eco1-bench-long
+
 .PHONY: signoff signoff-bank signoff-top signoff-bank-run signoff-top-run
+.PHONY: signoff-eco1-bank-chain signoff-bank-eco1-run signoff-top-eco1-run
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory bank-views || failed="$$failed bank-views"; \
 	$(MAKE) --no-print-directory -k -j 2 signoff-bank-run top-gds || failed="$$failed signoff-bank/top-gds"; \
-	$(MAKE) --no-print-directory -k signoff-top-run checks flat-timing scan-sim fourstate bench-random bench-long || failed="$$failed top/scripts"; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-top-run signoff-eco1-bank-chain || failed="$$failed signoff-top/eco1-bank"; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-top-eco1-run $(RELEASE_SCRIPTS) || failed="$$failed signoff-top-eco1/scripts"; \
+	$(MAKE) --no-print-directory -k $(ECO1_RELEASE_SCRIPTS) || failed="$$failed eco1-scripts"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: both levels and the project's scripts passed"
+	echo "signoff: all four configurations and the project's scripts passed"
 
 signoff-bank: bank-views
 	$(MAKE) --no-print-directory signoff-bank-run
@@ -945,6 +995,19 @@ signoff-bank-run:
 
 signoff-top-run:
 	signoff run signoff/$(TOP).toml
+
+# The ECO's bank stage, the changed bank's views and the top's GDS with them,
+# then the changed bank's sign-off
+signoff-eco1-bank-chain:
+	$(MAKE) --no-print-directory eco1-bank-views
+	$(MAKE) --no-print-directory eco1-top-gds
+	$(MAKE) --no-print-directory signoff-bank-eco1-run
+
+signoff-bank-eco1-run:
+	signoff run signoff/$(BANK)_eco1.toml
+
+signoff-top-eco1-run:
+	signoff run signoff/$(TOP)_eco1.toml
 
 # Hand-off views for chip integration
 #
