@@ -80,6 +80,25 @@ or the *Hot-page tracker interface*.
    as a new entry and is sent again. The global top 32 then holds it twice, and it can be pushed
    with a lower score.", "serious", "An entry inserted during a poll is marked as sent and waits
    for the next poll.", "test=stream"
+   "ECO 1: double drop across the limit", "From 2^40 - 2 a double drop carries out of the lower
+   half while the upper half is all ones. A counter that tests for all ones before the increment, or
+   holds one half only, wraps to zero or reads 0xFFF00000.", "serious", "A carry out of the lower
+   half while the upper half is all ones sets both halves to all ones, whatever the increment.", "drops_limit
+   (``make eco1-bench``), faulty counters ``hold_upper_only`` and ``double_wraps``
+   (``make eco1-bench-bad``)"
+   "ECO 1: read at the limiting edge", "A counter read that samples ``DROPS`` at the edge at which a
+   drop writes it could return a value that is neither the old nor the new count.", "serious", "Both
+   halves and their flags are registered at the same edge, so a read returns the value before or
+   after the increment, as for every counter.", "drops_limit, reads swept from 8 edges before to 5
+   after a double drop in banks 0 and 5"
+   "ECO 1: limit held through a reset", "A hold flag kept apart from the count could keep ``DROPS``
+   at all ones after a core reset, and a marker could clear it.", "minor", "The limit is the count
+   itself at all ones, with no flag of its own. Only a core reset clears it, and markers leave it.", "drops_limit,
+   parts with markers and with the core reset"
+   "ECO 1: netlist not loaded near the limit", "The limit run loads ``DROPS`` through register names of
+   the RTL, which a netlist lacks, so no netlist run reaches the limit.", "minor", "The routed bank
+   after the ECO is proved equal to the patched RTL.", "sign-off ``equiv`` and ``rtl`` of
+   ``hpt_bank_eco1``, ``make eco1-equiv``"
 
 The runs test=workload and test=latency measure the throughput, the ingest
 latency of every bank and the bin-read latency. The runs test=random with
