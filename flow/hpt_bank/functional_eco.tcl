@@ -150,6 +150,20 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: $added cells added, [llength $eco_removed_cells] removed, [llength $resized] resized, [llength $moved] moved"
+
+# List the new cells by master: each would need a spare cell of its kind
+# for a change in metal alone
+set masters {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER" || [dict exists $start_places [$inst getName]]} continue
+  dict incr masters [[$inst getMaster] getName]
+}
+set cell_report [open $report_dir/5_5_eco1_cells.rpt w]
+puts $cell_report "cells added $added, from the patch [llength $eco_new_cells], from repair [expr {$added - [llength $eco_new_cells]}]"
+foreach master [lsort [dict keys $masters]] {
+  puts $cell_report [format "%-26s %4d" $master [dict get $masters $master]]
+}
+close $cell_report
 if {[llength $moved] || [llength $resized]} {
   error "eco: start cells moved ([lrange $moved 0 9]) or resized ([lrange $resized 0 9])"
 }
