@@ -877,6 +877,9 @@ $(ECO1_BANK_BUILD)/VIEWS_READY: $(ECO1_BANK_GDS) $(BANK_SDC) flow/common/abstrac
 	  BANK_ABSTRACT_DB=$(ECO1_BANK_BUILD)/6_final.odb
 	echo "$$(date -u '+%Y-%m-%d %H:%M:%S UTC') hpt_bank ECO 1 views from 6_final.odb of $$(git rev-parse --short HEAD)" > $@
 
+# Picture of the changed bank, its new and removed cells marked
+include $(ECO1)/picture.mk
+
 # The top keeps its release 1.0 database, netlist, clock tree and wires, and
 # takes the changed bank's views and GDS
 ECO1_TOP_BUILD ?= build/$(TOP)_eco1
@@ -982,7 +985,7 @@ signoff:
 	$(MAKE) --no-print-directory -k -j 2 signoff-top-eco1-run $(RELEASE_SCRIPTS) || failed="$$failed signoff-top-eco1/scripts"; \
 	$(MAKE) --no-print-directory -k $(ECO1_RELEASE_SCRIPTS) || failed="$$failed eco1-scripts"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: all four configurations and the project's scripts passed"
+	echo "signoff: no part failed; each configuration's verdict is the last line of its run"
 
 signoff-bank: bank-views
 	$(MAKE) --no-print-directory signoff-bank-run

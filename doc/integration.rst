@@ -53,6 +53,17 @@ The mode constraints count their port budgets from the mean clock arrival
 with a procedure of the sign-off tool (``at_mean_arrival``). The budgets file
 needs no such procedure.
 
+Release 1.1 changes the bank's logic alone, as an ECO on the layouts of
+release 1.0 (*Hot-page tracker specification*, section Release 1.1).
+``make handoff`` writes the views of release 1.1, and
+``make handoff HANDOFF_RELEASE=1.0`` those of release 1.0 into
+``build/handoff-1.0``. Between the two releases the outlines, pins, pin
+order, budgets, floorplan, clock tree and the whole top-level layout stay as
+they are. You replace the bank's GDS, netlist, parasitics and timing views,
+and the top's GDS, which holds the bank's layout. The top's LEF, netlist and
+parasitics are those of release 1.0, and its timing views are written again
+with the bank's new views.
+
 Floorplan
 ---------
 

@@ -52,6 +52,21 @@ macro_mw.fakeram_256x128 = 4.0
 macro_mw.fakeram_256x64 = 2.5
 macro_mw.fakeregfile_64x64 = 1.5
 
+# Targets of the ECO itself: no start cell moves, and the new cells and the
+# nets routed again stay within 1% and 2% of the bank's 24,000 cells and
+# 27,000 nets
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 240
+
+[[goal]]
+figure = "nets_rerouted"
+max = 540
+
 # The layout of release 1.0 is the start. Only the logic of the DROPS
 # counter changes, so pins, outline, placement and clock tree stay.
 [frozen]

@@ -28,31 +28,45 @@ global_route -start_incremental
 source $::env(ECO_EDITS)
 puts "eco: [llength $eco_new_cells] cells added, [llength $eco_removed_cells] removed"
 
-# Put each new cell at the mean place of the cells that it connects to,
-# once more for cells that at first connect only to new cells
+# Put each new cell at the mean of the centres of its nets, once more for
+# cells that at first connect only to new cells. Nets with more pins than
+# this, such as the reset, would pull a cell to the middle of the die, so
+# they count only for a cell that has no other net.
+set eco_place_fanout 12
+
 proc mean_place {inst} {
-  set count 0
-  set x 0
-  set y 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    foreach other [$net getITerms] {
-      set neighbour [$other getInst]
-      if {$neighbour eq $inst || ![$neighbour isPlaced]} continue
-      lassign [$neighbour getLocation] nx ny
-      incr x $nx
-      incr y $ny
+  foreach wide {0 1} {
+    set count 0
+    set x 0
+    set y 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      if {!$wide && [llength [$net getITerms]] > $::eco_place_fanout} continue
+      set others 0
+      set net_x 0
+      set net_y 0
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst || ![$neighbour isPlaced]} continue
+        lassign [$neighbour getLocation] nx ny
+        incr net_x $nx
+        incr net_y $ny
+        incr others
+      }
+      if {$others == 0} continue
+      incr x [expr {$net_x / $others}]
+      incr y [expr {$net_y / $others}]
       incr count
     }
+    if {$count > 0} {
+      return [list [expr {$x / $count}] [expr {$y / $count}]]
+    }
   }
-  if {$count == 0} {
-    return {}
-  }
-  return [list [expr {$x / $count}] [expr {$y / $count}]]
+  return {}
 }
 
-foreach pass {1 2 3} {
+foreach pass {1 2 3 4 5} {
   foreach inst $eco_new_cells {
     set place [mean_place $inst]
     if {$place ne ""} {
