@@ -14,6 +14,21 @@ hpt_bank,setup_slack_ns,0.076156
 hpt_bank,synth_cells,23896
 hpt_bank,timed_endpoints,19888
 hpt_bank,wire_length_um,139871
+hpt_bank_eco1,bench_bank_cycles_per_access,2
+hpt_bank_eco1,bench_bin_read_cycles,10
+hpt_bank_eco1,bench_ingest_latency_cycles,7
+hpt_bank_eco1,cell_area_um2,3938.39
+hpt_bank_eco1,core_area_um2,9874.28
+hpt_bank_eco1,die_area_um2,9874.28
+hpt_bank_eco1,excepted_endpoints,0
+hpt_bank_eco1,exceptions,2
+hpt_bank_eco1,hold_slack_ns,0.011514
+hpt_bank_eco1,period_ns,1.111
+hpt_bank_eco1,power_mw,23.381
+hpt_bank_eco1,setup_slack_ns,0.076151
+hpt_bank_eco1,synth_cells,24202
+hpt_bank_eco1,timed_endpoints,19888
+hpt_bank_eco1,wire_length_um,140413
 hpt_top,bench_bank_cycles_per_access,2
 hpt_top,bench_bin_read_cycles,10
 hpt_top,bench_ingest_latency_cycles,7
@@ -29,3 +44,18 @@ hpt_top,setup_slack_ns,0.081742
 hpt_top,synth_cells,18095
 hpt_top,timed_endpoints,20776
 hpt_top,wire_length_um,320106
+hpt_top_eco1,bench_bank_cycles_per_access,2
+hpt_top_eco1,bench_bin_read_cycles,10
+hpt_top_eco1,bench_ingest_latency_cycles,7
+hpt_top_eco1,cell_area_um2,3518.17
+hpt_top_eco1,core_area_um2,104136
+hpt_top_eco1,die_area_um2,104136
+hpt_top_eco1,excepted_endpoints,0
+hpt_top_eco1,exceptions,2
+hpt_top_eco1,hold_slack_ns,0.00752
+hpt_top_eco1,period_ns,1.111
+hpt_top_eco1,power_mw,192.018
+hpt_top_eco1,setup_slack_ns,0.081742
+hpt_top_eco1,synth_cells,18095
+hpt_top_eco1,timed_endpoints,20776
+hpt_top_eco1,wire_length_um,320106
