@@ -880,20 +880,47 @@ $(ECO1_BANK_BUILD)/VIEWS_READY: $(ECO1_BANK_GDS) $(BANK_SDC) flow/common/abstrac
 # Picture of the changed bank, its new and removed cells marked
 include $(ECO1)/picture.mk
 
-# The top keeps its release 1.0 database, netlist, clock tree and wires, and
-# takes the changed bank's views and GDS
-ECO1_TOP_BUILD ?= build/$(TOP)_eco1
-ECO1_TOP_GDS   := $(ECO1_TOP_BUILD)/6_final.gds
-ECO1_TOP_FILES := $(foreach kind,odb def v spef sdc,$(ECO1_TOP_BUILD)/6_final.$(kind))
+# The top keeps its release 1.0 netlist, placement and clock tree. Its ECO
+# stage checks the released wires against the changed bank's abstract and
+# routes again the nets that break a rule, then the released final script
+# writes the database.
+ECO1_TOP_BUILD  ?= build/$(TOP)_eco1
+ECO1_TOP_GDS    := $(ECO1_TOP_BUILD)/6_final.gds
+ECO1_TOP_FILES  := $(ECO1_TOP_BUILD)/6_final.odb
+ECO1_BUDGET_DIR := $(ECO1_TOP_BUILD)/bank_budget
 
 .PHONY: eco1-top eco1-top-gds
 eco1-top: $(ECO1_TOP_FILES)
 eco1-top-gds: $(ECO1_TOP_GDS)
 
-$(ECO1_TOP_BUILD)/6_final.%: $(TOP_BUILD)/6_final.%
+$(ECO1_BUDGET_DIR)/$(BANK)_%.lib: $(ECO1_BANK_BUILD)/VIEWS_READY scripts/budget_view.py
 	@mkdir -p $(@D)
-	cp $< $@.tmp
+	python3 scripts/budget_view.py $(ECO1_ABSTRACT_DIR)/$(BANK)_$*.lib $@ $(BANK_BUDGET_ARGS)
+
+eco1_top_layout = @mkdir -p $(ECO1_TOP_BUILD)/logs; \
+	$(TOP_STAGE_ENV) $(TOP_CORNER_ENV) BUILD_DIR=$(ECO1_TOP_BUILD) BANK_LEF=$(ECO1_ABSTRACT_DIR)/$(BANK).lef \
+	  BANK_LIB=$(ECO1_BUDGET_DIR)/$(BANK)_SS.lib BANK_FAST_LIB=$(ECO1_BUDGET_DIR)/$(BANK)_FF.lib $(2) \
+	  $(PNR_RUN) -log $(ECO1_TOP_BUILD)/logs/$(1).log flow/$(TOP)/$(1).tcl > /dev/null; \
+	$(LOG_CHECK) $(ECO1_TOP_BUILD)/logs/$(1).log
+
+# The top's nets near shapes that the changed bank's abstract has and
+# release 1.0's has not
+ECO1_TOP_NETS := $(ECO1_TOP_BUILD)/eco/edge_nets.txt
+
+$(ECO1_TOP_NETS): $(TOP_BUILD)/6_final.odb $(ECO1_BANK_BUILD)/VIEWS_READY scripts/edge_nets.py
+	@mkdir -p $(@D)
+	python3 scripts/edge_nets.py --old-lef $(BANK_LEF) --new-lef $(ECO1_ABSTRACT_DIR)/$(BANK).lef \
+	  --master $(BANK) --def $(TOP_BUILD)/6_final.def > $@.tmp
 	mv $@.tmp $@
+
+$(ECO1_TOP_BUILD)/5_4_fill.odb: THREADS = $(TOP_THREADS)
+$(ECO1_TOP_BUILD)/5_4_fill.odb: $(TOP_BUILD)/6_final.odb $(ECO1_TOP_NETS) \
+    $(ECO1_BUDGET_DIR)/$(BANK)_SS.lib $(ECO1_BUDGET_DIR)/$(BANK)_FF.lib flow/$(TOP)/functional_eco.tcl
+	$(call eco1_top_layout,functional_eco,ECO_START_DB=$(TOP_BUILD)/6_final.odb ECO_NETS=$(ECO1_TOP_NETS))
+
+$(ECO1_TOP_BUILD)/6_final.odb: THREADS = $(TOP_THREADS)
+$(ECO1_TOP_BUILD)/6_final.odb: $(ECO1_TOP_BUILD)/5_4_fill.odb flow/$(TOP)/final.tcl
+	$(call eco1_top_layout,final)
 
 $(ECO1_TOP_BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(ECO1_BANK_BUILD)/VIEWS_READY
 	@mkdir -p $(@D)
@@ -905,30 +932,6 @@ $(ECO1_TOP_GDS): $(ECO1_TOP_FILES) $(ECO1_TOP_BUILD)/klayout.lyt $(ECO1_BANK_GDS
 	python3 flow/$(TOP)/gds_merge.py $(ECO1_TOP_BUILD)/klayout.lyt $(TOP) $(ECO1_TOP_BUILD)/6_final.def \
 	  $(ECO1_TOP_BUILD)/6_final.tmp.gds $(ECO1_BANK_GDS) $(TOP_CELL_GDS) 2>&1 | tee $(ECO1_TOP_BUILD)/logs/gds.log
 	mv $(ECO1_TOP_BUILD)/6_final.tmp.gds $@
-
-# The top's layout after the ECO must be release 1.0's, byte for byte, which
-# holds every frozen item at once. Sign-off's own comparison refuses a final
-# layout that equals its start, so this stands in for it. The comparison
-# must fail on a copy of the DEF with one cell moved.
-ECO1_TOP_SAME := def v
-
-.PHONY: eco1-top-frozen eco1-top-frozen-bad
-eco1-top-frozen:
-	@for kind in $(ECO1_TOP_SAME); do \
-	  test -s $(TOP_BUILD)/6_final.$$kind -a -s $(ECO1_TOP_BUILD)/6_final.$$kind || \
-	    { echo "FAIL: no 6_final.$$kind of release 1.0 or of the ECO"; exit 1; }; \
-	  cmp $(TOP_BUILD)/6_final.$$kind $(ECO1_TOP_BUILD)/6_final.$$kind || \
-	    { echo "FAIL: the top's 6_final.$$kind differs from release 1.0's"; exit 1; }; \
-	  echo "eco1-top-frozen: 6_final.$$kind equals release 1.0's"; \
-	done
-	@echo "PASS: the top's layout and netlist after ECO 1 are those of release 1.0"
-
-eco1-top-frozen-bad:
-	@mkdir -p $(CHECK_DIR)/eco1_top_frozen_bad
-	@awk '!done && /[+] PLACED \( [0-9]+ [0-9]+ \)/ { sub(/ \( [0-9]+ /, " ( 0 "); done = 1 } { print }' \
-	  $(ECO1_TOP_BUILD)/6_final.def > $(CHECK_DIR)/eco1_top_frozen_bad/6_final.def
-	@cp $(ECO1_TOP_BUILD)/6_final.v $(CHECK_DIR)/eco1_top_frozen_bad/6_final.v
-	$(call expect_failure,$(MAKE) --no-print-directory eco1-top-frozen ECO1_TOP_BUILD=$(CHECK_DIR)/eco1_top_frozen_bad,6_final.def differs)
 
 # Equivalence of the ECO's routed bank with the patched RTL, scan held off
 .PHONY: eco1-equiv
@@ -972,8 +975,7 @@ include tests/fourstate/netlist.mk
 # changed bank's sign-off beside the top's. Every part runs even when an
 # earlier one fails, and the target fails if any did.
 RELEASE_SCRIPTS := checks flat-timing scan-sim fourstate fourstate-netlist bench-random bench-long
-ECO1_RELEASE_SCRIPTS := eco1-scripts eco1-equiv eco1-top-frozen eco1-top-frozen-bad \
-                        eco1-bench eco1-bench-bad eco1-bench-random eco1-bench-long
+ECO1_RELEASE_SCRIPTS := eco1-scripts eco1-equiv eco1-bench eco1-bench-bad eco1-bench-random eco1-bench-long
 
 .PHONY: signoff signoff-bank signoff-top signoff-bank-run signoff-top-run
 .PHONY: signoff-eco1-bank-chain signoff-bank-eco1-run signoff-top-eco1-run

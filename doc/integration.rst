@@ -58,11 +58,12 @@ release 1.0 (*Hot-page tracker specification*, section Release 1.1).
 ``make handoff`` writes the views of release 1.1, and
 ``make handoff HANDOFF_RELEASE=1.0`` those of release 1.0 into
 ``build/handoff-1.0``. Between the two releases the outlines, pins, pin
-order, budgets, floorplan, clock tree and the whole top-level layout stay as
-they are. You replace the bank's GDS, netlist, parasitics and timing views,
-and the top's GDS, which holds the bank's layout. The top's LEF, netlist and
-parasitics are those of release 1.0, and its timing views are written again
-with the bank's new views.
+order, budgets, floorplan, clock tree and the top's netlist and placement
+stay as they are. The top's ECO stage routes again the few top-level nets
+that come near shapes along the bank's pin edge that the bank's ECO changed.
+You replace the bank's GDS, netlist, parasitics and timing views, and the
+top's GDS, parasitics and timing views. The top's LEF and netlist are those
+of release 1.0.
 
 Floorplan
 ---------

@@ -3,8 +3,8 @@ include = "signoff/hpt_top_eco1.limits.toml"
 design = "designs/hpt_top_eco1.json"
 related_clocks = [["clk_core", "clk_axil"]]
 
-# The top's netlist and layout are those of release 1.0, and its GDS holds
-# the changed bank
+# The top's netlist is that of release 1.0, its layout that of its ECO
+# stage, and its GDS holds the changed bank
 [files]
 synth = "build/hpt_top/1_synth.v"
 def = "build/hpt_top_eco1/6_final.def"
@@ -111,8 +111,24 @@ name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 2.0]
 
-# Only the bank's content changes under the top, so the top keeps its
-# netlist, layout, clock tree and every layer of release 1.0
+# Targets of the top's ECO: no cell added or moved, and the nets routed
+# again stay within 1% of the top's 22,000 nets
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 220
+
+# Only the bank's content changes under the top. The top keeps its
+# netlist, placement, pins, outline, clock tree and base layers, and its ECO
+# stage routes again only the nets that come near shapes of the bank's pin
+# edge that changed.
 [frozen]
 start = "build/hpt_top/6_final.def"
 keep = ["netlist", "placement", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
