@@ -1,15 +1,105 @@
-Hot-page tracker release 1.0
-============================
+Hot-page tracker release notes
+==============================
+
+Release 1.1
+-----------
+
+Release 1.1 changes one behaviour of the bank: ``DROPS``, the count of
+accesses dropped at a bank's queue, stops at 2^40 - 1 and holds until a core
+reset, where release 1.0 wraps it at 2^40 (*Hot-page tracker interface*,
+section Counters). Reads, latencies, the other counters, the bins and every
+other behaviour are as in release 1.0. The release run of 1.1 ran on commit
+``5d9a9f4`` and is recorded in ``runs/release_3.rst``, and the ECO itself in
+``runs/eco1_1.rst``.
+
+What changed
+~~~~~~~~~~~~
+
+The change is ECO 1, a functional ECO on the routed layouts of release 1.0.
+The released RTL, testbench and flow are unchanged, so ``make`` still builds
+the databases of release 1.0. The patches in ``eco/eco1`` apply to a copy of
+the sources: the RTL patch sets a saturating option on the bank's ``DROPS``
+counter, the model patch makes the reference model's ``DROPS`` stop at its
+limit, and the bench patch adds the run ``drops_limit``, which loads
+``DROPS`` near its limit and drives single and double drops across it.
+
+In the bank, 138 cells were added (134 of the patched synthesis'
+``DROPS`` logic and 4 repair buffers) and 94 cells of the old
+``DROPS`` logic removed. No cell of release 1.0 moved or changed size, and
+331 nets were routed again. The pins, pin order, outline, placement and
+clock tree of the bank are those of release 1.0. The bank's routing along its
+pin edge changed where the new logic's nets reach it, so the top's ECO stage
+routed again the 20 top-level nets that come near those shapes, with no
+cell added or moved. The top's netlist, placement and clock tree are those of
+release 1.0.
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+``make handoff`` writes the views of release 1.1 into ``build/handoff``, from
+the ECO's databases, and ``make handoff HANDOFF_RELEASE=1.0`` writes those of
+release 1.0 into ``build/handoff-1.0``. The files are those of release 1.0.
+Between the two folders, the bank's GDS, LEF, netlist, parasitics and
+Liberty views, the top's GDS, LEF, parasitics and Liberty views, and the
+README differ. The top's netlist, the pin orders and the constraints are
+equal byte for byte, and the budgets differ only in a comment (the bank's
+mean clock arrival at SS, 182.2 against 182.1 ps).
+
+Results
+~~~~~~~
+
+Figures of the release run (``runs/release_3.rst``, commit ``5d9a9f4``).
+
+=================================  ==================  ==================
+Figure                             ``hpt_bank_eco1``   ``hpt_top_eco1``
+=================================  ==================  ==================
+Sign-off verdict                   SIGNOFF PASS        SIGNOFF PASS
+Setup slack at SS                  +76.2 ps           +81.7 ps
+Hold slack at FF                   +11.5 ps            +7.5 ps
+Static IR drop, worst rail         0.37%              1.59%
+Cells                              24,202           18,095
+Wire length                        140,413 um            320,115 um
+=================================  ==================  ==================
+
+Release 1.0's levels passed sign-off again in the same run, with every
+figure of its own release run, and the project's scripts passed on both
+pairs: flat timing across both levels after the ECO gives +75.5 ps of setup
+at SS and +7.5 ps of hold at FF with every bank instance within the
+partition budgets, and the two levels drop 1.97% together (VDD). ``make
+signoff`` took 86 minutes and each ``make handoff`` under two.
+
+Known limits
+~~~~~~~~~~~~
+
+- ``drops_limit`` loads ``DROPS`` through register names of the RTL, so it
+  runs outside sign-off's bench list and cannot run on a netlist. The
+  routed bank is proved equal to the patched RTL instead.
+- A mutant that sign-off draws in the limit logic acts only near 2^40 - 1,
+  which no run of the list reaches. ``drops_limit`` kills the faulty
+  counters of ``eco/eco1/mutants``, but sign-off's mutant check does not run
+  it.
+- The top's LEF differs from release 1.0's by three small obstructions on
+  its north edge strip (x 565 to 579 um, 16 to 27 nm tall), where the router
+  moved a neighbouring wire while it routed the top's ECO nets. Pins and
+  outline are unchanged, but if your routing reaches that strip, check it
+  against the new LEF.
+- The bank's abstract changed along its pin edge, where the ECO routed one
+  net again on M6. The top's ECO routed 20 of its own nets around the new
+  shapes (``runs/eco1_1.rst``).
+- Every limit of release 1.0 below holds for release 1.1 too.
+
+Release 1.0
+-----------
 
 Release 1.0 is the first hand-off of the hot-page tracker to chip
 integration: one hard macro, ``hpt_top``, 790.344 by 131.760 um in ASAP7,
 holding eight copies of the hard partition ``hpt_bank``, for 900 MHz at the
-slow corner (SS, 0.63 V, 100 C). The release commit carries the tag
-``v1.0``, and ``runs/release_1.rst`` records the run that built and judged
-it from a clean checkout.
+slow corner (SS, 0.63 V, 100 C). Its release commit is ``f241700``, and
+``runs/release_1.rst`` records the run that built and judged it from a clean
+checkout of commit ``cf30f89``.
 
 Contents
---------
+~~~~~~~~
 
 - The RTL of both levels, frozen, with the wrappers of the 24 SRAMs and the
   clock gates.
@@ -23,7 +113,7 @@ Contents
   levels, the design review and the integration note.
 
 Hand-off files
---------------
+~~~~~~~~~~~~~~
 
 ``make signoff`` followed by ``make handoff`` writes the files that the
 *Integrating the hot-page tracker* note lists into ``build/handoff``: the GDS
@@ -34,7 +124,7 @@ and the pin order of both levels. No GDS, netlist or parasitics file is
 kept in the repository. Each one is rebuilt from the committed files.
 
 Results
--------
+~~~~~~~
 
 Figures of the release run (``runs/release_1.rst``, commit ``cf30f89``), which
 repeated those of run ``closure_1``.
@@ -56,7 +146,7 @@ layouts. The testbench measures an ingest latency of 7 cycles in all eight
 banks, bin reads in 10 cycles and 2.0 cycles an access per bank.
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 - The SRAMs have typical-only timing views, and the kit has no slow or fast
   view of them. Every timing figure through an SRAM is an estimate, taken at

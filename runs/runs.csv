@@ -36,3 +36,10 @@ hpt_top,final,closure_1,36d88db,62.2,0.0,1.6,5,0,
 hpt_top,signoff,closure_1,36d88db,81.7,0.0,7.5,,0,3518.2
 hpt_bank,signoff,release_1,cf30f89,76.2,0.0,11.5,,0,3934.6
 hpt_top,signoff,release_1,cf30f89,81.7,0.0,7.5,,0,3518.2
+hpt_top_eco1,signoff,release_2,86093f7,81.7,0.0,7.5,,18,3518.2
+hpt_bank_eco1,eco,release_3,5d9a9f4,68.0,0.0,11.9,,0,3976.4
+hpt_bank,signoff,release_3,5d9a9f4,76.2,0.0,11.5,,0,3934.6
+hpt_top,signoff,release_3,5d9a9f4,81.7,0.0,7.5,,0,3518.2
+hpt_bank_eco1,signoff,release_3,5d9a9f4,76.2,0.0,11.5,,0,3938.4
+hpt_top_eco1,signoff,release_3,5d9a9f4,81.7,0.0,7.5,,0,3518.2
+hpt_top_eco1,eco,release_3,5d9a9f4,62.2,0.0,1.3,,0,

@@ -13,41 +13,59 @@ the slow corner (SS, 0.63 V, 100 C), with 24 SRAMs.
 
 ![Routed top level: eight banks, the spine band along the north edge and the center column](runs/hpt_top_routed.png)
 
-**Both levels are signed off.** The release run of 1.0 (`make signoff` from a
-clean checkout of commit `cf30f89`, then `make handoff`, recorded in
-`runs/release_1.rst`) gave SIGNOFF PASS at `hpt_bank` and at `hpt_top`, and
-the project's own scripts (`make checks`, flat timing, scan shift, the
-four-state runs and the testbench runs by hand) passed on the same layouts.
-`signoff/pending` is empty. The layouts are those of run `closure_1`
-(`runs/closure_1.rst`), whose figures the release run repeated.
+**Release 1.1** changes one behaviour of the bank: `DROPS` stops at 2^40 - 1
+instead of wrapping (*Hot-page tracker specification*, section Release 1.1).
+It is built as a functional ECO on the routed layouts of release 1.0: the
+patches in `eco/eco1` apply to a copy of the sources, and a scripted stage
+brings the changed logic of the `DROPS` counter into the bank's routed
+database, with every cell of release 1.0 in its place. The top keeps its
+netlist, placement and clock tree, and its own ECO stage routes again the
+few nets that come near shapes of the bank's pin edge that the bank's ECO
+changed. The release run of 1.1 (`make signoff` from a clean checkout of
+commit `5d9a9f4`, then `make handoff`, recorded in `runs/release_3.rst`)
+gave SIGNOFF PASS at `hpt_bank`, `hpt_top`, `hpt_bank_eco1` and
+`hpt_top_eco1`, and the project's scripts passed on both pairs.
+`signoff/pending` is empty. A first release run of 1.1
+(`runs/release_2.rst`) failed the top's routing check, and the top's ECO
+stage came from it.
+
+| Release | Change | Release run | Record |
+| --- | --- | --- | --- |
+| 1.0 | first hand-off | commit `cf30f89`, release commit `f241700` | `runs/release_1.rst` |
+| 1.1 | `DROPS` stops at 2^40 - 1, ECO 1 | commit `5d9a9f4` | `runs/release_3.rst`, `runs/eco1_1.rst` |
 
 ## Targets and results
 
-Figures come from the release run (`release_1`, commit `cf30f89`), which
-repeated those of run `closure_1`, unless the source says otherwise. SRAM
+Figures of release 1.1 come from its release run (`release_3`, commit
+`5d9a9f4`), in the configurations `hpt_bank_eco1` and `hpt_top_eco1`. SRAM
 timing rests on typical-only views, so every figure through an SRAM is an
-estimate.
+estimate. The figures of release 1.0 are in `runs/release_1.rst` and
+`doc/release_notes.rst`.
 
 | Target | Specification | Bank | Top | Source |
 | --- | --- | --- | --- | --- |
 | Setup slack at SS, 900 MHz, 30 ps uncertainty, 5% OCV | >= 0 | +76.2 ps | +81.7 ps | sign-off |
 | Hold slack at FF, 8 ps uncertainty | >= 0 | +11.5 ps | +7.5 ps | sign-off |
-| Flat timing across both levels, extracted, SS setup and FF hold | >= 0 | +75.5 ps, +7.5 ps | | `make flat-timing` |
-| Every bank instance within the partition budgets (30 to 450 ps in, 450 ps out) | all | all eight, earliest input 35.7 ps | | `make flat-timing` |
+| Flat timing across both levels, extracted, SS setup and FF hold | >= 0 | +75.5 ps, +7.5 ps | | `make eco1-scripts` |
+| Every bank instance within the partition budgets (30 to 450 ps in, 450 ps out) | all | all eight, earliest input 35.6 ps | | `make eco1-scripts` |
 | Ingest latency, empty queue | <= 8 cycles | 7, all eight banks | | bench |
 | Bin read latency | <= 11 cycles | 10 | | bench |
 | Bank throughput | 1 access in 2 cycles | 2.0 cycles an access | | bench, `test=workload` |
-| SLVT share of cells | <= 25% | 2.1% | 4.6% | `make checks` |
-| Static IR drop, VDD | <= 3% per rail, 1% bank + 2% top | 0.41% | 1.59% | sign-off, sum 2.01% by `make checks` |
-| Bank utilization, the specification's definition | 52% | 51.9% (63.9% with macros) | | `make checks` |
-| Channels between partitions | <= 10 um | | 6.02 um | `make checks` |
+| `DROPS` at its limit | min(DROPS + n, 2^40 - 1) | held, banks 0 and 5, every bit | | `make eco1-bench` |
+| SLVT share of cells | <= 25% | 2.0% | 4.6% | `make eco1-scripts` |
+| Static IR drop, VDD | <= 3% per rail, 1% bank + 2% top | 0.37% | 1.59% | sign-off, sum 1.97% by `make eco1-scripts` |
+| Bank utilization, the specification's definition | 52% | 51.9% (63.9% with macros) | | `make eco1-scripts` |
+| Channels between partitions | <= 10 um | | 6.02 um | `make eco1-scripts` |
 | Outline | frozen at RTL freeze | 87.912 x 112.320 um | 790.344 x 131.760 um (5.998:1) | sign-off goals |
-| Signal layers, supply pins | bank M1-M6, top to M7, power M8-M9 | M2-M6, pins on M6 | M2-M7, pins on M9 | sign-off routing, `make checks` |
-| Cells | bank about 24,000, top about 16,000 | 23,896 (`HOT_DEPTH` 16) | 18,095 | sign-off size |
+| Signal layers, supply pins | bank M1-M6, top to M7, power M8-M9 | M2-M6, pins on M6 | M2-M7, pins on M9 | sign-off routing, `make eco1-scripts` |
+| Cells | bank about 24,000, top about 16,000 | 24,202 | 18,095 | sign-off size |
 | DRC, LVS | clean | 0 judged markers, pass | 0 judged markers, pass | sign-off |
-| Line and branch coverage | >= 90% | 100%, 99.05% | 99.92%, 99.34% | sign-off coverage |
+| Line and branch coverage | >= 90% | 99.56%, 98.59% | 99.68%, 99.13% | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 27, 19 | 30, 19 | sign-off mutants |
-| Scan shift through every chain | all 9 chains | | pass | `make scan-sim` |
+| Scan shift through every chain | all 9 chains | | pass | `make eco1-scripts` |
+| ECO: start cells moved, resized | 0 | 0, 0 | 0, 0 | sign-off frozen |
+| ECO: cells added, removed | bank within 1%, top none | 138 (4 of them buffers), 94 | 0, 0 | sign-off frozen |
+| ECO: nets routed again | bank within 2%, top within 1% | 331 | 42 (20 listed by the stage, the rest moved by the router) | sign-off frozen |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | sign-off |
 
 The cell counts are held to the specification's estimates. The limits'
@@ -60,24 +78,44 @@ The test command is:
 
     make ci
 
-It runs sign-off's lock, design, bench, coverage and mutant checks on both levels, the
-bank's flow through global placement with its floorplan and scan check (and
-that check failing on a faulty case), the equivalence proof of that netlist
-against the RTL, and sign-off's early checks on the placed bank and the
-synthesized top. `.ci/run` calls it from a clean checkout.
+It runs sign-off's lock, design, bench, coverage and mutant checks on both
+levels of release 1.0, the bank's flow through global placement with its
+floorplan and scan check (and that check failing on a faulty case), the
+equivalence proof of that netlist against the RTL, and sign-off's early
+checks on the placed bank and the synthesized top. For ECO 1 it applies the
+patches to a copy of the sources and runs sign-off's lock, design, bench,
+coverage and mutant checks on `hpt_bank_eco1`, lock, design and bench on
+`hpt_top_eco1`, and the patched bench's limit run with its faulty counters
+(`make eco1-bench`, `make eco1-bench-bad`). `.ci/run` calls it from a clean
+checkout.
 
-`make signoff` rebuilds both levels from the RTL to GDS, runs the sign-off
-command on the bank beside the top's layout and then on the top, and runs
-the project's own scripts: `make checks` (targets that sign-off does not
-measure), `make flat-timing` (both levels flat at SS and FF, every bank
-instance against the partition budgets), `make scan-sim` (a shift through
-every scan chain of the layout netlists) and `make fourstate` (no control
-output unknown after reset), then the testbench runs that stay out of
-sign-off's list (`make bench-random`, `make bench-long`). It takes about an
-hour. After it,
-`make handoff` writes the hand-off views into `build/handoff` and reads each
-LEF and Liberty view back against its routed DEF. `make help` lists the
-stages of each level.
+Some checks of the new configurations run only in `make signoff`:
+
+- every layout, timing and equivalence check of both, since they need the
+  routed layouts;
+- the coverage and mutants of `hpt_top_eco1`, since the patch leaves the
+  top's RTL as it is and the twelve runs of the patched bench list behave as
+  the released ones, whose coverage and mutants CI runs on `hpt_top`;
+- the patched bench's random-start and long runs (`make eco1-bench-random`,
+  `make eco1-bench-long`), which take 1.5 and 3 minutes.
+
+`make signoff` rebuilds both levels of release 1.0 from the RTL to GDS and
+runs the sign-off command on each, then runs the ECO stage on the bank's
+routed database (`make eco1-bank-final`), writes the changed bank's views
+and the top's GDS with it, and runs the sign-off command on `hpt_bank_eco1`
+and `hpt_top_eco1`. It runs the project's own scripts on both pairs: `make
+checks` (targets that sign-off does not measure), `make flat-timing` (both
+levels flat at SS and FF, every bank instance against the partition
+budgets), `make scan-sim` (a shift through every scan chain of the layout
+netlists), `make fourstate` and `make fourstate-netlist` (no control output
+unknown after reset, on the RTL and on the routed netlists), the testbench
+runs that stay out of sign-off's list, and for ECO 1 the equivalence proof of
+the changed bank against the patched RTL (`make eco1-equiv`). `make
+eco1-scripts` runs the scripts on the pair after the ECO. It all takes
+about 90 minutes. After it, `make handoff` writes the views of release 1.1 into
+`build/handoff`, and `make handoff HANDOFF_RELEASE=1.0` those of release 1.0
+into `build/handoff-1.0`; each reads its LEF and Liberty views back against
+the routed DEF. `make help` lists the stages of each level.
 
 The flow needs:
 
@@ -97,7 +135,7 @@ The flow needs:
 | `doc/design_review.rst` | Failing cases found in review, their fixes and the runs that cover them |
 | `doc/test_plan.rst` | The testbench's runs, what each checks, and the reset test matrix |
 | `doc/integration.rst` | Hand-off views, floorplan note, power, clocks and budgets for chip integration |
-| `doc/release_notes.rst` | What release 1.0 contains and its known limits |
+| `doc/release_notes.rst` | What releases 1.0 and 1.1 contain and their known limits |
 | `runs/` | The runs table, a record of each deciding run, report excerpts and pictures |
 
 ## Repository
@@ -112,4 +150,5 @@ The flow needs:
 | `flow/` | Floorplan, power grid, placement, clock tree, routing and ECO scripts of each level |
 | `scripts/` | The project's own checks and utilities |
 | `signoff/`, `designs/` | Sign-off configurations, the locked limits and the open items |
+| `eco/eco1/` | ECO 1: the RTL, model and testbench patches, faulty counters, and the make includes of its runs and picture |
 | `tools/` | Everything that names a particular tool |
