@@ -9,7 +9,7 @@ start once the bank's layout check has finished, so they take its cores and
 no part runs with fewer cores than before.
 
 A clean clone of commit ``86093f7``, run as CI runs it (``env -i`` with an
-empty home folder, no ``../shared``), passed in 1,294 s (21.6 minutes), while
+empty home folder, outside the project's usual folder), passed in 1,294 s (21.6 minutes), while
 the release run of 1.1 ran its bank's sign-off on the same machine (load
 average 11 to 26 on 15 cores).
 
