@@ -99,6 +99,65 @@ or the *Hot-page tracker interface*.
    the RTL, which a netlist lacks, so no netlist run reaches the limit.", "minor", "The routed bank
    after the ECO is proved equal to the patched RTL.", "sign-off ``equiv`` and ``rtl`` of
    ``hpt_bank_eco1``, ``make eco1-equiv``"
+   "S1 Pin net in the bank's pin strip", "The plan let pin nets into the 1 um strip along the bank's
+   pin edge. The abstract writer keeps any shape of a pin net outside the pin's own shape, and the
+   pins are 0.192 um deep, so a via pad or an M6 jog lands in the abstract. A later ECO that taps a
+   pin net routes it again whole and moves its neighbours, and the abstract changes, as in the first
+   release run of 1.1 (16 M6 spacing and 2 short markers at all eight instances).", "serious", "Hard
+   routing blockages across the strip on M4 to M6, the layers that the abstract leaves open there,
+   except each pin's own M5 track. No spare group in the strip. The blockages stay in the database
+   through every later ECO. The same in the top's north and south strips.", "The strip shapes of both
+   abstracts beside those of 1.1 in ``runs/spares_1.rst``, and the abstracts of the next ECO compared
+   with those of 1.2"
+   "S2 Spare flops and the scan chains", "The scan checks expect every scan flop on a chain. Spare
+   flops on the chains change their lengths, and an odd number of inverting scan flops flips a chain's
+   inversion, which the frozen pins, pin order and outline do not show.", "serious", "The spare flops
+   join the chains, an even number on each (8 on each bank chain, 2 on each top chain), so every chain
+   keeps its inversion and balance. The new lengths are a change for integration.", "``make scan-sim``
+   on the 1.2 pair, chain lengths in the integration note and the release notes"
+   "S3 CI time", "CI cannot add the bench, coverage and mutants of the two new configurations and stay
+   under 20 minutes. CI of 1.1 already kept all 15 cores busy for 21.6 minutes, and the top's coverage
+   and mutants alone take about 9,000 core-seconds.", "serious", "CI runs lock and design of
+   ``hpt_bank_spares`` and ``hpt_top_spares``. Their bench, coverage and mutants read the same sources
+   and bench as ``hpt_bank_eco1`` and ``hpt_top_eco1`` and run in ``make signoff`` alone.", "CI run
+   record of 1.2 on a clean clone"
+   "Release 1.2: blockage at the pin's wire", "With only the track pitch left open at each pin, the
+   router takes the blockage as a wide shape, and the bank's first routing run had 340 M5 spacing markers
+   between the pins' wires and the blockage.", "serious", "The gap at each pin is the pin's width plus
+   the M5 spacing of a wide shape (0.072 um) on each side, 0.168 um.", "Detailed route of both levels
+   with 0 markers"
+   "Release 1.2: clock load of spare flops", "The spare flops are ungated clock sinks with no function,
+   32 of the bank's 4,816 flops and 18 at the top. They add load and skew to the tree near them, and as
+   ``dont_touch`` sinks they would stop the tree builder.", "minor", "The flops are not ``dont_touch``
+   and hang on their clock port's net from the floorplan on, so the tree builder balances them with
+   the registers around them.", "Sign-off's clock checks of ``hpt_bank_spares`` and
+   ``hpt_top_spares``"
+   "Release 1.2: leakage of tied spares", "The spare cells, 480 in each bank and 354 at the top, leak in the
+   state that their tied inputs set, which adds to the static power and the IR drop of both levels.", "minor", "Spares
+   are regular-threshold cells, with every input low in one known state.", "Sign-off's power report
+   of 1.2 beside that of 1.1 in ``runs/spares_1.rst``"
+   "Release 1.2: spares in congested sites", "A group in the bank's tightest area, next to the
+   page-table pins, takes sites and pin access where the global route of 1.0 had the least room, and
+   raises overflow.", "minor", "The bank's grid columns stand at least 6 um east of the page-table
+   keep-out, and the top's groups in the middle of the spine band.", "Global-route overflow and
+   tightest area of 1.2 beside 1.0 in ``runs/spares_1.rst``"
+   "Release 1.2: repair takes spares", "A spare gate's output is open, so repair could remove it as
+   unloaded or resize it, and an ECO would find fewer spares than planned.", "serious", "Gates, tie
+   cells and tie nets are ``dont_touch``. A spare flop drives the next scan input.", "Counts by kind
+   after routing (``make check-spares``)"
+   "Release 1.2: tie net load", "A group's tie cell drives 30 inputs (29 gate inputs and the flop's
+   D), and repair cannot buffer the net, since it is ``dont_touch``.", "minor", "None needed: the net
+   is static and stays inside the group's two rows.", "Sign-off's slew and capacitance checks of
+   ``hpt_bank_spares`` and ``hpt_top_spares``"
+   "Release 1.2: spare flops in the equivalence proof", "The routed netlist holds registers that the
+   RTL lacks. A proof that cannot match them, or finds them at an output, fails.", "minor", "Each
+   spare flop's D is tied low, and its output reaches only the next scan input, which sign-off's
+   configuration holds off with ``scan_en`` at 0.", "Sign-off's ``equiv`` of ``hpt_bank_spares`` and
+   ``hpt_top_spares``, ``make spares-equiv``"
+
+Rows S1 to S3 were found in the plan of release 1.2 (*Hot-page tracker
+specification*, section Release 1.2) before its layouts were built, and the
+other rows marked release 1.2 list the plan's further hazards.
 
 The runs test=workload and test=latency measure the throughput, the ingest
 latency of every bank and the bin-read latency. The runs test=random with

@@ -544,3 +544,250 @@ of release 1.0, where the new cells take free sites and every other cell
 stays where it is. The top is not laid out again: its netlist, placement,
 clock tree and wires stay those of release 1.0, and only the bank under it
 changes.
+
+Release 1.2
+-----------
+
+Release 1.2 is a new base of both levels, built so that the next functional
+change can be made in metal alone and without changing either abstract. Its
+function, ports, pins, pin order and outline are those of release 1.1, and
+its sources are the released RTL with ECO 1's patch, as in release 1.1. Both
+levels are laid out again from the floorplan of release 1.1, with the same
+outline, pins, macro places and power grid, and with two additions: groups
+of spare cells, and routing blockages that keep the level's own wires out of
+the strip along each pin edge.
+
+Release 1.1 showed the need for both. ECO 1 put its 138 new cells into free
+sites, so every mask of the bank changed. The bank's router also laid a net
+again along the pin edge, inside the strip that the bank's abstract leaves
+open. The abstract changed in all eight instances, and the top had to be
+routed again.
+
+``make spares-bank`` and ``make spares-top`` build the two levels in
+``build/hpt_bank_spares`` and ``build/hpt_top_spares`` with the released
+flow, reading the settings of release 1.2 over each level's own.
+
+Spare groups
+~~~~~~~~~~~~
+
+Spare cells are placed in groups. A group holds the cells for one small
+change, about 10 to 15 gates of logic in one place, and stands in two
+neighbouring rows.
+
+===========  ===========  ====================================================
+Kind         Cell         Use in a change
+===========  ===========  ====================================================
+``inv0``     ``INVx2``    Inversion, and with ``ao22`` a 2:1 multiplexer
+``inv1``     ``INVx2``    Inversion
+``buf``      ``BUFx4``    Repeater
+``nand2``    ``NAND2x1``  First or second level of an AND-OR function
+``nor2``     ``NOR2x1``   First or second level of an OR-AND function
+``and2``     ``AND2x2``   AND
+``or2``      ``OR2x2``    OR
+``aoi21``    ``AOI21x1``  Inverted AND-OR
+``oai21``    ``OAI21x1``  Inverted OR-AND
+``ao21``     ``AO21x1``   AND-OR
+``oa21``     ``OA21x2``   OR-AND
+``ao22``     ``AO22x1``   Two AND terms ORed, a 2:1 multiplexer with an inverter
+``xor2``     ``XOR2x2``   Comparison, parity
+``flop``     ``SDFHx1``   Added pipeline register
+``tie``      ``TIELOx1``  Holds every input of the group low
+===========  ===========  ====================================================
+
+Every cell is a regular-threshold cell (``_ASAP7_75t_R``), the project's
+default, and none adds to the SLVT share. A group of 15 cells
+takes 6.264 um of row width, 1.691 um² in two rows of 0.27 um.
+
+The mix follows the 138 cells that ECO 1 added to the bank (listed by type
+in ``runs/eco1_1.rst``): 36 inverters, 43 AND and OR gates of two to five
+inputs, 43 AND-OR and OR-AND cells (14 ``OA331x1``, 11 ``AO32x1``, 6
+``AO221x1`` and 12 smaller ones), 8 NAND and NOR gates, 2 ``OAI21x1``, 4
+buffers, a full adder and an XOR gate. Inverters and AND and OR gates
+dominate, and a group has two inverters and one AND and one OR gate. A
+complex cell such as ``OA331x1`` can be built in metal from two levels of
+AOI, OAI, NAND and NOR gates. The group therefore holds those and no wide
+cell, which would serve one function only. The kit's library has no 2:1
+multiplexer, and ``AO22x1`` with an inverter makes one. A flop and a buffer
+are what a late fix most often needs beyond logic, for an added pipeline
+register or a repeater on a longer wire.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14, 8, 26, 18, 8, 10, 16
+
+   * - Level
+     - Groups
+     - Pattern
+     - Spare flops
+     - Cells
+     - Area
+     - Share of the level's cells
+   * - ``hpt_bank``
+     - 32
+     - Grid of 4 by 8
+     - 32 on ``clk_core``
+     - 480
+     - 54.1 um²
+     - 1.98% of 24,202
+   * - ``hpt_top``
+     - 24
+     - 16 along the spine band, a grid of 2 by 4 in the center column
+     - 16 on ``clk_core``, 2 on ``clk_axil``
+     - 354
+     - 38.4 um²
+     - 1.96% of 18,095
+
+The bank's 480 cells are 448 logic gates and flops and 32 tie cells. At the
+top, six groups of the center column have no flop and hold 14 cells each.
+The cell counts of the levels are those of their synthesis in release 1.1.
+
+About 2% of each level's cells are spares. ECO 1, a change of one 40-bit
+counter, needed 138 cells, about the gates of ten groups, and more once its
+complex cells are built from two-level gates. The bank's 32 groups hold a
+few changes of that size, or many smaller ones, each near the logic that it
+changes. They take 54.1 um², 0.8 points of utilization over the bank's core
+of 7,060 um².
+
+Ties and outputs
+~~~~~~~~~~~~~~~~
+
+Every logic input of a group, and the data input D of its flop, is tied to
+the group's own ``TIELOx1`` on the net ``spare_NN_low``. The gates' outputs
+are left open. With every input low, each gate sits in one known static
+state, so no input floats and no output toggles. One tie cell for each group
+keeps the tie net inside the group's two rows.
+
+The gates, the tie cell and the tie net are ``dont_touch``, so repair never
+removes a gate with an open output and never resizes one. An ECO script
+clears ``dont_touch`` on the cells and nets that it uses.
+
+Spare flops
+~~~~~~~~~~~
+
+A spare flop is an ``SDFHx1`` without ``dont_touch``, because the clock tree
+builder stops on a sink that is ``dont_touch``. The floorplan connects its
+clock to the net of its clock port, so the tree builder takes it as a sink
+and balances it with the registers around it. Its SE is on ``scan_en`` and
+its D is tied low.
+
+The spare flops join the scan chains, stitched by location like every other
+scan flop, and full scan and the project's scan checks hold with no
+exception. Each chain must keep its inversion, because every ``SDFHx1``
+inverts (it has only QN), and an odd number of added flops would flip the
+chain. The bank's 32 flops add 8 to each of its four chains. At the top,
+chains 0 to 7 take equal shares of the top's ``clk_core`` flops by count, so
+the 16 ``clk_core`` spare flops add exactly 2 to each. Chain 8 takes every
+``clk_axil`` flop, and the 2 ``clk_axil`` spare flops add 2 to it. Every
+chain keeps its inversion and its balance, but the lengths change, which is
+a change for integration (pattern lengths).
+
+==============================================  ======  ======
+Chain                                           1.1     1.2
+==============================================  ======  ======
+Each of the four chains of a bank               1,196   1,204
+Top chains 0 and 4, top's own flops             574     576
+Top chains 0 and 4, whole chain                 5,358   5,392
+Top chains 1 to 3 and 5 to 7, top's own flops   575     577
+Top chains 1 to 3 and 5 to 7, whole chain       5,359   5,393
+Top chain 8, ``clk_axil`` flops                 143     145
+==============================================  ======  ======
+
+Top chain b runs through the four chains of bank b and its share of the
+top's flops, and a whole chain holds 4 x 1,204 + 576 or 577 flops.
+
+Names
+~~~~~
+
+The spare cells are named ``spare_NN_KIND``, with NN the group number and
+KIND one of the kinds in the table above, and the tie net ``spare_NN_low``.
+An ECO script finds every spare with ``get_cells spare_*`` (or by the
+database's instance names), the spares of one kind with a pattern such as
+``spare_*_nand2``, and the nearest group by location.
+
+In the bank, ``spare_00`` stands at the south-west of the grid, and the
+numbers run west to east along each grid line and then line by line to the
+north (``spare_31`` at the north-east). At the top, ``spare_00`` to
+``spare_15`` stand along the band from west to east and ``spare_16`` to
+``spare_23`` in the center column, where ``spare_16`` and ``spare_17`` form
+the southern line with the ``clk_axil`` flops.
+
+Placement
+~~~~~~~~~
+
+The groups are fixed cells (``FIRM``), placed at the floorplan stage after
+the tap cells, the power grid and the pins and before any placement.
+Placement, repair and the clock tree then work around them. Each group takes
+two neighbouring rows at the free site range nearest its grid point, found
+within 8 um, and never enters a pin strip.
+
+In the bank, a grid of 4 columns by 8 lines covers the rows below the strip.
+Each grid line spreads its 4 groups evenly over the extent of the rows at its
+height, so that beside a macro the groups spread over the free part. Beside
+the page-table SRAM the columns stand at least 6 um east of its keep-out, where the
+global route of release 1.0 reported the bank's tightest area (17.1 to
+19.4 um in x, 37.6 to 39.9 um in y, next to the page-table pins).
+
+At the top, 16 groups stand along the middle of the spine band
+(y = 121.2 um), spread evenly over the 790 um width, 49.4 um apart. The
+middle of the band keeps them away from the pin strip along the north edge
+and from the banks' pin edges along the south of the band. A grid of 2 by 4
+groups stands in the center column, at x about 384 and 404 um and y about
+14.6, 42.4, 70.2 and 98.0 um. The southern line stands near the register
+slave, and its two groups hold the ``clk_axil`` flops.
+
+The pattern is built to reach every logic cell of the level within a stated
+distance, measured as a Manhattan distance from the cell's centre to the
+nearest group's centre on the routed layout.
+
+============  =========================  ===================
+Level         Every logic cell within    Half of them within
+============  =========================  ===================
+``hpt_bank``  21 um                      8 um
+``hpt_top``   35 um                      15 um
+============  =========================  ===================
+
+``make check-spares`` measures both figures on the routed layouts and fails
+when a logic cell stands farther from a group than the first. It also checks
+the count of each kind against this plan, and that no spare cell stands in
+a pin strip. The figures that the layouts reach are in
+``runs/spares_1.rst``.
+
+Spare cells and the estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Spare cells are not counted against the cell estimates of section Sizes and
+are reported apart. Utilization by this project's definition is reported
+with and without the spares. The floorplan and utilization checks count the
+``spare_*`` cells apart and judge the figure without them.
+
+Pin strips
+~~~~~~~~~~
+
+The strip of 1 um along each pin edge holds no wire of the level's own logic
+in release 1.2, so the abstract's shapes in the strip come from the pins and
+the floorplan alone, and no later change inside the level can move them. In
+release 1.1 the bank's own wires stood in that strip (148 shapes on M4, 64
+on M5 and 16 on M6 in its abstract) and changed with ECO 1. A cut of routing
+capacity did not keep the router out of the strip, and the abstract writer
+keeps every via pad or jog of a pin net that lies outside the pin's own
+shape. Pin nets must therefore stay out as well.
+
+The bank has hard routing blockages across the strip along its north edge on
+M4, M5 and M6, the layers that its abstract leaves open there. On M5 each pin
+keeps its own track. The gap around a pin is the pin's width plus the M5
+spacing of a wide shape (0.072 um) on each side, 0.168 um in all, because the
+router treats a blockage as a wide shape. A pin net therefore leaves its pin
+straight along its M5 track. The top has the same blockages on M4 to M6 in
+its strips along the north and south edges, with the tracks of its 88 north
+pins and 163 south pins open. The blockages are part of the database, and
+every later stage and every ECO keeps them.
+
+The bank's abstract then shows in its strip:
+
+- M4 and M6 obstructed across the whole strip, by the blockages and the
+  shapes of the supply grid,
+- M5 obstructed except a gap of 0.168 um at each pin,
+- the pins.
+
+The abstract writer takes the strip's shapes unbloated where blockages fill
+the strip, because bloated blockages would close the gaps at the pins.
