@@ -65,6 +65,17 @@ You replace the bank's GDS, netlist, parasitics and timing views, and the
 top's GDS, parasitics and timing views. The top's LEF and netlist are those
 of release 1.0.
 
+Release 1.2 lays both levels out again from the floorplan of release 1.1,
+with spare cells and with pin strips that hold no wire of the levels' own
+logic (*Hot-page tracker specification*, section Release 1.2). Function,
+ports, pins, pin order, outline and budgets are those of release 1.1, and
+sign-off judges the pins, pin order and outline of each level against the
+routed layout of release 1.1. Both LEFs keep the pins and outline of 1.1,
+and their strips along the pin edges now hold the pins and routing
+blockages alone (section Pins and keep-outs). You replace the GDS of both
+levels, and with the new layouts their netlists, parasitics and timing
+views. The scan chains are longer (section Test).
+
 Floorplan
 ---------
 
@@ -135,6 +146,31 @@ west to east (access, command, response, list, event, scan, and the clock
 and reset). The bank's LEF obstructs M1 to M6 except a 1 um strip along its
 pin edge.
 
+From release 1.2 each pin strip holds no wire of the level's own logic.
+Hard routing blockages on M4, M5 and M6 fill every strip, open on M5 only
+at the pins, and the LEFs show them:
+
+===========================  ===================================  ===========================
+Strip, 1 um deep             M4 and M6                            M5
+===========================  ===================================  ===========================
+Bank, north edge             Obstructed across the strip, by the  Obstructed except a
+                             blockages and the bank's supply      0.168 um gap at each of
+                             grid                                 the 170 pins
+Top, north edge              Obstructed across the strip          Obstructed except a
+                                                                  0.168 um gap at each of
+                                                                  the 88 pins
+Top, south edge              Obstructed across the strip          Obstructed except a
+                                                                  0.168 um gap at each of
+                                                                  the 163 pins
+===========================  ===================================  ===========================
+
+Inside each level a pin's net leaves the pin straight along its M5 track,
+and you reach a top pin on M5 along the same track. The blockages stay in
+both databases, so a later change inside either level leaves the shapes in
+the strips as they are. In release 1.1 the bank's own wires stood in its
+strip on M4 to M6 and changed with ECO 1, and the top's own wires stood in
+its north strip.
+
 Macros inside the bank
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -157,6 +193,25 @@ The page table and the slot map stand on the south edge, which puts their
 address pins high, toward the access registers under the north pins. The
 register file stands near the response pins, since a bin read must reach the
 top within 11 cycles.
+
+Spare cells
+~~~~~~~~~~~
+
+From release 1.2 each bank holds 32 groups of spare cells on a grid of 4 by
+8, and the top 24 groups, 16 along the spine band and a grid of 2 by 4 in
+the center column (*Hot-page tracker specification*, section Release 1.2).
+A group holds 13 gates, a scan flop and a tie cell, and six groups of the
+center column have no flop. Every input is tied low and every gate output
+is open. The spares are fixed cells in the netlists and the GDS of both
+levels.
+
+A later functional change is meant to be made in metal alone on these
+layouts. The ECO script finds the groups by name (``spare_NN_KIND``, for
+example ``spare_*_nand2``), takes the group nearest the logic that it
+changes, clears ``dont_touch`` on the cells that it uses and wires them.
+The cells stay where they are, and the pin strips keep both abstracts as
+they are. A spare flop already hangs on its clock tree and its scan chain,
+so a change that uses it as a register leaves the chain lengths alone.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
@@ -253,10 +308,25 @@ them for one instance.
 Test
 ----
 
-In shift mode both clocks run at 10 ns with ``scan_en`` high. Chains 0 to 7
-run on ``clk_core`` through the four chains of bank k and the top's own
-flops (5,358 or 5,359 flops in run ``verif_scan_1``), and chain 8 holds
-the 143 ``clk_axil`` flops.
-Chains 1 to 3 and 5 to 7 and chain 8 invert the shifted data, because ASAP7's
-scan flop has only an inverted output. ``scan_en`` also opens every clock
-gate. Hold ``scan_en`` low in functional mode.
+In shift mode both clocks run at 10 ns with ``scan_en`` high. Chain b (0 to
+7) runs on ``clk_core`` through the four chains of bank b and a share of the
+top's own flops, and chain 8 holds every ``clk_axil`` flop of the top.
+ASAP7's scan flop has only an inverted output, so a chain with an odd number
+of flops inverts the shifted data. ``scan_en`` also opens every clock gate.
+Hold ``scan_en`` low in functional mode.
+
+Release 1.2 puts the spare flops on the chains: 8 more on each bank chain
+(1,204 flops) and 2 more in each top chain's share of the top's flops. Chains
+0 to 7 grow by 34 flops and chain 8 by 2. The pattern lengths change, and no
+chain's inversion does.
+
+==================  ============  ===========  ======  ========
+Chain               Clock         1.0 and 1.1  1.2     Inverts
+==================  ============  ===========  ======  ========
+0 and 4             ``clk_core``  5,358        5,392   no
+1 to 3 and 5 to 7   ``clk_core``  5,359        5,393   yes
+8                   ``clk_axil``  143          145     yes
+==================  ============  ===========  ======  ========
+
+The lengths of releases 1.0 and 1.1 are from run ``verif_scan_1``, and those
+of release 1.2 from run ``spares_1``.

@@ -472,3 +472,41 @@ Sign-off runs the bench list on the synthesized and the final netlist. A
 netlist has none of the register names of the RTL, so ``drops_limit`` cannot
 load ``DROPS`` there. The equivalence proof of the ECO netlist against the
 patched RTL covers the netlist instead, the limit logic included.
+
+Release 1.2
+-----------
+
+Release 1.2 lays both levels out again with spare cells and blocked pin
+strips (*Hot-page tracker specification*, section Release 1.2). Its sources
+are those of release 1.1: the released RTL, model, testbench and cases with
+the patches of ``eco/eco1``. No run of the testbench changes, and the runs
+by hand of release 1.1 apply to release 1.2 as they stand.
+
+``make signoff`` signs off the two new configurations, ``hpt_bank_spares``
+and ``hpt_top_spares``, with every check of the sign-off command: the bench
+list on the RTL and on the synthesized and final netlists, coverage and
+mutants, equivalence of the routed netlist with the patched RTL, timing,
+power and the layout checks. Their frozen check holds the pins, pin order and
+outline of each level to the routed layout of release 1.1. ``make signoff``
+then runs the project's scripts on the 1.2 pair, which you can also start
+alone with ``make spares-scripts``:
+
+- the project's checks, among them the spare check (``make check-spares``)
+  and its bad case (``make check-spares-bad``), which passes only when the
+  check fails on a layout with a spare cell in the pin strip,
+- flat timing across both levels at SS and FF in both modes,
+- the scan shift simulation (``make scan-sim``) through all nine chains, with
+  the spare flops on them,
+- the four-state runs on the routed netlists of release 1.2
+  (``make fourstate-netlist`` with the netlist variables set to the pair).
+
+It also proves the routed bank of release 1.2 equal to the patched RTL with
+scan held off (``make spares-equiv``), as for release 1.1.
+
+CI runs the lock and design checks of ``hpt_bank_spares`` and
+``hpt_top_spares``. Their bench, coverage and mutants read the same sources
+and bench as those of ``hpt_bank_eco1`` and ``hpt_top_eco1``, so they run in
+``make signoff`` alone. The routed netlists of release 1.2 hold spare cells
+that the RTL lacks. Sign-off's equivalence proof shows that they change no
+function, and the bench list's runs on the final netlist run with them in
+place.
