@@ -99,7 +99,18 @@ proc lef_rectangles {section} {
 proc write_pin_edge_lef {path} {
   global pin_edge_layers pin_edge_strip
   write_abstract_lef -bloat_occupied_layers $path.bloated
-  write_abstract_lef $path.shapes
+
+  # Take the strip's shapes unbloated where blockages fill the strip, so
+  # that the gaps that they leave at the pins stay open in the view
+  set blocked 0
+  foreach obstruction [[ord::get_db_block] getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] in $pin_edge_layers} { set blocked 1 }
+  }
+  if {$blocked} {
+    write_abstract_lef -bloat_factor 0 $path.shapes
+  } else {
+    write_abstract_lef $path.shapes
+  }
   set bloated [read [set channel [open $path.bloated]]]
   close $channel
   set shapes [read [set channel [open $path.shapes]]]

@@ -39,6 +39,20 @@ source flow/hpt_bank/pdn.tcl
 
 source flow/hpt_bank/pins.tcl
 
+# Block the pin strip and place the spare groups below it, where the
+# settings ask for them
+if {[llength $pin_strip_layers]} {
+  block_pin_strip north $pin_strip_depth $pin_strip_layers $pin_layer
+}
+if {$spare_columns > 0} {
+  set spare_top [expr {$die_height - $pin_strip_depth}]
+  set plan {}
+  foreach point [spare_grid [list 0 0 $die_width $spare_top] $spare_columns $spare_lines] {
+    lappend plan [list [format spare_%02d [llength $plan]] {*}$point clk_core]
+  }
+  place_spare_groups $plan $spare_cells $spare_flop $spare_tie $spare_top $spare_search
+}
+
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Check the macros and supplies before anything is placed

@@ -105,3 +105,10 @@ set bottom_routing_layer M2
 set top_routing_layer M6
 set eco_setup_margin 5
 set eco_hold_margin 5
+
+# Pin strip and spare cells, both off here and set by the settings of
+# release 1.2 (settings_spares.tcl)
+set pin_strip_layers {}
+set pin_strip_depth 1.0
+set spare_columns 0
+set spare_lines 0

@@ -28,6 +28,11 @@ source flow/common/checks.tcl
 source flow/common/reports.tcl
 source flow/hpt_bank/settings.tcl
 
+# Settings of a later release over these
+if {[info exists ::env(RELEASE_SETTINGS)] && $::env(RELEASE_SETTINGS) ne ""} {
+  source $::env(RELEASE_SETTINGS)
+}
+
 # Report both corners of a stage
 proc report_corner_timing {prefix} {
   report_placed_timing $prefix

@@ -180,6 +180,28 @@ source flow/hpt_top/pdn.tcl
 
 source flow/hpt_top/pins.tcl
 
+# Block the pin strips and place the spare groups, where the settings ask
+# for them: a line along the spine band and a grid in the center column,
+# both clear of the strips
+foreach edge {north south} {
+  if {[llength $pin_strip_layers]} {
+    block_pin_strip $edge $pin_strip_depth $pin_strip_layers $pin_layer
+  }
+}
+if {$spare_band_groups > 0} {
+  set plan {}
+  set band_y [expr {($bank_height + $die_height - $pin_strip_depth) / 2}]
+  foreach point [spare_grid [list 0 $band_y $die_width $band_y] $spare_band_groups 1] {
+    lappend plan [list [format spare_%02d [llength $plan]] [lindex $point 0] $band_y clk_core]
+  }
+  set column_box [list $column_x0 $pin_strip_depth $column_x1 $bank_height]
+  foreach point [spare_grid $column_box $spare_column_columns $spare_column_lines] {
+    set clock [expr {[lindex $point 1] < $bank_height / $spare_column_lines ? "clk_axil" : ""}]
+    lappend plan [list [format spare_%02d [llength $plan]] {*}$point $clock]
+  }
+  place_spare_groups $plan $spare_cells $spare_flop $spare_tie [expr {$die_height - $pin_strip_depth}] $spare_search
+}
+
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Check the banks and supplies before anything is placed

@@ -129,3 +129,9 @@ foreach flavour {R L SL} {
     lappend fill_cells ${cell}_ASAP7_75t_$flavour
   }
 }
+
+# Pin strips and spare cells, both off here and set by the settings of
+# release 1.2 (settings_spares.tcl)
+set pin_strip_layers {}
+set pin_strip_depth 1.0
+set spare_band_groups 0

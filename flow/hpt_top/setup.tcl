@@ -31,7 +31,13 @@ source flow/common/scan.tcl
 source flow/hpt_top/scan.tcl
 source flow/common/checks.tcl
 source flow/common/reports.tcl
+source flow/common/spares.tcl
 source flow/hpt_top/settings.tcl
+
+# Settings of a later release over these
+if {[info exists ::env(RELEASE_SETTINGS)] && $::env(RELEASE_SETTINGS) ne ""} {
+  source $::env(RELEASE_SETTINGS)
+}
 
 # Give M8 and M9 the extraction rules' resistance, which the platform leaves
 # out and without which the grid's drop analysis stops
