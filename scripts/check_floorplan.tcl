@@ -58,6 +58,7 @@ set die [$block getDieArea]
 # their keep-outs
 puts "check: counting the cells of $::env(CHECK_SCAN_DEF)"
 set cell_area 0.0
+set spare_area 0.0
 set physical_area 0.0
 set macro_area 0.0
 set channel [open $::env(CHECK_SCAN_DEF)]
@@ -67,10 +68,12 @@ while {[gets $channel line] >= 0} {
     set inside 1
   } elseif {[string match "END COMPONENTS*" $line]} {
     break
-  } elseif {$inside && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> name]} {
+  } elseif {$inside && [regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> inst_name name]} {
     set master [[ord::get_db] findMaster $name]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-    if {[$master isBlock]} {
+    if {[string match spare_* $inst_name]} {
+      set spare_area [expr {$spare_area + $area}]
+    } elseif {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
     } elseif {[is_physical $master]} {
       set physical_area [expr {$physical_area + $area}]
@@ -88,8 +91,12 @@ foreach row [$block getRows] {
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * $cell_area / $row_area}]
-set signoff_utilization [expr {100.0 * ($cell_area + $physical_area + $macro_area) / $core_area}]
+set signoff_utilization [expr {100.0 * ($cell_area + $spare_area + $physical_area + $macro_area) / $core_area}]
 puts [format "check: cells %.1f um2, rows outside the keep-outs %.1f um2, core %.1f um2" $cell_area $row_area $core_area]
+if {$spare_area > 0} {
+  puts [format "check: spare cells %.1f um2, counted apart: %.1f%% with them" $spare_area \
+    [expr {100.0 * ($cell_area + $spare_area) / $row_area}]]
+}
 puts [format "check: utilization %.1f%% by the specification, %.1f%% as sign-off counts it" $utilization $signoff_utilization]
 if {abs($utilization - $utilization_target) > $utilization_tolerance} {
   fail [format "utilization %.1f%% is off the target of %.0f%%" $utilization $utilization_target]

@@ -17,7 +17,7 @@ set sizes [lef_sizes $lefs]
 
 # Sum the area of a layout's components: cells, taps, fill and macros
 proc component_areas {def sizes} {
-  set areas {cells 0.0 taps 0.0 fill 0.0 macros 0.0}
+  set areas {cells 0.0 spares 0.0 taps 0.0 fill 0.0 macros 0.0}
   dict for {name component} [dict get $def components] {
     set master [lindex $component 0]
     if {![dict exists $sizes $master]} {
@@ -26,7 +26,7 @@ proc component_areas {def sizes} {
     }
     lassign [dict get $sizes $master] width height
     set kind [expr {[string match fake* $master] ? "macros" : [string match TAPCELL* $master] ? "taps" :
-                    [regexp {^(FILLER|DECAP)} $master] ? "fill" : "cells"}]
+                    [regexp {^(FILLER|DECAP)} $master] ? "fill" : [string match spare_* $name] ? "spares" : "cells"}]
     dict set areas $kind [expr {[dict get $areas $kind] + $width * $height}]
   }
   return $areas
@@ -70,15 +70,22 @@ set scan_areas [component_areas $scan $sizes]
 set layout_areas [component_areas $layout $sizes]
 set free_area [expr {$core_area - $zone_area}]
 set specified [expr {100.0 * [dict get $scan_areas cells] / $free_area}]
-set counted [expr {[dict get $layout_areas cells] + [dict get $layout_areas taps] + [dict get $layout_areas macros]}]
+set with_spares [expr {100.0 * ([dict get $scan_areas cells] + [dict get $scan_areas spares]) / $free_area}]
+set counted [expr {[dict get $layout_areas cells] + [dict get $layout_areas spares] + [dict get $layout_areas taps] + [dict get $layout_areas macros]}]
 set with_macros [expr {100.0 * $counted / $core_area}]
 puts [format "check: core %.1f um2, macros with halos %.1f um2, free %.1f um2" $core_area $zone_area $free_area]
 puts [format "check: cells after scan %.1f um2; cells, taps and macros of the layout %.1f um2, without fill" \
   [dict get $scan_areas cells] $counted]
+if {[dict get $scan_areas spares] > 0} {
+  puts [format "check: spare cells %.1f um2, counted apart" [dict get $scan_areas spares]]
+  puts [format "FIGURE utilization_with_spares_pct %.1f" $with_spares]
+}
 puts [format "FIGURE utilization_pct %.1f" $specified]
 puts [format "FIGURE utilization_with_macros_pct %.1f" $with_macros]
 if {abs($specified - $target) > $tolerance} {
   puts [format "FAIL: utilization %.1f%% is off the target of %.0f%% by more than %.0f point" $specified $target $tolerance]
   exit 1
 }
-puts [format "PASS: utilization %.1f%% is within %.0f point of %.0f%% (%.1f%% with the macros)" $specified $tolerance $target $with_macros]
+set spare_note [expr {[dict get $scan_areas spares] > 0 ? [format "%.1f%% with spare cells, " $with_spares] : ""}]
+puts [format "PASS: utilization %.1f%% is within %.0f point of %.0f%% (%s%.1f%% with the macros)" \
+  $specified $tolerance $target $spare_note $with_macros]
