@@ -27,7 +27,11 @@ DONT_USE_CELLS := DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF* *x1p*_ASAP7* *xp*_AS
 OPENROAD_RUN = openroad -exit -no_init -no_splash -threads $(THREADS)
 VIEW_RUN     = QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN)
 
-export PLATFORM_DIR THREADS
+# Settings of a later release, read by every layout stage over the level's
+# own. Empty for release 1.0.
+RELEASE_SETTINGS ?=
+
+export PLATFORM_DIR THREADS RELEASE_SETTINGS
 export SYNTH_LIBS = $(SS_LIBS)
 export DONT_USE_CELLS
 
@@ -50,7 +54,7 @@ BANK_RTL   ?= $(wildcard rtl/mem/*.sv) $(wildcard rtl/bank/*.sv)
 BANK_SDC   := constraints/$(BANK).func.sdc
 # The abstract script writes views only and moves no layout stage
 BANK_FLOW  := $(filter-out flow/common/abstract.tcl,$(wildcard flow/common/*.tcl)) \
-              flow/$(BANK)/setup.tcl flow/$(BANK)/settings.tcl
+              flow/$(BANK)/setup.tcl flow/$(BANK)/settings.tcl $(RELEASE_SETTINGS)
 
 BANK_NETLIST := $(BANK_BUILD)/1_synth.v
 
@@ -112,7 +116,7 @@ $(BANK_BUILD)/3_4_detail.odb: $(BANK_BUILD)/3_3_repair.odb flow/$(BANK)/place_de
 
 # Stages from the clock tree on repair at the slow and the fast corner
 FF_LIBS = $(call TOP_CORNER_LIBS,FF)
-BANK_CORNERS_FLOW := flow/$(BANK)/setup_corners.tcl flow/$(BANK)/settings.tcl
+BANK_CORNERS_FLOW := flow/$(BANK)/setup_corners.tcl flow/$(BANK)/settings.tcl $(RELEASE_SETTINGS)
 
 bank_corners_layout = @mkdir -p $(BANK_BUILD)/logs; \
 	$(BANK_STAGE_ENV) FAST_LIBS="$(FF_LIBS)" $(PNR_RUN) -log $(BANK_BUILD)/logs/$(1).log flow/$(BANK)/$(1).tcl > /dev/null; \
@@ -266,7 +270,7 @@ TOP_BUILD   ?= build/$(TOP)
 TOP_THREADS ?= 4
 TOP_SDC     := constraints/$(TOP).func.sdc
 TOP_SDCS    := $(TOP_SDC) constraints/$(TOP).shift.sdc
-TOP_FLOW    := flow/$(TOP)/setup.tcl flow/$(TOP)/settings.tcl
+TOP_FLOW    := flow/$(TOP)/setup.tcl flow/$(TOP)/settings.tcl flow/common/spares.tcl $(RELEASE_SETTINGS)
 
 # The bank is a black box at the top: synthesis reads its module header, or a
 # port stub while the bank's RTL has none.
@@ -542,6 +546,20 @@ ci:
 ci-layout-eco1:
 	$(MAKE) --no-print-directory bank-ci
 	$(MAKE) --no-print-directory ci-eco1
+	$(MAKE) --no-print-directory ci-spares
+
+# Lock and design checks of release 1.2. Its bench, coverage and mutants
+# read the same sources and bench as the ECO 1 configurations, which CI runs
+# above, so they run in make signoff alone.
+.PHONY: ci-spares ci-spares-bank ci-spares-top
+ci-spares:
+	$(MAKE) --no-print-directory -j 2 ci-spares-bank ci-spares-top
+
+ci-spares-bank: $(ECO1_SRC)/applied.txt
+	signoff run signoff/$(BANK)_spares.toml --only lock,design -j 1 --out build/signoff/$(BANK)_spares.function
+
+ci-spares-top: $(ECO1_SRC)/applied.txt
+	signoff run signoff/$(TOP)_spares.toml --only lock,design -j 1 --out build/signoff/$(TOP)_spares.function
 
 # ---------------------------------------------------------------------------
 # Project checks
@@ -965,29 +983,136 @@ eco1-scripts: $(ECO1_SRC)/applied.txt
 include tests/fourstate/netlist.mk
 
 # ---------------------------------------------------------------------------
+# Release 1.2: both levels laid out again with spare cells and blocked pin
+# strips
+# ---------------------------------------------------------------------------
+
+# The released flow of each level runs in a build folder of its own, with
+# the settings of release 1.2 over the level's own. The bank is synthesized
+# from the sources with ECO 1's patch, as release 1.1's are. The top's RTL
+# is that of every release, and its floorplan reads the new bank's views.
+SPARES_BANK_BUILD ?= build/$(BANK)_spares
+SPARES_TOP_BUILD  ?= build/$(TOP)_spares
+SPARES_BANK_VARS = BANK_BUILD=$(SPARES_BANK_BUILD) BANK_RTL="$(ECO1_BANK_RTL)" \
+  RELEASE_SETTINGS=flow/$(BANK)/settings_spares.tcl
+SPARES_TOP_VARS = TOP_BUILD=$(SPARES_TOP_BUILD) BANK_BUILD=$(SPARES_BANK_BUILD) \
+  RELEASE_SETTINGS=flow/$(TOP)/settings_spares.tcl
+
+.PHONY: spares-bank spares-bank-views spares-top spares-top-gds
+spares-bank: $(ECO1_SRC)/applied.txt
+	$(MAKE) --no-print-directory $(SPARES_BANK_VARS) bank-final
+
+spares-bank-views: $(ECO1_SRC)/applied.txt
+	$(MAKE) --no-print-directory $(SPARES_BANK_VARS) bank-views
+
+spares-top:
+	$(MAKE) --no-print-directory $(SPARES_TOP_VARS) top-final
+
+spares-top-gds:
+	$(MAKE) --no-print-directory $(SPARES_TOP_VARS) top-gds
+
+# Pictures of both levels of release 1.2 with the spare groups marked. They
+# take the DEFs as they are, so that no picture lays a level out again.
+.PHONY: spares-pictures
+spares-pictures: runs/$(BANK)_spares.png runs/$(TOP)_spares.png
+
+runs/$(BANK)_spares.png: $(SPARES_BANK_BUILD)/6_final.def flow/common/spares_picture.tcl
+	PICTURE_DEF=$< PICTURE_LEFS="$(BANK_LEFS)" PICTURE_PNG=$@ PICTURE_RESOLUTION=0.12 \
+	  $(VIEW_RUN) flow/common/spares_picture.tcl 2>&1 | grep '^spares picture'
+
+runs/$(TOP)_spares.png: $(SPARES_TOP_BUILD)/6_final.def flow/common/spares_picture.tcl
+	PICTURE_DEF=$< PICTURE_LEFS="$(filter-out $(TOP_BANK_LEF),$(TOP_LEFS)) $(SPARES_BANK_BUILD)/abstract/$(BANK).lef" \
+	  PICTURE_PNG=$@ PICTURE_RESOLUTION=0.6 $(VIEW_RUN) flow/common/spares_picture.tcl 2>&1 | grep '^spares picture'
+
+# Spare cells of both levels against the specification's plan: counts by
+# kind, none in a pin strip, and every logic cell within the stated
+# distance of a group. The check must fail on a faulty group.
+SPARES_BANK_DEF ?= $(SPARES_BANK_BUILD)/6_final.def
+SPARES_TOP_DEF  ?= $(SPARES_TOP_BUILD)/6_final.def
+SPARES_BANK_PLAN := 32 32 22 north
+SPARES_TOP_PLAN  := 24 18 35 "north south"
+
+.PHONY: check-spares check-spares-bad
+check-spares:
+	scripts/check_spares.tcl flow/$(BANK)/settings_spares.tcl $(SPARES_BANK_DEF) $(SPARES_BANK_PLAN)
+	scripts/check_spares.tcl flow/$(TOP)/settings_spares.tcl $(SPARES_TOP_DEF) $(SPARES_TOP_PLAN)
+
+check-spares-bad:
+	$(call expect_failure,scripts/check_spares.tcl flow/$(BANK)/settings_spares.tcl \
+	  tests/cases/spares_bad/spares_bad.def 1 1 10 north,stands in a pin strip)
+
+# Equivalence of the routed bank of release 1.2 with the patched RTL, scan
+# held off
+.PHONY: spares-equiv
+spares-equiv:
+	RTL_FILES="$(ECO1_BANK_RTL)" SLOW_LIBS="$(SS_LIBS)" $(EQUIV_RUN) $(BANK) \
+	  $(SPARES_BANK_BUILD)/6_final.v $(SPARES_BANK_BUILD)/synth/stages $(SPARES_BANK_BUILD)/equiv
+
+# The project's scripts on the pair of release 1.2: the targets not measured
+# by sign-off, the spare cells, flat timing with sign-off's parasitics of
+# both levels, and the scan shift and four-state runs on their netlists. The
+# four-state run of the patched RTL is that of release 1.1.
+SPARES_PAIR_VARS = CHECK_DIR=build/checks/spares VERIF_BUILD=build/verif/spares \
+  CHECK_BANK_DEF=$(SPARES_BANK_BUILD)/6_final.def CHECK_TOP_DEF=$(SPARES_TOP_BUILD)/6_final.def \
+  CHECK_BANK_SCAN_DEF=$(SPARES_BANK_BUILD)/3_1_scan.def \
+  CHECK_BANK_REPORT=build/signoff/$(BANK)_spares/report.json CHECK_TOP_REPORT=build/signoff/$(TOP)_spares/report.json \
+  FLAT_BANK_DB=$(SPARES_BANK_BUILD)/6_final.odb FLAT_TOP_DB=$(SPARES_TOP_BUILD)/6_final.odb \
+  FLAT_BANK_SIGNOFF=build/signoff/$(BANK)_spares FLAT_TOP_SIGNOFF=build/signoff/$(TOP)_spares \
+  SCAN_BANK_DB=$(SPARES_BANK_BUILD)/6_final.odb SCAN_TOP_DB=$(SPARES_TOP_BUILD)/6_final.odb \
+  FOURSTATE_BANK_NETLIST=$(SPARES_BANK_BUILD)/6_final.v FOURSTATE_TOP_NETLIST=$(SPARES_TOP_BUILD)/6_final.v \
+  FOURSTATE_NETLIST_BUILD=build/verif/spares/fourstate_netlist
+
+.PHONY: spares-scripts
+spares-scripts:
+	@$(MAKE) --no-print-directory -k checks check-spares check-spares-bad flat-timing scan-sim fourstate-netlist \
+	  $(SPARES_PAIR_VARS) || { echo "spares-scripts: failed"; exit 1; }
+	@echo "spares-scripts: the project's scripts passed on the pair of release 1.2"
+
+# ---------------------------------------------------------------------------
 # Release
 # ---------------------------------------------------------------------------
 
 # Both levels of release 1.0 from the RTL to GDS and the sign-off command
 # on each, the ECO 1 stages on those layouts and the sign-off command on both
-# changed levels, then the project's scripts on each pair. The bank's
-# sign-off runs beside the top's layout, and the ECO's stages and the
-# changed bank's sign-off beside the top's. Every part runs even when an
-# earlier one fails, and the target fails if any did.
+# changed levels, both levels of release 1.2 and the sign-off command on
+# each, then the project's scripts on each pair. Two sign-off runs go side by
+# side, with the layouts beside the first. Release 1.2's frozen checks start
+# from the layouts of release 1.1, so its sign-off comes after the ECO's
+# stages. Every part runs even when an earlier one fails, and the target
+# fails if any did.
 RELEASE_SCRIPTS := checks flat-timing scan-sim fourstate fourstate-netlist bench-random bench-long
 ECO1_RELEASE_SCRIPTS := eco1-scripts eco1-equiv eco1-bench eco1-bench-bad eco1-bench-random eco1-bench-long
+SPARES_RELEASE_SCRIPTS := spares-scripts spares-equiv
 
 .PHONY: signoff signoff-bank signoff-top signoff-bank-run signoff-top-run
 .PHONY: signoff-eco1-bank-chain signoff-bank-eco1-run signoff-top-eco1-run
 signoff:
 	@failed=""; \
-	$(MAKE) --no-print-directory bank-views || failed="$$failed bank-views"; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-bank-run top-gds || failed="$$failed signoff-bank/top-gds"; \
+	$(MAKE) --no-print-directory -k -j 2 bank-views spares-bank-views || failed="$$failed bank-views"; \
+	$(MAKE) --no-print-directory -k -j 3 signoff-bank-run top-gds spares-top-gds TOP_THREADS=4 || failed="$$failed signoff-bank/top-gds"; \
 	$(MAKE) --no-print-directory -k -j 2 signoff-top-run signoff-eco1-bank-chain || failed="$$failed signoff-top/eco1-bank"; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-top-eco1-run $(RELEASE_SCRIPTS) || failed="$$failed signoff-top-eco1/scripts"; \
-	$(MAKE) --no-print-directory -k $(ECO1_RELEASE_SCRIPTS) || failed="$$failed eco1-scripts"; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-top-eco1-run signoff-bank-spares-run || failed="$$failed signoff-top-eco1/spares-bank"; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-top-spares-run $(RELEASE_SCRIPTS) || failed="$$failed signoff-top-spares/scripts"; \
+	$(MAKE) --no-print-directory -k $(ECO1_RELEASE_SCRIPTS) $(SPARES_RELEASE_SCRIPTS) || failed="$$failed eco1/spares-scripts"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: no part failed; each configuration's verdict is the last line of its run"
+
+# Release 1.2 alone, with the ECO 1 layouts that its frozen checks start from
+.PHONY: signoff-spares signoff-bank-spares-run signoff-top-spares-run
+signoff-spares:
+	@failed=""; \
+	$(MAKE) --no-print-directory -k -j 2 spares-bank-views eco1-top-gds TOP_THREADS=4 || failed="$$failed layouts"; \
+	$(MAKE) --no-print-directory spares-top-gds || failed="$$failed spares-top-gds"; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-bank-spares-run signoff-top-spares-run || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory -k $(SPARES_RELEASE_SCRIPTS) || failed="$$failed spares-scripts"; \
+	if [ -n "$$failed" ]; then echo "signoff-spares: failed:$$failed"; exit 1; fi; \
+	echo "signoff-spares: no part failed; each configuration's verdict is the last line of its run"
+
+signoff-bank-spares-run:
+	signoff run signoff/$(BANK)_spares.toml
+
+signoff-top-spares-run:
+	signoff run signoff/$(TOP)_spares.toml
 
 signoff-bank: bank-views
 	$(MAKE) --no-print-directory signoff-bank-run
@@ -1021,19 +1146,19 @@ signoff-top-eco1-run:
 # level out again, and it stops when one is missing. Every file goes into a
 # staging folder, which takes the place of build/handoff only once each LEF
 # and Liberty view has been read back against its routed DEF and each GDS
-# against its DEF. HANDOFF_RELEASE=1.0 writes the views of release 1.0
-# into build/handoff-1.0.
-HANDOFF_RELEASE  ?= 1.1
-HANDOFF          ?= build/handoff$(if $(filter 1.0,$(HANDOFF_RELEASE)),-1.0)
+# against its DEF. HANDOFF_RELEASE=1.1 or 1.0 writes the views of that
+# release into build/handoff-1.1 or build/handoff-1.0.
+HANDOFF_RELEASE  ?= 1.2
+HANDOFF          ?= build/handoff$(if $(filter-out 1.2,$(HANDOFF_RELEASE)),-$(HANDOFF_RELEASE))
 HANDOFF_STAGING  := $(HANDOFF).staging
 HANDOFF_THREADS  ?= 4
 HANDOFF_CORNERS  := SS TT FF
 HANDOFF_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 HANDOFF_LOGS     := $(HANDOFF_STAGING)/logs
-# Release 1.1 comes from the ECO's databases, release 1.0 from the layouts
-# that the released flow builds
-HANDOFF_BANK     := $(if $(filter 1.0,$(HANDOFF_RELEASE)),$(BANK_BUILD),$(ECO1_BANK_BUILD))
-HANDOFF_TOP      := $(if $(filter 1.0,$(HANDOFF_RELEASE)),$(TOP_BUILD),$(ECO1_TOP_BUILD))
+# Release 1.2 comes from its own layouts, release 1.1 from the ECO's
+# databases, and release 1.0 from the layouts that the released flow builds
+HANDOFF_BANK     := $(or $(if $(filter 1.0,$(HANDOFF_RELEASE)),$(BANK_BUILD)),$(if $(filter 1.1,$(HANDOFF_RELEASE)),$(ECO1_BANK_BUILD)),$(SPARES_BANK_BUILD))
+HANDOFF_TOP      := $(or $(if $(filter 1.0,$(HANDOFF_RELEASE)),$(TOP_BUILD)),$(if $(filter 1.1,$(HANDOFF_RELEASE)),$(ECO1_TOP_BUILD)),$(SPARES_TOP_BUILD))
 HANDOFF_SOURCES  := $(foreach dir,$(HANDOFF_BANK) $(HANDOFF_TOP),$(foreach kind,odb def v spef gds,$(dir)/6_final.$(kind)))
 
 # One extraction corner serves every timing corner
