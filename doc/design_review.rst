@@ -122,8 +122,8 @@ or the *Hot-page tracker interface*.
    and bench as ``hpt_bank_eco1`` and ``hpt_top_eco1`` and run in ``make signoff`` alone.", "CI run
    record of 1.2 on a clean clone"
    "Release 1.2: blockage at the pin's wire", "With only the track pitch left open at each pin, the
-   router takes the blockage as a wide shape, and the bank's first routing run had 340 M5 spacing markers
-   between the pins' wires and the blockage.", "serious", "The gap at each pin is the pin's width plus
+   router takes the blockage as a wide shape, and the bank's first routing run had an M5 spacing marker
+   on each side of each of its 170 pins, between the pin's wire and the blockage.", "serious", "The gap at each pin is the pin's width plus
    the M5 spacing of a wide shape (0.072 um) on each side, 0.168 um.", "Detailed route of both levels
    with 0 markers"
    "Release 1.2: clock load of spare flops", "The spare flops are ungated clock sinks with no function,
@@ -138,8 +138,8 @@ or the *Hot-page tracker interface*.
    of 1.2 beside that of 1.1 in ``runs/spares_1.rst``"
    "Release 1.2: spares in congested sites", "A group in the bank's tightest area, next to the
    page-table pins, takes sites and pin access where the global route of 1.0 had the least room, and
-   raises overflow.", "minor", "The bank's grid columns stand at least 6 um east of the page-table
-   keep-out, and the top's groups in the middle of the spine band.", "Global-route overflow and
+   raises overflow.", "minor", "The groups of the bank's first grid column start 4.6 um east of the
+   page-table keep-out, and the top's groups stand in the middle of the spine band.", "Global-route overflow and
    tightest area of 1.2 beside 1.0 in ``runs/spares_1.rst``"
    "Release 1.2: repair takes spares", "A spare gate's output is open, so repair could remove it as
    unloaded or resize it, and an ECO would find fewer spares than planned.", "serious", "Gates, tie

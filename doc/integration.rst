@@ -55,9 +55,9 @@ needs no such procedure.
 
 Release 1.1 changes the bank's logic alone, as an ECO on the layouts of
 release 1.0 (*Hot-page tracker specification*, section Release 1.1).
-``make handoff`` writes the views of release 1.1, and
-``make handoff HANDOFF_RELEASE=1.0`` those of release 1.0 into
-``build/handoff-1.0``. Between the two releases the outlines, pins, pin
+``make handoff HANDOFF_RELEASE=1.1`` writes the views of release 1.1 into
+``build/handoff-1.1``, and ``make handoff HANDOFF_RELEASE=1.0`` those of
+release 1.0 into ``build/handoff-1.0``. Between the two releases the outlines, pins, pin
 order, budgets, floorplan, clock tree and the top's netlist and placement
 stay as they are. The top's ECO stage routes again the few top-level nets
 that come near shapes along the bank's pin edge that the bank's ECO changed.
@@ -74,7 +74,8 @@ routed layout of release 1.1. Both LEFs keep the pins and outline of 1.1,
 and their strips along the pin edges now hold the pins and routing
 blockages alone (section Pins and keep-outs). You replace the GDS of both
 levels, and with the new layouts their netlists, parasitics and timing
-views. The scan chains are longer (section Test).
+views. The scan chains are longer (section Test). ``make handoff`` writes
+the views of release 1.2 into ``build/handoff``.
 
 Floorplan
 ---------

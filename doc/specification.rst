@@ -723,7 +723,7 @@ within 8 um, and never enters a pin strip.
 In the bank, a grid of 4 columns by 8 lines covers the rows below the strip.
 Each grid line spreads its 4 groups evenly over the extent of the rows at its
 height, so that beside a macro the groups spread over the free part. Beside
-the page-table SRAM the columns stand at least 6 um east of its keep-out, where the
+the page-table SRAM the first column's groups start 4.6 um east of its keep-out, where the
 global route of release 1.0 reported the bank's tightest area (17.1 to
 19.4 um in x, 37.6 to 39.9 um in y, next to the page-table pins).
 
@@ -742,7 +742,7 @@ nearest group's centre on the routed layout.
 ============  =========================  ===================
 Level         Every logic cell within    Half of them within
 ============  =========================  ===================
-``hpt_bank``  21 um                      8 um
+``hpt_bank``  22 um                      8 um
 ``hpt_top``   35 um                      15 um
 ============  =========================  ===================
 
