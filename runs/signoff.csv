@@ -29,6 +29,21 @@ hpt_bank_eco1,setup_slack_ns,0.076151
 hpt_bank_eco1,synth_cells,24202
 hpt_bank_eco1,timed_endpoints,19888
 hpt_bank_eco1,wire_length_um,140413
+hpt_bank_spares,bench_bank_cycles_per_access,2
+hpt_bank_spares,bench_bin_read_cycles,10
+hpt_bank_spares,bench_ingest_latency_cycles,7
+hpt_bank_spares,cell_area_um2,4059.01
+hpt_bank_spares,core_area_um2,9874.28
+hpt_bank_spares,die_area_um2,9874.28
+hpt_bank_spares,excepted_endpoints,0
+hpt_bank_spares,exceptions,2
+hpt_bank_spares,hold_slack_ns,0.009893
+hpt_bank_spares,period_ns,1.111
+hpt_bank_spares,power_mw,23.5724
+hpt_bank_spares,setup_slack_ns,0.067579
+hpt_bank_spares,synth_cells,24202
+hpt_bank_spares,timed_endpoints,19952
+hpt_bank_spares,wire_length_um,147622
 hpt_top,bench_bank_cycles_per_access,2
 hpt_top,bench_bin_read_cycles,10
 hpt_top,bench_ingest_latency_cycles,7
@@ -59,3 +74,18 @@ hpt_top_eco1,setup_slack_ns,0.081742
 hpt_top_eco1,synth_cells,18095
 hpt_top_eco1,timed_endpoints,20776
 hpt_top_eco1,wire_length_um,320106
+hpt_top_spares,bench_bank_cycles_per_access,2
+hpt_top_spares,bench_bin_read_cycles,10
+hpt_top_spares,bench_ingest_latency_cycles,7
+hpt_top_spares,cell_area_um2,3624.09
+hpt_top_spares,core_area_um2,104136
+hpt_top_spares,die_area_um2,104136
+hpt_top_spares,excepted_endpoints,0
+hpt_top_spares,exceptions,2
+hpt_top_spares,hold_slack_ns,0.007066
+hpt_top_spares,period_ns,1.111
+hpt_top_spares,power_mw,193.745
+hpt_top_spares,setup_slack_ns,0.070329
+hpt_top_spares,synth_cells,18095
+hpt_top_spares,timed_endpoints,20812
+hpt_top_spares,wire_length_um,328448
