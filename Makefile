@@ -555,10 +555,10 @@ ci-layout-eco1:
 ci-spares:
 	$(MAKE) --no-print-directory -j 2 ci-spares-bank ci-spares-top
 
-ci-spares-bank: $(ECO1_SRC)/applied.txt
+ci-spares-bank: eco1-source
 	signoff run signoff/$(BANK)_spares.toml --only lock,design -j 1 --out build/signoff/$(BANK)_spares.function
 
-ci-spares-top: $(ECO1_SRC)/applied.txt
+ci-spares-top: eco1-source
 	signoff run signoff/$(TOP)_spares.toml --only lock,design -j 1 --out build/signoff/$(TOP)_spares.function
 
 # ---------------------------------------------------------------------------
