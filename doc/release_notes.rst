@@ -1,6 +1,91 @@
 Hot-page tracker release notes
 ==============================
 
+Release 1.2
+-----------
+
+Release 1.2 is a new base of both levels for changes that come late in a
+chip's schedule. Its function, ports, pins, pin order and outline are those
+of release 1.1, and its sources are the released RTL with ECO 1's patch
+(*Hot-page tracker specification*, section Release 1.2). Both levels are
+laid out again from the floorplan of release 1.1 with groups of spare cells
+and with routing blockages in the strips along their pin edges.
+The release run of 1.2 ran on commit ``e45140b`` and is recorded in
+``runs/release_4.rst``, and the layouts themselves in ``runs/spares_1.rst``.
+
+What changed for integration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The LEF pins, pin order and outline of both levels are those of release
+  1.1, and sign-off's frozen check holds each level's to 1.1's routed
+  layout.
+- The GDS, netlists, parasitics and timing views of both levels are new.
+- The 1 um strips along the pin edges (the bank's north edge, the top's
+  north and south edges) hold no wire of the level's own logic. M4 and M6
+  are obstructed across each strip, and M5 everywhere but a 0.168 um gap at
+  each pin, so you reach a pin on M5 along its own track (*Integrating the
+  hot-page tracker*, section Pins and keep-outs). A later change inside
+  either level leaves these shapes as they are.
+- The scan chains are longer and keep their inversion: each bank chain has
+  1,204 flops (1,196 in 1.1), top chains 0 and 4 have 5,392 and chains 1
+  to 3 and 5 to 7 have 5,393 (5,358 and 5,359), and chain 8 has 145
+  (143).
+- Each bank holds 32 spare groups and the top 24, named ``spare_NN_KIND``,
+  fixed in place, with every input tied low. A functional change can use
+  them in metal alone.
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+``make handoff`` writes the views of release 1.2 into ``build/handoff``, and
+``make handoff HANDOFF_RELEASE=1.1`` or ``1.0`` those of the earlier
+releases into ``build/handoff-1.1`` or ``build/handoff-1.0``. The files are
+those of release 1.0.
+
+Results
+~~~~~~~
+
+Figures of the release run (``runs/release_4.rst``, commit ``e45140b``), beside
+release 1.1 in ``runs/spares_1.rst``.
+
+=================================  ====================  ====================
+Figure                             ``hpt_bank_spares``   ``hpt_top_spares``
+=================================  ====================  ====================
+Sign-off verdict                   SIGNOFF PASS          SIGNOFF PASS
+Setup slack at SS                  +67.6 ps              +70.3 ps
+Hold slack at FF                   +9.9 ps               +7.1 ps
+Static IR drop, worst rail         0.695%                1.604%
+Cells, and spare cells             24,202 and 480        18,095 and 354
+Spare groups                       32                    24
+Farthest logic cell from a group   21.7 um               34.6 um
+Wire length                        147,622 um            328,448 um
+=================================  ====================  ====================
+
+Flat timing across both levels gives +61.6 ps of setup at SS and +6.5 ps of
+hold at FF, with every bank instance within the partition budgets (earliest
+bank input 39.3 ps), and the two levels drop 2.30% together (VDD).
+
+Known limits
+~~~~~~~~~~~~
+
+- The bank's worst IR-drop node is the end of an M1 rail stub beside the
+  register file, where the register file's clock buffer stands. It reads
+  0.695%, within the bank's 1%, against 0.374% in release 1.1, because the
+  repair made that buffer larger and it stands further out on the stub
+  (``runs/spares_1.rst``). A reading of that rail also moves by about 0.04
+  points when the cells along it change.
+- The top's hold slack at FF stays thin: +7.1 ps in sign-off (+7.5 ps in
+  1.1), and +6.5 ps in flat timing across both levels.
+- A group covers a change of about 10 to 15 gates near one place. A change
+  that needs wide or complex cells builds them from two-level gates, and a
+  change larger than the nearby groups hold needs new cells and so every
+  mask.
+- Sign-off's bench, coverage and mutants of ``hpt_bank_spares`` and
+  ``hpt_top_spares`` run in ``make signoff`` alone, since they read the same
+  sources and bench as the configurations of release 1.1.
+- Every limit of release 1.1 below holds for release 1.2 too, except the
+  notes on the changed abstracts, which release 1.2 replaces.
+
 Release 1.1
 -----------
 
@@ -36,9 +121,9 @@ release 1.0.
 Hand-off files
 ~~~~~~~~~~~~~~
 
-``make handoff`` writes the views of release 1.1 into ``build/handoff``, from
-the ECO's databases, and ``make handoff HANDOFF_RELEASE=1.0`` writes those of
-release 1.0 into ``build/handoff-1.0``. The files are those of release 1.0.
+``make handoff HANDOFF_RELEASE=1.1`` writes the views of release 1.1 into
+``build/handoff-1.1``, from the ECO's databases, and ``make handoff
+HANDOFF_RELEASE=1.0`` writes those of release 1.0 into ``build/handoff-1.0``. The files are those of release 1.0.
 Between the two folders, the bank's GDS, LEF, netlist, parasitics and
 Liberty views, the top's GDS, LEF, parasitics and Liberty views, and the
 README differ. The top's netlist, the pin orders and the constraints are
@@ -54,11 +139,11 @@ Figures of the release run (``runs/release_3.rst``, commit ``5d9a9f4``).
 Figure                             ``hpt_bank_eco1``   ``hpt_top_eco1``
 =================================  ==================  ==================
 Sign-off verdict                   SIGNOFF PASS        SIGNOFF PASS
-Setup slack at SS                  +76.2 ps           +81.7 ps
+Setup slack at SS                  +76.2 ps            +81.7 ps
 Hold slack at FF                   +11.5 ps            +7.5 ps
-Static IR drop, worst rail         0.37%              1.59%
-Cells                              24,202           18,095
-Wire length                        140,413 um            320,115 um
+Static IR drop, worst rail         0.37%               1.59%
+Cells                              24,202              18,095
+Wire length                        140,413 um          320,115 um
 =================================  ==================  ==================
 
 Release 1.0's levels passed sign-off again in the same run, with every
@@ -67,6 +152,12 @@ pairs: flat timing across both levels after the ECO gives +75.5 ps of setup
 at SS and +7.5 ps of hold at FF with every bank instance within the
 partition budgets, and the two levels drop 1.97% together (VDD). ``make
 signoff`` took 86 minutes and each ``make handoff`` under two.
+
+The bank's drop of 0.37%, against 0.41% in release 1.0 at the same power, is
+no change of the design. The analysis meshes one rail stub beside the
+register file differently once ECO 1 filled that row again, and both
+figures stand as sign-off's readings of their own layouts
+(``runs/spares_1.rst``).
 
 Known limits
 ~~~~~~~~~~~~

@@ -49,3 +49,9 @@ hpt_bank_spares,signoff,spares_1,9115106,67.6,0.0,9.9,,0,4059.0
 hpt_top_spares,global_route,spares_1,9115106,43.2,0.0,8.1,14,,3691.9
 hpt_top_spares,final,spares_1,9115106,69.9,0.0,7.3,14,0,
 hpt_top_spares,signoff,spares_1,9115106,70.3,0.0,7.1,,0,3624.1
+hpt_bank,signoff,release_4,e45140b,76.2,0.0,11.5,,0,3934.6
+hpt_top,signoff,release_4,e45140b,81.7,0.0,7.5,,0,3518.2
+hpt_bank_eco1,signoff,release_4,e45140b,76.2,0.0,11.5,,0,3938.4
+hpt_top_eco1,signoff,release_4,e45140b,81.7,0.0,7.5,,0,3518.2
+hpt_bank_spares,signoff,release_4,e45140b,67.6,0.0,9.9,,0,4059.0
+hpt_top_spares,signoff,release_4,e45140b,70.3,0.0,7.1,,0,3624.1
