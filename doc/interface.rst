@@ -244,12 +244,14 @@ between the same two accesses of the port order.
    * - 1
      - close
      - The bins and the counters ``ACCESSES``, ``WRITES``, ``COLD`` and
-       ``OUT_OF_RANGE`` are frozen. Page tracking, the hot list and
-       ``DROPS`` go on.
+       ``OUT_OF_RANGE`` are frozen. Page tracking and the hot list go on.
+       ``DROPS`` goes on in releases 1.0 to 1.2 and is frozen from release
+       1.3, by port order (section Counters).
    * - 2
      - open
      - The 64 written-bin marks and the four counters above are cleared, and
-       counting resumes.
+       counting resumes. From release 1.3 ``DROPS`` is cleared too, by port
+       order.
    * - 3
      - resample
      - As open, and the bank loads the ``SCALE`` value sent with the marker
@@ -372,9 +374,10 @@ release 1.1 on (below).
    * - 4
      - ``DROPS``
      - accesses dropped at the queue
-     - no, only a core reset clears it
+     - from release 1.3, by port order; before, only a core reset clears it
 
-Indices 5 to 7 read as zero. While frozen, bins and the four counters keep
+Up to release 1.2, indices 5 to 7 read as zero. From release 1.3 they are
+unmapped (section Registers). While frozen, bins and the four counters keep
 their values, and the hits and misses of the accesses still update the page
 table, the time slots and the hot list.
 
@@ -403,8 +406,9 @@ So in release 1.1:
 - An increment of one from 2^40 - 2, or of two from 2^40 - 3, ends exactly at
   2^40 - 1.
 - An increment of two from 2^40 - 2 also ends at 2^40 - 1.
-- At 2^40 - 1 the counter holds, whatever further drops come. Epoch markers
-  never clear it, and only a core reset brings it back to zero.
+- At 2^40 - 1 the counter holds, whatever further drops come. In releases
+  1.1 and 1.2 epoch markers never clear it, and only a core reset brings it
+  back to zero. From release 1.3 an open or resample marker clears it too.
 - Read as ``COUNTER[b][4]``, the held value returns 0xFFFFFFFF, and
   ``READ_HI`` then reads 0x000000FF.
 - A read that meets an increment at the same edge returns the value before
@@ -414,6 +418,63 @@ So in release 1.1:
 ``ACCESSES``, ``WRITES``, ``COLD``, ``OUT_OF_RANGE`` and the bins keep
 wrapping at 2^40 in both releases, and every other behaviour, reads and
 latencies included, is the same in both.
+
+``DROPS`` by port order
+^^^^^^^^^^^^^^^^^^^^^^^
+
+From release 1.3 ``DROPS`` counts the drops of the current epoch, so that
+you can read it with the curve of the same epoch. The other counters follow
+a marker when the bank issues it, which can be several cycles after it
+arrives behind a backlog, while accesses are dropped as they arrive. So
+``DROPS`` follows each marker at the edge at which the marker arrives at the
+queue, in the order of the list that the bank forms at that edge (section
+Bank queue and drops). The marker is first in that list, ahead of every
+access of its own cycle on either lane, as it is for ``ACCESSES``.
+
+The epoch's ``DROPS`` therefore counts exactly the dropped accesses whose
+place in the port order lies between the marker that opened the epoch and
+the close marker. An access of the opening marker's cycle that is dropped is
+counted, and one of the close marker's cycle is not. Every bank receives a
+marker at the same edge, so the rule is the same in all eight banks. Over an
+epoch, ``ACCESSES`` plus ``DROPS`` of a bank equals the bank's sampled
+accesses between the two markers.
+
+When n accesses (0, 1 or 2) are dropped at the edge at which a marker
+arrives, or at a later edge without a marker:
+
+.. list-table::
+   :header-rows: 1
+
+   * - At the edge
+     - Next value of ``DROPS``
+     - Afterwards
+   * - close arrives
+     - DROPS, the n drops are not counted
+     - held until an open or resample marker arrives
+   * - open or resample arrives
+     - n
+     - counting, from the frozen state too
+   * - no marker, held since a close
+     - DROPS
+     - held
+   * - no marker, counting
+     - min(DROPS + n, 2^40 - 1)
+     - counting
+
+These rules hold as well:
+
+- A marker that arrives alone because the access that it rode with was
+  dropped acts in the same way. That access is behind the marker.
+- An open or resample marker clears ``DROPS`` held at 2^40 - 1 like any
+  other value.
+- A second close keeps ``DROPS`` held. An open or resample after a close
+  counts the drops of its own cycle.
+- A core reset clears ``DROPS`` and leaves it counting, as it leaves the
+  other counters.
+- A read after the response of an ``EPOCH`` write sees ``DROPS`` and the
+  other counters of every bank on the same side of the marker. A read that
+  runs during an ``EPOCH`` write may see ``DROPS`` after the marker and the
+  other counters before it; the order is free.
 
 Hot score and hot list
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -516,9 +577,14 @@ Registers
      - RO
      - 
      - Counter c of bank b, bits 31 to 0. Bits 39 to 32 go to ``READ_HI``.
+       From release 1.3 c runs from 0 to 4, and indices 5 to 7 are
+       unmapped. Up to release 1.2 they read as zero with OKAY.
 
 Writes to a read-only or unmapped address, and reads of an unmapped address,
-end with SLVERR and have no effect. Read data is zero with SLVERR.
+end with SLVERR and have no effect. Read data is zero with SLVERR. From
+release 1.3 this includes reads of ``COUNTER[b][5]`` to ``COUNTER[b][7]``
+(addresses 0x214 to 0x21C + 32b): they end with SLVERR and zero data after
+edge n + 2, send no command to the banks and leave ``READ_HI`` unchanged.
 
 Register transfers
 ~~~~~~~~~~~~~~~~~~
@@ -544,7 +610,7 @@ its AW and W handshakes, or its AR handshake, and is always an even edge.
      - n + 2
    * - Read of ``CURVE[k]``
      - n + 16 + 2k
-   * - Read of ``COUNTER[b][c]``
+   * - Read of ``COUNTER[b][c]`` (c from 0 to 4 from release 1.3)
      - n + 16
 
 A curve read issues a bin read of bins 0 to k to all eight banks, one bin

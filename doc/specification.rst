@@ -791,3 +791,55 @@ The bank's abstract then shows in its strip:
 
 The abstract writer takes the strip's shapes unbloated where blockages fill
 the strip, because bloated blockages would close the gaps at the pins.
+
+Release 1.3
+-----------
+
+Release 1.3 makes two changes that software can see, one at each level, in
+one metal-only ECO on the routed layouts of release 1.2. No cell is added,
+removed, moved or resized, fill included. Only metal and via layers change,
+and both abstracts stay those of release 1.2. The sources of release 1.3 are
+the released RTL with ECO 1's patch and then ECO 2's patches in
+``eco/eco2``, which make applies to a copy under ``build/eco2``.
+
+- In the bank, ``DROPS`` becomes an epoch counter. A close marker freezes it
+  and an open or resample marker clears it, as for ``ACCESSES``, but at the
+  edge at which the marker arrives at the queue, by port order, since drops
+  happen there. It still holds at 2^40 - 1 until it is cleared or the core
+  is reset. The *Hot-page tracker interface* (section Counters) gives the
+  rule at the marker's own edge.
+- At the top, reads of ``COUNTER[b][5]`` to ``COUNTER[b][7]`` end with
+  SLVERR and zero data after edge n + 2, like any unmapped address, send no
+  command to the banks and leave ``READ_HI`` unchanged. Up to release 1.2
+  they read as zero with OKAY, so a driver that mistyped a counter index read
+  a plausible zero.
+
+Rule at the marker's edge
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two rules count every dropped access in exactly one interval between
+markers, the same in all eight banks: the marker stands either ahead of the
+accesses of its own cycle or behind them. Both can be built from the spare
+groups. Release 1.3 takes the first, because the marker already stands ahead
+of its own cycle's accesses for ``ACCESSES``, so ``ACCESSES`` plus ``DROPS``
+of an epoch equals the bank's sampled accesses between its two markers. The
+second would save two gates, but an access of the marked cycle would then
+count in ``ACCESSES`` of one epoch and in ``DROPS`` of the other.
+
+In the RTL patch the bank decodes the marker from its input register, which
+is also the queue's input, and keeps one flag that says that ``DROPS`` is
+held since a close. In the cycle of a close, and in any later cycle without
+a marker while the flag is set, the drops are not counted. An open or
+resample marker clears the counter through its clear input, so the counter
+takes the drops of the marked cycle from zero.
+
+Top decode
+~~~~~~~~~~
+
+The register slave answers a read itself, after edge n + 2, when its
+address is not in the curve or counter range, and sends a request to the
+core side otherwise. The patch takes counter indices 5 to 7 out of that
+range in both places that decode it: the slave's choice to answer, and the
+curve engine's start of a command. The slave then answers these reads as
+unmapped, and ``READ_HI`` is written only by a curve or counter read that
+ends with OKAY, so it keeps its value.
