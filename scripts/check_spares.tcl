@@ -116,6 +116,92 @@ if {[lindex $farthest 0] > $distance} {
   incr failures
 }
 
+# Read the input pins of each spare master from the cell LEFs
+set inputs {}
+foreach flavour {R L SL} {
+  set channel [open [file join $platform lef asap7sc7p5t_28_${flavour}_1x_220121a.lef]]
+  set master ""
+  set pin ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^MACRO\s+(\S+)} $line -> master]} continue
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} continue
+    if {[regexp {^\s*DIRECTION\s+INPUT} $line] && $master ne "" && $pin ne ""} {
+      dict lappend inputs $master $pin
+    }
+  }
+  close $channel
+}
+
+# Read the spare cells' connections from the nets
+set pin_nets {}
+set channel [open $def_path]
+set in_nets 0
+set statement ""
+while {[gets $channel line] >= 0} {
+  if {!$in_nets} {
+    if {[regexp {^NETS\s} $line]} { set in_nets 1 }
+    continue
+  }
+  if {[regexp {^END NETS} $line]} break
+  append statement " " $line
+  if {![string match {*;*} $line]} continue
+  if {[regexp {^\s*-\s+(\S+)(.*)$} $statement -> net rest]} {
+    set rest [lindex [split $rest +] 0]
+    foreach {- inst pin} [regexp -all -inline {\(\s*(spare_\S+)\s+(\S+)\s*\)} $rest] {
+      dict set pin_nets $inst $pin $net
+    }
+  }
+  set statement ""
+}
+close $channel
+
+# Count the spares that a change uses, by kind and group: a gate whose
+# output drives a net, or a flop whose data input is off the tie net. A used
+# gate has every input on a net, the tie included, and an unused one every
+# input on its group's tie net.
+set used {}
+set used_groups {}
+dict for {name component} [dict get $def components] {
+  if {![regexp {^spare_(\d+)_(\w+)$} $name -> group kind]} continue
+  if {$kind eq "tie"} continue
+  set master [lindex $component 0]
+  set tie spare_${group}_low
+  set nets [expr {[dict exists $pin_nets $name] ? [dict get $pin_nets $name] : {}}]
+  if {$kind eq "flop"} {
+    set is_used [expr {[dict exists $nets D] && [dict get $nets D] ne $tie}]
+  } else {
+    set is_used [expr {[dict exists $nets Y]}]
+  }
+  if {$is_used} {
+    dict incr used $kind
+    dict lappend used_groups $group $kind
+  }
+  if {$kind eq "flop"} continue
+  foreach pin [dict get $inputs $master] {
+    if {![dict exists $nets $pin]} {
+      puts "FAIL: input $pin of $name is open"
+      incr failures
+    } elseif {!$is_used && [dict get $nets $pin] ne $tie} {
+      puts "FAIL: input $pin of the unused $name is on [dict get $nets $pin], not on its tie net"
+      incr failures
+    }
+  }
+}
+set total_used 0
+foreach kind [lrange $kinds 0 end-1] {
+  set planned [expr {$kind eq "flop" ? $flops : $groups}]
+  set taken [expr {[dict exists $used $kind] ? [dict get $used $kind] : 0}]
+  incr total_used $taken
+  if {$taken} {
+    puts [format "check:   %-6s %3d used, %3d left" $kind $taken [expr {$planned - $taken}]]
+  }
+}
+foreach group [lsort -integer [dict keys $used_groups]] {
+  puts "check:   group [scan $group %d] gives [join [dict get $used_groups $group] {, }]"
+}
+puts "FIGURE spare_cells_used $total_used"
+puts "check: $total_used spare cells used by a change"
+
 if {$failures} {
   puts "FAIL: $failures faults in the spare cells"
   exit 1
