@@ -506,9 +506,9 @@ top-early: $(TOP_NETLIST)
 # Project
 # ---------------------------------------------------------------------------
 
-# Function checks of sign-off on both levels, side by side: lock, design,
-# bench, coverage (from RTL freeze on) and mutants. The bank's bench is the
-# top's bench run on every copy.
+# Function checks of sign-off: lock, design, bench, coverage (from RTL
+# freeze on) and mutants. The bank's bench is the top's bench run on every
+# copy.
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 BANK_FUNCTION_CORES ?= 4
 TOP_FUNCTION_CORES  ?= 7
@@ -524,10 +524,19 @@ ci-function-top:
 	signoff run signoff/$(TOP).toml --only $(FUNCTION_CHECKS) -j $(TOP_FUNCTION_CORES) \
 	  --out build/signoff/$(TOP).function
 
-# Checks of the ECO 1 configurations that the patch can change: lock and
-# design of both, the bench, coverage and mutants of the patched bank, the
-# bench of the patched copy at the top, whose own RTL the patch leaves as
-# it is, and the patched bench's limit run with its faulty counters
+# Lock, design and bench of release 1.0, whose sources are locked. Their
+# coverage and mutants run in make signoff: the mutants of hpt_bank_eco2 and
+# hpt_top_eco2 are drawn from the same modules, which ECO 1 and ECO 2 change
+# in a few lines only, and CI runs those.
+.PHONY: ci-released
+ci-released:
+	signoff run signoff/$(BANK).toml --only lock,design,bench -j 1 --out build/signoff/$(BANK).function
+	signoff run signoff/$(TOP).toml --only lock,design,bench -j 2 --out build/signoff/$(TOP).function
+
+# Checks of the ECO 1 configurations: lock and design of both, the bench,
+# coverage and mutants of the patched bank, the bench of the patched copy at
+# the top, whose own RTL the patch leaves as it is, and the patched bench's
+# limit run with its faulty counters
 .PHONY: ci-eco1
 ci-eco1:
 	$(MAKE) --no-print-directory eco1-source
@@ -536,15 +545,31 @@ ci-eco1:
 	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench -j 2 --out build/signoff/$(TOP)_eco1.function
 	$(MAKE) --no-print-directory eco1-bench eco1-bench-bad
 
-# The README's test command. The top's mutants take longest, so they get
-# the most cores. The layout runs beside the function checks, and the ECO's
-# checks take its cores once it has finished.
-.PHONY: ci ci-layout-eco1
-ci:
-	$(MAKE) --no-print-directory -j 4 ci-function-top ci-function-bank ci-layout-eco1 top-early
+# Every function check of both ECO 2 configurations, whose sources release
+# 1.3 changes, and the patched bench's runs by hand with its faulty patches
+.PHONY: ci-eco2-bank ci-eco2-top
+ci-eco2-bank:
+	$(MAKE) --no-print-directory eco2-source
+	signoff run signoff/$(BANK)_eco2.toml --only $(FUNCTION_CHECKS) -j $(BANK_FUNCTION_CORES) \
+	  --out build/signoff/$(BANK)_eco2.function
+	$(MAKE) --no-print-directory eco2-bench eco2-bench-bad
 
-ci-layout-eco1:
+ci-eco2-top:
+	$(MAKE) --no-print-directory eco2-source
+	signoff run signoff/$(TOP)_eco2.toml --only $(FUNCTION_CHECKS) -j $(TOP_FUNCTION_CORES) \
+	  --out build/signoff/$(TOP)_eco2.function
+
+# The README's test command. The top's mutants of release 1.3 take longest,
+# so they get the most cores. The bank's layout runs beside the function
+# checks, and the checks of the earlier releases follow it on its cores.
+.PHONY: ci ci-layout
+ci:
+	$(MAKE) --no-print-directory eco2-source
+	$(MAKE) --no-print-directory -j 4 ci-eco2-top ci-eco2-bank ci-layout top-early
+
+ci-layout:
 	$(MAKE) --no-print-directory bank-ci
+	$(MAKE) --no-print-directory ci-released
 	$(MAKE) --no-print-directory ci-eco1
 	$(MAKE) --no-print-directory ci-spares
 
@@ -1040,6 +1065,8 @@ check-spares:
 check-spares-bad:
 	$(call expect_failure,scripts/check_spares.tcl flow/$(BANK)/settings_spares.tcl \
 	  tests/cases/spares_bad/spares_bad.def 1 1 10 north,stands in a pin strip)
+	$(call expect_failure,scripts/check_spares.tcl flow/$(BANK)/settings_spares.tcl \
+	  tests/cases/spares_bad/spares_used_bad.def 1 1 30 north,input B of spare_00_and2 is open)
 
 # Equivalence of the routed bank of release 1.2 with the patched RTL, scan
 # held off
@@ -1069,6 +1096,226 @@ spares-scripts:
 	@echo "spares-scripts: the project's scripts passed on the pair of release 1.2"
 
 # ---------------------------------------------------------------------------
+# ECO 2: DROPS follows the epoch and counter indices 5 to 7 are unmapped
+# (release 1.3), in metal alone on the layouts of release 1.2
+# ---------------------------------------------------------------------------
+
+# ECO 2's patches apply to a copy of the sources with ECO 1's patch
+ECO2          := eco/eco2
+ECO2_BUILD    ?= build/eco2
+ECO2_SRC      := $(ECO2_BUILD)/src
+ECO2_PATCHES  := $(wildcard $(addprefix $(ECO2)/,rtl.patch model.patch bench.patch))
+
+.PHONY: eco2-source
+eco2-source: $(ECO2_SRC)/applied.txt
+
+$(ECO2_SRC)/applied.txt: $(ECO1_SRC)/applied.txt $(ECO2_PATCHES)
+	@rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC)
+	@cp -r $(addprefix $(ECO1_SRC)/,rtl tb model tests sim) $(ECO2_SRC)/
+	@for patch in $(ECO2_PATCHES); do \
+	  echo "eco2-source: applying $$patch"; \
+	  patch -s -d $(ECO2_SRC) -p1 --no-backup-if-mismatch < $$patch; \
+	done
+	@printf '%s\n' $(ECO1_PATCHES) $(ECO2_PATCHES) > $@
+
+ECO2_BANK_RTL := $(addprefix $(ECO2_SRC)/,$(BANK_RTL))
+
+# Testbench runs of the patched copy outside sign-off's list
+include $(ECO2)/bench.mk
+
+ECO2_TOP_RTL  := $(addprefix $(ECO2_SRC)/,$(filter-out $(TOP_BANK_HEADER),$(TOP_RTL))) $(TOP_BANK_HEADER)
+
+# Synthesis of the patched sources with the released script. Sign-off
+# proves each changed layout against it, and no layout is made from it.
+ECO2_BANK_BUILD   ?= build/$(BANK)_eco2
+ECO2_TOP_BUILD    ?= build/$(TOP)_eco2
+ECO2_BANK_NETLIST := $(ECO2_BANK_BUILD)/1_synth.v
+ECO2_TOP_NETLIST  := $(ECO2_TOP_BUILD)/1_synth.v
+
+.PHONY: eco2-synth
+eco2-synth: $(ECO2_BANK_NETLIST) $(ECO2_TOP_NETLIST)
+
+$(ECO2_BANK_NETLIST): $(ECO2_SRC)/applied.txt $(BANK_SDC) tools/synth.tcl
+	@mkdir -p $(ECO2_BANK_BUILD)/synth
+	DESIGN=$(BANK) SYNTH_DIR=$(ECO2_BANK_BUILD)/synth SYNTH_NETLIST=$@ SYNTH_SDC=$(BANK_SDC) \
+	  RTL_FILES="$(ECO2_BANK_RTL)" $(SYNTH_RUN) 2>&1 | tee $(ECO2_BANK_BUILD)/synth/synth.log
+
+$(ECO2_TOP_NETLIST): THREADS = $(TOP_THREADS)
+$(ECO2_TOP_NETLIST): $(ECO2_SRC)/applied.txt $(TOP_SDC) tools/synth.tcl
+	@mkdir -p $(ECO2_TOP_BUILD)/synth
+	DESIGN=$(TOP) SYNTH_DIR=$(ECO2_TOP_BUILD)/synth SYNTH_NETLIST=$@ SYNTH_SDC=$(TOP_SDC) \
+	  SYNTH_BLACKBOXES=hpt_bank RTL_FILES="$(ECO2_TOP_RTL)" $(SYNTH_RUN) 2>&1 | tee $(ECO2_TOP_BUILD)/synth/synth.log
+
+# The bank's stage on the routed bank of release 1.2: the gates of
+# eco/eco2 on spare cells and the changed nets routed again, then the
+# released fill and final scripts in the ECO's own folder
+ECO2_BANK_GATES := $(ECO2)/hpt_bank_gates.tcl
+
+eco2_bank_layout = @mkdir -p $(ECO2_BANK_BUILD)/logs; \
+	$(BANK_STAGE_ENV) BUILD_DIR=$(ECO2_BANK_BUILD) FAST_LIBS="$(FF_LIBS)" RELEASE_SETTINGS=flow/$(BANK)/settings_spares.tcl $(2) \
+	  $(PNR_RUN) -log $(ECO2_BANK_BUILD)/logs/$(1).log flow/$(BANK)/$(1).tcl > /dev/null; \
+	$(LOG_CHECK) $(ECO2_BANK_BUILD)/logs/$(1).log
+
+.PHONY: eco2-bank-eco eco2-bank-final eco2-bank-gds eco2-bank-views
+eco2-bank-eco: $(ECO2_BANK_BUILD)/5_3_eco.odb
+eco2-bank-final: $(ECO2_BANK_BUILD)/6_final.odb
+eco2-bank-gds: $(ECO2_BANK_BUILD)/6_final.gds
+eco2-bank-views: $(ECO2_BANK_BUILD)/VIEWS_READY
+
+$(ECO2_BANK_BUILD)/5_3_eco.odb: $(SPARES_BANK_BUILD)/6_final.odb $(ECO2_BANK_GATES) flow/common/metal_eco.tcl \
+  flow/$(BANK)/metal_eco.tcl $(BANK_CORNERS_FLOW) flow/$(BANK)/settings_spares.tcl
+	$(call eco2_bank_layout,metal_eco,ECO_START_DB=$(SPARES_BANK_BUILD)/6_final.odb ECO_GATES=$(ECO2_BANK_GATES))
+
+$(ECO2_BANK_BUILD)/5_4_fill.odb: $(ECO2_BANK_BUILD)/5_3_eco.odb flow/$(BANK)/fill.tcl
+	$(call eco2_bank_layout,fill)
+
+$(ECO2_BANK_BUILD)/6_final.odb: $(ECO2_BANK_BUILD)/5_4_fill.odb flow/$(BANK)/final.tcl
+	$(call eco2_bank_layout,final)
+
+$(ECO2_BANK_BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(BANK_LEFS) --reference-dir $(ECO2_BANK_BUILD)
+
+$(ECO2_BANK_BUILD)/6_final.gds: $(ECO2_BANK_BUILD)/6_final.odb $(ECO2_BANK_BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(BANK) -rd in_def=$(ECO2_BANK_BUILD)/6_final.def \
+	  -rd in_files="$(BANK_CELL_GDS)" -rd seal_file="" -rd out_file=$(ECO2_BANK_BUILD)/6_final.tmp.gds \
+	  -rd tech_file=$(ECO2_BANK_BUILD)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ECO2_BANK_BUILD)/logs/gds.log
+	mv $(ECO2_BANK_BUILD)/6_final.tmp.gds $@
+
+$(ECO2_BANK_BUILD)/VIEWS_READY: $(ECO2_BANK_BUILD)/6_final.gds $(BANK_SDC) flow/common/abstract.tcl
+	rm -rf $(ECO2_BANK_BUILD)/abstract
+	$(MAKE) --no-print-directory bank-abstract ABSTRACT_DIR=$(ECO2_BANK_BUILD)/abstract \
+	  BANK_ABSTRACT_DB=$(ECO2_BANK_BUILD)/6_final.odb
+	echo "$$(date -u '+%Y-%m-%d %H:%M:%S UTC') hpt_bank ECO 2 views from 6_final.odb of $$(git rev-parse --short HEAD)" > $@
+
+# The top's stage on the routed top of release 1.2, timed through the
+# changed bank's views, whose abstract equals release 1.2's, then the
+# released fill and final scripts, and the GDS with the changed bank
+ECO2_TOP_GATES  := $(ECO2)/hpt_top_gates.tcl
+ECO2_BUDGET_DIR := $(ECO2_TOP_BUILD)/bank_budget
+
+$(ECO2_BUDGET_DIR)/$(BANK)_%.lib: $(ECO2_BANK_BUILD)/VIEWS_READY scripts/budget_view.py
+	@mkdir -p $(@D)
+	python3 scripts/budget_view.py $(ECO2_BANK_BUILD)/abstract/$(BANK)_$*.lib $@ $(BANK_BUDGET_ARGS)
+
+eco2_top_layout = @mkdir -p $(ECO2_TOP_BUILD)/logs; \
+	$(TOP_STAGE_ENV) $(TOP_CORNER_ENV) BUILD_DIR=$(ECO2_TOP_BUILD) BANK_LEF=$(ECO2_BANK_BUILD)/abstract/$(BANK).lef \
+	  BANK_LIB=$(ECO2_BUDGET_DIR)/$(BANK)_SS.lib BANK_FAST_LIB=$(ECO2_BUDGET_DIR)/$(BANK)_FF.lib \
+	  RELEASE_SETTINGS=flow/$(TOP)/settings_spares.tcl $(2) \
+	  $(PNR_RUN) -log $(ECO2_TOP_BUILD)/logs/$(1).log flow/$(TOP)/$(1).tcl > /dev/null; \
+	$(LOG_CHECK) $(ECO2_TOP_BUILD)/logs/$(1).log
+
+.PHONY: eco2-top-eco eco2-top eco2-top-gds
+eco2-top-eco: $(ECO2_TOP_BUILD)/5_3_eco.odb
+eco2-top: $(ECO2_TOP_BUILD)/6_final.odb
+eco2-top-gds: $(ECO2_TOP_BUILD)/6_final.gds
+
+$(ECO2_TOP_BUILD)/5_3_eco.odb: THREADS = $(TOP_THREADS)
+$(ECO2_TOP_BUILD)/5_3_eco.odb: $(SPARES_TOP_BUILD)/6_final.odb $(ECO2_TOP_GATES) flow/common/metal_eco.tcl \
+  flow/$(TOP)/metal_eco.tcl $(TOP_FLOW) flow/$(TOP)/settings_spares.tcl \
+  $(ECO2_BUDGET_DIR)/$(BANK)_SS.lib $(ECO2_BUDGET_DIR)/$(BANK)_FF.lib
+	$(call eco2_top_layout,metal_eco,ECO_START_DB=$(SPARES_TOP_BUILD)/6_final.odb ECO_GATES=$(ECO2_TOP_GATES))
+
+$(ECO2_TOP_BUILD)/5_4_fill.odb: THREADS = $(TOP_THREADS)
+$(ECO2_TOP_BUILD)/5_4_fill.odb: $(ECO2_TOP_BUILD)/5_3_eco.odb flow/$(TOP)/fill.tcl
+	$(call eco2_top_layout,fill)
+
+$(ECO2_TOP_BUILD)/6_final.odb: THREADS = $(TOP_THREADS)
+$(ECO2_TOP_BUILD)/6_final.odb: $(ECO2_TOP_BUILD)/5_4_fill.odb flow/$(TOP)/final.tcl
+	$(call eco2_top_layout,final)
+
+$(ECO2_TOP_BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(ECO2_BANK_BUILD)/VIEWS_READY
+	@mkdir -p $(@D)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(filter-out $(TOP_BANK_LEF),$(TOP_LEFS)) $(ECO2_BANK_BUILD)/abstract/$(BANK).lef --reference-dir $(ECO2_TOP_BUILD)
+
+$(ECO2_TOP_BUILD)/6_final.gds: $(ECO2_TOP_BUILD)/6_final.odb $(ECO2_TOP_BUILD)/klayout.lyt $(ECO2_BANK_BUILD)/6_final.gds \
+  flow/$(TOP)/gds_merge.py
+	@mkdir -p $(ECO2_TOP_BUILD)/logs
+	python3 flow/$(TOP)/gds_merge.py $(ECO2_TOP_BUILD)/klayout.lyt $(TOP) $(ECO2_TOP_BUILD)/6_final.def \
+	  $(ECO2_TOP_BUILD)/6_final.tmp.gds $(ECO2_BANK_BUILD)/6_final.gds $(TOP_CELL_GDS) 2>&1 | tee $(ECO2_TOP_BUILD)/logs/gds.log
+	mv $(ECO2_TOP_BUILD)/6_final.tmp.gds $@
+
+# The checker's own proof of the changed bank against the patched RTL, scan
+# held off. It ends undecided on release 1.3 (the used spare flop), and
+# stays out of make signoff as a listed miss; sign-off's equiv and rtl
+# checks prove both levels.
+.PHONY: eco2-equiv
+eco2-equiv: $(ECO2_BANK_BUILD)/6_final.odb $(ECO2_BANK_NETLIST)
+	RTL_FILES="$(ECO2_BANK_RTL)" SLOW_LIBS="$(SS_LIBS)" $(EQUIV_RUN) $(BANK) \
+	  $(ECO2_BANK_BUILD)/6_final.v $(ECO2_BANK_BUILD)/synth/stages $(ECO2_BANK_BUILD)/equiv
+
+# The project's scripts on the pair of release 1.3: the targets not
+# measured by sign-off, the spare cells with those the change used, flat
+# timing with sign-off's parasitics of both changed levels, the scan shift
+# and the four-state runs on their netlists, and the four-state run of the
+# patched RTL
+ECO2_PAIR_VARS = CHECK_DIR=build/checks/eco2 VERIF_BUILD=build/verif/eco2 \
+  CHECK_BANK_DEF=$(ECO2_BANK_BUILD)/6_final.def CHECK_TOP_DEF=$(ECO2_TOP_BUILD)/6_final.def \
+  CHECK_BANK_SCAN_DEF=$(SPARES_BANK_BUILD)/3_1_scan.def \
+  CHECK_BANK_REPORT=build/signoff/$(BANK)_eco2/report.json CHECK_TOP_REPORT=build/signoff/$(TOP)_eco2/report.json \
+  SPARES_BANK_DEF=$(ECO2_BANK_BUILD)/6_final.def SPARES_TOP_DEF=$(ECO2_TOP_BUILD)/6_final.def \
+  FLAT_BANK_DB=$(ECO2_BANK_BUILD)/6_final.odb FLAT_TOP_DB=$(ECO2_TOP_BUILD)/6_final.odb \
+  FLAT_BANK_SIGNOFF=build/signoff/$(BANK)_eco2 FLAT_TOP_SIGNOFF=build/signoff/$(TOP)_eco2 \
+  SCAN_BANK_DB=$(ECO2_BANK_BUILD)/6_final.odb SCAN_TOP_DB=$(ECO2_TOP_BUILD)/6_final.odb \
+  FOURSTATE_BANK_NETLIST=$(ECO2_BANK_BUILD)/6_final.v FOURSTATE_TOP_NETLIST=$(ECO2_TOP_BUILD)/6_final.v \
+  FOURSTATE_NETLIST_BUILD=build/verif/eco2/fourstate_netlist
+
+.PHONY: eco2-scripts
+eco2-scripts: $(ECO2_SRC)/applied.txt
+	@failed=""; \
+	$(MAKE) --no-print-directory -k checks check-spares check-spares-bad flat-timing scan-sim fourstate-netlist \
+	  $(ECO2_PAIR_VARS) || failed="$$failed pair"; \
+	$(MAKE) --no-print-directory fourstate VERIF_BUILD=build/verif/eco2 \
+	  VERIF_RTL="$(addprefix $(ECO2_SRC)/,$(VERIF_RTL))" || failed="$$failed fourstate"; \
+	if [ -n "$$failed" ]; then echo "eco2-scripts: failed:$$failed"; exit 1; fi; \
+	echo "eco2-scripts: the project's scripts passed on the pair of release 1.3"
+
+# Pictures of both levels with the spare cells that ECO 2 used and the nets
+# that it routed again, the top's around the register slave
+ECO2_TOP_PICTURE_AREA := 380 0 430 32
+
+.PHONY: eco2-pictures
+eco2-pictures: runs/$(BANK)_eco2.png runs/$(TOP)_eco2.png
+
+runs/$(BANK)_eco2.png: $(ECO2_BANK_BUILD)/6_final.def flow/common/eco_picture.tcl
+	PICTURE_DEF=$< PICTURE_LEFS="$(BANK_LEFS)" PICTURE_GATES=$(ECO2_BANK_BUILD)/reports/5_3_eco_gates.rpt \
+	  PICTURE_PNG=$@ PICTURE_RESOLUTION=0.12 $(VIEW_RUN) flow/common/eco_picture.tcl 2>&1 | grep '^eco picture'
+
+runs/$(TOP)_eco2.png: $(ECO2_TOP_BUILD)/6_final.def flow/common/eco_picture.tcl
+	PICTURE_DEF=$< PICTURE_LEFS="$(filter-out $(TOP_BANK_LEF),$(TOP_LEFS)) $(ECO2_BANK_BUILD)/abstract/$(BANK).lef" \
+	  PICTURE_GATES=$(ECO2_TOP_BUILD)/reports/5_3_eco_gates.rpt PICTURE_AREA="$(ECO2_TOP_PICTURE_AREA)" \
+	  PICTURE_PNG=$@ PICTURE_RESOLUTION=0.1 $(VIEW_RUN) flow/common/eco_picture.tcl 2>&1 | grep '^eco picture'
+
+# Release 1.3 against release 1.2: the bank's LEF must be equal byte for
+# byte, its Liberty views are compared arc by arc, and the routed wires of
+# both levels net by net and layer by layer, which gives the masks that
+# change. The top's LEF is compared in the hand-offs.
+.PHONY: eco2-views-compare
+eco2-views-compare: $(ECO2_BANK_BUILD)/VIEWS_READY $(ECO2_TOP_BUILD)/6_final.odb
+	cmp $(SPARES_BANK_BUILD)/abstract/$(BANK).lef $(ECO2_BANK_BUILD)/abstract/$(BANK).lef
+	@echo "eco2-views-compare: the bank's LEF equals release 1.2's"
+	python3 scripts/compare_liberty.py $(foreach c,SS TT FF,$(SPARES_BANK_BUILD)/abstract/$(BANK)_$(c).lib \
+	  $(ECO2_BANK_BUILD)/abstract/$(BANK)_$(c).lib) > $(ECO2_BANK_BUILD)/reports/liberty_against_1.2.rpt
+	grep -v '^compare:   capacitance' $(ECO2_BANK_BUILD)/reports/liberty_against_1.2.rpt | grep -v ' up to 0.0[0-9][0-9] ps'
+	python3 scripts/compare_wires.py $(SPARES_BANK_BUILD)/6_final.def $(ECO2_BANK_BUILD)/6_final.def \
+	  > $(ECO2_BANK_BUILD)/reports/wires_against_1.2.rpt
+	python3 scripts/compare_wires.py $(SPARES_TOP_BUILD)/6_final.def $(ECO2_TOP_BUILD)/6_final.def \
+	  > $(ECO2_TOP_BUILD)/reports/wires_against_1.2.rpt
+	grep -v '^compare:   net' $(ECO2_BANK_BUILD)/reports/wires_against_1.2.rpt $(ECO2_TOP_BUILD)/reports/wires_against_1.2.rpt
+
+# The top's LEF and both levels' pin orders in the hand-off of release 1.3
+# against those of release 1.2, after both hand-offs
+.PHONY: handoff-compare
+handoff-compare:
+	@for file in $(BANK).lef $(TOP).lef $(BANK).pins $(TOP).pins; do \
+	  cmp build/handoff-1.2/$$file build/handoff/$$file || { echo "handoff-compare: $$file differs"; exit 1; }; \
+	  echo "handoff-compare: $$file of release 1.3 equals release 1.2's"; \
+	done
+
+# ---------------------------------------------------------------------------
 # Release
 # ---------------------------------------------------------------------------
 
@@ -1083,6 +1330,7 @@ spares-scripts:
 RELEASE_SCRIPTS := checks flat-timing scan-sim fourstate fourstate-netlist bench-random bench-long
 ECO1_RELEASE_SCRIPTS := eco1-scripts eco1-equiv eco1-bench eco1-bench-bad eco1-bench-random eco1-bench-long
 SPARES_RELEASE_SCRIPTS := spares-scripts spares-equiv
+ECO2_RELEASE_SCRIPTS := eco2-scripts eco2-views-compare eco2-bench eco2-bench-bad eco2-bench-random eco2-bench-long
 
 .PHONY: signoff signoff-bank signoff-top signoff-bank-run signoff-top-run
 .PHONY: signoff-eco1-bank-chain signoff-bank-eco1-run signoff-top-eco1-run
@@ -1090,10 +1338,10 @@ signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory -k -j 2 bank-views spares-bank-views || failed="$$failed bank-views"; \
 	$(MAKE) --no-print-directory -k -j 3 signoff-bank-run top-gds spares-top-gds TOP_THREADS=4 || failed="$$failed signoff-bank/top-gds"; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-top-run signoff-eco1-bank-chain || failed="$$failed signoff-top/eco1-bank"; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-top-eco1-run signoff-bank-spares-run || failed="$$failed signoff-top-eco1/spares-bank"; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-top-spares-run $(RELEASE_SCRIPTS) || failed="$$failed signoff-top-spares/scripts"; \
-	$(MAKE) --no-print-directory -k $(ECO1_RELEASE_SCRIPTS) $(SPARES_RELEASE_SCRIPTS) || failed="$$failed eco1/spares-scripts"; \
+	$(MAKE) --no-print-directory -k -j 3 signoff-top-run signoff-eco1-bank-chain eco2-layouts || failed="$$failed signoff-top/eco1-bank/eco2-layouts"; \
+	$(MAKE) --no-print-directory -k -j 3 signoff-top-eco1-run signoff-bank-spares-run signoff-bank-eco2-run || failed="$$failed signoff-top-eco1/spares-bank/eco2-bank"; \
+	$(MAKE) --no-print-directory -k -j 3 signoff-top-spares-run signoff-top-eco2-run $(RELEASE_SCRIPTS) || failed="$$failed signoff-top-spares/eco2-top/scripts"; \
+	$(MAKE) --no-print-directory -k $(ECO1_RELEASE_SCRIPTS) $(SPARES_RELEASE_SCRIPTS) $(ECO2_RELEASE_SCRIPTS) || failed="$$failed eco1/spares/eco2-scripts"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: no part failed; each configuration's verdict is the last line of its run"
 
@@ -1107,6 +1355,31 @@ signoff-spares:
 	$(MAKE) --no-print-directory -k $(SPARES_RELEASE_SCRIPTS) || failed="$$failed spares-scripts"; \
 	if [ -n "$$failed" ]; then echo "signoff-spares: failed:$$failed"; exit 1; fi; \
 	echo "signoff-spares: no part failed; each configuration's verdict is the last line of its run"
+
+# Release 1.3 alone, with the release 1.2 layouts that its ECO starts from
+.PHONY: signoff-eco2 eco2-layouts signoff-bank-eco2-run signoff-top-eco2-run
+signoff-eco2:
+	@failed=""; \
+	$(MAKE) --no-print-directory spares-bank-views || failed="$$failed layouts"; \
+	$(MAKE) --no-print-directory spares-top-gds || failed="$$failed layouts"; \
+	$(MAKE) --no-print-directory eco2-layouts || failed="$$failed eco2-layouts"; \
+	$(MAKE) --no-print-directory signoff-bank-eco2-run || failed="$$failed signoff-bank"; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-top-eco2-run $(ECO2_RELEASE_SCRIPTS) || failed="$$failed signoff-top/eco2-scripts"; \
+	if [ -n "$$failed" ]; then echo "signoff-eco2: failed:$$failed"; exit 1; fi; \
+	echo "signoff-eco2: no part failed; each configuration's verdict is the last line of its run"
+
+# ECO 2's stages at both levels, the top's after the bank's views, and the
+# synthesis of the patched sources that sign-off proves them against
+eco2-layouts:
+	$(MAKE) --no-print-directory eco2-synth
+	$(MAKE) --no-print-directory eco2-bank-views
+	$(MAKE) --no-print-directory eco2-top-gds
+
+signoff-bank-eco2-run:
+	signoff run signoff/$(BANK)_eco2.toml
+
+signoff-top-eco2-run:
+	signoff run signoff/$(TOP)_eco2.toml
 
 signoff-bank-spares-run:
 	signoff run signoff/$(BANK)_spares.toml
@@ -1146,19 +1419,21 @@ signoff-top-eco1-run:
 # level out again, and it stops when one is missing. Every file goes into a
 # staging folder, which takes the place of build/handoff only once each LEF
 # and Liberty view has been read back against its routed DEF and each GDS
-# against its DEF. HANDOFF_RELEASE=1.1 or 1.0 writes the views of that
-# release into build/handoff-1.1 or build/handoff-1.0.
-HANDOFF_RELEASE  ?= 1.2
-HANDOFF          ?= build/handoff$(if $(filter-out 1.2,$(HANDOFF_RELEASE)),-$(HANDOFF_RELEASE))
+# against its DEF. HANDOFF_RELEASE=1.2, 1.1 or 1.0 writes the views of that
+# release into build/handoff-1.2, build/handoff-1.1 or build/handoff-1.0.
+HANDOFF_RELEASE  ?= 1.3
+HANDOFF          ?= build/handoff$(if $(filter-out 1.3,$(HANDOFF_RELEASE)),-$(HANDOFF_RELEASE))
 HANDOFF_STAGING  := $(HANDOFF).staging
 HANDOFF_THREADS  ?= 4
 HANDOFF_CORNERS  := SS TT FF
 HANDOFF_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 HANDOFF_LOGS     := $(HANDOFF_STAGING)/logs
-# Release 1.2 comes from its own layouts, release 1.1 from the ECO's
-# databases, and release 1.0 from the layouts that the released flow builds
-HANDOFF_BANK     := $(or $(if $(filter 1.0,$(HANDOFF_RELEASE)),$(BANK_BUILD)),$(if $(filter 1.1,$(HANDOFF_RELEASE)),$(ECO1_BANK_BUILD)),$(SPARES_BANK_BUILD))
-HANDOFF_TOP      := $(or $(if $(filter 1.0,$(HANDOFF_RELEASE)),$(TOP_BUILD)),$(if $(filter 1.1,$(HANDOFF_RELEASE)),$(ECO1_TOP_BUILD)),$(SPARES_TOP_BUILD))
+# Release 1.3 comes from ECO 2's databases, release 1.2 from its own
+# layouts, release 1.1 from ECO 1's databases, and release 1.0 from the
+# layouts that the released flow builds
+handoff_level = $(or $(if $(filter 1.0,$(HANDOFF_RELEASE)),$(1)),$(if $(filter 1.1,$(HANDOFF_RELEASE)),$(2)),$(if $(filter 1.2,$(HANDOFF_RELEASE)),$(3)),$(4))
+HANDOFF_BANK     := $(call handoff_level,$(BANK_BUILD),$(ECO1_BANK_BUILD),$(SPARES_BANK_BUILD),$(ECO2_BANK_BUILD))
+HANDOFF_TOP      := $(call handoff_level,$(TOP_BUILD),$(ECO1_TOP_BUILD),$(SPARES_TOP_BUILD),$(ECO2_TOP_BUILD))
 HANDOFF_SOURCES  := $(foreach dir,$(HANDOFF_BANK) $(HANDOFF_TOP),$(foreach kind,odb def v spef gds,$(dir)/6_final.$(kind)))
 
 # One extraction corner serves every timing corner

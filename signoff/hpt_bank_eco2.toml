@@ -1,0 +1,81 @@
+# Bank partition sign-off configuration of release 1.3
+# The sources and bench are those of release 1.2 with ECO 2's patches
+include = "signoff/hpt_bank_eco2.limits.toml"
+design = "designs/hpt_bank_eco2.json"
+
+[files]
+synth = "build/hpt_bank_eco2/1_synth.v"
+def = "build/hpt_bank_eco2/6_final.def"
+gds = "build/hpt_bank_eco2/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hpt_bank.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hpt_bank.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/models/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Partition port budgets, one set for all eight instances, from the plan
+[[timing.port]]
+name = "*"
+input_ns = [0.03, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+against = "mean"
+
+# Macro powers for IR analysis, the requirements' estimates, since the SRAM
+# views have no power model
+[power]
+mode = "func"
+macro_mw.fakeram_256x128 = 4.0
+macro_mw.fakeram_256x64 = 2.5
+macro_mw.fakeregfile_64x64 = 1.5
+
+# The layout is new, with spare cells and a blocked pin strip, and keeps
+# the interface of release 1.1 that integration holds
+# Targets of the metal-only ECO: no cell added, removed, moved or resized,
+# and the nets routed again stay within 0.5% of the bank's 27,520 nets
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 137
+
+[frozen]
+start = "build/hpt_bank_spares/6_final.def"
+keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
+reason = "ECO 2 changes release 1.2 in metal and via layers alone"
