@@ -4,6 +4,9 @@
 # Usage: equiv.sh TOP NETLIST STAGES_DIR WORK_DIR
 # RTL_FILES and SLOW_LIBS come from make. Scan is held off (scan_en at 0),
 # and the scan outputs are taken off both sides, since the RTL ties them low.
+# EQUIV_RESET names an active-low reset port, which both sides then start
+# from, held two cycles; a changed layout whose new register the checker
+# cannot relate from power-up needs it.
 set -eo pipefail
 top=$1
 netlist=$(realpath "$2")
@@ -51,6 +54,10 @@ threads: ${THREADS:-6}
 report_json: 'report.json'
 log_file: 'equiv.log'
 JOB
+
+if [[ -n ${EQUIV_RESET:-} ]]; then
+  printf 'reset: {%s: 0}\nreset_cycles: 2\n' "$EQUIV_RESET" >> "$work/job.yaml"
+fi
 
 echo "equiv: proving $netlist against the RTL"
 cd "$work"
