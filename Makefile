@@ -1238,13 +1238,12 @@ $(ECO2_TOP_BUILD)/6_final.gds: $(ECO2_TOP_BUILD)/6_final.odb $(ECO2_TOP_BUILD)/k
 	  $(ECO2_TOP_BUILD)/6_final.tmp.gds $(ECO2_BANK_BUILD)/6_final.gds $(TOP_CELL_GDS) 2>&1 | tee $(ECO2_TOP_BUILD)/logs/gds.log
 	mv $(ECO2_TOP_BUILD)/6_final.tmp.gds $@
 
-# The checker's own proof of the changed bank against the patched RTL, scan
-# held off. It ends undecided on release 1.3 (the used spare flop), and
-# stays out of make signoff as a listed miss; sign-off's equiv and rtl
-# checks prove both levels.
+# Equivalence of the changed bank with the patched RTL, scan held off. The
+# held flag of DROPS is a spare flop, which the checker relates to its
+# register of the RTL only from a reset, so both sides start from one.
 .PHONY: eco2-equiv
 eco2-equiv: $(ECO2_BANK_BUILD)/6_final.odb $(ECO2_BANK_NETLIST)
-	RTL_FILES="$(ECO2_BANK_RTL)" SLOW_LIBS="$(SS_LIBS)" $(EQUIV_RUN) $(BANK) \
+	EQUIV_RESET=rst_core_n RTL_FILES="$(ECO2_BANK_RTL)" SLOW_LIBS="$(SS_LIBS)" $(EQUIV_RUN) $(BANK) \
 	  $(ECO2_BANK_BUILD)/6_final.v $(ECO2_BANK_BUILD)/synth/stages $(ECO2_BANK_BUILD)/equiv
 
 # The project's scripts on the pair of release 1.3: the targets not
@@ -1330,7 +1329,7 @@ handoff-compare:
 RELEASE_SCRIPTS := checks flat-timing scan-sim fourstate fourstate-netlist bench-random bench-long
 ECO1_RELEASE_SCRIPTS := eco1-scripts eco1-equiv eco1-bench eco1-bench-bad eco1-bench-random eco1-bench-long
 SPARES_RELEASE_SCRIPTS := spares-scripts spares-equiv
-ECO2_RELEASE_SCRIPTS := eco2-scripts eco2-views-compare eco2-bench eco2-bench-bad eco2-bench-random eco2-bench-long
+ECO2_RELEASE_SCRIPTS := eco2-scripts eco2-equiv eco2-views-compare eco2-bench eco2-bench-bad eco2-bench-random eco2-bench-long
 
 .PHONY: signoff signoff-bank signoff-top signoff-bank-run signoff-top-run
 .PHONY: signoff-eco1-bank-chain signoff-bank-eco1-run signoff-top-eco1-run

@@ -154,10 +154,64 @@ or the *Hot-page tracker interface*.
    spare flop's D is tied low, and its output reaches only the next scan input, which sign-off's
    configuration holds off with ``scan_en`` at 0.", "Sign-off's ``equiv`` of ``hpt_bank_spares`` and
    ``hpt_top_spares``, ``make spares-equiv``"
+   "E1 CI of the changed sources", "Adding only lock and design checks of the ECO 2 configurations,
+   as for release 1.2, leaves the changed bank and register decode and the new bench without a
+   simulation, coverage or mutants in CI. Adding them beside the rest does not fit: a clean clone
+   took 1,135 s against 1,200 s, and one more top coverage and mutant set is about 9,000
+   core-seconds.", "serious", "CI runs bench, coverage and mutants of ``hpt_bank_eco2`` and
+   ``hpt_top_eco2`` and the faulty-patch runs. The coverage and mutants of ``hpt_bank`` and
+   ``hpt_top``, whose sources are locked and whose modules the ECO 2 mutants are drawn from, run in
+   ``make signoff`` alone. Every configuration keeps lock and design in CI, and each of the three
+   source sets a bench run.", "CI run record of 1.3 on a clean clone (``runs/ci_4.rst``)"
+   "E2 Bench cases that cannot happen", "Every AR handshake is on an even edge, so a counter read
+   cannot start in both ``clk_core`` phases. The read channel holds one transfer, so no counter read
+   runs during a curve read. The two lanes of a cycle reach one bank together, and only about three
+   queues stay full at once, so drops on both lanes in one marked cycle cannot happen in all eight
+   banks for one marker.", "minor", "A series of markers, each written after the previous
+   response, so that every bank in turn meets each kind in an overload. Reads of indices 5 to 7 right
+   after a curve read's response, during an ``EPOCH`` write, and at core resets that start on either
+   phase.", "The patched bench's runs, listed in the test plan (section Release 1.3)"
+   "E3 Freeze gate in series with the increment", "The freeze of ``DROPS`` ahead of its 20-bit
+   increment sits on one of the bank's longest path families, and a spare gate up to 44 um away
+   adds 50 to 60 ps where the bank has +67.6 ps, with no spare buffer able to win setup back.",
+   "risk", "The slack of the joined paths was read in 1.2 first. The held state enters the drop logic
+   beside the lane inputs, which arrive 100 to 130 ps ahead of the queue count, and the clear of bits 1
+   and 0 goes through a multiplexer at their flops, off the carry chain. Gates come from groups 8 to
+   15 um away.", "``runs/eco2_1.rst``: worst paths through the changed logic before and after
+   (bank setup +67.6 ps to +61.7 ps)"
+   "Release 1.3: abstract of a metal ECO", "A metal-only change can still move the abstracts if the
+   router takes a pin net or a wire in a pin strip, as ECO 1 did (review row S1).", "serious", "The
+   pin strip blockages stay, no pin net is touched, and only nets whose pins changed are routed
+   again.", "Both LEFs of 1.3 equal those of 1.2 byte for byte (``make eco2-views-compare``, and the
+   hand-offs of both releases), the bank's Liberty compared arc by arc"
+   "Release 1.3: a shared net behind the decode", "At the top, bit 7 of ``read_addr`` reaches the
+   decode through an inverter whose output also holds the register's own value. Moving that
+   inverter's input to the new decode changes the register.", "serious", "The change gives the
+   decode its own bit 7 in both polarities and leaves the inverter on the register's bit. The first
+   version of the change failed sign-off's ``equiv`` on ``read_addr[7]``.", "Sign-off's ``equiv``
+   and ``rtl`` of ``hpt_top_eco2``"
+   "Release 1.3: a flag reset through another bit", "The lower half's all-ones flag has no reset
+   input of its own: it reads bit 0's next state, which includes the reset. A clear through the reset
+   inputs of the other bits misses it.", "serious", "The flag takes the clear through one more AND
+   gate. The first version of the bank's change failed sign-off's ``equiv`` on ``low_ones``.",
+   "Sign-off's ``equiv`` and ``rtl`` of ``hpt_bank_eco2``"
+   "Release 1.3: hold between the clocks at the top", "The decode's new gates read ``read_addr``
+   (``clk_axil``) and feed the curve engine (``clk_core``). Gates from the register outputs ahead of
+   the hold buffers of 1.2 could make a fast path.", "minor", "The gates read bit 6 after its hold
+   buffers, and bits 2 to 0 pass through two gates and the wire to group 17.", "Sign-off's hold
+   slack of ``hpt_top_eco2`` at FF"
+   "Release 1.3: used spare flop in equivalence", "The held flag is a spare flop named
+   ``spare_29_flop`` in the layout and ``drops_frozen`` in the RTL.", "minor", "Sign-off's
+   ``equiv`` pairs them. The checker's own run, started from power-up, ends undecided, so
+   ``make eco2-equiv`` starts both sides from the core reset.", "Sign-off's ``equiv`` of
+   ``hpt_bank_eco2``, ``make eco2-equiv``"
 
 Rows S1 to S3 were found in the plan of release 1.2 (*Hot-page tracker
 specification*, section Release 1.2) before its layouts were built, and the
-other rows marked release 1.2 list the plan's further hazards.
+other rows marked release 1.2 list the plan's further hazards. Rows E1 to E3
+were found in the plan of release 1.3 (same document, section Release 1.3),
+and the other rows marked release 1.3 came from its ECO's first versions and
+runs.
 
 The runs test=workload and test=latency measure the throughput, the ingest
 latency of every bank and the bin-read latency. The runs test=random with

@@ -74,8 +74,19 @@ routed layout of release 1.1. Both LEFs keep the pins and outline of 1.1,
 and their strips along the pin edges now hold the pins and routing
 blockages alone (section Pins and keep-outs). You replace the GDS of both
 levels, and with the new layouts their netlists, parasitics and timing
-views. The scan chains are longer (section Test). ``make handoff`` writes
-the views of release 1.2 into ``build/handoff``.
+views. The scan chains are longer (section Test). ``make handoff
+HANDOFF_RELEASE=1.2`` writes the views of release 1.2 into
+``build/handoff-1.2``.
+
+Release 1.3 changes two behaviours in metal alone on the layouts of release
+1.2 (*Hot-page tracker specification*, section Release 1.3): every cell,
+fill cell, clock tree cell and pin stays where it was, and the LEFs of both
+levels equal those of 1.2 byte for byte. The metal and via layers from V1
+(``VIA12``) to M6 change in the bank, and from V1 to M5 in the top's own
+wiring, so the top's GDS, which holds the banks, changes on V1 to M6. You
+replace the GDS, netlist, parasitics and timing views of both levels. The
+scan chains keep their order and lengths. ``make handoff`` writes the views
+of release 1.3 into ``build/handoff``.
 
 Floorplan
 ---------
@@ -214,6 +225,11 @@ The cells stay where they are, and the pin strips keep both abstracts as
 they are. A spare flop already hangs on its clock tree and its scan chain,
 so a change that uses it as a register leaves the chain lengths alone.
 
+Release 1.3 uses 21 spares of the bank's groups 27, 28, 29 and 31, the held
+flag of ``DROPS`` among them (``spare_29_flop``), and 4 of the top's group
+17. ``make check-spares`` lists them by kind and group, and the other
+spares stay tied and free for a later change.
+
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
@@ -330,4 +346,6 @@ Chain               Clock         1.0 and 1.1  1.2     Inverts
 ==================  ============  ===========  ======  ========
 
 The lengths of releases 1.0 and 1.1 are from run ``verif_scan_1``, and those
-of release 1.2 from run ``spares_1``.
+of release 1.2 from run ``spares_1``. Release 1.3 keeps the chains of 1.2:
+its held flag of ``DROPS`` is a spare flop that stays in its place on its
+chain.

@@ -215,8 +215,9 @@ the next issue is at t + 2 or later. An entry is an access, or a marker alone
 At each edge t the bank forms the ordered list of its waiting entries (oldest
 first) followed by the entries arriving at this edge from the input register:
 first the one that carries a marker, then lane 0, then lane 1. An arriving
-access is dropped, and the bank's ``DROPS`` counter incremented, when 7 or
-more entries are ahead of it in that list. A marker is never dropped: if the
+access is dropped when 7 or more entries are ahead of it in that list, and
+the bank's ``DROPS`` counter is incremented (from release 1.3 unless it is
+held, section Counters). A marker is never dropped: if the
 access that would carry it is dropped, the marker enters the queue alone. If the
 bank issued nothing at t - 1, the first entry of the list is issued at t, and
 it may be an entry that arrives at t. The remaining entries wait.
@@ -240,7 +241,8 @@ between the same two accesses of the port order.
 
    * - ``EPOCH`` value
      - Marker
-     - Effect in each bank when the marker is issued
+     - Effect in each bank when the marker is issued (on ``DROPS`` from
+       release 1.3, when it arrives)
    * - 1
      - close
      - The bins and the counters ``ACCESSES``, ``WRITES``, ``COLD`` and
@@ -635,7 +637,10 @@ ignored. The core side discards the transfer's result, and the next request
 after the reset is answered normally. When a core reset is first sampled
 within the last 6 edges before a response time, the transfer may end either
 with SLVERR or with OKAY and the right data. A write to ``THRESHOLD`` or
-``SCALE`` taken before a core reset ends with OKAY and keeps its value.
+``SCALE`` taken before a core reset ends with OKAY and keeps its value. A
+read of an unmapped address, ``COUNTER[b][5]`` to ``COUNTER[b][7]`` among
+them from release 1.3, ends at n + 2 with SLVERR and zero data whatever core
+reset meets it, since the register slave answers it alone.
 
 Partition ports
 ---------------

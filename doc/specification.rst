@@ -823,8 +823,10 @@ accesses of its own cycle or behind them. Both can be built from the spare
 groups. Release 1.3 takes the first, because the marker already stands ahead
 of its own cycle's accesses for ``ACCESSES``, so ``ACCESSES`` plus ``DROPS``
 of an epoch equals the bank's sampled accesses between its two markers. The
-second would save two gates, but an access of the marked cycle would then
-count in ``ACCESSES`` of one epoch and in ``DROPS`` of the other.
+second needs fewer gates, since a clear through the counter's reset alone
+and a held flag read one cycle late would do, but an access of the marked
+cycle would then count in ``ACCESSES`` of one epoch and in ``DROPS`` of the
+other.
 
 In the RTL patch the bank decodes the marker from its input register, which
 is also the queue's input, and keeps one flag that says that ``DROPS`` is
@@ -843,3 +845,67 @@ range in both places that decode it: the slave's choice to answer, and the
 curve engine's start of a command. The slave then answers these reads as
 unmapped, and ``READ_HI`` is written only by a curve or counter read that
 ends with OKAY, so it keeps its value.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+Both changes are made on the routed databases of release 1.2 by a scripted
+stage of each level (``flow/common/metal_eco.tcl`` with the level's
+``metal_eco.tcl``), followed by the released fill and final scripts. The
+stage reads the change as gates of the spare kinds, written by hand in
+``eco/eco2``, whose nets are new or named by a pin of the layout. It
+connects each gate to a spare cell, routes only the nets whose pins changed,
+and checks that no cell was added, removed, moved or resized. The fill stage
+then finds no free site, so the fill stays as it was. Sign-off proves each
+changed layout against a synthesis of the patched sources (``equiv``) and
+against the patched RTL (``rtl``).
+
+Each gate takes the free spare of its kind that is nearest to its anchor, by
+Manhattan distance between cell centres, the lower group first on a tie. The
+anchor is a cell of the layout that the gate feeds or reads, or a gate of
+the change that is already placed, which keeps a chain of gates in one
+group. A used spare leaves ``dont_touch``, its inputs that the gate leaves
+unnamed stay on the group's tie net, and a used spare flop keeps its clock,
+scan enable and place on its chain. ``make check-spares`` counts the spares
+used and left by kind and group, and fails on a used gate with an open input
+or an unused one off its tie net.
+
+In release 1.2 the bank's drop logic sits at the west end of the rows under
+the pin strip, next to the marker and lane registers, and the ``DROPS``
+counter 50 um east of it. Its increment is one of the bank's longest path
+families: the queue count's compare reaches the counter's carry chain and
+the all-ones flags, and the worst of these paths had +65.0 ps of slack at
+SS in the flow's timing of 1.2 with extracted wires, the bank's worst path.
+The lane register outputs reach the same gates 100 to 130 ps before the
+count. So the gates of the change take the held state in beside the lane
+inputs, not in series with the count:
+
+============================  ================================================
+Function                      Gates
+============================  ================================================
+Held flag                     A spare flop, set by a close and cleared by
+                              reset, an open or a resample, in one gate
+Two-drop term                 The both-lanes input of its AND gate, taken
+                              through an OR-AND gate with the held state
+No-drop term                  Both lane inputs of its AND-OR gate, taken
+                              through an AND-OR gate with the held state. The
+                              queue keeps a copy of the term as it was.
+Clear, upper bits and flags   The reset inputs of their next-state gates,
+                              driven from reset or an open or resample marker
+Clear, bits 1 and 0           A 2:1 multiplexer ahead of each flop, which
+                              loads the marked cycle's one-drop or two-drop
+                              term, taken where the drop logic drives it
+============================  ================================================
+
+The all-ones flag of the lower half reads bit 0's next state for its reset,
+so it takes the clear through one more AND gate. The counter's own feedback
+into its adder is left alone, because it starts the longest paths. All 21
+gates come from the four groups nearest to the drop logic and the counter
+(groups 27, 28, 29 and 31). ``runs/eco2_1.rst`` lists them with their
+distances and the slack before and after.
+
+At the top, u_axil's ``read_addr`` register drives the decode of bit 7
+through one buffered net and an inverter, whose output also holds the
+register's own value. Four gates of group 17, 12 um from the decode, form
+bit 7 for the decode alone, low for a counter address with index 5 to 7, in
+both polarities. The register's own hold path keeps the true bit.

@@ -510,3 +510,299 @@ and bench as those of ``hpt_bank_eco1`` and ``hpt_top_eco1``, so they run in
 that the RTL lacks. Sign-off's equivalence proof shows that they change no
 function, and the bench list's runs on the final netlist run with them in
 place.
+
+Release 1.3
+-----------
+
+Release 1.3 makes ``DROPS`` an epoch counter that follows each marker at the
+edge at which the marker arrives at the bank queue, and unmaps
+``COUNTER[b][5]`` to ``COUNTER[b][7]`` (*Hot-page tracker interface*,
+sections Counters and Registers). The change is made as ECO 2. ``make
+eco2-source`` copies the sources of release 1.1 and 1.2 from
+``build/eco1/src`` to ``build/eco2/src`` and applies the patches of
+``eco/eco2`` there in this order:
+
+- the RTL patch;
+- the model patch, which holds ``DROPS`` from the arrival of a close until the
+  arrival of an open or resample, sets it to the drops of that marker's own
+  edge, and answers reads of counter indices 5 to 7 with SLVERR and zero data,
+  leaving ``READ_HI`` as it is;
+- the bench patch, which changes the testbench, the case writer and the
+  generator as described below, and carries the case files that the patched
+  generator writes.
+
+The patched generator rewrites 8 of the 15 case files. ``workload``,
+``latency``, ``reset_core`` and ``reset_axil`` read counter indices 5 to 7,
+which now end at n + 2 with SLVERR, and ``workload``, ``epoch``,
+``random_1``, ``random_2`` and ``drops_limit`` read ``DROPS`` after markers.
+``wrap``, ``push_stall``, ``stream``, ``hot_expire``, ``scale``,
+``drops_carry`` and ``curve_carry`` are written unchanged.
+
+Sign-off runs the bench from the project's root, where ``tests/cases`` holds
+the cases of release 1.0. The testbench therefore takes the case folder from
+the plusarg ``+cases``, and every run of the bench list in
+``designs/hpt_bank_eco2.json`` and ``designs/hpt_top_eco2.json`` names
+``build/eco2/src/tests/cases``. Without the plusarg it reads
+``tests/cases``, so the runs by hand still work from inside a copy.
+
+Testbench changes
+~~~~~~~~~~~~~~~~~
+
+- An error on a counter read names the counter, such as ``(DROPS of bank 3)``
+  or ``(COUNTER[2][6], unmapped)``, as an error on ``READ_HI`` already did.
+- With ``HPT_TB_PRELOAD`` defined, the testbench also watches the command
+  port of every bank. Each counter command must come from the counter read in
+  progress, with its bank and index, and only once, and a command with an
+  index of 5 to 7 is an error of its own. The watch reaches inside the
+  design, so sign-off's bench list runs without it. There, a command sent for
+  an unmapped index shows at the ports instead, as a counter read answered
+  early (below).
+
+New parts of the bench list
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench list holds twelve runs at most, so the new parts join ``epoch`` and
+``latency``, after their parts of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14, 22, 64
+
+   * - Run
+     - Part
+     - What it checks
+   * - ``epoch``
+     - Marker series
+     - 24 ``EPOCH`` writes, each after the response of the one before. Banks
+       0, 5, 2, 7, 4, 1, 6 and 3 are overloaded in turn, three rounds, with
+       marker kind (b + round) mod 3 + 1, so every bank meets a close, an
+       open and a resample. Both lanes fill the bank's queue, and in the
+       marked cycle the bank gets both lanes behind seven entries (two drops,
+       the marker alone), both lanes behind six (one drop, the marker on lane
+       0), lane 1 alone behind seven (one drop, the marker alone) or nothing
+       while another bank's access carries the marker (no drop). Each of
+       these meets each kind twice. Ten more cycles of both lanes follow, and
+       all their drops fall while the marker waits behind the full queue.
+       Then ``DROPS`` of all eight banks and ``ACCESSES`` of the overloaded
+       one are read
+   * - ``epoch``
+     - Core resets
+     - A core reset while ``DROPS`` is held by a close, then both lanes into
+       bank 2 with no marker: it counts from zero. A core reset in an open
+       epoch while bank 6 drops, with accesses during the reset and one in the
+       first cycle after it
+   * - ``latency``
+     - Later counter reads
+     - 24 reads of ``COUNTER[b][5]`` to ``COUNTER[b][7]``, all eight banks,
+       each followed by a counter read with its handshake at n + 8 to n + 22.
+       A counter command sent for the unmapped read would flip the result
+       toggle about 15 edges after n, and the following read at n + 14 would
+       then be answered early
+   * - ``latency``
+     - After a curve read
+     - ``CURVE[0]``, ``CURVE[17]`` and ``CURVE[63]``, each followed at once
+       by reads of indices 5, 7 and 6 in turn with counter reads between
+       them, each taken at the first edge that the read channel allows, and
+       ``READ_HI``
+   * - ``latency``
+     - During ``EPOCH`` writes
+     - Reads of indices 5 to 7 back to back through the 52 edges of a close
+       write and of an open write
+   * - ``latency``
+     - Core resets
+     - One read of an unmapped index for each core reset first sampled at
+       edge n - 1 to n + 4 of its handshake, so in both ``clk_core`` phases,
+       a read of index 7 as soon as the ready output rises, ``READ_HI``, and
+       a counter read
+
+Every read of an unmapped index must end exactly at n + 2 with SLVERR and
+zero data, and every ``READ_HI`` read must return the model's value. The
+generator asserts that each marker met the drops that its part intends, that
+some drop fell behind it, and that after an open or resample ``ACCESSES``
+plus ``DROPS`` of the overloaded bank equals its accesses from the marked
+cycle on.
+
+``epoch`` grows from 14,307 to 22,430 cycles and ``latency`` from 8,068 to
+10,158. In sign-off's simulator they take 2.6 s and 0.9 s, against 1.2 s and
+0.6 s before, and the twelve runs 22.6 s together. The bench check passes on
+the patched copy in 36 s for ``hpt_bank_eco2`` and 35 s for
+``hpt_top_eco2``, the simulator's build included.
+
+Runs by hand
+~~~~~~~~~~~~
+
+``make eco2-bench`` runs ``epoch``, ``latency`` and ``drops_limit`` on the
+patched copy in the simulator of ``tools/`` with ``HPT_TB_PRELOAD`` defined,
+so with the command watch. All three pass in about 4 s, with 533, 79 and 187
+counter commands seen at the bank ports. They also pass in sign-off's
+simulator built with the define.
+
+``drops_limit`` keeps its parts of release 1.1, with these changes for 1.3. It
+runs 11,154 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22, 12, 66
+
+   * - Part
+     - Banks
+     - What it checks
+   * - Markers
+     - 0, 5
+     - A close holds 2^40 - 1 against a double drop, and a second close with
+       a drop in its own cycle keeps it. An open with two drops in its cycle
+       then gives 2, and a resample with one gives 1 in bank 0 and 0 in bank
+       5
+   * - Markers while counting
+     - 3, 6, 1
+     - From 2^40 - 1 and a double drop that leaves it there, an open or a
+       resample with 0, 2 and 1 drops in its own cycle gives that count
+   * - ``READ_HI``
+     - all
+     - After a read of 2^40 - 1 (``READ_HI`` 0xFF), three reads of unmapped
+       indices and then one at each core reset first sampled from n - 1 to
+       n + 4, each followed by ``READ_HI``, which stays 0xFF although the
+       curve engine's result is cleared by the reset
+   * - Core reset
+     - all
+     - The final reset comes after a close, and bank 5 then counts from zero
+
+``make eco2-bench-random`` (24 runs from random starts, 30 s) and ``make
+eco2-bench-long`` (the two long counter runs, 1.7 minutes) pass on the
+patched copy.
+
+Faulty patches
+~~~~~~~~~~~~~~
+
+``make eco2-bench-bad`` applies each patch of ``eco/eco2/mutants`` to a fresh
+copy of the patched sources, and also takes the RTL of release 1.2. It runs
+``epoch``, ``latency`` and ``drops_limit`` with the define, in this order,
+until one fails, and passes only when every copy fails with the first error
+that its patch gives. It takes about 20 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40, 60
+
+   * - Fault
+     - First error
+   * - A close freezes ``DROPS`` when it issues (``freeze_at_issue``)
+     - ``epoch``, ``DROPS`` of bank 1 after a close with bank 1 full:
+       0x4E instead of 0x3A
+   * - An open or resample clears ``DROPS`` when it issues
+       (``clear_at_issue``)
+     - ``epoch``, ``DROPS`` of bank 0 after an open on a dropped access:
+       0x00 instead of 0x0C
+   * - An open or resample sets ``DROPS`` to zero and loses its own cycle's
+       drops (``clear_loses_marked_drops``)
+     - The same read: 0x0A instead of 0x0C
+   * - A close freezes from the next edge and counts its own cycle's drops
+       (``close_counts_own_cycle``)
+     - ``epoch``, ``DROPS`` of bank 0 after a close on a dropped access:
+       0x0A instead of 0x08
+   * - The counter holds at 2^40 - 1 against its clear (``open_keeps_limit``)
+     - ``drops_limit``, ``DROPS`` of bank 5 after an open with two drops:
+       0xFFFFFFFF instead of 0x00000002
+   * - The curve engine still starts on indices 5 to 7
+       (``unmapped_command``)
+     - ``latency``, the watch: bank 0 received a counter command of index 5
+   * - Indices 5 to 7 end with OKAY (``unmapped_okay``)
+     - ``latency``, ``COUNTER[0][5]``: response 0 instead of 2
+   * - An unmapped read loads ``READ_HI`` from the curve engine's result
+       (``unmapped_read_hi``)
+     - ``drops_limit``, ``READ_HI`` after the first unmapped read at a core
+       reset: 0x00 instead of 0xFF
+   * - RTL of release 1.2
+     - As ``freeze_at_issue``: 0x216 instead of 0x3A
+
+The first errors of the four ``DROPS`` faults of the queue side come from the
+cases of release 1.1 in ``epoch``, which now read ``DROPS`` after markers. The
+marker series alone fails on each of them as well, with 10 to 16 errors of
+its own. Without the define, ``latency`` catches ``unmapped_command`` as a
+counter read answered at n' + 2 instead of n' + 16, in the part with later
+counter reads. ``open_keeps_limit`` and ``unmapped_read_hi`` need a count of
+2^40 - 1 or a nonzero ``READ_HI``, which no run of the list reaches, so only
+``drops_limit`` catches them.
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - Mutants, all
+     - Mutants, control
+   * - ``hpt_bank_eco2``
+     - 99.57% (689 of 692)
+     - 98.62% (214 of 217)
+     - 27 of 30
+     - 19 of 20
+   * - ``hpt_top_eco2``
+     - 99.69% (1,265 of 1,269)
+     - 99.14% (459 of 463)
+     - 30 of 30
+     - 19 of 20
+
+The lines left are the hold at 2^40 - 1 in ``hpt_bank_counter.sv`` (lines 36
+to 38), which only ``drops_limit`` reaches, and at the top the unused fourth
+state code of the read channel. The branches left are that hold, the two
+arms for entry 0 of the hot list, which has no entry above it, and that state
+code.
+
+The survivors are those of release 1.1:
+
+- bank 6: the carry flag of ``DROPS`` set at a lower count, which shows only
+  after about a million drops (``drops_carry``, by hand);
+- bank 11: the register file written on the falling edge, where the order of
+  a bin read and an increment is free;
+- bank 14: the way of an empty list entry reset to another value, which is
+  never matched;
+- bank 110: ``rsp_valid`` stuck high, which only clocks the running sums in
+  idle cycles, where the bank sends zero;
+- top 96: the carry of the curve's low 25 bits in the wrong cycle, which shows
+  only from 2^25 counts (``curve_carry``, by hand).
+
+No mutant of the default draw lies in the logic that ECO 2 changes. A second
+draw of the bank (``--seed 7``) put one there, ``drops_frozen`` inverted, and
+``test=random,seed=2`` caught it. That draw caught 22 of 30 over all modules,
+under the bar, with its survivors in the hot list, the counter tree, the
+lookup and the staged ``SCALE`` of release 1.0.
+
+Sign-off, scripts and CI
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` runs every check of ``hpt_bank_eco2`` and ``hpt_top_eco2``
+on the layouts of ECO 2, among them ``equiv`` and ``rtl``, which prove each
+changed layout against a synthesis of the patched sources and against the
+patched RTL, and the frozen check against the routed layouts of release 1.2.
+``make eco2-scripts`` runs the project's scripts on the pair as for release
+1.2, with the spare check listing the spares used and left, and
+``make eco2-views-compare`` compares the bank's LEF and Liberty views and the
+wires of both levels with release 1.2. ``make handoff-compare`` compares the
+LEFs and pin orders of both levels in the hand-offs of 1.2 and 1.3.
+
+CI runs lock, design, bench, coverage and mutants of both ECO 2
+configurations and the runs of ``make eco2-bench`` and ``make
+eco2-bench-bad``. Of the other configurations it keeps lock and design, a
+bench run of each set of sources (``hpt_bank`` and ``hpt_top`` for the
+released sources, ``hpt_bank_eco1`` and ``hpt_top_eco1`` for ECO 1's), and
+the coverage and mutants of ``hpt_bank_eco1``. The coverage and mutants of
+``hpt_bank`` and ``hpt_top`` run in ``make signoff`` alone (review row E1).
+
+Weaknesses found on the way and left:
+
+- The second draw of the bank's mutants (``--seed 7``) caught 22 of 30, under
+  the bar of 26, with its survivors in logic of release 1.0. The default
+  draw, which sign-off and CI use, catches 27 of 30. No test was added for
+  those survivors in this release.
+- The bench lists of ``hpt_bank_eco1`` and ``hpt_top_eco1`` read the cases
+  of ``tests/cases``, not those of the ECO 1 copy, since sign-off runs the
+  bench from the project's root. The twelve cases of the list are the same
+  in both, so their runs are unchanged, but the lists of release 1.3 name
+  their folder with ``+cases``.
+- The equivalence checker, started from power-up, ends undecided on the bank
+  of release 1.3, so ``make eco2-equiv`` starts both sides from the core
+  reset (*Tools*, Notes).
