@@ -1329,6 +1329,9 @@ handoff-compare:
 RELEASE_SCRIPTS := checks flat-timing scan-sim fourstate fourstate-netlist bench-random bench-long
 ECO1_RELEASE_SCRIPTS := eco1-scripts eco1-equiv eco1-bench eco1-bench-bad eco1-bench-random eco1-bench-long
 SPARES_RELEASE_SCRIPTS := spares-scripts spares-equiv
+
+# Cores of each sign-off run; make signoff runs three side by side
+SIGNOFF_CORES ?= 5
 ECO2_RELEASE_SCRIPTS := eco2-scripts eco2-equiv eco2-views-compare eco2-bench eco2-bench-bad eco2-bench-random eco2-bench-long
 
 .PHONY: signoff signoff-bank signoff-top signoff-bank-run signoff-top-run
@@ -1340,7 +1343,7 @@ signoff:
 	$(MAKE) --no-print-directory -k -j 3 signoff-top-run signoff-eco1-bank-chain eco2-layouts || failed="$$failed signoff-top/eco1-bank/eco2-layouts"; \
 	$(MAKE) --no-print-directory -k -j 3 signoff-top-eco1-run signoff-bank-spares-run signoff-bank-eco2-run || failed="$$failed signoff-top-eco1/spares-bank/eco2-bank"; \
 	$(MAKE) --no-print-directory -k -j 3 signoff-top-spares-run signoff-top-eco2-run $(RELEASE_SCRIPTS) || failed="$$failed signoff-top-spares/eco2-top/scripts"; \
-	$(MAKE) --no-print-directory -k $(ECO1_RELEASE_SCRIPTS) $(SPARES_RELEASE_SCRIPTS) $(ECO2_RELEASE_SCRIPTS) || failed="$$failed eco1/spares/eco2-scripts"; \
+	$(MAKE) --no-print-directory -k -j 3 $(ECO1_RELEASE_SCRIPTS) $(SPARES_RELEASE_SCRIPTS) $(ECO2_RELEASE_SCRIPTS) || failed="$$failed eco1/spares/eco2-scripts"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: no part failed; each configuration's verdict is the last line of its run"
 
@@ -1375,16 +1378,16 @@ eco2-layouts:
 	$(MAKE) --no-print-directory eco2-top-gds
 
 signoff-bank-eco2-run:
-	signoff run signoff/$(BANK)_eco2.toml
+	signoff run signoff/$(BANK)_eco2.toml -j $(SIGNOFF_CORES)
 
 signoff-top-eco2-run:
-	signoff run signoff/$(TOP)_eco2.toml
+	signoff run signoff/$(TOP)_eco2.toml -j $(SIGNOFF_CORES)
 
 signoff-bank-spares-run:
-	signoff run signoff/$(BANK)_spares.toml
+	signoff run signoff/$(BANK)_spares.toml -j $(SIGNOFF_CORES)
 
 signoff-top-spares-run:
-	signoff run signoff/$(TOP)_spares.toml
+	signoff run signoff/$(TOP)_spares.toml -j $(SIGNOFF_CORES)
 
 signoff-bank: bank-views
 	$(MAKE) --no-print-directory signoff-bank-run
@@ -1393,10 +1396,10 @@ signoff-top: top-gds
 	$(MAKE) --no-print-directory signoff-top-run
 
 signoff-bank-run:
-	signoff run signoff/$(BANK).toml
+	signoff run signoff/$(BANK).toml -j $(SIGNOFF_CORES)
 
 signoff-top-run:
-	signoff run signoff/$(TOP).toml
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES)
 
 # The ECO's bank stage, the changed bank's views and the top's GDS with them,
 # then the changed bank's sign-off
@@ -1406,10 +1409,10 @@ signoff-eco1-bank-chain:
 	$(MAKE) --no-print-directory signoff-bank-eco1-run
 
 signoff-bank-eco1-run:
-	signoff run signoff/$(BANK)_eco1.toml
+	signoff run signoff/$(BANK)_eco1.toml -j $(SIGNOFF_CORES)
 
 signoff-top-eco1-run:
-	signoff run signoff/$(TOP)_eco1.toml
+	signoff run signoff/$(TOP)_eco1.toml -j $(SIGNOFF_CORES)
 
 # Hand-off views for chip integration
 #
