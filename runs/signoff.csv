@@ -29,6 +29,21 @@ hpt_bank_eco1,setup_slack_ns,0.076151
 hpt_bank_eco1,synth_cells,24202
 hpt_bank_eco1,timed_endpoints,19888
 hpt_bank_eco1,wire_length_um,140413
+hpt_bank_eco2,bench_bank_cycles_per_access,2
+hpt_bank_eco2,bench_bin_read_cycles,10
+hpt_bank_eco2,bench_ingest_latency_cycles,7
+hpt_bank_eco2,cell_area_um2,4059.01
+hpt_bank_eco2,core_area_um2,9874.28
+hpt_bank_eco2,die_area_um2,9874.28
+hpt_bank_eco2,excepted_endpoints,0
+hpt_bank_eco2,exceptions,2
+hpt_bank_eco2,hold_slack_ns,0.009893
+hpt_bank_eco2,period_ns,1.111
+hpt_bank_eco2,power_mw,23.5677
+hpt_bank_eco2,setup_slack_ns,0.061704
+hpt_bank_eco2,synth_cells,24056
+hpt_bank_eco2,timed_endpoints,19954
+hpt_bank_eco2,wire_length_um,148054
 hpt_bank_spares,bench_bank_cycles_per_access,2
 hpt_bank_spares,bench_bin_read_cycles,10
 hpt_bank_spares,bench_ingest_latency_cycles,7
@@ -74,6 +89,21 @@ hpt_top_eco1,setup_slack_ns,0.081742
 hpt_top_eco1,synth_cells,18095
 hpt_top_eco1,timed_endpoints,20776
 hpt_top_eco1,wire_length_um,320106
+hpt_top_eco2,bench_bank_cycles_per_access,2
+hpt_top_eco2,bench_bin_read_cycles,10
+hpt_top_eco2,bench_ingest_latency_cycles,7
+hpt_top_eco2,cell_area_um2,3624.09
+hpt_top_eco2,core_area_um2,104136
+hpt_top_eco2,die_area_um2,104136
+hpt_top_eco2,excepted_endpoints,0
+hpt_top_eco2,exceptions,2
+hpt_top_eco2,hold_slack_ns,0.007066
+hpt_top_eco2,period_ns,1.111
+hpt_top_eco2,power_mw,193.7
+hpt_top_eco2,setup_slack_ns,0.070329
+hpt_top_eco2,synth_cells,18140
+hpt_top_eco2,timed_endpoints,20812
+hpt_top_eco2,wire_length_um,328541
 hpt_top_spares,bench_bank_cycles_per_access,2
 hpt_top_spares,bench_bin_read_cycles,10
 hpt_top_spares,bench_ingest_latency_cycles,7
