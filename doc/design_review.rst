@@ -175,7 +175,7 @@ or the *Hot-page tracker interface*.
    increment sits on one of the bank's longest path families, and a spare gate up to 44 um away
    adds 50 to 60 ps where the bank has +67.6 ps, with no spare buffer able to win setup back.",
    "risk", "The slack of the joined paths was read in 1.2 first. The held state enters the drop logic
-   beside the lane inputs, which arrive 100 to 130 ps ahead of the queue count, and the clear of bits 1
+   beside the lane inputs, which arrive 70 to 130 ps ahead of the queue count, and the clear of bits 1
    and 0 goes through a multiplexer at their flops, off the carry chain. Gates come from groups 8 to
    15 um away.", "``runs/eco2_1.rst``: worst paths through the changed logic before and after
    (bank setup +67.6 ps to +61.7 ps)"

@@ -1,6 +1,99 @@
 Hot-page tracker release notes
 ==============================
 
+Release 1.3
+-----------
+
+Release 1.3 makes two changes that software can see, in metal alone on the
+routed layouts of release 1.2 (*Hot-page tracker specification*, section
+Release 1.3). Its sources are those of release 1.2 with ECO 2's patches.
+The release run of 1.3 is recorded in ``runs/release_5.rst``, and the ECO
+itself in ``runs/eco2_1.rst``.
+
+What changed for software
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``DROPS`` (``COUNTER[b][4]``) counts the dropped accesses of the current
+  epoch. A close marker freezes it and an open or resample marker clears it,
+  at the edge at which the marker arrives at the bank's queue, with the
+  marker ahead of every access of its own cycle (*Hot-page tracker
+  interface*, section Counters). Over an epoch, ``ACCESSES`` plus ``DROPS``
+  of a bank equals its sampled accesses between the two markers. It still
+  holds at 2^40 - 1, and an open or resample clears the held value. In
+  releases 1.0 to 1.2 only a core reset cleared it.
+- Reads of ``COUNTER[b][5]`` to ``COUNTER[b][7]`` end with SLVERR and zero
+  data after edge n + 2, send no command to the banks and leave ``READ_HI``
+  unchanged. In releases 1.0 to 1.2 they read as zero with OKAY after
+  n + 16 and set ``READ_HI`` to zero.
+
+What changed for integration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- No cell is added, removed, moved or resized at either level, fill
+  included. Sign-off's frozen check holds the base layers, placement, clock
+  tree, pins, pin order and outline of each level to 1.2's routed layout.
+- The LEFs of both levels equal release 1.2's byte for byte, and so do the
+  pin orders.
+- The metal and via layers from V1 to M6 change in the bank, and from V1 to
+  M5 in the top's own wiring (46 and 11 nets routed again). The top's GDS,
+  which holds the banks, changes on V1 to M6. M1 and the base layers do not
+  change.
+- The GDS, netlists, parasitics and timing views of both levels are new. The
+  bank's Liberty views differ from 1.2's by up to 5 ps on the output arcs of
+  ``list_valid`` and ``list_key``, under 1.3 ps elsewhere, and 11.5 ps on the
+  minimum period, which follows the bank's worst path.
+- The scan chains keep the order and lengths of release 1.2. The held flag
+  of ``DROPS`` is a spare flop in its place on its chain.
+- 21 spare cells of each bank (groups 27, 28, 29 and 31) and 4 of the top
+  (group 17) are used. The others stay tied and free.
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+``make handoff`` writes the views of release 1.3 into ``build/handoff``, and
+``make handoff HANDOFF_RELEASE=1.2``, ``1.1`` or ``1.0`` those of the earlier
+releases into ``build/handoff-1.2``, ``build/handoff-1.1`` or
+``build/handoff-1.0``. The files are those of release 1.0.
+
+Results
+~~~~~~~
+
+Figures of the release run (``runs/release_5.rst``), beside release 1.2 in
+``runs/eco2_1.rst``.
+
+=================================  ====================  ====================
+Figure                             ``hpt_bank_eco2``     ``hpt_top_eco2``
+=================================  ====================  ====================
+Sign-off verdict                   SIGNOFF PASS          SIGNOFF PASS
+Setup slack at SS                  +61.7 ps              +70.3 ps
+Hold slack at FF                   +9.9 ps               +7.1 ps
+Static IR drop, worst rail         0.695%                1.604%
+Cells added, removed, moved        0                     0
+Nets routed again                  46 of 27,520          11 of 24,125
+Spare cells used                   21 of 480             4 of 354
+Wire length                        148,054 um            328,541 um
+Line and branch coverage           99.57%, 98.62%        99.68%, 99.14%
+Mutants caught, all and control    27 of 30, 19 of 20    30 of 30, 19 of 20
+=================================  ====================  ====================
+
+Flat timing across both levels gives +55.7 ps of setup at SS and +5.6 ps of
+hold at FF, with every bank instance within the partition budgets (earliest
+bank input 39.3 ps), and the two levels drop 2.30% together (VDD).
+
+Known limits
+~~~~~~~~~~~~
+
+- The bank's setup slack falls from +67.6 ps to +61.7 ps at SS: the counter's
+  longest paths carry the taps of the marked cycle's drop terms.
+- ``DROPS`` follows a marker several cycles before ``ACCESSES`` does when a
+  backlog delays the marker's issue. A read during an ``EPOCH`` write may see
+  the two on different sides of the marker. Reads after the write's response
+  are exact.
+- The flat hold slack at FF falls from +6.5 ps to +5.6 ps, with the bank's
+  output arcs that moved by up to 5 ps. The top's own hold slack stays
+  +7.1 ps.
+- Every limit of release 1.2 below holds for release 1.3 too.
+
 Release 1.2
 -----------
 

@@ -876,7 +876,7 @@ counter 50 um east of it. Its increment is one of the bank's longest path
 families: the queue count's compare reaches the counter's carry chain and
 the all-ones flags, and the worst of these paths had +65.0 ps of slack at
 SS in the flow's timing of 1.2 with extracted wires, the bank's worst path.
-The lane register outputs reach the same gates 100 to 130 ps before the
+The lane register outputs reach the same gates 70 to 130 ps before the
 count. So the gates of the change take the held state in beside the lane
 inputs, not in series with the count:
 
