@@ -870,9 +870,9 @@ scan enable and place on its chain. ``make check-spares`` counts the spares
 used and left by kind and group, and fails on a used gate with an open input
 or an unused one off its tie net.
 
-In release 1.2 the bank's drop logic sits at the west end of the rows under
-the pin strip, next to the marker and lane registers, and the ``DROPS``
-counter 50 um east of it. Its increment is one of the bank's longest path
+In release 1.2 the bank's drop logic sits near its north-west corner, next
+to the marker and lane registers, and the ``DROPS`` counter 50 um east of
+it. Its increment is one of the bank's longest path
 families: the queue count's compare reaches the counter's carry chain and
 the all-ones flags, and the worst of these paths had +65.0 ps of slack at
 SS in the flow's timing of 1.2 with extracted wires, the bank's worst path.
