@@ -7,8 +7,8 @@ Release 1.3
 Release 1.3 makes two changes that software can see, in metal alone on the
 routed layouts of release 1.2 (*Hot-page tracker specification*, section
 Release 1.3). Its sources are those of release 1.2 with ECO 2's patches.
-The release run of 1.3 is recorded in ``runs/release_5.rst``, and the ECO
-itself in ``runs/eco2_1.rst``.
+The release run of 1.3 ran on commit ``e2fea4c`` and is recorded in
+``runs/release_5.rst``, and the ECO itself in ``runs/eco2_1.rst``.
 
 What changed for software
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -58,8 +58,8 @@ releases into ``build/handoff-1.2``, ``build/handoff-1.1`` or
 Results
 ~~~~~~~
 
-Figures of the release run (``runs/release_5.rst``), beside release 1.2 in
-``runs/eco2_1.rst``.
+Figures of the release run (``runs/release_5.rst``, commit ``e2fea4c``),
+beside release 1.2 in ``runs/eco2_1.rst``.
 
 =================================  ====================  ====================
 Figure                             ``hpt_bank_eco2``     ``hpt_top_eco2``

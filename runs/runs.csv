@@ -57,3 +57,11 @@ hpt_bank_spares,signoff,release_4,e45140b,67.6,0.0,9.9,,0,4059.0
 hpt_top_spares,signoff,release_4,e45140b,70.3,0.0,7.1,,0,3624.1
 hpt_bank_eco2,eco,eco2_1,f8e3760,61.7,0.0,9.9,,0,4059.0
 hpt_top_eco2,eco,eco2_1,f8e3760,70.3,0.0,7.1,,0,3624.1
+hpt_bank,signoff,release_5,e2fea4c,76.2,0.0,11.5,,0,3934.6
+hpt_top,signoff,release_5,e2fea4c,81.7,0.0,7.5,,0,3518.2
+hpt_bank_eco1,signoff,release_5,e2fea4c,76.2,0.0,11.5,,0,3938.4
+hpt_top_eco1,signoff,release_5,e2fea4c,81.7,0.0,7.5,,0,3518.2
+hpt_bank_spares,signoff,release_5,e2fea4c,67.6,0.0,9.9,,0,4059.0
+hpt_top_spares,signoff,release_5,e2fea4c,70.3,0.0,7.1,,0,3624.1
+hpt_bank_eco2,signoff,release_5,e2fea4c,61.7,0.0,9.9,,0,4059.0
+hpt_top_eco2,signoff,release_5,e2fea4c,70.3,0.0,7.1,,0,3624.1

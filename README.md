@@ -21,8 +21,14 @@ queue input, so the epoch's `DROPS` counts exactly the accesses dropped
 between its two markers. At the top, reads of `COUNTER[b][5]` to
 `COUNTER[b][7]` end with SLVERR at n + 2 as unmapped addresses. The change,
 ECO 2, uses 21 spare cells in each bank and 4 at the top, routes 46 and 11
-nets again, and adds, removes, moves or resizes no cell; the LEFs, pins,
+nets again, and adds, removes, moves or resizes no cell. The LEFs, pins,
 pin order, outline and scan chains of both levels are those of release 1.2.
+The release run of 1.3 (`make signoff` from a clean checkout of commit
+`e2fea4c`, then `make handoff` for each release and `make handoff-compare`,
+recorded in `runs/release_5.rst`) gave SIGNOFF PASS at all eight
+configurations, those of releases 1.0 to 1.2 and `hpt_bank_eco2` and
+`hpt_top_eco2`, and the project's scripts passed on all four pairs.
+`signoff/pending` is empty.
 
 **Release 1.2** is a new base of both levels for changes late in a chip's
 schedule, with the function, ports, pins, pin order and outline of release
@@ -36,7 +42,7 @@ clean checkout of commit `e45140b`, then `make handoff` for each release,
 recorded in `runs/release_4.rst`) gave SIGNOFF PASS at all six
 configurations, `hpt_bank`, `hpt_top`, `hpt_bank_eco1`, `hpt_top_eco1`,
 `hpt_bank_spares` and `hpt_top_spares`, and the project's scripts passed on
-all three pairs. `signoff/pending` is empty.
+all three pairs.
 
 **Release 1.1** changes one behaviour of the bank: `DROPS` stops at 2^40 - 1
 instead of wrapping (*Hot-page tracker specification*, section Release 1.1).
@@ -53,12 +59,12 @@ changed.
 | 1.0 | first hand-off | commit `cf30f89`, release commit `f241700` | `runs/release_1.rst` |
 | 1.1 | `DROPS` stops at 2^40 - 1, ECO 1 | commit `5d9a9f4`, release commit `8bcc61d` | `runs/release_3.rst`, `runs/eco1_1.rst` |
 | 1.2 | spare cells and blocked pin strips, function of 1.1 | commit `e45140b` | `runs/release_4.rst`, `runs/spares_1.rst` |
-| 1.3 | `DROPS` follows the epoch, counter indices 5 to 7 unmapped, ECO 2 in metal | see `runs/release_5.rst` | `runs/release_5.rst`, `runs/eco2_1.rst` |
+| 1.3 | `DROPS` follows the epoch, counter indices 5 to 7 unmapped, ECO 2 in metal | commit `e2fea4c` | `runs/release_5.rst`, `runs/eco2_1.rst` |
 
 ## Targets and results
 
-Figures of release 1.3 come from its release run (`release_5`, see
-`runs/release_5.rst`), in the configurations `hpt_bank_eco2` and
+Figures of release 1.3 come from its release run (`release_5`, commit
+`e2fea4c`), in the configurations `hpt_bank_eco2` and
 `hpt_top_eco2`. SRAM timing rests on typical-only views, so every figure
 through an SRAM is an estimate. The figures of releases 1.0 to 1.2 are in
 `runs/release_1.rst`, `runs/release_3.rst`, `runs/release_4.rst` and
@@ -150,7 +156,8 @@ with the spares that ECO 2 used (`make check-spares`), and the comparison
 of release 1.3's views and wires with release 1.2's (`make
 eco2-views-compare`). `make eco1-scripts`, `make spares-scripts` and `make
 eco2-scripts` run the scripts on the pairs of releases 1.1, 1.2 and 1.3, and
-`make signoff-eco2` signs off release 1.3 alone. After it, `make handoff`
+`make signoff-eco2` signs off release 1.3 alone. It all takes about 140
+minutes. After it, `make handoff`
 writes the views of release 1.3 into `build/handoff`, and `make handoff
 HANDOFF_RELEASE=1.2`, `1.1` or `1.0` those of the earlier releases into
 `build/handoff-1.2`, `build/handoff-1.1` or `build/handoff-1.0`; each reads
