@@ -806,3 +806,53 @@ Weaknesses found on the way and left:
 - The equivalence checker, started from power-up, ends undecided on the bank
   of release 1.3, so ``make eco2-equiv`` starts both sides from the core
   reset (*Tools*, Notes).
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 keeps the design, layouts and views of release 1.3 and
+strengthens the testbench until further draws of sign-off's mutants meet the
+bars of the limits (26 of 30 over all modules, 14 of 20 in control logic).
+
+Mutant draws
+~~~~~~~~~~~~
+
+The draws are fixed before any test changes, for ``hpt_bank_eco2`` and
+``hpt_top_eco2``. The other configurations draw from the same modules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Sign-off option
+     - Use
+   * - default
+     - none
+     - working draw
+   * - 7
+     - ``--seed 7``
+     - working draw
+   * - 1
+     - ``--seed 1``
+     - working draw
+   * - 2
+     - ``--seed 2``
+     - working draw
+   * - 3
+     - ``--seed 3``
+     - working draw
+   * - 11
+     - ``--seed 11``
+     - held out
+   * - 12
+     - ``--seed 12``
+     - held out
+
+The working draws run first on the bench of release 1.3, and every survivor
+is recorded with its module, line and change and the reason that the bench
+misses it. Checks and cases are then written from the specification and the
+interface for what the bench fails to reach or observe. The held-out draws
+run once, when the bench is final, alone on the machine, and their survivors
+are not read before then. A mutant run whose report shows that a proof did
+not run or did not end is void and is run again with the cores and memory
+that its proofs need.
