@@ -42,8 +42,10 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 against = "mean"
 
-# Macro powers for IR analysis, the requirements' estimates, since the SRAM
-# views have no power model
+# SRAM powers for the IR analysis, the requirements' estimates. Sign-off
+# adds each figure to the power that the SRAM's Liberty view gives, so the
+# bank's IR run carries more SRAM current than the estimates (18.09 mW
+# against 8 mW in the record of release 1.2), on the safe side.
 [power]
 mode = "func"
 macro_mw.fakeram_256x128 = 4.0

@@ -43,16 +43,18 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 against = "mean"
 
-# Macro powers for IR analysis, the requirements' estimates, since the SRAM
-# views have no power model
+# SRAM powers for the IR analysis, the requirements' estimates. Sign-off
+# adds each figure to the power that the SRAM's Liberty view gives, so the
+# bank's IR run carries more SRAM current than the estimates (18.09 mW
+# against 8 mW in the record of release 1.2), on the safe side.
 [power]
 mode = "func"
 macro_mw.fakeram_256x128 = 4.0
 macro_mw.fakeram_256x64 = 2.5
 macro_mw.fakeregfile_64x64 = 1.5
 
-# The layout is new, with spare cells and a blocked pin strip, and keeps
-# the interface of release 1.1 that integration holds
+# The layout is release 1.2's, changed in metal and via layers by ECO 2,
+# and keeps the interface of release 1.1 that integration holds
 # Targets of the metal-only ECO: no cell added, removed, moved or resized,
 # and the nets routed again stay within 0.5% of the bank's 27,520 nets
 [[goal]]

@@ -110,8 +110,8 @@ name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 2.0]
 
-# The layout is new, with spare cells and blocked pin strips, and keeps
-# the interface of release 1.1 that integration holds
+# The layout is release 1.2's, changed in metal and via layers by ECO 2,
+# and keeps the interface of release 1.1 that integration holds
 # Targets of the metal-only ECO: no cell added, removed, moved or resized,
 # and the nets routed again stay within 0.5% of the top's 24,125 nets
 [[goal]]
