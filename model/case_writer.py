@@ -15,6 +15,7 @@ OP_HOT_READY = 0x04
 OP_SCAN = 0x05
 OP_EVT = 0x06
 OP_REPEAT = 0x07
+OP_NOISE = 0x08
 OP_WRITE = 0x10
 OP_READ = 0x11
 OP_CHECK_EVT = 0x20
@@ -37,6 +38,12 @@ FREE = 0xFFFFFFFF
 # Time for the merge to run several rounds after the lists stop changing
 SETTLE = 900
 QUIET = 450
+
+# A page out of the lists this long has missed a whole merge round, so the push unit forgot it
+FORGET = 1100
+
+# Push check flags
+MUST_LAST, ONCE, NEVER, MAY = 1, 2, 4, 8
 
 
 def word(op, payload=0):
@@ -156,6 +163,10 @@ class Case:
         if enable:
             self.wait_channels()
         self.emit(word(OP_SCAN, 1 if enable else 0))
+
+    def noise(self, enable):
+        # the testbench drives other values on the AXI4-Lite address and data inputs outside their valid cycles
+        self.emit(word(OP_NOISE, 1 if enable else 0))
 
     def evt(self, enable):
         self.evt_changes.append((self.k, enable))
@@ -494,6 +505,114 @@ class Case:
         # the first pages to enter the list keep it against later pages of equal score
         self.check_push(exact_last=True, once=True, set_exact=True)
         self.core_reset()
+        self.clear_push()
+
+    # Watched bank lists
+    def watch_lists(self):
+        """Follow every listed page from the empty push record that a core reset leaves"""
+        self.watch = {depth: {} for depth in DEPTHS}
+        self.watch_loose = {depth: False for depth in DEPTHS}
+        self.watch_emptied = {}
+        self.model.on_process = lambda *_result: self.watch_update()
+        self.clear_push()
+
+    def watch_update(self):
+        edge = self.k
+        for depth in DEPTHS:
+            listed = {}
+            for bank in self.model.banks:
+                for key, (score, _slot) in bank.lists[depth].entries.items():
+                    listed[(key << 3) | bank.index] = score
+            # with more than 32 entries a round mixes lists of different times
+            if len(listed) > 32:
+                self.watch_loose[depth] = True
+            pages = self.watch[depth]
+
+            # mark the pages of a list that a resample marker emptied as gone for a moment
+            for bank in self.model.banks:
+                identity = id(bank.lists[depth])
+                if self.watch_emptied.setdefault((bank.index, depth), identity) != identity:
+                    self.watch_emptied[(bank.index, depth)] = identity
+                    for h, state in pages.items():
+                        if h & 7 == bank.index and state["present"]:
+                            self._watch_leave(state, edge)
+
+            for h, score in listed.items():
+                state = pages.get(h)
+                if state is None:
+                    state = pages[h] = {"present": False, "low": 0, "high": 0, "earlier": False, "since": 0}
+                if not state["present"]:
+                    if edge - state["since"] >= FORGET:
+                        state["low"] = state["high"] = 0
+                    else:
+                        state["low"] = 0
+                    state["present"] = True
+                    state["touched"] = True
+                    state["peak"] = score
+                state["score"] = score
+                state["peak"] = max(state["peak"], score)
+            for h, state in pages.items():
+                if state["present"] and h not in listed:
+                    self._watch_leave(state, edge)
+
+    @staticmethod
+    def _watch_leave(state, edge):
+        state["present"] = False
+        state["since"] = edge
+        state["earlier"] = state["earlier"] or state["peak"] > state["low"]
+        state["high"] = max(state["high"], state["peak"])
+
+    def _watch_expect(self, depth, state):
+        """Flags, final score and highest score of one watched page at a settled check"""
+        if self.watch_loose[depth]:
+            return (MAY, 0, 0) if state.get("touched") else None
+        if not state["present"]:
+            if not state.get("touched"):
+                return None
+            return (MAY, 0, 0) if state["earlier"] else (NEVER, 0, 0)
+        score, peak = state["score"], state["peak"]
+        if score > state["high"]:
+            return (MUST_LAST if peak == score else 0, score, peak)
+        if peak <= state["low"]:
+            return (MAY, 0, 0) if state["earlier"] else (NEVER, 0, 0)
+        return (MAY, 0, 0)
+
+    def check_lists(self):
+        """Check every push since the last check against the watched lists, after the merge has settled"""
+        assert self.depth_probe, "%s: watched lists depend on the list depth and no probe ran" % self.name
+        self.watch_update()
+        expected = {}
+        for depth in DEPTHS:
+            for h, state in self.watch[depth].items():
+                expect = self._watch_expect(depth, state)
+                if expect is not None:
+                    expected.setdefault(h, {})[depth] = expect
+        entries = []
+        for h in sorted(expected):
+            page = page_unhash(h)
+            by_depth = expected[h]
+            shared = len(by_depth) == len(DEPTHS) and len(set(by_depth.values())) == 1
+            for depth, (flags, score, high) in sorted(by_depth.items()):
+                entries.append(page | (score << 28) | (high << 36) | ((0 if shared else depth) << 44) | (flags << 49))
+                if shared:
+                    break
+        self.emit(word(OP_CHECK_PUSH, len(entries) | (1 << 16) | (1 << 17)))
+        for entry in entries:
+            self.emit(entry)
+
+        # start the next span from the records that the settled rounds leave
+        for depth in DEPTHS:
+            for state in self.watch[depth].values():
+                if self.watch_loose[depth]:
+                    state["low"], state["high"] = 0, 255
+                elif state["present"]:
+                    state["low"] = max(state["low"], state["score"])
+                    state["high"] = max(state["high"], state["peak"])
+                state["touched"] = state["present"]
+                state["earlier"] = False
+                if state["present"]:
+                    state["peak"] = state["score"]
+            self.watch_loose[depth] = False
         self.clear_push()
 
     def finish(self):

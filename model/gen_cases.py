@@ -9,7 +9,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from case_writer import (  # noqa: E402
-    BETWEEN, EITHER_BY, EXACT, NO_RESPONSE, SLVERR_BY, Case, address_of, response_time,
+    BETWEEN, EITHER_BY, EXACT, FORGET, NO_RESPONSE, SLVERR_BY, Case, address_of, response_time,
 )
 from hpt_model import (  # noqa: E402
     ADDR_CURVE, ADDR_EPOCH, ADDR_READ_HI, ADDR_SCALE, ADDR_THRESHOLD, RESP_OKAY, RESP_SLVERR, SCALE_RESET,
@@ -307,36 +307,64 @@ def window():
     case.note("compare counters and curve with the model")
     check_state(case)
     short_reuse(case)
-    wrap_other_set(case)
+    wrap_every_slot(case)
     case.finish()
     return case
 
 
-def wrap_other_set(case):
-    """Window wrap of an owner in another set than the access that takes its slot, in banks 4 to 7"""
-    # Page P(s) of set s takes slot s, a hit page fills the slots up to the
-    # wrap, and then the access at slot 1024 + s returns P(s - 1), so that
-    # the wrap drops P(s) while the lookup reads another set. P(s) then comes
-    # back as a cold miss. Banks 0 to 3 see every set wrap in the scans above.
-    banks = (4, 5, 6, 7)
-    case.note("window wrap of an owner in another set than the access, every set of banks 4 to 7")
+def wrap_every_slot(case):
+    """Window wrap in every slot, with the owner's way refilled by a miss in the next slot"""
+    # The first lap gives every slot its own page and fills every way. In the
+    # second lap the access at slot s returns P(s - 1), which the wrap of the
+    # previous slot dropped: it misses into the way that P(s - 1) left, whose
+    # slot field still names slot s - 1, now owned by another page. In the
+    # third lap the same order meets each page exactly 1,024 accesses after
+    # its last access, so every access is a cold miss.
+    case.note("window wrap in every slot of every bank, a miss into the way of the last slot's owner, "
+              "and reuse after exactly 1,024 accesses")
     case.core_reset(4)
 
     def stream(bank):
-        pages = [addr(bank, s, 0x6C0 + s % 7) for s in range(256)]
-        filler = addr(bank, 7, 0x6BF)
-        return pages + [filler] * 769 + pages
+        pages = [addr(bank, s % 256, 0x5D0 + s // 256) for s in range(1024)]
+        turned = pages[-1:] + pages[:-1]
+        return pages + turned + turned
 
-    streams = [stream(bank) for bank in banks]
-    for i in range(len(streams[0])):
-        # lane 0 feeds banks 4 and 6, lane 1 banks 5 and 7, each bank once every second cycle
-        for half in range(2):
-            case.cycle((streams[half][i], i % 5 == 0), (streams[2 + half][i], i % 3 == 0))
+    bank_streams(case, [stream(bank) for bank in range(8)])
     case.wait_quiet()
     case.check_evt()
-    for bank in banks:
-        case.counter(bank, 2)
-    case.curve(63)
+    case.check_all_counters(indices=range(4))
+    case.check_curve(informative_points(case))
+    victim_order(case)
+
+
+def victim_order(case):
+    """The oldest way is the victim for every order of ages among four slots in a row"""
+    # Each set takes its four pages in four slots in a row, then hits on some
+    # of them to set one of the 24 orders of age, and then a new page evicts
+    # the oldest. The four pages then come back, and each miss among them
+    # evicts the oldest way again. The sets run across the end of the window
+    # too.
+    from itertools import permutations
+    orders = list(permutations(range(4)))
+    case.note("victim choice among four ways for every order of their slots, in every set of every bank")
+    case.core_reset(4)
+
+    def stream(bank):
+        accesses = []
+        for s in range(256):
+            pages = [addr(bank, s, 0x4B0 + w) for w in range(4)]
+            order = orders[(s + bank) % len(orders)]
+            accesses.extend(pages)
+            accesses.extend(pages[w] for w in order[:2 + s % 3])
+            accesses.append(addr(bank, s, 0x4B4))
+            accesses.extend(pages[w] for w in order)
+        return accesses
+
+    bank_streams(case, [stream(bank) for bank in range(8)])
+    case.wait_quiet()
+    case.check_evt()
+    case.check_all_counters(indices=range(4))
+    case.check_curve(informative_points(case))
 
 
 def short_reuse(case):
@@ -466,6 +494,8 @@ def reset_core():
         case.read(ADDR_SCALE)
     check_state(case)
 
+    reset_settings(case)
+
     case.note("scan shift of random data, then both resets: curve reads as zero")
     case.scan(True)
     case.idle(300)
@@ -485,11 +515,54 @@ def reset_core():
     return case
 
 
+def reset_settings(case):
+    """Active threshold and SCALE across a core reset and a register reset"""
+    # Each bank takes pages with sample keys above and below 1,000 and hits
+    # at distances 1, 2 and 3, which sit on bin edges at every SCALE below.
+    # A core reset returns the active values to the reset values while the
+    # registers keep theirs, the next resample marker makes the written
+    # values active again, and after a register reset it loads the reset
+    # values.
+    low = [[addr(bank, 200 + i, 0x300 + i) for i in range(4)] for bank in range(8)]
+    high = [[addr(bank, 210 + i, 0x4000 + 2 * i) for i in range(4)] for bank in range(8)]
+    order = (0, 1, 0, 1, 2, 3, 0, 2, 3, 0)
+
+    def run(title):
+        case.note(title)
+        case.wait_channels()
+        bank_streams(case, [[low[bank][i] for i in order] + [high[bank][i] for i in order] for bank in range(8)])
+        case.wait_quiet()
+        for bank in range(8):
+            case.counter(bank, 0)
+        case.check_curve(sorted(set(informative_points(case)) | {63}))
+
+    case.write(ADDR_THRESHOLD, 1000)
+    case.write(ADDR_SCALE, 0x2400)
+    case.epoch(3)
+    run("threshold 1,000 and SCALE 16 active")
+    case.core_reset(4)
+    run("after a core reset alone the reset threshold and SCALE are active")
+    case.epoch(3)
+    run("a resample marker after the core reset makes threshold 1,000 and SCALE 16 active again")
+    case.read(ADDR_THRESHOLD)
+    case.read(ADDR_SCALE)
+    case.wait_channels()
+    if case.k % 2:
+        case.idle(1)
+    case.reset_pins(False, True)
+    case.idle(4)
+    case.reset_pins(False, False)
+    case.after_register_reset(case.k - case.k % 2)
+    case.epoch(3)
+    run("a resample marker after a register reset loads the reset threshold and SCALE")
+
+
 # R3: each reset alone at every cycle of a register transfer
 def handshake():
     case = Case("reset_axil", "reset_axil: each reset at every cycle of a read and a write")
     rng = random.Random(41)
     case.start(opening=("together", 0))
+    case.noise(True)
     pools = [Pool(rng, bank, 30) for bank in range(8)]
     case.note("fill the bins")
     for _ in range(600):
@@ -619,8 +692,120 @@ def handshake():
     case.idle(40)
     case.wait_channels()
     case.read(ADDR_THRESHOLD)
+
+    register_decode(case, pools, random.Random(43))
+    held_responses(case)
+    settings_after_core_reset(case, random.Random(47))
     case.finish()
     return case
+
+
+# Register decode: every address bit that the decode reads, each written and read alone
+ALIAS_BASES = (ADDR_THRESHOLD, ADDR_SCALE, ADDR_EPOCH, ADDR_READ_HI)
+UNMAPPED_HIGH = (0x300, 0x304, 0x308, 0x30C, 0x310, 0x340, 0x380, 0x3FC)
+
+
+def register_decode(case, pools, rng):
+    """Unmapped and read-only addresses end with SLVERR and leave every register and bank as it was"""
+    case.note("fill the bins again, then write read-only and unmapped addresses one decoded bit from a register")
+    for _ in range(400):
+        case.cycle((pools[rng.randrange(8)].pick(), 0), (pools[rng.randrange(8)].pick(), 1))
+    case.wait_quiet()
+    case.write(ADDR_THRESHOLD, 0x0A5C3)
+    case.write(ADDR_SCALE, 0x2A40)
+    writes = [base | (1 << bit) for bit in range(4, 10) for base in ALIAS_BASES]
+    writes += [ADDR_READ_HI, ADDR_CURVE + 4 * 63, 0x200 + 32 * 7 + 4 * 4] + list(UNMAPPED_HIGH)
+    for i, address in enumerate(writes):
+        # an EPOCH alias carries each marker, so a decode that took it would move the banks
+        data = i % 3 + 1 if address & 0xC == ADDR_EPOCH else rng.getrandbits(32)
+        case.write(address, data, order=i % 3)
+    case.note("address bits 1 and 0 are ignored")
+    for low in (1, 2, 3):
+        case.write(ADDR_THRESHOLD | low, 0x00400 * low + 0x10000)
+        case.read(ADDR_THRESHOLD | (3 - low))
+        case.read(ADDR_EPOCH | low)
+    case.write(ADDR_THRESHOLD, 0x0A5C3)
+    for address in ALIAS_BASES:
+        case.read(address)
+    case.check_all_counters(indices=range(5))
+    case.check_curve([0, 31, 63])
+
+    # A read that sent a request to the core side anyway would end, or
+    # restart the curve engine, several edges later. A curve or counter read
+    # follows each one at a handshake further on each time, so that such an
+    # end falls inside it.
+    case.note("reads of unmapped addresses, each followed by a curve or counter read at a later handshake")
+    reads = [base | (1 << bit) for bit in range(4, 8) for base in ALIAS_BASES] + list(UNMAPPED_HIGH)
+    reads += [0x200 + 32 * bank + 4 * index for bank, index in ((0, 5), (3, 6), (6, 7))]
+    for step, address in enumerate(reads):
+        case.idle_until(case.free["r"])
+        n = case.k + 1 if (case.k + 1) % 2 == 0 else case.k + 2
+        case.read(address, wait=False)
+        case.idle_until(max(case.free["r"], n + 2 * (step % 12)))
+        if step % 2:
+            case.curve(step % 9)
+        else:
+            case.counter(step % 8, step % 5)
+        case.read_hi()
+    case.wait_channels()
+
+    case.note("traffic after the decode checks, then the counters and the curve")
+    for _ in range(200):
+        case.cycle((pools[rng.randrange(8)].pick(), 0), (pools[rng.randrange(8)].pick(), 1))
+    check_state(case, points=[0, 5, 17, 40, 63])
+    case.write(ADDR_THRESHOLD, THRESHOLD_RESET)
+    case.write(ADDR_SCALE, SCALE_RESET)
+
+
+def held_responses(case):
+    """Every kind of response holds its value until it is taken"""
+    case.note("responses held by bready and rready low for one to four clk_axil cycles")
+    case.wait_quiet()
+    for delay in range(1, 5):
+        case.epoch(1 + delay % 2, delay=delay)
+        case.write(ADDR_THRESHOLD, THRESHOLD_RESET, delay=delay, order=delay % 3)
+        case.write(0x3F0, delay, delay=delay)
+        case.write(ADDR_READ_HI, delay, delay=delay)
+        case.wait_quiet()
+        case.read(ADDR_EPOCH, delay=delay)
+        case.read(0x0F0, delay=delay)
+        case.curve(3 * delay, delay=delay)
+        case.counter(delay, delay, delay=delay)
+        case.read_hi(delay=delay)
+    case.epoch(2)
+    case.wait_channels()
+
+
+def settings_after_core_reset(case, rng):
+    """A core reset returns the active threshold and SCALE to their reset values until the next resample"""
+    threshold = 0x0C00
+    scale = scale_encode(65536 * 8 / threshold)
+    # half the pages are sampled only at a threshold above the written one
+    pages = []
+    for bank in range(8):
+        for i in range(6):
+            tag = (sampled_tag if i % 2 else unsampled_tag)(rng, threshold)
+            pages.append(addr(bank, 16 * i + bank, tag, rng))
+
+    def sweep():
+        for _ in range(3):
+            for i in range(0, len(pages), 2):
+                case.cycle((pages[i], 0), (pages[i + 1], 1))
+                case.idle(3)
+        check_state(case)
+
+    case.note("written THRESHOLD and SCALE active, then a core reset, then a resample")
+    case.resample(threshold, scale)
+    case.wait_channels()
+    sweep()
+    case.core_reset(4)
+    case.read(ADDR_THRESHOLD)
+    case.read(ADDR_SCALE)
+    sweep()
+    case.epoch(3)
+    case.wait_channels()
+    sweep()
+    case.resample(THRESHOLD_RESET, SCALE_RESET)
 
 
 # R5: hot_ready held low while new pages become hot
@@ -675,8 +860,163 @@ def stall():
     case.settle()
     case.check_push(exact_last=True, once=True, set_exact=True)
     case.hot_ready(1)
+    merge_ties(case)
+    rising_streams(case, rng)
+    forget_record(case)
+    reset_waiting_offer(case)
+    marker_key_twins(case)
+    full_lists(case)
     case.finish()
     return case
+
+
+def cycle_pages(case, pages, gap=1):
+    """Access each page once, on alternate lanes"""
+    for i in range(0, len(pages), 2):
+        case.cycle((pages[i], 0), (pages[i + 1], 1) if i + 1 < len(pages) else None)
+        case.idle(gap)
+
+
+def merge_ties(case):
+    """Forty candidates of one score, of which h alone decides the top 32"""
+    # Eight pages in each of banks 0 to 4 take one hit each at one distance,
+    # so all forty score alike. Later banks hold mostly lower keys, so most
+    # entries go in ahead of the ones already merged. The 32nd place falls
+    # between a page of bank 4 and one of bank 0 with the next key, which
+    # bank 0 streams first. Banks 2 and 3 share their keys.
+    case.note("forty equal scores in banks 0 to 4, the top 32 decided by h")
+    case.core_reset(4)
+    case.clear_push(increasing=True)
+    keys = {
+        0: [31, 32, 34, 35, 36, 37, 38, 42],
+        1: [3, 9, 11, 15, 21, 27, 39, 40],
+        2: [2, 6, 12, 18, 24, 28, 29, 30],
+        3: [2, 6, 12, 18, 24, 28, 29, 30],
+        4: [0, 1, 4, 5, 7, 8, 10, 33],
+    }
+    pages = [[address_of(bank, 16 + 3 * key, 0x2C0 + key) for key in keys[bank]] for bank in sorted(keys)]
+    for _ in range(2):
+        for rank in range(8):
+            cycle_pages(case, [bank_pages[rank] for bank_pages in pages])
+    case.settle()
+    tops = case.check_push(exact_last=True, once=True, set_exact=True)
+    scores = {score for depth in tops for _page, score, _h in tops[depth]}
+    assert len(scores) == 1 and all(len(top) == 32 for top in tops.values()), \
+        "%s: the tie pages do not share one score" % case.name
+
+
+def rising_streams(case, rng):
+    """Scores that rise in every poll, so that entries stream out of their order"""
+    # Eight pages a bank in banks 1, 3, 5 and 6 take hits in turn at one
+    # distance, highest key first, so each hit lifts its page above the
+    # pages of lower keys that wait for their hit in that pass. A hit that
+    # lands during its bank's stream sends the page right behind those it
+    # now beats. With 32 pages every one stays in the top 32, so each push
+    # must raise the last one of its page.
+    case.note("hits in turn on 32 pages lift unsent entries above sent ones during the streams")
+    case.core_reset(4)
+    case.clear_push(increasing=True)
+    case.hot_ready(2, 70)
+    banks = (1, 3, 5, 6)
+    pages = [[address_of(bank, 60 + 11 * i, 0x3A0 + i) for i in range(8)] for bank in banks]
+    order = [(side, i) for i in reversed(range(8)) for side in range(len(banks))]
+    for _ in range(29):
+        for side, i in order:
+            case.cycle((pages[side][i], rng.random() < 0.5))
+            case.idle(rng.randrange(1, 7))
+    case.hot_ready(1)
+    case.settle()
+    case.check_push(exact_last=True, set_exact=True)
+
+
+def forget_record(case):
+    """Pages that leave the top 32 for a round are pushed again with lower scores"""
+    # A resample marker empties every list, so after one round the push
+    # record is empty, and the 32 pages of the rising scores come back with
+    # one hit each.
+    case.note("a resample marker empties the lists, the 32 pages come back with lower scores")
+    banks = (1, 3, 5, 6)
+    pages = [address_of(bank, 60 + 11 * i, 0x3A0 + i) for bank in banks for i in range(8)]
+    case.epoch(3)
+    case.wait_channels()
+    case.idle(FORGET)
+    case.clear_push(increasing=True)
+    for _ in range(2):
+        cycle_pages(case, pages)
+    case.settle()
+    case.check_push(exact_last=True, once=True, set_exact=True)
+
+
+def reset_waiting_offer(case):
+    """A core reset while an offer waits, then the same pages with their old scores"""
+    # With hot_ready low the walk stops at the first push, so the reset
+    # meets the merge between polls and the push unit with a waiting offer.
+    # Afterwards the record is empty, so the pages are pushed again with the
+    # scores that they had before.
+    case.note("core reset while hot_valid waits, then the pages again with their old scores")
+    pages = [address_of(bank, 90 + 7 * i, 0x4B0 + i) for bank in range(8) for i in range(3)]
+    case.core_reset(4)
+    case.clear_push(increasing=True)
+    for _ in range(2):
+        cycle_pages(case, pages)
+    case.settle()
+    case.check_push(exact_last=True, once=True, set_exact=True)
+    case.hot_ready(0)
+    for _ in range(2):
+        cycle_pages(case, pages)
+    case.wait_quiet()
+    case.idle(600)
+    case.core_reset(4)
+    case.clear_push(increasing=True)
+    case.hot_ready(1)
+    for _ in range(2):
+        cycle_pages(case, pages)
+    case.settle()
+    case.check_push(exact_last=True, once=True, set_exact=True)
+
+
+def marker_key_twins(case):
+    """Markers alone in banks that list the key of the page on lane 1, then rising scores"""
+    # Eight pages share one set and tag, one in each bank, so they differ
+    # only in the bank bits of h. The open marker's cycle carries bank 3's
+    # page on lane 1 alone, so the other seven banks take the marker alone
+    # and keep their lists. Each later hit, one round apart, lifts every
+    # page by one reuse step and must be pushed.
+    case.note("open marker alone in seven banks that list a page of the key on lane 1")
+    case.core_reset(4)
+    case.clear_push(increasing=True)
+    twins = [address_of(bank, 77, 0x5E5) for bank in range(8)]
+    cycle_pages(case, twins)
+    case.wait_quiet()
+    n = case.epoch(2)
+    case.idle_until(n + 1)
+    case.cycle(None, (twins[3], 0))
+    case.wait_channels()
+    for _ in range(4):
+        cycle_pages(case, twins)
+        case.settle()
+        case.check_push(exact_last=True, set_exact=True)
+
+
+def full_lists(case):
+    """Lists of 16 pages in two banks at a time, each page sent once a poll"""
+    # Sixteen pages of one score in each bank of a pair fill a list of the
+    # planned depth, and both lists together fill the top 32, so every
+    # place of a list shows in the pushes, once.
+    if not case.depth_probe:
+        case.core_reset(4)
+        case.probe_depth()
+    for banks in ((0, 4), (1, 5), (2, 6), (3, 7)):
+        case.note("full lists in banks %d and %d, every page pushed once" % banks)
+        case.core_reset(4)
+        case.clear_push(increasing=True)
+        pages = [[address_of(bank, 5 + 15 * i, 0x6A0 + i) for i in range(16)] for bank in banks]
+        for _ in range(2):
+            for first, second in zip(*pages):
+                case.cycle((first, 0), (second, 1))
+                case.idle(1)
+        case.settle()
+        case.check_push(exact_last=True, once=True, set_exact=True)
 
 
 # R6 and the second-review case of a page that leaves and re-enters a list during a poll
@@ -752,6 +1092,7 @@ def poll():
     fixed = [(a >> 12) & ((1 << 28) - 1) for a in stable + [z_page]]
     case.check_push(never=fixed, with_top=False)
     check_state(case)
+    list_rules(case, 67, (7, 1))
     case.finish()
     return case
 
@@ -790,6 +1131,7 @@ def hammer():
     check_state(case)
     list_order(case)
     early_slots(case)
+    list_rules(case, 73)
     case.finish()
     return case
 
@@ -845,6 +1187,128 @@ def early_slots(case):
     feed(hot)
     case.settle()
     case.check_push()
+
+
+def list_rules(case, seed, banks=(2, 5)):
+    """Follow the lists of two banks exactly through moves, ties, removals and markers"""
+    # Only two banks hold pages, so at depth 16 every entry is in the
+    # global top 32 and each push since a check shows a change of a list.
+    # Saturated pages keep a record of 255 and are never pushed again while
+    # they stay listed, so an entry that a list loses and takes back later
+    # shows up as a push.
+    rng = random.Random(seed)
+    if not case.depth_probe:
+        case.core_reset(4)
+        case.probe_depth()
+    case.note("hot lists of banks %d and %d followed exactly from a core reset" % banks)
+    case.core_reset(4)
+    case.watch_lists()
+    hot = [[addr(bank, 20 + 7 * i, 0x2A0 - 5 * i) for i in range(15)] for bank in banks]
+    aging = [addr(bank, 140, 0x2F0 + side) for side, bank in enumerate(banks)]
+    challenger = [addr(bank, 141, 0x120 + side) for side, bank in enumerate(banks)]
+    fresh = [0, 0]
+
+    # fillers stay out of the sets of listed pages
+    def filler(side):
+        fresh[side] += 1
+        return addr(banks[side], 150 + fresh[side] % 100, 0x1F000 - fresh[side])
+
+    def feed(lanes):
+        for first, second in zip(*lanes):
+            case.cycle((first, 0) if first else None, (second, 1) if second else None)
+            case.idle(1)
+
+    def shuffled(side, pages, spread):
+        order = list(pages)
+        rng.shuffle(order)
+        stream = []
+        for page in order:
+            stream.extend(filler(side) for _ in range(rng.choice(spread)))
+            stream.append(page)
+        return stream
+
+    def pair(streams):
+        length = max(len(stream) for stream in streams)
+        return [stream + [None] * (length - len(stream)) for stream in streams]
+
+    def check():
+        case.settle()
+        case.check_lists()
+
+    def tracked(side):
+        bank = case.model.banks[banks[side]]
+        pages = []
+        for set_index in range(256):
+            for way in range(4):
+                if bank.valid[set_index][way]:
+                    key = (bank.tag[set_index][way] << 8) | set_index
+                    pages.append(addr(banks[side], set_index, key >> 8))
+        return pages
+
+    case.note("15 pages a bank saturate at 255 behind an aging page")
+    feed([[aging[side]] * 21 + [page for page in hot[side] for _ in range(33)] for side in range(2)])
+    check()
+
+    case.note("saturated pages move between scores 253 and 255 and among equal keys")
+    for _ in range(4):
+        feed(pair([shuffled(side, hot[side], (0, 0, 1, 3, 12, 40)) for side in range(2)]))
+        check()
+
+    case.note("a listed page of bank %d leaves as a victim and comes back" % banks[1])
+    victim = hot[1][3]
+    victim_set = 20 + 7 * 3
+    feed(pair([shuffled(0, hot[0], (0, 1)),
+               shuffled(1, [page for page in hot[1] if page != victim], (0, 1))
+               + [addr(banks[1], victim_set, 0x1F00 + i) for i in range(4)]]))
+    check()
+    feed([[None], [victim]])
+    feed([[None], [victim]])
+    check()
+
+    case.note("challengers reach 255 against a full list and replace its last entry")
+    feed([[challenger[side]] * 33 for side in range(2)])
+    check()
+    for _ in range(2):
+        feed(pair([shuffled(side, hot[side] + [challenger[side]], (0, 0, 2, 40)) for side in range(2)]))
+        check()
+
+    case.note("close and open markers alone between accesses of listed pages")
+    feed(pair([shuffled(side, hot[side][:8], (0,)) for side in range(2)]))
+    case.wait_quiet()
+    case.epoch(1)
+    case.wait_channels()
+    case.epoch(2)
+    case.wait_channels()
+    feed(pair([shuffled(side, hot[side], (0, 1)) for side in range(2)]))
+    check()
+
+    # Listed pages leave by the wrap one at a time, from the last place up to
+    # the first, each with fillers of lower keys behind it. All come back
+    # once the push unit has forgotten them.
+    case.note("listed pages leave the window from each place of the lists, and come back")
+    for stop in range(len(hot[0]) + 1):
+        kept = [hot[side][stop:] for side in range(2)]
+        accesses = 0
+        while accesses < 64:
+            feed(pair([kept[side] + [filler(side) for _ in range(4)] for side in range(2)]))
+            accesses += len(kept[0]) + 4
+    while any(page in tracked(side) for side in range(2) for page in hot[side] + [aging[side]]):
+        feed([[filler(side) for _ in range(8)] for side in range(2)])
+    check()
+    feed([[page for page in [aging[side]] + hot[side] for _ in range(2)] for side in range(2)])
+    check()
+
+    case.note("a resample marker empties both lists, and the access that carries it starts them again")
+    n = case.epoch(3)
+    case.idle_until(n + 1)
+    case.cycle((hot[0][0], 0), (hot[1][0], 1))
+    case.idle(FORGET)
+    feed([[page for page in hot[side][1:] for _ in range(2)] for side in range(2)])
+    case.wait_quiet()
+    case.watch_update()
+    check()
+    feed([[hot[side][0]] for side in range(2)])
+    check()
 
 
 # R8 and the second-review case of a threshold change
@@ -910,11 +1374,178 @@ def scale():
         case.cycle((p_page, 0))
         case.idle(1)
     check_state(case, points=range(64))
+    resample_window(case)
+    scale_bits(case)
+    increments_under_reads(case)
     case.finish()
     return case
 
 
-# R9 and the second-review cases on epoch close and open
+def bank_streams(case, streams, writes=3):
+    """Run one stream per bank, lane 0 for banks 0 to 3 and lane 1 for banks 4 to 7"""
+    # each bank takes an access every fourth cycle
+    length = max(len(stream) for stream in streams)
+    for i in range(4 * length):
+        quarter = i % 4
+        step = i // 4
+        lanes = []
+        for bank in (quarter, 4 + quarter):
+            page = streams[bank][step] if step < len(streams[bank]) else None
+            lanes.append((page, (step + bank) % writes == 0) if page is not None else None)
+        case.cycle(*lanes)
+
+
+def resample_window(case):
+    """A resample marker after a full window, and short distances in every slot after it"""
+    # Before the marker each bank fills every way of every set, set by set,
+    # so that every slot holds a page. After it the pages come back in loops
+    # of L + 1 pages, the last page of every set first, so that each hit has
+    # distance L, with L next to bin edges. A page left valid by the marker
+    # hits instead of missing, and a slot left counted moves the distances
+    # that span it by one.
+    case.note("resample marker after a full window: old pages miss and distances count only new accesses")
+    case.resample(THRESHOLD_RESET, SCALE_RESET)
+    case.wait_channels()
+    pages = [[addr(bank, s, 0x1E0 + w) for s in range(256) for w in range(4)] for bank in range(8)]
+    bank_streams(case, pages)
+    case.wait_quiet()
+    case.resample(THRESHOLD_RESET, 0x2400)
+    case.wait_channels()
+
+    def loops(bank):
+        order = pages[bank][3::4] + [page for i, page in enumerate(pages[bank]) if i % 4 != 3]
+        stream = []
+        first = 0
+        turn = 0
+        distances = (1, 2, 3, 5, 4, 7, 2, 11, 1, 3, 15, 6)
+        while len(stream) < 1160:
+            distance = distances[turn % len(distances)]
+            loop = order[first:first + distance + 1]
+            first += distance + 1
+            turn += 1
+            stream.extend(loop * 3)
+        return stream[:1160]
+
+    bank_streams(case, [loops(bank) for bank in range(8)])
+    check_state(case)
+    resample_with_access(case)
+
+
+def resample_with_access(case):
+    """A resample marker that rides on an access, and distances across the next wrap"""
+    # Banks b and b + 4 take an access every second cycle, and the marker
+    # rides on the access of each in its cycle. The loops after it run past
+    # slot 1,023, so that hits on pages of the last lap count the slots up to
+    # the end of the window, which the marker must have emptied.
+    distances = (1, 2, 3, 5, 4, 7, 2, 11, 1, 3, 15, 6)
+    for bank in range(4):
+        case.note("resample marker on an access in banks %d and %d" % (bank, bank + 4))
+        case.wait_channels()
+        case.wait_quiet()
+        case.write(ADDR_SCALE, (0x2400, SCALE_RESET)[bank % 2])
+        case.wait_channels()
+        streams = []
+        for side in (bank, bank + 4):
+            pages = [addr(side, s, 0x1F0 + w) for w in range(4) for s in range(256)]
+            stream = pages[:200]
+            first = 200
+            turn = 0
+            while len(stream) < 1250:
+                distance = distances[turn % len(distances)]
+                stream.extend(pages[first:first + distance + 1] * 3)
+                first += distance + 1
+                turn += 1
+            streams.append(stream[:1250])
+        # the accesses take the even edges, so that a write handshake at an
+        # access's edge marks the next access
+        if (case.k + 1) % 2:
+            case.idle(1)
+        ops = [("w", lambda: case.epoch(3, wait=False))]
+        for step in range(1250):
+            if step == 190:
+                run_ops(case, ops)
+            case.cycle((streams[0][step], 0), (streams[1][step], step % 4 == 0))
+            case.idle(1)
+        case.wait_quiet()
+        for side in (bank, bank + 4):
+            case.counter(side, 2)
+        case.check_curve(informative_points(case))
+
+
+def scale_bits(case):
+    """Each mantissa and exponent bit of SCALE with distances on bin edges"""
+    # A mantissa of the single bit j and the exponent e scale distances 1, 2
+    # and 3 to d * 2^(j + e - 10), each on the lower edge of its bin, so any
+    # bit lost or added moves them to another bin. The exponents take every
+    # bit both set and clear, and the last value puts 2^32 out of range.
+    exponents = (16, 9, 8, 7, 6, 5, 4, 3, 2, 1, 31)
+    pages = [[addr(bank, 90 + i, 0x2C4 + i) for i in range(9)] for bank in range(8)]
+    order = (0, 1, 0, 1, 0, 1, 2, 3, 4, 2, 3, 4, 5, 6, 7, 8, 5, 6, 7, 8)
+    for bit, exponent in enumerate(exponents):
+        scale_word = (exponent << 11) | (1 << bit)
+        case.note("SCALE 0x%04x: distances 1, 2 and 3 on bin edges" % scale_word)
+        case.write(ADDR_SCALE, scale_word)
+        case.epoch(3)
+        case.wait_channels()
+        bank_streams(case, [[pages[bank][i] for i in order] for bank in range(8)])
+        case.wait_quiet()
+        points = informative_points(case)
+        case.check_curve(sorted(set(points) | {63}))
+        if exponent == 31:
+            case.counter(0, 3)
+            case.counter(7, 3)
+    case.write(ADDR_SCALE, SCALE_RESET)
+
+
+def increments_under_reads(case):
+    """Curve reads that meet back-to-back increments of one bin and of two bins"""
+    # Banks 0 and 1 take P P Q Q, so that their hits alternate between bins 0
+    # and 6, and banks 2 and 3 take P Q P Q, all in bin 6. Each bank takes an
+    # access every second cycle, and the reads end on either phase of that,
+    # so an increment held back by the last bin read of a curve read meets
+    # the next one at once. The reads are free, and the counts after them
+    # must be exact.
+    case.note("curve reads that meet back-to-back increments, of one bin and of two bins")
+    case.resample(THRESHOLD_RESET, SCALE_RESET)
+    case.wait_channels()
+    pairs = [(addr(bank, 140 + bank, 0x3A5), addr(bank, 150 + bank, 0x3A6)) for bank in range(4)]
+    points = (0, 3, 6, 9, 17, 30, 1, 44, 63, 12, 5, 26)
+    for phase in range(2):
+        case.wait_channels()
+        case.wait_quiet()
+        if (case.k + 1) % 2 != phase:
+            case.idle(1)
+        ops = [("r", lambda k=k: case.curve(k, wait=False, check=False)) for k in points]
+        step = 0
+        while ops or step < 40:
+            run_ops(case, ops)
+            first, second = pairs[step % 2], pairs[2 + step % 2]
+            case.cycle((first[(step >> 2) % 2], 0), (second[(step >> 1) % 2], step % 3 == 0))
+            step += 1
+    check_state(case)
+
+    # An open marker that rides on a hit clears the bin that the hit and the
+    # increments just ahead of it count in
+    case.note("open markers carried by hits in a bin that the increments ahead of them count in")
+    pairs = [(addr(bank, 160 + bank, 0x3A7), addr(bank, 170 + bank, 0x3A8)) for bank in range(8)]
+    for group in (0, 4):
+        for phase in range(2):
+            case.wait_channels()
+            case.wait_quiet()
+            if (case.k + 1) % 2 != phase:
+                case.idle(1)
+            ops = [("w", lambda: case.epoch(2, wait=False))]
+            step = 0
+            while ops or step < 80:
+                if step >= 12:
+                    run_ops(case, ops)
+                first, second = pairs[group + step % 2], pairs[group + 2 + step % 2]
+                case.cycle((first[(step >> 1) % 2], 0), (second[(step >> 1) % 2], 0))
+                step += 1
+            case.wait_channels()
+    check_state(case)
+
+
 def epoch():
     case = Case("epoch", "epoch: markers and curve reads in both clk_core phases")
     rng = random.Random(91)
@@ -1206,6 +1837,32 @@ def drops_stream(trim):
     return case, reached
 
 
+def writes_carry():
+    """ACCESSES and WRITES of banks 0 to 3 across 2^20, a long run by hand"""
+    # Every access is a write, so both counters pass through every value of
+    # their low half and carry into the high half together.
+    case = Case("writes_carry", "writes_carry: ACCESSES and WRITES across their carry, a long run by hand")
+    case.start()
+    pages = [[addr(bank, 80 + bank, 0x2E10), addr(bank, 90 + bank, 0x2E11)] for bank in range(4)]
+
+    def period():
+        # lane 0 feeds banks 0 and 1, lane 1 banks 2 and 3, each bank every second cycle
+        for i in range(4096):
+            which = (i // 2) % 2
+            case.cycle((pages[i % 2][which], 1), (pages[2 + i % 2][which], 1))
+        while not case.model.quiet():
+            case.idle(1)
+
+    case.note("banks 0 to 3 at the peak rate with writes only until ACCESSES passes 2^20")
+    case.periodic(period, lambda counts, delta: 2 + -(-((1 << 20) + 4096 - counts[0][64]) // delta[0][64]))
+    case.wait_quiet()
+    assert case.model.banks[0].counter(1) > 1 << 20
+    case.check_all_counters(indices=range(5))
+    case.check_curve([0, 6, 7, 63])
+    case.finish()
+    return case
+
+
 def curve_carry():
     """Bins 0 and 6 of all banks to more than 2^25 counts together, across the curve's carry"""
     # Each bank takes P P Q Q in turn, so that half of its hits are at
@@ -1249,6 +1906,7 @@ TESTS = {
     "hot_expire": hammer,
     "scale": scale,
     "epoch": epoch,
+    "writes_carry": writes_carry,
     "random_1": lambda: random_traffic(1),
     "random_2": lambda: random_traffic(2),
     "drops_carry": drops_carry,

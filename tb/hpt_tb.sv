@@ -14,6 +14,7 @@ module hpt_tb;
   localparam logic [7:0] OP_SCAN = 8'h05;
   localparam logic [7:0] OP_EVT = 8'h06;
   localparam logic [7:0] OP_REPEAT = 8'h07;
+  localparam logic [7:0] OP_NOISE = 8'h08;
   localparam logic [7:0] OP_WRITE = 8'h10;
   localparam logic [7:0] OP_READ = 8'h11;
   localparam logic [7:0] OP_CHECK_EVT = 8'h20;
@@ -286,6 +287,7 @@ module hpt_tb;
   int             w_edge;
   int             reads_done = 0;
   int             writes_done = 0;
+  bit             noise = 1'b0;
 
   function automatic transfer_t decode(input logic [127:0] command, input int slot);
     transfer_t t;
@@ -527,11 +529,21 @@ module hpt_tb;
     end
   endtask
 
+  // Drive random values on the address and data inputs while their valid is
+  // low. AXI4-Lite defines them only in valid cycles, so the slave must take
+  // them at the handshake alone.
+  task automatic idle_noise();
+    axil_araddr = axil_arvalid ? read_transfer.address : 10'($urandom);
+    axil_awaddr = axil_awvalid ? write_transfer.address : 10'($urandom);
+    axil_wdata = axil_wvalid ? write_transfer.data : $urandom;
+  endtask
+
   // Hot-page port
   task automatic hot_record();
     bit push;
     push = prev_hot_valid && prev_hot_ready;
-    if (prev_hot_valid && !prev_hot_ready &&
+    // a core reset drops a waiting offer without a handshake
+    if (prev_hot_valid && !prev_hot_ready && !core_low_history[0] &&
         (!hot_valid || hot_page != prev_hot_page || hot_score != prev_hot_score))
       fail($sformatf("hot page 0x%07h score %0d changed while waiting for hot_ready (now %0b 0x%07h %0d)",
                      prev_hot_page, prev_hot_score, hot_valid, hot_page, hot_score));
@@ -629,6 +641,11 @@ module hpt_tb;
       if (depth != 0 && depth != hot_depth)
         continue;
       checked++;
+      // A page that may or may not have been pushed
+      if (entry[52]) begin
+        expected_page[page] = 1'b1;
+        continue;
+      end
       if (flags[2]) begin
         if (push_count.exists(page))
           fail($sformatf("page 0x%07h pushed %0d times, but it must have left the lists", page, push_count[page]));
@@ -752,6 +769,7 @@ module hpt_tb;
         end
         OP_SCAN: scan_en = command[0];
         OP_EVT: evt_on = command[0];
+        OP_NOISE: noise = command[0];
         OP_REPEAT: begin
           // run the block of commands before this one again, the given number of times
           if (repeat_left < 0)
@@ -888,6 +906,8 @@ module hpt_tb;
       if (armed) begin
         read_channel(axil_edge, axil_reset_seen);
         write_channel(axil_edge, axil_reset_seen);
+        if (noise)
+          idle_noise();
       end
 
       prev_hot_valid = hot_valid;
