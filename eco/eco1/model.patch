@@ -1,6 +1,6 @@
 --- a/model/case_writer.py
 +++ b/model/case_writer.py
-@@ -22,6 +22,7 @@
+@@ -23,6 +23,7 @@
  OP_CHECK_PUSH = 0x22
  OP_QUIET = 0x23
  OP_PROBE = 0x24
@@ -8,9 +8,9 @@
  OP_LATENCY = 0x30
  OP_RATE = 0x31
  OP_FIGURES = 0x32
-@@ -38,6 +39,9 @@
- SETTLE = 900
- QUIET = 450
+@@ -45,6 +46,9 @@
+ # Push check flags
+ MUST_LAST, ONCE, NEVER, MAY = 1, 2, 4, 8
  
 +# Edges between the last queue step and a counter preload
 +PRELOAD_MARGIN = 6
@@ -18,7 +18,7 @@
  
  def word(op, payload=0):
      return (op << 120) | payload
-@@ -415,6 +419,17 @@
+@@ -426,6 +430,17 @@
          self.evt(True)
          return counts, delta
  
@@ -38,7 +38,7 @@
          edge_limit = self.k
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -1238,6 +1238,136 @@
+@@ -1895,6 +1895,136 @@
      return case
  
  
@@ -175,7 +175,7 @@
  TESTS = {
      "workload": workload,
      "latency": latency,
-@@ -1253,6 +1383,7 @@
+@@ -1911,6 +2041,7 @@
      "random_2": lambda: random_traffic(2),
      "drops_carry": drops_carry,
      "curve_carry": curve_carry,
