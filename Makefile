@@ -540,7 +540,8 @@ ci-released:
 .PHONY: ci-eco1
 ci-eco1:
 	$(MAKE) --no-print-directory eco1-source
-	signoff run signoff/$(BANK)_eco1.toml --only $(FUNCTION_CHECKS) -j $(BANK_FUNCTION_CORES) \
+	mkdir -p $(SIGNOFF_LOCKS) && flock $(SIGNOFF_LOCKS)/bank \
+	  signoff run signoff/$(BANK)_eco1.toml --only $(FUNCTION_CHECKS) -j $(BANK_FUNCTION_CORES) \
 	  --out build/signoff/$(BANK)_eco1.function
 	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench -j 2 --out build/signoff/$(TOP)_eco1.function
 	$(MAKE) --no-print-directory eco1-bench eco1-bench-bad
@@ -550,18 +551,23 @@ ci-eco1:
 .PHONY: ci-eco2-bank ci-eco2-top
 ci-eco2-bank:
 	$(MAKE) --no-print-directory eco2-source
-	signoff run signoff/$(BANK)_eco2.toml --only $(FUNCTION_CHECKS) -j $(BANK_FUNCTION_CORES) \
+	mkdir -p $(SIGNOFF_LOCKS) && flock $(SIGNOFF_LOCKS)/bank \
+	  signoff run signoff/$(BANK)_eco2.toml --only $(FUNCTION_CHECKS) -j $(BANK_FUNCTION_CORES) \
 	  --out build/signoff/$(BANK)_eco2.function
 	$(MAKE) --no-print-directory eco2-bench eco2-bench-bad
 
 ci-eco2-top:
 	$(MAKE) --no-print-directory eco2-source
-	signoff run signoff/$(TOP)_eco2.toml --only $(FUNCTION_CHECKS) -j $(TOP_FUNCTION_CORES) \
+	mkdir -p $(SIGNOFF_LOCKS) && flock $(SIGNOFF_LOCKS)/top \
+	  signoff run signoff/$(TOP)_eco2.toml --only $(FUNCTION_CHECKS) -j $(TOP_FUNCTION_CORES) \
 	  --out build/signoff/$(TOP)_eco2.function
 
 # The README's test command. The top's mutants of release 1.3 take longest,
 # so they get the most cores. The bank's layout runs beside the function
 # checks, and the checks of the earlier releases follow it on its cores.
+# The two partition runs with mutants take turns under the partition lock of
+# make signoff, so that the proofs of at most one partition and one top-level
+# run share the memory.
 .PHONY: ci ci-layout
 ci:
 	$(MAKE) --no-print-directory eco2-source
@@ -740,12 +746,20 @@ VERIF_MODELS := sim/models/ICGx1_ASAP7_75t_R.v $(foreach m,$(MACRO_NAMES),sim/mo
 cases:
 	python3 model/gen_cases.py
 
+# The ECO patches of the model and bench, written again over the base bench.
+# Their case files come from each patched generator.
+.PHONY: eco-rebase
+eco-rebase:
+	python3 scripts/rebase_eco.py . build/eco_rebase
+	cp build/eco_rebase/eco1/model.patch build/eco_rebase/eco1/bench.patch eco/eco1/
+	cp build/eco_rebase/eco2/model.patch build/eco_rebase/eco2/bench.patch eco/eco2/
+
 # Testbench runs that stay out of sign-off's list: the reset openings from
 # random two-state starts, eight seeds each, and the long counter runs
 BENCH_HAND_FILES := $(VERIF_MODELS) $(VERIF_RTL) tb/hpt_tb.sv
 BENCH_RANDOM_RUNS := +test=reset_core,+test=reset_axil,+test=push_stall
 BENCH_RANDOM_SEEDS ?= 8
-BENCH_LONG_RUNS := +test=drops_carry,+test=curve_carry
+BENCH_LONG_RUNS := +test=drops_carry,+test=curve_carry,+test=writes_carry
 
 .PHONY: bench-random bench-long
 bench-random:
@@ -1320,32 +1334,102 @@ handoff-compare:
 
 # Both levels of release 1.0 from the RTL to GDS and the sign-off command
 # on each, the ECO 1 stages on those layouts and the sign-off command on both
-# changed levels, both levels of release 1.2 and the sign-off command on
-# each, then the project's scripts on each pair. Two sign-off runs go side by
-# side, with the layouts beside the first. Release 1.2's frozen checks start
-# from the layouts of release 1.1, so its sign-off comes after the ECO's
-# stages. Every part runs even when an earlier one fails, and the target
-# fails if any did.
+# changed levels, both levels of release 1.2 and the ECO 2 stages on them with
+# the sign-off command on each level, then the project's scripts on each
+# pair. The partition layouts of 1.0 and 1.2 come first. The rest is one
+# graph of sign-off runs, layouts and scripts, in which a top-level run
+# waits for its partition's run, and a run of release 1.2 or 1.3 for the
+# layouts that its frozen checks start from. A part whose prerequisite failed
+# does not run, every other part runs, and the target fails if any part did.
+#
+# A top-level run's mutant check proves its survivors in two processes of
+# about 9 GB each beside a run that holds about 5 GB, and a partition run's
+# in two of about 5.4 GB. Two top-level runs side by side therefore exceed
+# the machine's 47 GB: in the release run of 1.3 the kernel ended a proof
+# of hpt_top_eco2 for lack of memory. Each level's runs therefore wait for
+# their own lock, so that at most one top-level and one partition run go
+# side by side, and the layouts and scripts take the cores that are left.
+# SIGNOFF_OPTIONS=--release applies the release bars to every run.
 RELEASE_SCRIPTS := checks flat-timing scan-sim fourstate fourstate-netlist bench-random bench-long
 ECO1_RELEASE_SCRIPTS := eco1-scripts eco1-equiv eco1-bench eco1-bench-bad eco1-bench-random eco1-bench-long
 SPARES_RELEASE_SCRIPTS := spares-scripts spares-equiv
-
-# Cores of each sign-off run; make signoff runs three side by side
-SIGNOFF_CORES ?= 5
 ECO2_RELEASE_SCRIPTS := eco2-scripts eco2-equiv eco2-views-compare eco2-bench eco2-bench-bad eco2-bench-random eco2-bench-long
 
-.PHONY: signoff signoff-bank signoff-top signoff-bank-run signoff-top-run
-.PHONY: signoff-eco1-bank-chain signoff-bank-eco1-run signoff-top-eco1-run
+SIGNOFF_TOP_CORES  ?= 7
+SIGNOFF_BANK_CORES ?= 5
+SIGNOFF_OPTIONS    ?=
+SIGNOFF_LOCKS      := build/signoff/locks
+signoff_top  = mkdir -p $(SIGNOFF_LOCKS) && flock $(SIGNOFF_LOCKS)/top \
+  signoff run signoff/$(1).toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_OPTIONS)
+signoff_bank = mkdir -p $(SIGNOFF_LOCKS) && flock $(SIGNOFF_LOCKS)/bank \
+  signoff run signoff/$(1).toml -j $(SIGNOFF_BANK_CORES) $(SIGNOFF_OPTIONS)
+
+.PHONY: signoff signoff-graph
 signoff:
 	@failed=""; \
-	$(MAKE) --no-print-directory -k -j 2 bank-views spares-bank-views || failed="$$failed bank-views"; \
-	$(MAKE) --no-print-directory -k -j 3 signoff-bank-run top-gds spares-top-gds TOP_THREADS=4 || failed="$$failed signoff-bank/top-gds"; \
-	$(MAKE) --no-print-directory -k -j 3 signoff-top-run signoff-eco1-bank-chain eco2-layouts || failed="$$failed signoff-top/eco1-bank/eco2-layouts"; \
-	$(MAKE) --no-print-directory -k -j 3 signoff-top-eco1-run signoff-bank-spares-run signoff-bank-eco2-run || failed="$$failed signoff-top-eco1/spares-bank/eco2-bank"; \
-	$(MAKE) --no-print-directory -k -j 3 signoff-top-spares-run signoff-top-eco2-run $(RELEASE_SCRIPTS) || failed="$$failed signoff-top-spares/eco2-top/scripts"; \
-	$(MAKE) --no-print-directory -k -j 3 $(ECO1_RELEASE_SCRIPTS) $(SPARES_RELEASE_SCRIPTS) $(ECO2_RELEASE_SCRIPTS) || failed="$$failed eco1/spares/eco2-scripts"; \
+	$(MAKE) --no-print-directory eco2-source || failed="$$failed eco2-source"; \
+	$(MAKE) --no-print-directory -k -j 2 bank-views spares-bank-views || failed="$$failed partition-layouts"; \
+	$(MAKE) --no-print-directory -k -j 3 signoff-graph TOP_THREADS=4 || failed="$$failed runs-or-scripts"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: no part failed; each configuration's verdict is the last line of its run"
+
+signoff-graph: release-scripts release-eco1-scripts release-spares-scripts release-eco2-scripts
+
+# Layouts beside the runs
+.PHONY: release-top-gds release-spares-top-gds release-eco1-layouts release-eco2-layouts
+release-top-gds:
+	$(MAKE) --no-print-directory top-gds
+
+release-spares-top-gds:
+	$(MAKE) --no-print-directory spares-top-gds
+
+release-eco1-layouts: release-top-gds
+	$(MAKE) --no-print-directory eco1-bank-views
+	$(MAKE) --no-print-directory eco1-top-gds
+
+release-eco2-layouts: release-spares-top-gds
+	$(MAKE) --no-print-directory eco2-layouts
+
+# Sign-off runs, each level in the order of its releases
+.PHONY: release-bank release-bank-eco1 release-bank-spares release-bank-eco2
+.PHONY: release-top release-top-eco1 release-top-spares release-top-eco2
+release-bank:
+	$(call signoff_bank,$(BANK))
+
+release-bank-eco1: release-bank release-eco1-layouts
+	$(call signoff_bank,$(BANK)_eco1)
+
+release-bank-spares: release-bank-eco1
+	$(call signoff_bank,$(BANK)_spares)
+
+release-bank-eco2: release-bank-spares release-eco2-layouts
+	$(call signoff_bank,$(BANK)_eco2)
+
+release-top: release-bank release-top-gds
+	$(call signoff_top,$(TOP))
+
+release-top-eco1: release-top release-bank-eco1
+	$(call signoff_top,$(TOP)_eco1)
+
+release-top-spares: release-top-eco1 release-bank-spares release-spares-top-gds
+	$(call signoff_top,$(TOP)_spares)
+
+release-top-eco2: release-top-spares release-bank-eco2
+	$(call signoff_top,$(TOP)_eco2)
+
+# The project's scripts on each pair after its runs
+.PHONY: release-scripts release-eco1-scripts release-spares-scripts release-eco2-scripts
+release-scripts: release-top
+	$(MAKE) --no-print-directory -k $(RELEASE_SCRIPTS)
+
+release-eco1-scripts: release-top-eco1
+	$(MAKE) --no-print-directory -k $(ECO1_RELEASE_SCRIPTS)
+
+release-spares-scripts: release-top-spares
+	$(MAKE) --no-print-directory -k $(SPARES_RELEASE_SCRIPTS)
+
+release-eco2-scripts: release-top-eco2
+	$(MAKE) --no-print-directory -k $(ECO2_RELEASE_SCRIPTS)
 
 # Release 1.2 alone, with the ECO 1 layouts that its frozen checks start from
 .PHONY: signoff-spares signoff-bank-spares-run signoff-top-spares-run
@@ -1353,7 +1437,8 @@ signoff-spares:
 	@failed=""; \
 	$(MAKE) --no-print-directory -k -j 2 spares-bank-views eco1-top-gds TOP_THREADS=4 || failed="$$failed layouts"; \
 	$(MAKE) --no-print-directory spares-top-gds || failed="$$failed spares-top-gds"; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-bank-spares-run signoff-top-spares-run || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory signoff-bank-spares-run || failed="$$failed signoff-bank"; \
+	$(MAKE) --no-print-directory signoff-top-spares-run || failed="$$failed signoff-top"; \
 	$(MAKE) --no-print-directory -k $(SPARES_RELEASE_SCRIPTS) || failed="$$failed spares-scripts"; \
 	if [ -n "$$failed" ]; then echo "signoff-spares: failed:$$failed"; exit 1; fi; \
 	echo "signoff-spares: no part failed; each configuration's verdict is the last line of its run"
@@ -1377,17 +1462,20 @@ eco2-layouts:
 	$(MAKE) --no-print-directory eco2-bank-views
 	$(MAKE) --no-print-directory eco2-top-gds
 
+# Single runs, under the same locks
+.PHONY: signoff-bank signoff-top signoff-bank-run signoff-top-run
+.PHONY: signoff-bank-eco1-run signoff-top-eco1-run
 signoff-bank-eco2-run:
-	signoff run signoff/$(BANK)_eco2.toml -j $(SIGNOFF_CORES)
+	$(call signoff_bank,$(BANK)_eco2)
 
 signoff-top-eco2-run:
-	signoff run signoff/$(TOP)_eco2.toml -j $(SIGNOFF_CORES)
+	$(call signoff_top,$(TOP)_eco2)
 
 signoff-bank-spares-run:
-	signoff run signoff/$(BANK)_spares.toml -j $(SIGNOFF_CORES)
+	$(call signoff_bank,$(BANK)_spares)
 
 signoff-top-spares-run:
-	signoff run signoff/$(TOP)_spares.toml -j $(SIGNOFF_CORES)
+	$(call signoff_top,$(TOP)_spares)
 
 signoff-bank: bank-views
 	$(MAKE) --no-print-directory signoff-bank-run
@@ -1396,23 +1484,16 @@ signoff-top: top-gds
 	$(MAKE) --no-print-directory signoff-top-run
 
 signoff-bank-run:
-	signoff run signoff/$(BANK).toml -j $(SIGNOFF_CORES)
+	$(call signoff_bank,$(BANK))
 
 signoff-top-run:
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES)
-
-# The ECO's bank stage, the changed bank's views and the top's GDS with them,
-# then the changed bank's sign-off
-signoff-eco1-bank-chain:
-	$(MAKE) --no-print-directory eco1-bank-views
-	$(MAKE) --no-print-directory eco1-top-gds
-	$(MAKE) --no-print-directory signoff-bank-eco1-run
+	$(call signoff_top,$(TOP))
 
 signoff-bank-eco1-run:
-	signoff run signoff/$(BANK)_eco1.toml -j $(SIGNOFF_CORES)
+	$(call signoff_bank,$(BANK)_eco1)
 
 signoff-top-eco1-run:
-	signoff run signoff/$(TOP)_eco1.toml -j $(SIGNOFF_CORES)
+	$(call signoff_top,$(TOP)_eco1)
 
 # Hand-off views for chip integration
 #
