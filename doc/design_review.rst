@@ -205,13 +205,53 @@ or the *Hot-page tracker interface*.
    ``equiv`` pairs them. The checker's own run, started from power-up, ends undecided, so
    ``make eco2-equiv`` starts both sides from the core reset.", "Sign-off's ``equiv`` of
    ``hpt_bank_eco2``, ``make eco2-equiv``"
+   "V1 Verdicts that depend on load", "The proof that a counter-tree group's clock-gate enable held
+   high changes no output did not end under the load of other runs, and in release 1.3's run a
+   prover was ended with -9, so no survivor was tried for equivalence. No test catches such a
+   mutant, so its verdict flips between runs, and a held-out draw run once with a dead prover
+   undercounts for good.", "serious", "A mutant run in which a proof did not run or did not end is
+   void and runs again. Held-out draws run alone. ``make signoff`` and CI run at most one top-level
+   and one partition run with mutants at a time (the cause of the -9 was the kernel's memory
+   limit, with two top-level runs side by side).", "Two runs of each level's default draw with equal
+   ``mutants.csv`` verdicts, the release run's proof verdicts (``runs/bench_1.rst``)"
+   "V2 Bench time on netlists", "A bar of 40 s on the slowest netlist fails before any check is
+   added, since the netlist runs take over 1,400 s.", "serious", "The twelve runs stay under 40 s
+   together on the RTL, and the netlist runs' times are recorded for information.", "Bench
+   times in ``runs/bench_1.rst``"
+   "V3 Workload stimulus and recorded power", "New stimulus in the workload run moves sign-off's
+   recorded power and the top's IR analysis, so the record check fails at every release run.",
+   "serious", "The workload case stays byte for byte as it was, in every release's copy.", "The
+   release run's record check"
+   "V4 An extra bench", "An extra bench would lift a draw above the bar in a review run while the
+   design's own bench, which binds at a release, still misses the mutants.", "risk", "New checks
+   and cases join the twelve runs of the list. No extra bench is used.", "The bench lists of the
+   release run"
+   "V5 Checks stricter than the interface", "A check written from the RTL as it is would become a
+   promise to integration that later changes must keep.", "risk", "The interface does not change
+   in release 1.3.1. Where it leaves an order or a value free, the new checks leave it free (list
+   updates against stream beats, reads that meet increments, pages absent for less than a merge
+   round), and the survivors that only such a freedom hides are listed with it.", "The test
+   plan's list of survivors (section Release 1.3.1)"
+   "Release 1.3.1: checks tuned to the draws", "A check written to kill one mutant kills only that
+   mutant and lifts the working draws without making the bench stronger.", "risk", "Each check
+   tests a rule of the interface over its whole area (every slot of the window, every place of
+   a list, every decoded address bit). Two draws were fixed as held out before the first run and
+   were not read until the bench was final.", "The held-out draws 11 and 12 at both levels"
+   "Release 1.3.1: rebased ECO patches", "The ECO patches carry generated case files. Applied by
+   hand to a changed base, a patch can keep an old case or lose a check of its own.", "serious",
+   "``make eco-rebase`` applies each ECO's code to the level below, lets its patched generator
+   write the cases and writes the patch again. Each ECO's workload case stays as it was.", "``make
+   eco1-bench-bad`` and ``make eco2-bench-bad``: every faulty patch and the release before each
+   change still fail with their named errors"
 
 Rows S1 to S3 were found in the plan of release 1.2 (*Hot-page tracker
 specification*, section Release 1.2) before its layouts were built, and the
 other rows marked release 1.2 list the plan's further hazards. Rows E1 to E3
 were found in the plan of release 1.3 (same document, section Release 1.3),
 and the other rows marked release 1.3 came from its ECO's first versions and
-runs.
+runs. Rows V1 to V5 were found in the plan of release 1.3.1 (*Hot-page tracker
+test plan*, section Release 1.3.1), and the rows marked release 1.3.1 list its
+further hazards.
 
 The runs test=workload and test=latency measure the throughput, the ingest
 latency of every bank and the bin-read latency. The runs test=random with

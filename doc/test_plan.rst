@@ -70,46 +70,62 @@ simulated time), and the whole bench check about 40 s.
    * - ``+test=wrap``
      - Cyclic scans over 1,023 and 1,024 pages, misses into the set of the
        slot owner, no stale leaf after the wrap, short and long reuse in
-       every bank through three windows across a core reset, and in banks 4
-       to 7 the wrap of an owner in another set than the access, for every
-       set
-     - 24,838
+       every bank through three windows across a core reset, the wrap of
+       every slot of every bank onto an owner in another set, reuse after
+       exactly 1,024 accesses in every slot, and the victim of each of the
+       24 age orders of a set, across the end of the window
+     - 48,310
      - 3.2 s
    * - ``+test=reset_core``
      - The reset matrix below for the core reset, the register reset under
        traffic and both resets together, bins read as zero after a core reset
-       and after a scan shift of random data
-     - 26,018
+       and after a scan shift of random data, the active threshold and
+       ``SCALE`` back at their reset values after a core reset alone and the
+       written ones after the next resample marker
+     - 28,760
      - 3.4 s
    * - ``+test=reset_axil``
      - The reset matrix below for resets during register transfers, with a
        request on both channels in the first cycle after every release, a
        counter read at each delay after a core reset that follows one and
        two reads, and each reset during a ``SCALE`` write followed by a
-       resample that shows the banks' copy of ``SCALE``
-     - 41,622
+       resample that shows the banks' copy of ``SCALE``. Address and data
+       inputs carry random values outside their valid cycles. Writes and
+       reads at every address one decoded bit away from each register, held
+       responses of every kind of transfer, and the written settings across
+       a core reset
+     - 51,486
      - 4.9 s
    * - ``+test=push_stall``
      - ``hot_ready`` held low for three merge rounds while new pages become
-       hot: outputs stable, every page pushed once
-     - 6,957
+       hot: outputs stable, every page pushed once. Equal scores whose order
+       by h decides the top 32, scores that rise during a stream, a push
+       record forgotten over an empty round, a core reset at a waiting offer,
+       markers alone beside pages of equal key in all banks, and full lists
+       in every bank
+     - 33,559
      - 0.9 s
    * - ``+test=stream``
      - List entries that move, leave or enter during a poll stream: each page
-       sent at most once a poll, with its current score
-     - 12,610
+       sent at most once a poll, with its current score. The lists of banks
+       7 and 1 followed exactly (below)
+     - 44,128
      - 1.6 s
    * - ``+test=hot_expire``
      - Sixteen hammered pages leave their list with the window, the order of
        two lists at a time past their depth, hot pages kept while their early
-       slots pass
-     - 22,834
+       slots pass. The lists of banks 2 and 5 followed exactly (below)
+     - 53,068
      - 2.9 s
    * - ``+test=scale``
      - Bin indices at thresholds of 2, 9 and 61,681, out-of-range distances
        at the largest ``SCALE``, ``SCALE`` 1.0, and a threshold change with a
-       resample marker
-     - 22,472
+       resample marker. A resample after a full window and one carried by
+       an access, followed by reuse at distances next to bin edges, eleven
+       ``SCALE`` values of one mantissa bit each whose distances 1 to 3 fall
+       on bin edges, and increments of one bin and of alternating bins at
+       the full rate under curve reads
+     - 53,836
      - 2.8 s
    * - ``+test=epoch``
      - Register map rules, close and open markers under traffic in both
@@ -142,7 +158,7 @@ passes from a random start as well. The full sign-off also runs every bench
 run from three random starts and from all ones on the synthesized and the
 final netlist.
 
-**Long counter runs.** Two cases drive counters across carries that no short
+**Long counter runs.** Three cases drive counters across carries that no short
 run reaches. The testbench repeats one written period of the stream, and the
 generator checks that the model leaves the same state after each period
 before it adds the counts of the periods that it does not step through. The
@@ -169,8 +185,13 @@ more than ten times faster than sign-off's.
        cross 2^20
      - 16,815,358
      - 2.5 min
+   * - ``+test=writes_carry``
+     - Writes alone into banks 0 to 3 at the peak rate until ``ACCESSES``
+       and ``WRITES`` pass 2^20 and carry into their upper halves
+     - 2,109,632
+     - about 3 min in sign-off's simulator
 
-``make bench-long`` runs both. Run them before a release and after any
+``make bench-long`` runs all three. Run them before a release and after any
 change to the counters, the bins or the curve engine. ``make signoff`` runs
 both kinds after the sign-off command.
 

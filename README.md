@@ -143,7 +143,11 @@ Some checks run only in `make signoff`:
 ECO 1's stage on them (release 1.1), lays out both levels of release 1.2
 (`make spares-bank-views`, `make spares-top-gds`), runs ECO 2's metal-only
 stage on those (`make eco2-layouts`, release 1.3), and runs the sign-off
-command on all eight configurations, three at a time. It runs the project's
+command on all eight configurations. One top-level and one partition run go
+side by side, each level under its own lock, because the mutant check of a
+top-level run proves its survivors in two processes of about 9 GB each, and
+two such runs together exceed the machine's 47 GB. `make signoff
+SIGNOFF_OPTIONS=--release` applies the release bars to every run. It runs the project's
 own scripts on each pair: `make checks` (targets that sign-off does not
 measure), `make flat-timing` (both levels flat at SS and FF, every bank
 instance against the partition budgets), `make scan-sim` (a shift through
