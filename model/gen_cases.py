@@ -335,6 +335,7 @@ def wrap_every_slot(case):
     case.check_all_counters(indices=range(4))
     case.check_curve(informative_points(case))
     victim_order(case)
+    tag_bits(case)
 
 
 def victim_order(case):
@@ -358,6 +359,42 @@ def victim_order(case):
             accesses.extend(pages[w] for w in order[:2 + s % 3])
             accesses.append(addr(bank, s, 0x4B4))
             accesses.extend(pages[w] for w in order)
+        return accesses
+
+    bank_streams(case, [stream(bank) for bank in range(8)])
+    case.wait_quiet()
+    case.check_evt()
+    case.check_all_counters(indices=range(4))
+    case.check_curve(informative_points(case))
+
+
+def tag_bits(case):
+    """Every bit of the 17-bit tag in every way, read back from the page table"""
+    # The other cases use tags of a few low bits. Here the four pages of
+    # each set take random tags over all 17 bits, and one set a bank takes
+    # all ones. The sets go in groups of 32, so that each page comes back
+    # well inside the window and after other sets' writes, and its hit
+    # reads the tag from the page table rather than from a write in flight.
+    rng = random.Random(29)
+    case.note("tags over all 17 bits in every way of every set of every bank")
+    case.core_reset(4)
+
+    def stream(bank):
+        sets = []
+        for s in range(256):
+            tags = [0x1FFFF, 0x1FFFE, 0x0FFFF, 0x10000] if s == bank else []
+            while len(tags) < 5:
+                tag = rng.getrandbits(17)
+                if tag not in tags:
+                    tags.append(tag)
+            sets.append([addr(bank, s, tag) for tag in tags])
+        accesses = []
+        for first in range(0, 256, 32):
+            group = sets[first:first + 32]
+            accesses += [page for pages in group for page in pages[:4]]
+            accesses += [page for pages in group for page in pages[:4]]
+            accesses += [pages[4] for pages in group]
+            accesses += [page for pages in group for page in pages[1:4]]
         return accesses
 
     bank_streams(case, [stream(bank) for bank in range(8)])

@@ -38,7 +38,7 @@
          edge_limit = self.k
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -1895,6 +1895,136 @@
+@@ -1932,6 +1932,136 @@
      return case
  
  
@@ -175,7 +175,7 @@
  TESTS = {
      "workload": workload,
      "latency": latency,
-@@ -1911,6 +2041,7 @@
+@@ -1948,6 +2078,7 @@
      "random_2": lambda: random_traffic(2),
      "drops_carry": drops_carry,
      "curve_carry": curve_carry,
