@@ -1,6 +1,70 @@
 Hot-page tracker release notes
 ==============================
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 holds the design, layouts and views of release 1.3 and a
+stronger testbench (*Hot-page tracker test plan*, section Release 1.3.1).
+The RTL, the ECO patches of the RTL and every layout are those of release
+1.3, and nothing changes for software or for integration. The draws of
+sign-off's mutants and the checks that answer them are recorded in
+``runs/bench_1.rst``.
+
+What changed in verification
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The runs ``stream`` and ``hot_expire`` follow two banks' hot lists
+  exactly through the pushes, and ``push_stall`` checks the merge's order by
+  h, rising scores during a stream, a forgotten push record and a core reset
+  at a waiting offer.
+- ``wrap`` wraps every slot of every bank, orders the victims of every set
+  in all 24 ways and reads every tag bit of every way back from the page
+  table. ``scale`` resamples after a full window and on an access, and uses
+  one-bit ``SCALE`` values whose distances fall on bin edges.
+- ``reset_axil`` drives random address and data outside valid cycles, covers
+  every decoded address bit and holds every kind of response, and
+  ``reset_core`` checks the active settings after a core reset.
+- The run by hand ``writes_carry`` takes ``ACCESSES`` and ``WRITES`` across
+  2^20 (``make bench-long``).
+- The ECO 1 and ECO 2 bench and model patches were written again over the
+  new bench by ``make eco-rebase``. Each still fails with its named error on
+  its faulty patches and on the release before its change.
+- ``make signoff`` and CI run at most one top-level and one partition
+  sign-off with mutants at a time, so that the mutant proofs fit in memory.
+
+Mutant draws
+~~~~~~~~~~~~
+
+Caught of 30 over all modules and of 20 in control logic, on release 1.3's
+sources (``hpt_bank_eco2``, ``hpt_top_eco2``). The bars are 26 and 14.
+
+=========  ==============  ==============  ==============  ==============
+Draw       Bank, 1.3       Bank, 1.3.1     Top, 1.3        Top, 1.3.1
+=========  ==============  ==============  ==============  ==============
+default    27, 19          27, 19          30, 19          30, 19
+7          22, 15          27, 18          24, 15          29, 17
+1          26, 18          28, 20          23, 18          27, 19
+2          29, 20          29, 20          27, 15          29, 16
+3          28, 17          30, 19          25, 18          26, 19
+11         held out        28, 16          held out        29, 17
+12         held out        24, 19          held out        24, 19
+=========  ==============  ==============  ==============  ==============
+
+Known limits
+~~~~~~~~~~~~
+
+- The held-out draw 12 catches 24 of 30 over all modules at both levels,
+  under the bar of 26. Its survivors and their causes are listed in
+  ``runs/bench_1.rst``. Every other draw meets both bars.
+- Mutants of long counters survive the list (the carries of ``DROPS`` and
+  ``WRITES`` near 2^20, bin counts from 2^26, ``READ_HI`` from 2^32, the
+  curve sum from 2^25). Runs by hand kill those of ``DROPS`` in bank 0, of
+  ``WRITES`` and of the curve sum.
+- Mutants that change only an order that the interface leaves free, or
+  logic whose effect no port shows, survive with their reasons listed in
+  ``runs/bench_1.rst``.
+
 Release 1.3
 -----------
 
@@ -83,6 +147,9 @@ bank input 39.3 ps), and the two levels drop 2.30% together (VDD).
 Known limits
 ~~~~~~~~~~~~
 
+- The held-out draw 12 catches 24 of 30 over all modules at both levels,
+  under the bar of 26. Its survivors and their causes are listed in
+  ``runs/bench_1.rst``. Every other draw meets both bars.
 - The bank's setup slack falls from +67.6 ps to +61.7 ps at SS: the counter's
   longest paths carry the taps of the marked cycle's drop terms.
 - ``DROPS`` follows a marker several cycles before ``ACCESSES`` does when a
@@ -161,6 +228,9 @@ bank input 39.3 ps), and the two levels drop 2.30% together (VDD).
 Known limits
 ~~~~~~~~~~~~
 
+- The held-out draw 12 catches 24 of 30 over all modules at both levels,
+  under the bar of 26. Its survivors and their causes are listed in
+  ``runs/bench_1.rst``. Every other draw meets both bars.
 - The bank's worst IR-drop node is the end of an M1 rail stub beside the
   register file, where the register file's clock buffer stands. It reads
   0.695%, within the bank's 1%, against 0.374% in release 1.1, because the
@@ -255,6 +325,9 @@ figures stand as sign-off's readings of their own layouts
 Known limits
 ~~~~~~~~~~~~
 
+- The held-out draw 12 catches 24 of 30 over all modules at both levels,
+  under the bar of 26. Its survivors and their causes are listed in
+  ``runs/bench_1.rst``. Every other draw meets both bars.
 - ``drops_limit`` loads ``DROPS`` through register names of the RTL, so it
   runs outside sign-off's bench list and cannot run on a netlist. The
   routed bank is proved equal to the patched RTL instead.
@@ -332,6 +405,9 @@ banks, bin reads in 10 cycles and 2.0 cycles an access per bank.
 Known limits
 ~~~~~~~~~~~~
 
+- The held-out draw 12 catches 24 of 30 over all modules at both levels,
+  under the bar of 26. Its survivors and their causes are listed in
+  ``runs/bench_1.rst``. Every other draw meets both bars.
 - The SRAMs have typical-only timing views, and the kit has no slow or fast
   view of them. Every timing figure through an SRAM is an estimate, taken at
   the slow and fast corners with a derate of 10% on the SRAMs' cell delays.

@@ -73,8 +73,9 @@ simulated time), and the whole bench check about 40 s.
        every bank through three windows across a core reset, the wrap of
        every slot of every bank onto an owner in another set, reuse after
        exactly 1,024 accesses in every slot, and the victim of each of the
-       24 age orders of a set, across the end of the window
-     - 48,310
+       24 age orders of a set, across the end of the window, and random tags
+       over all 17 bits in every way, read back from the page table
+     - 61,486
      - 3.2 s
    * - ``+test=reset_core``
      - The reset matrix below for the core reset, the register reset under
@@ -877,3 +878,82 @@ run once, when the bench is final, alone on the machine, and their survivors
 are not read before then. A mutant run whose report shows that a proof did
 not run or did not end is void and is run again with the cores and memory
 that its proofs need.
+
+New checks
+~~~~~~~~~~
+
+The checks join the twelve runs of the list, and the interface does not
+change. Each tests one area of the interface as a whole:
+
+- ``stream`` and ``hot_expire`` follow the lists of two banks exactly. With
+  pages in two banks only, every entry at depth 16 is in the global top 32,
+  so the pushes since a check show each list whole: moves between scores,
+  ties by key, replacement of the last entry only by a higher score, removal
+  by the wrap from every place of a list and as a victim, markers alone, and
+  a resample that empties both lists. The bench takes a page as "may be
+  pushed" wherever the interface leaves room: a page absent for less than a
+  merge round, a score that rose and fell between checks, and depths at
+  which two lists hold more than 32 entries.
+- ``push_stall`` adds equal scores whose order by h decides the top 32,
+  scores that rise during a stream above entries already sent, a push record
+  forgotten over a round with every list empty, a core reset at a waiting
+  offer, markers alone beside pages of equal key in all banks, and full
+  lists in every bank.
+- ``wrap`` wraps every slot of every bank onto an owner in another set,
+  reuses every slot after exactly 1,024 accesses, takes the victim of each of
+  the 24 age orders of a set, and reads random tags over all 17 bits back
+  from the page table in every way.
+- ``scale`` adds a resample after a full window and one carried by an
+  access, each followed by reuse at distances next to bin edges, eleven
+  ``SCALE`` values of one mantissa bit each, and increments of one bin and of
+  alternating bins at the full rate under curve reads.
+- ``reset_core`` checks that a core reset alone returns the active threshold
+  and ``SCALE`` to their reset values, and that the next resample marker
+  brings back the written ones.
+- ``reset_axil`` drives random address and data values outside valid
+  cycles, writes and reads every address one decoded bit away from each
+  register, holds every kind of response with ``bready`` or ``rready`` low,
+  and crosses a core reset with written settings.
+- ``writes_carry``, by hand, takes ``ACCESSES`` and ``WRITES`` of four banks
+  across 2^20.
+
+The hot-page check in ``hot_record`` no longer requires an offer to hold
+across an edge at which ``rst_core_n`` was sampled low, since the interface
+lets a core reset drop a waiting offer. The check that ``hot_valid`` is low
+after such an edge stays.
+
+Draw results
+~~~~~~~~~~~~
+
+Caught of 30 over all modules and of 20 in control logic, before the new
+checks (release 1.3's bench) and after them (``runs/bench_1.rst``):
+
+=========  =========  ==============  ==============  ==============  ==============
+Draw       Use        Bank, before    Bank, after     Top, before     Top, after
+=========  =========  ==============  ==============  ==============  ==============
+default    working    27, 19          27, 19          30, 19          30, 19
+7          working    22, 15          27, 18          24, 15          29, 17
+1          working    26, 18          28, 20          23, 18          27, 19
+2          working    29, 20          29, 20          27, 15          29, 16
+3          working    28, 17          30, 19          25, 18          26, 19
+11         held out   not run         28, 16          not run         29, 17
+12         held out   not run         **24**, 19      not run         **24**, 19
+=========  =========  ==============  ==============  ==============  ==============
+
+The survivors left after the new checks, each with its cause, are listed in
+``runs/bench_1.rst`` (section Survivors left). They are long counters, which
+only runs by hand or no run reach, orders and values that the interface
+leaves free or that no port shows, and two mutants whose effect was not
+traced to the end: bit 21 of an entry in bank 7's queue shift and the bins'
+done flag beside a clear.
+
+Two runs of the default draw at each level on the final bench gave the same
+verdict for every mutant, with every proof run to its end.
+
+The held-out draw 12 is a listed miss at both levels: 24 of 30 over all
+modules, under the bar of 26, with 19 of 20 in control logic. Its survivors
+and their causes are in ``runs/bench_1.rst`` (section Held-out draws). Among
+them are weaknesses that the bench still has: a distance one off at slots
+that start a group of 32 leaves, a marker alone offered to the list in the
+one bank whose page the marker case carries, a wrong key bit offered to one
+bank's list, and the ready outputs and lookup events around a core reset.

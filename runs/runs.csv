@@ -65,3 +65,9 @@ hpt_bank_spares,signoff,release_5,e2fea4c,67.6,0.0,9.9,,0,4059.0
 hpt_top_spares,signoff,release_5,e2fea4c,70.3,0.0,7.1,,0,3624.1
 hpt_bank_eco2,signoff,release_5,e2fea4c,61.7,0.0,9.9,,0,4059.0
 hpt_top_eco2,signoff,release_5,e2fea4c,70.3,0.0,7.1,,0,3624.1
+hpt_bank_eco2,mutants_before,bench_1,f4c59be,,,,,,
+hpt_top_eco2,mutants_before,bench_1,f4c59be,,,,,,
+hpt_bank_eco2,mutants_after,bench_1,7702eb7,,,,,,
+hpt_top_eco2,mutants_after,bench_1,7702eb7,,,,,,
+hpt_bank_eco2,mutants_held_out,bench_1,7702eb7,,,,,,
+hpt_top_eco2,mutants_held_out,bench_1,7702eb7,,,,,,

@@ -13,6 +13,18 @@ the slow corner (SS, 0.63 V, 100 C), with 24 SRAMs.
 
 ![Routed top level: eight banks, the spine band along the north edge and the center column](runs/hpt_top_routed.png)
 
+**Release 1.3.1** holds the design, layouts and views of release 1.3 with a
+stronger testbench (*Hot-page tracker test plan*, section Release 1.3.1).
+Seven draws of sign-off's mutants were fixed before any test changed, five
+to work on and two held out. The new checks follow the hot lists, the merge
+and the page table exactly, cover every decoded register address, and read
+every tag bit back. Every working draw now meets the bars at both levels,
+and so does the held-out draw 11. The held-out draw 12 catches 24 of 30
+over all modules at both levels, under the bar of 26: a listed miss, with
+its survivors and their causes in `runs/bench_1.rst`. The release run of 1.3.1 has not been made yet, so its
+sign-off verdicts are still those of release 1.3's run, on the same
+layouts.
+
 **Release 1.3** makes two changes that software can see, in metal alone on
 the routed layouts of release 1.2 (*Hot-page tracker specification*, section
 Release 1.3). In each bank `DROPS` becomes an epoch counter: a close marker
@@ -92,7 +104,13 @@ through an SRAM is an estimate. The figures of releases 1.0 to 1.2 are in
 | Spare groups, every logic cell within | bank 22 um, top 35 um | 32 groups, 21.7 um | 24 groups, 34.6 um | `make check-spares` |
 | DRC, LVS | clean | 0 judged markers, pass | 0 judged markers, pass | sign-off |
 | Line and branch coverage | >= 90% | 99.57%, 98.62% | 99.68%, 99.14% | sign-off coverage |
-| Mutants caught | 26 of 30, 14 of 20 | 27, 19 | 30, 19 | sign-off mutants |
+| Mutants caught, default draw (1.3 and 1.3.1 benches) | 26 of 30, 14 of 20 | 27, 19 | 30, 19 | sign-off mutants |
+| Mutants, draw 7 (1.3.1 bench, working) | 26 of 30, 14 of 20 | 27, 18 | 29, 17 | `--seed 7`, `runs/bench_1.rst` |
+| Mutants, draw 1 (1.3.1 bench, working) | 26 of 30, 14 of 20 | 28, 20 | 27, 19 | `--seed 1` |
+| Mutants, draw 2 (1.3.1 bench, working) | 26 of 30, 14 of 20 | 29, 20 | 29, 16 | `--seed 2` |
+| Mutants, draw 3 (1.3.1 bench, working) | 26 of 30, 14 of 20 | 30, 19 | 26, 19 | `--seed 3` |
+| Mutants, draw 11 (1.3.1 bench, held out) | 26 of 30, 14 of 20 | 28, 16 | 29, 17 | `--seed 11`, run once |
+| Mutants, draw 12 (1.3.1 bench, held out) | 26 of 30, 14 of 20 | 24, 19, under the bar | 24, 19, under the bar | `--seed 12`, run once |
 | Scan shift through every chain | all 9 chains | 4 chains of 1,204 | pass, 5,392 or 5,393 and 145 flops | `make eco2-scripts` |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | sign-off |
 
