@@ -42,9 +42,10 @@ Runs
 
 Sign-off runs the twelve runs of the bench list in ``designs/hpt_top.json``
 and ``designs/hpt_bank.json``. The cycles are ``clk_core`` cycles of the
-case. The wall time is that of one run in sign-off's bench check, on a
-machine loaded by other work. The twelve runs take 29 s together (253 µs of
-simulated time), and the whole bench check about 40 s.
+case. The wall time is that of one run on the RTL of release 1.0 in
+sign-off's simulator, with the lists of releases 1.1 and 1.3 running beside
+it (``runs/bench_1.rst``). The twelve runs take 27.6 s together, against
+sign-off's 40 s.
 
 .. list-table::
    :header-rows: 1
@@ -60,13 +61,13 @@ simulated time), and the whole bench check about 40 s.
        whole curve read under traffic after a close marker with its bin-read
        latency (10 cycles), an open marker, the final state and the pushes
      - 17,422
-     - 2.3 s
+     - 1.2 s
    * - ``+test=latency``
      - Ingest latency of each bank on each lane in both ``clk_core`` phases,
        accesses queued behind others and behind a marker alone, the response
        time of every curve point, counter and register
      - 8,068
-     - 1.1 s
+     - 0.6 s
    * - ``+test=wrap``
      - Cyclic scans over 1,023 and 1,024 pages, misses into the set of the
        slot owner, no stale leaf after the wrap, short and long reuse in
@@ -76,7 +77,7 @@ simulated time), and the whole bench check about 40 s.
        24 age orders of a set, across the end of the window, and random tags
        over all 17 bits in every way, read back from the page table
      - 61,486
-     - 3.2 s
+     - 4.4 s
    * - ``+test=reset_core``
      - The reset matrix below for the core reset, the register reset under
        traffic and both resets together, bins read as zero after a core reset
@@ -84,7 +85,7 @@ simulated time), and the whole bench check about 40 s.
        ``SCALE`` back at their reset values after a core reset alone and the
        written ones after the next resample marker
      - 28,760
-     - 3.4 s
+     - 2.0 s
    * - ``+test=reset_axil``
      - The reset matrix below for resets during register transfers, with a
        request on both channels in the first cycle after every release, a
@@ -96,7 +97,7 @@ simulated time), and the whole bench check about 40 s.
        responses of every kind of transfer, and the written settings across
        a core reset
      - 51,486
-     - 4.9 s
+     - 3.6 s
    * - ``+test=push_stall``
      - ``hot_ready`` held low for three merge rounds while new pages become
        hot: outputs stable, every page pushed once. Equal scores whose order
@@ -105,19 +106,19 @@ simulated time), and the whole bench check about 40 s.
        markers alone beside pages of equal key in all banks, and full lists
        in every bank
      - 33,559
-     - 0.9 s
+     - 2.3 s
    * - ``+test=stream``
      - List entries that move, leave or enter during a poll stream: each page
        sent at most once a poll, with its current score. The lists of banks
        7 and 1 followed exactly (below)
      - 44,128
-     - 1.6 s
+     - 3.1 s
    * - ``+test=hot_expire``
      - Sixteen hammered pages leave their list with the window, the order of
        two lists at a time past their depth, hot pages kept while their early
        slots pass. The lists of banks 2 and 5 followed exactly (below)
      - 53,068
-     - 2.9 s
+     - 3.6 s
    * - ``+test=scale``
      - Bin indices at thresholds of 2, 9 and 61,681, out-of-range distances
        at the largest ``SCALE``, ``SCALE`` 1.0, and a threshold change with a
@@ -127,20 +128,20 @@ simulated time), and the whole bench check about 40 s.
        on bin edges, and increments of one bin and of alternating bins at
        the full rate under curve reads
      - 53,836
-     - 2.8 s
+     - 3.7 s
    * - ``+test=epoch``
      - Register map rules, close and open markers under traffic in both
        phases, a curve read right after a close response with a full queue,
        markers on dropped accesses, and curve reads that meet an increment of
        their bin (the value lies between the counts before and after it)
      - 14,307
-     - 1.9 s
+     - 1.1 s
    * - ``+test=random +seed=1``, ``+seed=2``
      - Mixed traffic, back-to-back accesses to one set, both lanes into one
        bank, drops, epochs and a resample at a random threshold, all against
        the model
      - 15,682 and 15,146
-     - 2.0 and 1.9 s
+     - 1.1 and 1.1 s
 
 Runs by hand
 ------------
@@ -190,7 +191,7 @@ more than ten times faster than sign-off's.
      - Writes alone into banks 0 to 3 at the peak rate until ``ACCESSES``
        and ``WRITES`` pass 2^20 and carry into their upper halves
      - 2,109,632
-     - about 3 min in sign-off's simulator
+     - 166 s in sign-off's simulator (not yet timed in the simulator of ``tools/``)
 
 ``make bench-long`` runs all three. Run them before a release and after any
 change to the counters, the bins or the curve engine. ``make signoff`` runs
