@@ -191,7 +191,7 @@ more than ten times faster than sign-off's.
      - Writes alone into banks 0 to 3 at the peak rate until ``ACCESSES``
        and ``WRITES`` pass 2^20 and carry into their upper halves
      - 2,109,632
-     - 166 s in sign-off's simulator (not yet timed in the simulator of ``tools/``)
+     - 8 s
 
 ``make bench-long`` runs all three. Run them before a release and after any
 change to the counters, the bins or the curve engine. ``make signoff`` runs

@@ -150,7 +150,8 @@ Long counters, killed only by runs by hand or by none:
   run by hand overloads.
 - ``WRITES`` low-half carry flag (bank 7 6): acts near 2^20 writes. The new
   run by hand ``writes_carry`` kills it (``read of 0x204 (WRITES of bank 0)
-  data 0x00201000, expected 0x00101000``), 166 s without the mutant.
+  data 0x00201000, expected 0x00101000``). It passes on the sources of
+  releases 1.0, 1.1 and 1.3 (8 s in the simulator of ``tools/``).
 - ``DROPS`` limit flag (bank 2 6): acts only at 2^40 - 1, which ECO 1's
   limit run reaches by preloading the counter, outside sign-off's list.
 - Bin count bit 26 (bank 7 101): 2^26 counts in one bin, about 134 million
