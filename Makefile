@@ -1328,6 +1328,13 @@ handoff-compare:
 	  echo "handoff-compare: $$file of release 1.3 equals release 1.2's"; \
 	done
 
+# Every view of build/handoff against the hand-off folder of an earlier run,
+# given as HANDOFF_BASE, a GDS apart from its stream dates
+.PHONY: handoff-equal
+handoff-equal:
+	@test -n "$(HANDOFF_BASE)" || { echo "handoff-equal: set HANDOFF_BASE to the earlier hand-off folder"; exit 1; }
+	python3 scripts/compare_handoff.py $(HANDOFF_BASE) $(HANDOFF)
+
 # ---------------------------------------------------------------------------
 # Release
 # ---------------------------------------------------------------------------
