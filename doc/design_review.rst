@@ -213,15 +213,17 @@ or the *Hot-page tracker interface*.
    void and runs again. Held-out draws run alone. ``make signoff`` and CI run at most one top-level
    and one partition run with mutants at a time (the cause of the -9 was the kernel's memory
    limit, with two top-level runs side by side).", "Two runs of each level's default draw with equal
-   ``mutants.csv`` verdicts, the release run's proof verdicts (``runs/bench_1.rst``)"
+   ``mutants.csv`` verdicts (``runs/bench_1.rst``), the release run's proof verdicts
+   (``runs/release_6.rst``)"
    "V2 Bench time on netlists", "A bar of 40 s on the slowest netlist fails before any check is
    added, since the netlist runs take over 1,400 s.", "serious", "The twelve runs stay under 40 s
    together on the RTL, and the netlist runs' times are recorded for information.", "Bench
-   times in ``runs/bench_1.rst``"
+   times in ``runs/release_6.rst``: missed, 35.1 to 50.2 s on the RTL in the release run, over
+   40 s at two configurations"
    "V3 Workload stimulus and recorded power", "New stimulus in the workload run moves sign-off's
    recorded power and the top's IR analysis, so the record check fails at every release run.",
    "serious", "The workload case stays byte for byte as it was, in every release's copy.", "The
-   release run's record check"
+   release run's record check, passed at every configuration (``runs/release_6.rst``)"
    "V4 An extra bench", "An extra bench would lift a draw above the bar in a review run while the
    design's own bench, which binds at a release, still misses the mutants.", "risk", "New checks
    and cases join the twelve runs of the list. No extra bench is used.", "The bench lists of the

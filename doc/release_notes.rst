@@ -11,6 +11,14 @@ The RTL, the ECO patches of the RTL and every layout are those of release
 sign-off's mutants and the checks that answer them are recorded in
 ``runs/bench_1.rst``.
 
+The release run of 1.3.1 ran on commit ``016b55e`` with the release bars and
+is recorded in ``runs/release_6.rst``. It gave SIGNOFF PASS at all eight
+configurations, and the project's scripts passed on all four pairs. Every
+survivor of the mutant checks went through sign-off's proof. ``make
+handoff`` wrote views equal to release 1.3's: 19 files byte for byte and the
+two GDS files apart from their stream dates (``make handoff-equal``). The
+hand-off of release 1.3 therefore serves 1.3.1 unchanged.
+
 What changed in verification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -32,6 +40,29 @@ What changed in verification
   its faulty patches and on the release before its change.
 - ``make signoff`` and CI run at most one top-level and one partition
   sign-off with mutants at a time, so that the mutant proofs fit in memory.
+
+Release run
+~~~~~~~~~~~
+
+Figures of the release run (``runs/release_6.rst``, commit ``016b55e``).
+Every figure of the layouts equals release 1.3's.
+
+==========================================  ====================  ====================
+Figure                                      ``hpt_bank_eco2``     ``hpt_top_eco2``
+==========================================  ====================  ====================
+Verdict with the release bars               SIGNOFF PASS          SIGNOFF PASS
+Mutants caught, default draw                27 of 30, 19 of 20    30 of 30, 19 of 20
+Line and branch coverage                    99.57%, 98.62%        99.68%, 99.14%
+Bench list on the RTL (sign-off)            42.3 s                36.9 s
+Netlist runs (sign-off's gatesim)           1,112 s               735 s
+Setup slack at SS, hold slack at FF         +61.7 ps, +9.9 ps     +70.3 ps, +7.1 ps
+Power on the workload run (TT)              23.57 mW              193.70 mW
+==========================================  ====================  ====================
+
+``hpt_bank``, ``hpt_bank_eco1``, ``hpt_bank_spares``, ``hpt_top``,
+``hpt_top_eco1`` and ``hpt_top_spares`` also passed, with the coverage of
+release 1.3 and the same default-draw counts. ``make signoff`` took 147
+minutes.
 
 Mutant draws
 ~~~~~~~~~~~~
@@ -64,6 +95,12 @@ Known limits
 - Mutants that change only an order that the interface leaves free, or
   logic whose effect no port shows, survive with their reasons listed in
   ``runs/bench_1.rst``.
+- The twelve runs of the bench list take longer than sign-off's 40 s
+  together on the RTL at two configurations: 42.3 s at ``hpt_bank_eco2``
+  and 50.2 s at ``hpt_top_eco1`` in the release run, and 49.9 s for
+  ``hpt_bank_eco2`` alone on the machine, against 21 to 29 s with release
+  1.3's bench. Sign-off notes that this slows its netlist and mutant runs.
+  The check itself passes.
 
 Release 1.3
 -----------

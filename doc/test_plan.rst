@@ -42,10 +42,12 @@ Runs
 
 Sign-off runs the twelve runs of the bench list in ``designs/hpt_top.json``
 and ``designs/hpt_bank.json``. The cycles are ``clk_core`` cycles of the
-case. The wall time is that of one run on the RTL of release 1.0 in
-sign-off's simulator, with the lists of releases 1.1 and 1.3 running beside
-it (``runs/bench_1.rst``). The twelve runs take 27.6 s together, against
-sign-off's 40 s.
+case. The wall time is that of one run in sign-off's bench check of
+``hpt_bank_eco2`` on the sources of release 1.3, alone on the machine at
+five cores, after release 1.3.1's release run (``runs/release_6.rst``).
+The twelve runs took 49.9 s together there, and 35.1 to 50.2 s over the
+eight configurations in the release run itself, against sign-off's 40 s.
+This is a listed miss (section Release 1.3.1).
 
 .. list-table::
    :header-rows: 1
@@ -61,13 +63,13 @@ sign-off's 40 s.
        whole curve read under traffic after a close marker with its bin-read
        latency (10 cycles), an open marker, the final state and the pushes
      - 17,422
-     - 1.2 s
+     - 2.4 s
    * - ``+test=latency``
      - Ingest latency of each bank on each lane in both ``clk_core`` phases,
        accesses queued behind others and behind a marker alone, the response
        time of every curve point, counter and register
      - 8,068
-     - 0.6 s
+     - 1.4 s
    * - ``+test=wrap``
      - Cyclic scans over 1,023 and 1,024 pages, misses into the set of the
        slot owner, no stale leaf after the wrap, short and long reuse in
@@ -77,7 +79,7 @@ sign-off's 40 s.
        24 age orders of a set, across the end of the window, and random tags
        over all 17 bits in every way, read back from the page table
      - 61,486
-     - 4.4 s
+     - 6.9 s
    * - ``+test=reset_core``
      - The reset matrix below for the core reset, the register reset under
        traffic and both resets together, bins read as zero after a core reset
@@ -85,7 +87,7 @@ sign-off's 40 s.
        ``SCALE`` back at their reset values after a core reset alone and the
        written ones after the next resample marker
      - 28,760
-     - 2.0 s
+     - 3.4 s
    * - ``+test=reset_axil``
      - The reset matrix below for resets during register transfers, with a
        request on both channels in the first cycle after every release, a
@@ -97,7 +99,7 @@ sign-off's 40 s.
        responses of every kind of transfer, and the written settings across
        a core reset
      - 51,486
-     - 3.6 s
+     - 5.7 s
    * - ``+test=push_stall``
      - ``hot_ready`` held low for three merge rounds while new pages become
        hot: outputs stable, every page pushed once. Equal scores whose order
@@ -106,19 +108,19 @@ sign-off's 40 s.
        markers alone beside pages of equal key in all banks, and full lists
        in every bank
      - 33,559
-     - 2.3 s
+     - 4.3 s
    * - ``+test=stream``
      - List entries that move, leave or enter during a poll stream: each page
        sent at most once a poll, with its current score. The lists of banks
        7 and 1 followed exactly (below)
      - 44,128
-     - 3.1 s
+     - 5.4 s
    * - ``+test=hot_expire``
      - Sixteen hammered pages leave their list with the window, the order of
        two lists at a time past their depth, hot pages kept while their early
        slots pass. The lists of banks 2 and 5 followed exactly (below)
      - 53,068
-     - 3.6 s
+     - 7.9 s
    * - ``+test=scale``
      - Bin indices at thresholds of 2, 9 and 61,681, out-of-range distances
        at the largest ``SCALE``, ``SCALE`` 1.0, and a threshold change with a
@@ -128,20 +130,20 @@ sign-off's 40 s.
        on bin edges, and increments of one bin and of alternating bins at
        the full rate under curve reads
      - 53,836
-     - 3.7 s
+     - 6.4 s
    * - ``+test=epoch``
      - Register map rules, close and open markers under traffic in both
        phases, a curve read right after a close response with a full queue,
        markers on dropped accesses, and curve reads that meet an increment of
        their bin (the value lies between the counts before and after it)
      - 14,307
-     - 1.1 s
+     - 2.9 s
    * - ``+test=random +seed=1``, ``+seed=2``
      - Mixed traffic, back-to-back accesses to one set, both lanes into one
        bank, drops, epochs and a resample at a random threshold, all against
        the model
      - 15,682 and 15,146
-     - 1.1 and 1.1 s
+     - 1.5 and 1.7 s
 
 Runs by hand
 ------------
@@ -958,3 +960,37 @@ them are weaknesses that the bench still has: a distance one off at slots
 that start a group of 32 leaves, a marker alone offered to the list in the
 one bank whose page the marker case carries, a wrong key bit offered to one
 bank's list, and the ready outputs and lookup events around a core reset.
+
+Release run
+~~~~~~~~~~~
+
+The release run of 1.3.1 (``runs/release_6.rst``, commit ``016b55e``)
+applied the release bars at all eight configurations, with every proof of
+the mutant checks run to its end. Every configuration passed with the
+default draw's counts of release 1.3 (27 and 19 in the bank, 30 and 19 at
+the top) and with release 1.3's coverage:
+
+==================  ==================  ==================
+Configuration       Line coverage       Branch coverage
+==================  ==================  ==================
+hpt_bank            100%                99.05%
+hpt_bank_eco1       99.56%              98.59%
+hpt_bank_spares     99.56%              98.59%
+hpt_bank_eco2       99.57%              98.62%
+hpt_top             99.92%              99.34%
+hpt_top_eco1        99.68%              99.13%
+hpt_top_spares      99.68%              99.13%
+hpt_top_eco2        99.68%              99.14%
+==================  ==================  ==================
+
+Bench time is a listed miss. The twelve runs of the list took 35.1 to
+50.2 s together on the RTL in the release run, over sign-off's 40 s at
+``hpt_bank_eco2`` (42.3 s) and ``hpt_top_eco1`` (50.2 s), and 49.9 s for
+``hpt_bank_eco2`` alone on the machine. With release 1.3's bench they took
+21 to 29 s in its release run. Between the two release runs, ``push_stall``,
+``stream``, ``scale``, ``hot_expire`` and ``wrap`` of ``hpt_bank_eco2``
+grew by 2.4 to 3.7 s each and carry most of the increase.
+Shortening them changes the stimulus that the draws above were judged on,
+so it needs the working draws run again. The netlist runs (sign-off's
+``gatesim``) took 710 to 1,112 s per configuration in the release run, for
+information.

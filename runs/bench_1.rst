@@ -228,6 +228,13 @@ by side on an otherwise idle machine, against 19 to 21 s before and
 sign-off's 40 s. The longest runs are ``wrap`` (4.4 s), ``scale`` (3.7 s)
 and ``hot_expire`` (3.6 s).
 
+These figures came from the project's own list script, not from sign-off,
+and they did not hold. In the release run of 1.3.1 (``runs/release_6.rst``)
+sign-off's own figure for the twelve runs was 35.1 to 50.2 s, over its
+40 s at ``hpt_bank_eco2`` (42.3 s) and ``hpt_top_eco1`` (50.2 s), and the
+same script gave 35.0 and 35.8 s on the sources of 1.0 and 1.3 after that
+run. Bench time is a listed miss of release 1.3.1.
+
 Held-out draws
 --------------
 

@@ -71,3 +71,11 @@ hpt_bank_eco2,mutants_after,bench_1,7702eb7,,,,,,
 hpt_top_eco2,mutants_after,bench_1,7702eb7,,,,,,
 hpt_bank_eco2,mutants_held_out,bench_1,7702eb7,,,,,,
 hpt_top_eco2,mutants_held_out,bench_1,7702eb7,,,,,,
+hpt_bank,signoff,release_6,016b55e,76.2,0.0,11.5,,0,3934.6
+hpt_top,signoff,release_6,016b55e,81.7,0.0,7.5,,0,3518.2
+hpt_bank_eco1,signoff,release_6,016b55e,76.2,0.0,11.5,,0,3938.4
+hpt_top_eco1,signoff,release_6,016b55e,81.7,0.0,7.5,,0,3518.2
+hpt_bank_spares,signoff,release_6,016b55e,67.6,0.0,9.9,,0,4059.0
+hpt_top_spares,signoff,release_6,016b55e,70.3,0.0,7.1,,0,3624.1
+hpt_bank_eco2,signoff,release_6,016b55e,61.7,0.0,9.9,,0,4059.0
+hpt_top_eco2,signoff,release_6,016b55e,70.3,0.0,7.1,,0,3624.1

@@ -21,9 +21,14 @@ and the page table exactly, cover every decoded register address, and read
 every tag bit back. Every working draw now meets the bars at both levels,
 and so does the held-out draw 11. The held-out draw 12 catches 24 of 30
 over all modules at both levels, under the bar of 26: a listed miss, with
-its survivors and their causes in `runs/bench_1.rst`. The release run of 1.3.1 has not been made yet, so its
-sign-off verdicts are still those of release 1.3's run, on the same
-layouts.
+its survivors and their causes in `runs/bench_1.rst`. The release run of
+1.3.1 (`make signoff SIGNOFF_OPTIONS=--release` from a clean checkout of
+commit `016b55e`, recorded in `runs/release_6.rst`) gave SIGNOFF PASS at all
+eight configurations with the release bars, the project's scripts passed on
+all four pairs, every survivor's proof ran, and the hand-offs of 1.3 and 1.2
+equal those of release 1.3's run. The stronger bench list takes longer than
+sign-off's 40 s on the RTL at two configurations (42.3 s at
+`hpt_bank_eco2`, 50.2 s at `hpt_top_eco1`), a listed miss.
 
 **Release 1.3** makes two changes that software can see, in metal alone on
 the routed layouts of release 1.2 (*Hot-page tracker specification*, section
@@ -72,12 +77,15 @@ changed.
 | 1.1 | `DROPS` stops at 2^40 - 1, ECO 1 | commit `5d9a9f4`, release commit `8bcc61d` | `runs/release_3.rst`, `runs/eco1_1.rst` |
 | 1.2 | spare cells and blocked pin strips, function of 1.1 | commit `e45140b` | `runs/release_4.rst`, `runs/spares_1.rst` |
 | 1.3 | `DROPS` follows the epoch, counter indices 5 to 7 unmapped, ECO 2 in metal | commit `e2fea4c` | `runs/release_5.rst`, `runs/eco2_1.rst` |
+| 1.3.1 | stronger testbench, design, layouts and views of 1.3 | commit `016b55e` | `runs/release_6.rst`, `runs/bench_1.rst` |
 
 ## Targets and results
 
 Figures of release 1.3 come from its release run (`release_5`, commit
 `e2fea4c`), in the configurations `hpt_bank_eco2` and
-`hpt_top_eco2`. SRAM timing rests on typical-only views, so every figure
+`hpt_top_eco2`. The release run of 1.3.1 (`release_6`, commit `016b55e`)
+gave the same figures, apart from the bench time and the mutant draws of
+1.3.1's bench, which have rows of their own. SRAM timing rests on typical-only views, so every figure
 through an SRAM is an estimate. The figures of releases 1.0 to 1.2 are in
 `runs/release_1.rst`, `runs/release_3.rst`, `runs/release_4.rst` and
 `doc/release_notes.rst`, and `runs/eco2_1.rst` sets 1.3 beside 1.2.
@@ -111,6 +119,7 @@ through an SRAM is an estimate. The figures of releases 1.0 to 1.2 are in
 | Mutants, draw 3 (1.3.1 bench, working) | 26 of 30, 14 of 20 | 30, 19 | 26, 19 | `--seed 3` |
 | Mutants, draw 11 (1.3.1 bench, held out) | 26 of 30, 14 of 20 | 28, 16 | 29, 17 | `--seed 11`, run once |
 | Mutants, draw 12 (1.3.1 bench, held out) | 26 of 30, 14 of 20 | 24, 19, under the bar | 24, 19, under the bar | `--seed 12`, run once |
+| Bench list on the RTL, twelve runs together (1.3.1 bench) | 40 s | 42.3 s, over the bar (35.9 to 42.3 s over the four configurations) | 50.2 s, over the bar (35.1 to 50.2 s) | sign-off bench, `release_6` |
 | Scan shift through every chain | all 9 chains | 4 chains of 1,204 | pass, 5,392 or 5,393 and 145 flops | `make eco2-scripts` |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | sign-off |
 
@@ -178,13 +187,16 @@ with the spares that ECO 2 used (`make check-spares`), and the comparison
 of release 1.3's views and wires with release 1.2's (`make
 eco2-views-compare`). `make eco1-scripts`, `make spares-scripts` and `make
 eco2-scripts` run the scripts on the pairs of releases 1.1, 1.2 and 1.3, and
-`make signoff-eco2` signs off release 1.3 alone. It all takes about 140
-minutes. After it, `make handoff`
+`make signoff-eco2` signs off release 1.3 alone. It all takes about 150
+minutes (147 in `release_6`). After it, `make handoff`
 writes the views of release 1.3 into `build/handoff`, and `make handoff
 HANDOFF_RELEASE=1.2`, `1.1` or `1.0` those of the earlier releases into
 `build/handoff-1.2`, `build/handoff-1.1` or `build/handoff-1.0`; each reads
 its LEF and Liberty views back against the routed DEF. `make
-handoff-compare` then compares the LEFs and pin orders of 1.3 with 1.2's.
+handoff-compare` then compares the LEFs and pin orders of 1.3 with 1.2's,
+and `make handoff-equal HANDOFF_BASE=folder` compares every view of
+`build/handoff` with an earlier run's hand-off, each GDS apart from its
+stream dates.
 `make help` lists the stages of each level.
 
 The flow needs:
