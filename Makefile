@@ -681,6 +681,7 @@ FLAT_THREADS ?= 2
 FLAT_CORNERS ?= SS FF
 FLAT_MODES   ?= func shift
 FLAT_BUDGETS ?=
+FLAT_FUNC_SDC ?= $(TOP_SDC)
 FLAT_BANK_DB ?= $(lastword $(wildcard $(BANK_BUILD)/3_4_detail.odb $(BANK_BUILD)/6_final.odb))
 FLAT_TOP_DB  ?= $(lastword $(wildcard $(TOP_BUILD)/3_3_detail.odb $(TOP_BUILD)/6_final.odb))
 
@@ -715,7 +716,7 @@ flat-inputs:
 	@$(if $(call flat_signed,$(TOP)),echo "flat: $(TOP) from sign-off",$(call flat_inputs,$(TOP),$(FLAT_TOP_DB)))
 
 flat_run = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_LIBS="$(call TOP_CORNER_LIBS,$(1))" \
-	FLAT_SDC=constraints/$(TOP).$(2).sdc FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_BUDGETS="$(FLAT_BUDGETS)" \
+	FLAT_SDC=$(if $(filter func,$(2)),$(FLAT_FUNC_SDC),constraints/$(TOP).$(2).sdc) FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_BUDGETS="$(FLAT_BUDGETS)" \
 	FLAT_BANK_NETLIST=$(call flat_netlist,$(BANK)) FLAT_TOP_NETLIST=$(call flat_netlist,$(TOP)) \
 	FLAT_BANK_SPEF=$(call flat_spef,$(BANK),$(1)) FLAT_TOP_SPEF=$(call flat_spef,$(TOP),$(1)) \
 	FLAT_BANK_PARASITICS="$(call flat_note,$(BANK),$(1))" FLAT_TOP_PARASITICS="$(call flat_note,$(TOP),$(1))" \
@@ -1334,6 +1335,110 @@ handoff-compare:
 handoff-equal:
 	@test -n "$(HANDOFF_BASE)" || { echo "handoff-equal: set HANDOFF_BASE to the earlier hand-off folder"; exit 1; }
 	python3 scripts/compare_handoff.py $(HANDOFF_BASE) $(HANDOFF)
+
+# ---------------------------------------------------------------------------
+# Release 1.4: the 1 GHz grade of both levels
+# ---------------------------------------------------------------------------
+
+# The released flow of each level runs in a build folder of its own, on the
+# sources of release 1.3 (ECO 1's and ECO 2's patches), with the grade's
+# constraints and the settings of release 1.2 over the level's own. The
+# top's floorplan reads the grade's bank views, and its layout holds each
+# bank to the partition budgets at the grade's period.
+GRADE_BANK_BUILD ?= build/$(BANK)_1ghz
+GRADE_TOP_BUILD  ?= build/$(TOP)_1ghz
+GRADE_BANK_SDC   := constraints/$(BANK)_1ghz.func.sdc
+GRADE_TOP_SDC    := constraints/$(TOP)_1ghz.func.sdc
+GRADE_BANK_VARS = BANK_BUILD=$(GRADE_BANK_BUILD) BANK_RTL="$(ECO2_BANK_RTL)" BANK_SDC=$(GRADE_BANK_SDC) \
+  RELEASE_SETTINGS=flow/$(BANK)/settings_1ghz.tcl
+GRADE_TOP_VARS = TOP_BUILD=$(GRADE_TOP_BUILD) BANK_BUILD=$(GRADE_BANK_BUILD) TOP_SDC=$(GRADE_TOP_SDC) \
+  TOP_RTL="$(ECO2_TOP_RTL)" BANK_SDC=$(GRADE_BANK_SDC) BANK_BUDGET_ARGS="--period 1000 --input-min 30 --input-max 450" \
+  RELEASE_SETTINGS=flow/$(TOP)/settings_1ghz.tcl
+
+.PHONY: grade-bank grade-bank-views grade-top grade-top-gds grade-layouts
+grade-bank: $(ECO2_SRC)/applied.txt
+	$(MAKE) --no-print-directory $(GRADE_BANK_VARS) bank-final
+
+grade-bank-views: $(ECO2_SRC)/applied.txt
+	$(MAKE) --no-print-directory $(GRADE_BANK_VARS) bank-views
+
+grade-top: $(ECO2_SRC)/applied.txt
+	$(MAKE) --no-print-directory $(GRADE_TOP_VARS) top-final
+
+grade-top-gds: $(ECO2_SRC)/applied.txt
+	$(MAKE) --no-print-directory $(GRADE_TOP_VARS) top-gds
+
+# Any stage of either level, such as grade-bank-place-detail or
+# grade-top-global-route
+grade-bank-%: $(ECO2_SRC)/applied.txt
+	$(MAKE) --no-print-directory $(GRADE_BANK_VARS) bank-$*
+
+grade-top-%: $(ECO2_SRC)/applied.txt
+	$(MAKE) --no-print-directory $(GRADE_TOP_VARS) top-$*
+
+# Both levels of the grade, the top's after the bank's views
+grade-layouts:
+	$(MAKE) --no-print-directory grade-bank-views
+	$(MAKE) --no-print-directory grade-top-gds
+
+# Equivalence of the grade's routed bank with the sources of release 1.3,
+# scan held off
+.PHONY: grade-equiv
+grade-equiv: $(ECO2_SRC)/applied.txt
+	RTL_FILES="$(ECO2_BANK_RTL)" SLOW_LIBS="$(SS_LIBS)" $(EQUIV_RUN) $(BANK) \
+	  $(GRADE_BANK_BUILD)/6_final.v $(GRADE_BANK_BUILD)/synth/stages $(GRADE_BANK_BUILD)/equiv
+
+# The grade against release 1.3: the bank's LEF and both levels' pin orders
+# must be equal byte for byte, and the scan chains equal in length and
+# inversion. The bank's Liberty views are compared arc by arc, since the
+# grade's are timed at its own period and layout, and the differences are
+# listed in the report.
+GRADE_COMPARE := build/checks/1ghz/compare
+
+.PHONY: grade-compare
+grade-compare:
+	@mkdir -p $(GRADE_COMPARE)
+	cmp $(ECO2_BANK_BUILD)/abstract/$(BANK).lef $(GRADE_BANK_BUILD)/abstract/$(BANK).lef
+	@echo "grade-compare: the bank's LEF equals release 1.3's"
+	python3 scripts/pin_order.py $(ECO2_BANK_BUILD)/6_final.def > $(GRADE_COMPARE)/$(BANK)_1.3.pins
+	python3 scripts/pin_order.py $(GRADE_BANK_BUILD)/6_final.def > $(GRADE_COMPARE)/$(BANK)_1ghz.pins
+	python3 scripts/pin_order.py $(ECO2_TOP_BUILD)/6_final.def > $(GRADE_COMPARE)/$(TOP)_1.3.pins
+	python3 scripts/pin_order.py $(GRADE_TOP_BUILD)/6_final.def > $(GRADE_COMPARE)/$(TOP)_1ghz.pins
+	cmp $(GRADE_COMPARE)/$(BANK)_1.3.pins $(GRADE_COMPARE)/$(BANK)_1ghz.pins
+	cmp $(GRADE_COMPARE)/$(TOP)_1.3.pins $(GRADE_COMPARE)/$(TOP)_1ghz.pins
+	@echo "grade-compare: the pin order of both levels equals release 1.3's"
+	$(MAKE) --no-print-directory scan-netlists SCAN_BUILD=$(GRADE_COMPARE)/scan_1.3 \
+	  SCAN_BANK_DB=$(ECO2_BANK_BUILD)/6_final.odb SCAN_TOP_DB=$(ECO2_TOP_BUILD)/6_final.odb
+	$(MAKE) --no-print-directory scan-netlists SCAN_BUILD=$(GRADE_COMPARE)/scan_1ghz \
+	  SCAN_BANK_DB=$(GRADE_BANK_BUILD)/6_final.odb SCAN_TOP_DB=$(GRADE_TOP_BUILD)/6_final.odb
+	cmp $(GRADE_COMPARE)/scan_1.3/chains.txt $(GRADE_COMPARE)/scan_1ghz/chains.txt
+	@echo "grade-compare: every scan chain keeps release 1.3's length and inversion"
+	python3 scripts/compare_liberty.py $(foreach c,SS TT FF,$(ECO2_BANK_BUILD)/abstract/$(BANK)_$(c).lib \
+	  $(GRADE_BANK_BUILD)/abstract/$(BANK)_$(c).lib) > $(GRADE_COMPARE)/liberty_against_1.3.rpt
+	grep -E '^compare: [^ ]' $(GRADE_COMPARE)/liberty_against_1.3.rpt
+
+# The project's scripts on the grade's pair: the targets not measured by
+# sign-off, the spare cells (group 29 without its flop), flat timing at the
+# grade's periods with sign-off's parasitics of both levels, the scan shift
+# and the four-state runs on their netlists, and the comparison with release
+# 1.3. The four-state run of the RTL is release 1.3's, on the same sources.
+GRADE_PAIR_VARS = CHECK_DIR=build/checks/1ghz VERIF_BUILD=build/verif/1ghz \
+  CHECK_BANK_DEF=$(GRADE_BANK_BUILD)/6_final.def CHECK_TOP_DEF=$(GRADE_TOP_BUILD)/6_final.def \
+  CHECK_BANK_SCAN_DEF=$(GRADE_BANK_BUILD)/3_1_scan.def \
+  CHECK_BANK_REPORT=build/signoff/$(BANK)_1ghz/report.json CHECK_TOP_REPORT=build/signoff/$(TOP)_1ghz/report.json \
+  SPARES_BANK_DEF=$(GRADE_BANK_BUILD)/6_final.def SPARES_TOP_DEF=$(GRADE_TOP_BUILD)/6_final.def \
+  SPARES_BANK_PLAN="32 31 22 north" \
+  FLAT_BANK_DB=$(GRADE_BANK_BUILD)/6_final.odb FLAT_TOP_DB=$(GRADE_TOP_BUILD)/6_final.odb \
+  FLAT_BANK_SIGNOFF=build/signoff/$(BANK)_1ghz FLAT_TOP_SIGNOFF=build/signoff/$(TOP)_1ghz FLAT_FUNC_SDC=$(GRADE_TOP_SDC) \
+  SCAN_BANK_DB=$(GRADE_BANK_BUILD)/6_final.odb SCAN_TOP_DB=$(GRADE_TOP_BUILD)/6_final.odb \
+  FOURSTATE_BANK_NETLIST=$(GRADE_BANK_BUILD)/6_final.v FOURSTATE_TOP_NETLIST=$(GRADE_TOP_BUILD)/6_final.v \
+  FOURSTATE_NETLIST_BUILD=build/verif/1ghz/fourstate_netlist
+
+.PHONY: grade-scripts
+grade-scripts: $(ECO2_SRC)/applied.txt
+	@$(MAKE) --no-print-directory -k checks check-spares check-spares-bad flat-timing scan-sim fourstate-netlist \
+	  grade-compare $(GRADE_PAIR_VARS) || { echo "grade-scripts: failed"; exit 1; }
+	@echo "grade-scripts: the project's scripts passed on the pair of the 1 GHz grade"
 
 # ---------------------------------------------------------------------------
 # Release

@@ -48,7 +48,9 @@ if {$spare_columns > 0} {
   set spare_top [expr {$die_height - $pin_strip_depth}]
   set plan {}
   foreach point [spare_grid [list 0 0 $die_width $spare_top] $spare_columns $spare_lines] {
-    lappend plan [list [format spare_%02d [llength $plan]] {*}$point clk_core]
+    set name [format spare_%02d [llength $plan]]
+    set clock [expr {$name in $spare_flops_left_out ? "" : "clk_core"}]
+    lappend plan [list $name {*}$point $clock]
   }
   place_spare_groups $plan $spare_cells $spare_flop $spare_tie $spare_top $spare_search
 }

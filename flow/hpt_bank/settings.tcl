@@ -112,3 +112,4 @@ set pin_strip_layers {}
 set pin_strip_depth 1.0
 set spare_columns 0
 set spare_lines 0
+set spare_flops_left_out {}
