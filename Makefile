@@ -578,6 +578,7 @@ ci-layout:
 	$(MAKE) --no-print-directory ci-released
 	$(MAKE) --no-print-directory ci-eco1
 	$(MAKE) --no-print-directory ci-spares
+	$(MAKE) --no-print-directory ci-grade
 
 # Lock and design checks of release 1.2. Its bench, coverage and mutants
 # read the same sources and bench as the ECO 1 configurations, which CI runs
@@ -591,6 +592,23 @@ ci-spares-bank: eco1-source
 
 ci-spares-top: eco1-source
 	signoff run signoff/$(TOP)_spares.toml --only lock,design -j 1 --out build/signoff/$(TOP)_spares.function
+
+# Checks of the 1 GHz grade: lock and design of both configurations, the
+# grade's bank placed through global placement and held to the floorplan and
+# scan targets, and sign-off's early checks on that placement and on the
+# grade's synthesized top. The grade's sources and bench are release 1.3's,
+# whose bench, coverage and mutants CI runs above on the ECO 2
+# configurations, so the grade's run in make signoff alone.
+.PHONY: ci-grade
+ci-grade: eco2-source
+	@start=$$(date +%s); \
+	signoff run signoff/$(BANK)_1ghz.toml --only lock,design -j 1 --out build/signoff/$(BANK)_1ghz.function && \
+	signoff run signoff/$(TOP)_1ghz.toml --only lock,design -j 1 --out build/signoff/$(TOP)_1ghz.function && \
+	$(MAKE) --no-print-directory grade-bank-place-global grade-bank-check-ci && \
+	signoff run signoff/$(BANK)_1ghz.toml --early $(GRADE_BANK_BUILD)/3_2_global.def --out build/signoff/$(BANK)_1ghz.early && \
+	$(MAKE) --no-print-directory grade-top-synth && \
+	signoff run signoff/$(TOP)_1ghz.toml --early $(GRADE_TOP_BUILD)/1_synth.v --out build/signoff/$(TOP)_1ghz.early && \
+	echo "ci-grade: passed in $$(( $$(date +%s) - start )) s"
 
 # ---------------------------------------------------------------------------
 # Project checks
@@ -1329,6 +1347,27 @@ handoff-compare:
 	  echo "handoff-compare: $$file of release 1.3 equals release 1.2's"; \
 	done
 
+# The grade's hand-off against release 1.3's, after both hand-offs: both
+# LEFs and pin orders must be equal byte for byte, the Liberty views are
+# compared arc by arc, and the constraints line by line
+GRADE_HANDOFF := build/handoff-1.4
+
+.PHONY: handoff-grade-compare
+handoff-grade-compare:
+	@mkdir -p $(GRADE_COMPARE)
+	@for file in $(BANK).lef $(TOP).lef $(BANK).pins $(TOP).pins; do \
+	  cmp build/handoff/$$file $(GRADE_HANDOFF)/$$file || { echo "handoff-grade-compare: $$file differs"; exit 1; }; \
+	  echo "handoff-grade-compare: $$file of the grade equals release 1.3's"; \
+	done
+	@python3 scripts/compare_liberty.py $(foreach level,$(BANK) $(TOP),$(foreach corner,$(HANDOFF_CORNERS), \
+	  build/handoff/$(level)_$(corner).lib $(GRADE_HANDOFF)/$(level)_$(corner).lib)) > $(GRADE_COMPARE)/handoff_liberty.rpt
+	@grep -E '^compare: [^ ]' $(GRADE_COMPARE)/handoff_liberty.rpt | sed 's/^compare:/handoff-grade-compare:/'
+	@for file in $(TOP).func.sdc $(TOP).shift.sdc $(BANK).func.sdc $(BANK).shift.sdc $(BANK).budgets.sdc; do \
+	  diff build/handoff/$$file $(GRADE_HANDOFF)/$$file > $(GRADE_COMPARE)/$$file.diff && \
+	    echo "handoff-grade-compare: $$file is equal" || \
+	    echo "handoff-grade-compare: $$file differs in $$(grep -c '^>' $(GRADE_COMPARE)/$$file.diff) lines"; \
+	done
+
 # Every view of build/handoff against the hand-off folder of an earlier run,
 # given as HANDOFF_BASE, a GDS apart from its stream dates
 .PHONY: handoff-equal
@@ -1447,11 +1486,12 @@ grade-scripts: $(ECO2_SRC)/applied.txt
 # Both levels of release 1.0 from the RTL to GDS and the sign-off command
 # on each, the ECO 1 stages on those layouts and the sign-off command on both
 # changed levels, both levels of release 1.2 and the ECO 2 stages on them with
-# the sign-off command on each level, then the project's scripts on each
-# pair. The partition layouts of 1.0 and 1.2 come first. The rest is one
+# the sign-off command on each level, both levels of the 1 GHz grade with the
+# sign-off command on each, then the project's scripts on each pair. The
+# partition layouts of 1.0, 1.2 and the grade come first. The rest is one
 # graph of sign-off runs, layouts and scripts, in which a top-level run
-# waits for its partition's run, and a run of release 1.2 or 1.3 for the
-# layouts that its frozen checks start from. A part whose prerequisite failed
+# waits for its partition's run, and a run of release 1.2, 1.3 or the grade
+# for the layouts that its frozen checks start from. A part whose prerequisite failed
 # does not run, every other part runs, and the target fails if any part did.
 #
 # A top-level run's mutant check proves its survivors in two processes of
@@ -1466,6 +1506,7 @@ RELEASE_SCRIPTS := checks flat-timing scan-sim fourstate fourstate-netlist bench
 ECO1_RELEASE_SCRIPTS := eco1-scripts eco1-equiv eco1-bench eco1-bench-bad eco1-bench-random eco1-bench-long
 SPARES_RELEASE_SCRIPTS := spares-scripts spares-equiv
 ECO2_RELEASE_SCRIPTS := eco2-scripts eco2-equiv eco2-views-compare eco2-bench eco2-bench-bad eco2-bench-random eco2-bench-long
+GRADE_RELEASE_SCRIPTS := grade-scripts grade-equiv
 
 SIGNOFF_TOP_CORES  ?= 7
 SIGNOFF_BANK_CORES ?= 5
@@ -1480,15 +1521,16 @@ signoff_bank = mkdir -p $(SIGNOFF_LOCKS) && flock $(SIGNOFF_LOCKS)/bank \
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory eco2-source || failed="$$failed eco2-source"; \
-	$(MAKE) --no-print-directory -k -j 2 bank-views spares-bank-views || failed="$$failed partition-layouts"; \
+	$(MAKE) --no-print-directory -k -j 3 bank-views spares-bank-views grade-bank-views || failed="$$failed partition-layouts"; \
 	$(MAKE) --no-print-directory -k -j 3 signoff-graph TOP_THREADS=4 || failed="$$failed runs-or-scripts"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: no part failed; each configuration's verdict is the last line of its run"
 
-signoff-graph: release-scripts release-eco1-scripts release-spares-scripts release-eco2-scripts
+signoff-graph: release-scripts release-eco1-scripts release-spares-scripts release-eco2-scripts \
+  release-grade-scripts
 
 # Layouts beside the runs
-.PHONY: release-top-gds release-spares-top-gds release-eco1-layouts release-eco2-layouts
+.PHONY: release-top-gds release-spares-top-gds release-eco1-layouts release-eco2-layouts release-grade-layouts
 release-top-gds:
 	$(MAKE) --no-print-directory top-gds
 
@@ -1502,9 +1544,12 @@ release-eco1-layouts: release-top-gds
 release-eco2-layouts: release-spares-top-gds
 	$(MAKE) --no-print-directory eco2-layouts
 
+release-grade-layouts:
+	$(MAKE) --no-print-directory grade-top-gds
+
 # Sign-off runs, each level in the order of its releases
-.PHONY: release-bank release-bank-eco1 release-bank-spares release-bank-eco2
-.PHONY: release-top release-top-eco1 release-top-spares release-top-eco2
+.PHONY: release-bank release-bank-eco1 release-bank-spares release-bank-eco2 release-bank-1ghz
+.PHONY: release-top release-top-eco1 release-top-spares release-top-eco2 release-top-1ghz
 release-bank:
 	$(call signoff_bank,$(BANK))
 
@@ -1529,8 +1574,15 @@ release-top-spares: release-top-eco1 release-bank-spares release-spares-top-gds
 release-top-eco2: release-top-spares release-bank-eco2
 	$(call signoff_top,$(TOP)_eco2)
 
+# The grade's frozen checks start from release 1.3's layouts
+release-bank-1ghz: release-bank-eco2
+	$(call signoff_bank,$(BANK)_1ghz)
+
+release-top-1ghz: release-top-eco2 release-bank-1ghz release-grade-layouts
+	$(call signoff_top,$(TOP)_1ghz)
+
 # The project's scripts on each pair after its runs
-.PHONY: release-scripts release-eco1-scripts release-spares-scripts release-eco2-scripts
+.PHONY: release-scripts release-eco1-scripts release-spares-scripts release-eco2-scripts release-grade-scripts
 release-scripts: release-top
 	$(MAKE) --no-print-directory -k $(RELEASE_SCRIPTS)
 
@@ -1542,6 +1594,9 @@ release-spares-scripts: release-top-spares
 
 release-eco2-scripts: release-top-eco2
 	$(MAKE) --no-print-directory -k $(ECO2_RELEASE_SCRIPTS)
+
+release-grade-scripts: release-top-1ghz
+	$(MAKE) --no-print-directory -k $(GRADE_RELEASE_SCRIPTS)
 
 # Release 1.2 alone, with the ECO 1 layouts that its frozen checks start from
 .PHONY: signoff-spares signoff-bank-spares-run signoff-top-spares-run
@@ -1576,9 +1631,15 @@ eco2-layouts:
 
 # Single runs, under the same locks
 .PHONY: signoff-bank signoff-top signoff-bank-run signoff-top-run
-.PHONY: signoff-bank-eco1-run signoff-top-eco1-run
+.PHONY: signoff-bank-eco1-run signoff-top-eco1-run signoff-bank-1ghz-run signoff-top-1ghz-run
 signoff-bank-eco2-run:
 	$(call signoff_bank,$(BANK)_eco2)
+
+signoff-bank-1ghz-run:
+	$(call signoff_bank,$(BANK)_1ghz)
+
+signoff-top-1ghz-run:
+	$(call signoff_top,$(TOP)_1ghz)
 
 signoff-top-eco2-run:
 	$(call signoff_top,$(TOP)_eco2)
@@ -1615,7 +1676,8 @@ signoff-top-eco1-run:
 # staging folder, which takes the place of build/handoff only once each LEF
 # and Liberty view has been read back against its routed DEF and each GDS
 # against its DEF. HANDOFF_RELEASE=1.2, 1.1 or 1.0 writes the views of that
-# release into build/handoff-1.2, build/handoff-1.1 or build/handoff-1.0.
+# release into build/handoff-1.2, build/handoff-1.1 or build/handoff-1.0, and
+# HANDOFF_RELEASE=1.4 those of the 1 GHz grade into build/handoff-1.4.
 HANDOFF_RELEASE  ?= 1.3
 HANDOFF          ?= build/handoff$(if $(filter-out 1.3,$(HANDOFF_RELEASE)),-$(HANDOFF_RELEASE))
 HANDOFF_STAGING  := $(HANDOFF).staging
@@ -1624,11 +1686,17 @@ HANDOFF_CORNERS  := SS TT FF
 HANDOFF_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 HANDOFF_LOGS     := $(HANDOFF_STAGING)/logs
 # Release 1.3 comes from ECO 2's databases, release 1.2 from its own
-# layouts, release 1.1 from ECO 1's databases, and release 1.0 from the
-# layouts that the released flow builds
-handoff_level = $(or $(if $(filter 1.0,$(HANDOFF_RELEASE)),$(1)),$(if $(filter 1.1,$(HANDOFF_RELEASE)),$(2)),$(if $(filter 1.2,$(HANDOFF_RELEASE)),$(3)),$(4))
-HANDOFF_BANK     := $(call handoff_level,$(BANK_BUILD),$(ECO1_BANK_BUILD),$(SPARES_BANK_BUILD),$(ECO2_BANK_BUILD))
-HANDOFF_TOP      := $(call handoff_level,$(TOP_BUILD),$(ECO1_TOP_BUILD),$(SPARES_TOP_BUILD),$(ECO2_TOP_BUILD))
+# layouts, release 1.1 from ECO 1's databases, release 1.0 from the layouts
+# that the released flow builds, and the grade from its own layouts
+handoff_level = $(or $(if $(filter 1.0,$(HANDOFF_RELEASE)),$(1)),$(if $(filter 1.1,$(HANDOFF_RELEASE)),$(2)),$(if $(filter 1.2,$(HANDOFF_RELEASE)),$(3)),$(if $(filter 1.4,$(HANDOFF_RELEASE)),$(5)),$(4))
+HANDOFF_BANK     := $(call handoff_level,$(BANK_BUILD),$(ECO1_BANK_BUILD),$(SPARES_BANK_BUILD),$(ECO2_BANK_BUILD),$(GRADE_BANK_BUILD))
+HANDOFF_TOP      := $(call handoff_level,$(TOP_BUILD),$(ECO1_TOP_BUILD),$(SPARES_TOP_BUILD),$(ECO2_TOP_BUILD),$(GRADE_TOP_BUILD))
+# The grade's views are timed with its own functional constraints, which
+# the folder holds under the names of every release
+HANDOFF_GRADE     := $(filter 1.4,$(HANDOFF_RELEASE))
+HANDOFF_BANK_SDC  := $(if $(HANDOFF_GRADE),$(GRADE_BANK_SDC),$(BANK_SDC))
+HANDOFF_TOP_SDC   := $(if $(HANDOFF_GRADE),$(GRADE_TOP_SDC),$(TOP_SDC))
+HANDOFF_BANK_TOML := signoff/$(BANK)$(if $(HANDOFF_GRADE),_1ghz).toml
 HANDOFF_SOURCES  := $(foreach dir,$(HANDOFF_BANK) $(HANDOFF_TOP),$(foreach kind,odb def v spef gds,$(dir)/6_final.$(kind)))
 
 # One extraction corner serves every timing corner
@@ -1650,7 +1718,7 @@ handoff:
 	@echo "handoff: release $(HANDOFF_RELEASE) from $(HANDOFF_BANK) and $(HANDOFF_TOP)"
 	@echo "handoff: $(BANK) LEF and Liberty at $(HANDOFF_CORNERS)"
 	@$(MAKE) --no-print-directory -o $(HANDOFF_BANK)/6_final.odb bank-abstract TOP_THREADS=$(HANDOFF_THREADS) \
-	  ABSTRACT_DIR=$(HANDOFF_LOGS)/$(BANK)_abstract BANK_ABSTRACT_DB=$(HANDOFF_BANK)/6_final.odb \
+	  ABSTRACT_DIR=$(HANDOFF_LOGS)/$(BANK)_abstract BANK_ABSTRACT_DB=$(HANDOFF_BANK)/6_final.odb BANK_SDC=$(HANDOFF_BANK_SDC) \
 	  > $(HANDOFF_LOGS)/$(BANK)_abstract.log 2>&1 || { tail -5 $(HANDOFF_LOGS)/$(BANK)_abstract.log; exit 1; }
 	@grep -H '^worst slack' $(HANDOFF_LOGS)/$(BANK)_abstract/logs/*.log | sed 's|^.*/|handoff:   |'
 	@mv $(HANDOFF_LOGS)/$(BANK)_abstract/$(BANK).lef $(HANDOFF_LOGS)/$(BANK)_abstract/$(BANK)_*.lib $(HANDOFF_STAGING)/
@@ -1659,7 +1727,7 @@ handoff:
 	  echo "handoff: $(TOP) $$([ $$corner = SS ] && echo 'LEF and ')Liberty at $$corner"; \
 	  log=$(HANDOFF_LOGS)/$(TOP)_abstract/logs/$$corner.log; mkdir -p $$(dirname $$log); \
 	  ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(HANDOFF_LOGS)/$(TOP)_abstract ABSTRACT_LEF=$$([ $$corner = SS ] && echo 1 || echo 0) \
-	    ABSTRACT_DB=$(HANDOFF_TOP)/6_final.odb ABSTRACT_SPEF=$(HANDOFF_TOP)/6_final.spef ABSTRACT_SDC=$(TOP_SDC) \
+	    ABSTRACT_DB=$(HANDOFF_TOP)/6_final.odb ABSTRACT_SPEF=$(HANDOFF_TOP)/6_final.spef ABSTRACT_SDC=$(HANDOFF_TOP_SDC) \
 	    ABSTRACT_LIBS="$(call TOP_CORNER_LIBS,$${corner})" \
 	    BANK_LEF=$(HANDOFF_STAGING)/$(BANK).lef BANK_LIB=$(HANDOFF_STAGING)/$(BANK)_$${corner}.lib \
 	    $(PNR_RUN) -log $$log flow/$(TOP)/abstract.tcl > /dev/null && $(LOG_CHECK) $$log > /dev/null || \
@@ -1676,14 +1744,16 @@ handoff:
 	@cp $(HANDOFF_TOP)/6_final.spef $(HANDOFF_STAGING)/$(TOP).$(HANDOFF_SPEF_SUFFIX)
 	@cp $(HANDOFF_BANK)/6_final.spef $(HANDOFF_STAGING)/$(BANK).$(HANDOFF_SPEF_SUFFIX)
 	@cp $(TOP_SDCS) constraints/$(BANK).*.sdc $(HANDOFF_STAGING)/
+	@$(if $(HANDOFF_GRADE),cp $(GRADE_TOP_SDC) $(HANDOFF_STAGING)/$(TOP).func.sdc)
+	@$(if $(HANDOFF_GRADE),cp $(GRADE_BANK_SDC) $(HANDOFF_STAGING)/$(BANK).func.sdc)
 # Partition budgets against the bank's mean clock arrival
 	@echo "handoff: $(BANK) budgets"
 	@MACRO_NAMES="$(MACRO_NAMES)" ARRIVAL_CORNERS="$(HANDOFF_CORNERS)" ARRIVAL_CLOCK=clk_core \
 	  $(foreach corner,$(HANDOFF_CORNERS),ARRIVAL_LIBS_$(corner)="$(call TOP_CORNER_LIBS,$(corner))") \
-	  ARRIVAL_DB=$(HANDOFF_BANK)/6_final.odb ARRIVAL_SPEF=$(HANDOFF_BANK)/6_final.spef ARRIVAL_SDC=$(BANK_SDC) \
+	  ARRIVAL_DB=$(HANDOFF_BANK)/6_final.odb ARRIVAL_SPEF=$(HANDOFF_BANK)/6_final.spef ARRIVAL_SDC=$(HANDOFF_BANK_SDC) \
 	  ARRIVAL_OUT=$(HANDOFF_LOGS)/$(BANK)_arrival.txt \
 	  $(PNR_RUN) -log $(HANDOFF_LOGS)/$(BANK)_arrival.log scripts/mean_arrival.tcl | grep '^arrival' | sed 's/^/handoff:   /'
-	@python3 scripts/partition_budgets.py --config signoff/$(BANK).toml --sdc $(BANK_SDC) \
+	@python3 scripts/partition_budgets.py --config $(HANDOFF_BANK_TOML) --sdc $(HANDOFF_BANK_SDC) \
 	  --arrival $(HANDOFF_LOGS)/$(BANK)_arrival.txt --source $(HANDOFF_BANK)/6_final.odb \
 	  > $(HANDOFF_STAGING)/$(BANK).budgets.sdc
 # Pin order of both levels
