@@ -1420,6 +1420,19 @@ grade-layouts:
 	$(MAKE) --no-print-directory grade-bank-views
 	$(MAKE) --no-print-directory grade-top-gds
 
+# Pictures of both levels of the grade. They take the DEFs as they are, so
+# that no picture lays a level out again.
+.PHONY: grade-pictures
+grade-pictures: runs/$(BANK)_1ghz.png runs/$(TOP)_1ghz.png
+
+runs/$(BANK)_1ghz.png: $(GRADE_BANK_BUILD)/6_final.def flow/$(BANK)/picture.tcl
+	PICTURE_DEF=$< PICTURE_LEFS="$(BANK_LEFS)" PICTURE_PNG=$@ PICTURE_RESOLUTION=0.12 \
+	  $(VIEW_RUN) flow/$(BANK)/picture.tcl
+
+runs/$(TOP)_1ghz.png: $(GRADE_TOP_BUILD)/6_final.def flow/$(TOP)/picture.tcl
+	PICTURE_DEF=$< PICTURE_FILE=$@ BANK_LEF=$(GRADE_BANK_BUILD)/abstract/$(BANK).lef \
+	  PICTURE_HIDDEN="M1 V1 M7 V7 M8 V8 M9" PICTURE_RESOLUTION=0.6 $(VIEW_RUN) flow/$(TOP)/picture.tcl
+
 # Equivalence of the grade's routed bank with the sources of release 1.3,
 # scan held off
 .PHONY: grade-equiv
@@ -1433,6 +1446,13 @@ grade-equiv: $(ECO2_SRC)/applied.txt
 # grade's are timed at its own period and layout, and the differences are
 # listed in the report.
 GRADE_COMPARE := build/checks/1ghz/compare
+
+# The grade's constraints may differ from release 1.3's in the title and the
+# clock periods alone: $(1) release 1.3's SDC, $(2) the grade's
+grade_sdc_compare = changed=$$(diff $(1) $(2) | grep '^[<>]' | grep -v '^[<>] \# .*functional mode' \
+	  | grep -v '^[<>] create_clock ' || true); \
+	if [ -n "$$changed" ]; then echo "FAIL: $(2) differs from $(1) beyond the clock periods:"; echo "$$changed"; exit 1; fi; \
+	echo "grade-compare: $(2) differs from $(1) in its clock periods alone"
 
 .PHONY: grade-compare
 grade-compare:
@@ -1452,9 +1472,18 @@ grade-compare:
 	  SCAN_BANK_DB=$(GRADE_BANK_BUILD)/6_final.odb SCAN_TOP_DB=$(GRADE_TOP_BUILD)/6_final.odb
 	cmp $(GRADE_COMPARE)/scan_1.3/chains.txt $(GRADE_COMPARE)/scan_1ghz/chains.txt
 	@echo "grade-compare: every scan chain keeps release 1.3's length and inversion"
+	@$(call grade_sdc_compare,constraints/$(BANK).func.sdc,$(GRADE_BANK_SDC))
+	@$(call grade_sdc_compare,constraints/$(TOP).func.sdc,$(GRADE_TOP_SDC))
 	python3 scripts/compare_liberty.py $(foreach c,SS TT FF,$(ECO2_BANK_BUILD)/abstract/$(BANK)_$(c).lib \
 	  $(GRADE_BANK_BUILD)/abstract/$(BANK)_$(c).lib) > $(GRADE_COMPARE)/liberty_against_1.3.rpt
 	grep -E '^compare: [^ ]' $(GRADE_COMPARE)/liberty_against_1.3.rpt
+
+# The constraint comparison must fail on a grade SDC with a changed budget
+.PHONY: grade-compare-bad
+grade-compare-bad:
+	@mkdir -p $(GRADE_COMPARE)
+	sed 's/-max 450 /-max 400 /' $(GRADE_BANK_SDC) > $(GRADE_COMPARE)/budget_bad.sdc
+	$(call expect_failure,( $(call grade_sdc_compare,constraints/$(BANK).func.sdc,$(GRADE_COMPARE)/budget_bad.sdc) ),beyond the clock periods)
 
 # The project's scripts on the grade's pair: the targets not measured by
 # sign-off, the spare cells (group 29 without its flop), flat timing at the
@@ -1476,7 +1505,7 @@ GRADE_PAIR_VARS = CHECK_DIR=build/checks/1ghz VERIF_BUILD=build/verif/1ghz \
 .PHONY: grade-scripts
 grade-scripts: $(ECO2_SRC)/applied.txt
 	@$(MAKE) --no-print-directory -k checks check-spares check-spares-bad flat-timing scan-sim fourstate-netlist \
-	  grade-compare $(GRADE_PAIR_VARS) || { echo "grade-scripts: failed"; exit 1; }
+	  grade-compare grade-compare-bad $(GRADE_PAIR_VARS) || { echo "grade-scripts: failed"; exit 1; }
 	@echo "grade-scripts: the project's scripts passed on the pair of the 1 GHz grade"
 
 # ---------------------------------------------------------------------------
