@@ -14,6 +14,21 @@ hpt_bank,setup_slack_ns,0.076156
 hpt_bank,synth_cells,23896
 hpt_bank,timed_endpoints,19888
 hpt_bank,wire_length_um,139871
+hpt_bank_1ghz,bench_bank_cycles_per_access,2
+hpt_bank_1ghz,bench_bin_read_cycles,10
+hpt_bank_1ghz,bench_ingest_latency_cycles,7
+hpt_bank_1ghz,cell_area_um2,4028.61
+hpt_bank_1ghz,core_area_um2,9874.28
+hpt_bank_1ghz,die_area_um2,9874.28
+hpt_bank_1ghz,excepted_endpoints,0
+hpt_bank_1ghz,exceptions,2
+hpt_bank_1ghz,hold_slack_ns,0.011798
+hpt_bank_1ghz,period_ns,1
+hpt_bank_1ghz,power_mw,25.2724
+hpt_bank_1ghz,setup_slack_ns,0.033428
+hpt_bank_1ghz,synth_cells,24288
+hpt_bank_1ghz,timed_endpoints,19954
+hpt_bank_1ghz,wire_length_um,145237
 hpt_bank_eco1,bench_bank_cycles_per_access,2
 hpt_bank_eco1,bench_bin_read_cycles,10
 hpt_bank_eco1,bench_ingest_latency_cycles,7
@@ -74,6 +89,21 @@ hpt_top,setup_slack_ns,0.081742
 hpt_top,synth_cells,18095
 hpt_top,timed_endpoints,20776
 hpt_top,wire_length_um,320106
+hpt_top_1ghz,bench_bank_cycles_per_access,2
+hpt_top_1ghz,bench_bin_read_cycles,10
+hpt_top_1ghz,bench_ingest_latency_cycles,7
+hpt_top_1ghz,cell_area_um2,3717.86
+hpt_top_1ghz,core_area_um2,104136
+hpt_top_1ghz,die_area_um2,104136
+hpt_top_1ghz,excepted_endpoints,0
+hpt_top_1ghz,exceptions,2
+hpt_top_1ghz,hold_slack_ns,0.007262
+hpt_top_1ghz,period_ns,1
+hpt_top_1ghz,power_mw,208.195
+hpt_top_1ghz,setup_slack_ns,0.057437
+hpt_top_1ghz,synth_cells,18195
+hpt_top_1ghz,timed_endpoints,20812
+hpt_top_1ghz,wire_length_um,329062
 hpt_top_eco1,bench_bank_cycles_per_access,2
 hpt_top_eco1,bench_bin_read_cycles,10
 hpt_top_eco1,bench_ingest_latency_cycles,7
