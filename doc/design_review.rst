@@ -245,6 +245,52 @@ or the *Hot-page tracker interface*.
    write the cases and writes the patch again. Each ECO's workload case stays as it was.", "``make
    eco1-bench-bad`` and ``make eco2-bench-bad``: every faulty patch and the release before each
    change still fail with their named errors"
+   "G1 A moved register behind a frozen bench", "A patch that splits the hot list's insert over
+   the two cycles between offers moves registers, so the frozen bench would be its only check, and
+   the held-out draw 12 left survivors of exactly that kind. A faulty split insert can pass all
+   twelve runs.", "serious", "Every RTL patch of the grade is proved equal to release 1.3's sources at
+   the level's ports from the core reset, registers moved or not, and a patch whose proof does not
+   end is not taken. The patched modules' mutant draw must meet the bars with the frozen bench.", "No
+   patch was needed: both levels closed by implementation (``runs/grade_1.rst``). The grade's
+   sources are release 1.3's, proved by sign-off's ``equiv`` and ``rtl`` and ``make grade-equiv``"
+   "G2 CI time with a patched level", "A patched level adds its coverage and mutants to CI, about
+   1,310 s for a bank patch and 1,620 s for a top patch, or 18 of 15 cores side by side.", "risk",
+   "A patched level runs its coverage and mutants in CI on the grade's configuration in place of
+   ECO 2's. With no patch, CI runs lock, design and the early checks of the grade, and the grade's
+   bench, coverage and mutants, on the same sources as ECO 2's, run in ``make signoff``.", "CI on a
+   clean clone of release 1.4 (``runs/release_7.rst``)"
+   "G3 Spare flop 29 and the chains", "ECO 2's held flag of ``DROPS`` is a register in the RTL, which
+   release 1.3 placed on spare flop 29. The grade synthesizes it and would keep all 32 spare flops,
+   so one bank chain grows to 1,205 flops and top chains 0 to 7 to 5,393 and 5,394, each flipping
+   its inversion.", "minor", "Spare group 29 is placed without its flop, so every chain keeps
+   release 1.3's length and inversion.", "``make scan-sim`` and ``make grade-compare`` on the grade:
+   equal chain lengths and inversions (``runs/grade_1.rst``)"
+   "G4 Setup margin for a later metal-only change", "Every spare cell is RVT. A grade that closes on
+   SLVT and sizing ends near 0 ps, and a change like ECO 2 (5.9 ps, 30 ps in its first version) on
+   the grade would then fail setup on the paths most likely to be touched.", "risk", "Both grade
+   configurations keep at least 10 ps of setup slack at SS as a goal of their own, and the
+   specification says that a metal-only change on the grade must keep it.", "Sign-off's goals
+   of ``hpt_bank_1ghz`` and ``hpt_top_1ghz`` (+33.4 and +57.4 ps)"
+   "Release 1.4: two sets of constraints", "The grade's constraints are copies of release 1.3's
+   with new periods. A later change to one set that misses the other gives the grade other budgets,
+   loads or exceptions without a review.", "minor", "The grade's SDC files may differ from release
+   1.3's in the title and the ``create_clock`` lines alone.", "``make grade-compare`` and
+   ``make grade-compare-bad``"
+   "Release 1.4: partition budgets at 1.0 ns", "The budgets are absolute delays against the mean
+   clock arrival. At a shorter period the top side of a bank output keeps less room if the output
+   budget stays 450 ps.", "minor", "The specification's budget table is derived again at 1.0 ns.
+   The tightest path keeps its 81 ps, since the output budget moves the bank's outputs 111 ps
+   earlier as the period shrinks by 111 ps.", "``make flat-timing`` on the grade's pair: every
+   instance within the budgets at SS and FF"
+   "Release 1.4: hold at the top", "Hold at the top is thin in release 1.3 (+7.1 ps), and flat
+   timing reads hold inside a bank a few ps worse than the bank alone.", "minor", "The grade keeps
+   the bank's hold margin of 10 ps in its repair.", "Sign-off's hold slack (+11.8 and +7.3 ps)
+   and flat timing at FF (+7.3 ps) in ``runs/grade_1.rst``"
+   "Release 1.4: release-run length", "Ten configurations in one ``make signoff``, at one top-level
+   and one partition run at a time, can exceed what one session can run and land on a slower
+   machine.", "risk", "The grade's runs join the two queues after release 1.3's, and the layouts
+   and scripts take the cores that are left. The run's time is recorded.", "The release run's
+   time in ``runs/release_7.rst``"
 
 Rows S1 to S3 were found in the plan of release 1.2 (*Hot-page tracker
 specification*, section Release 1.2) before its layouts were built, and the
@@ -253,7 +299,9 @@ were found in the plan of release 1.3 (same document, section Release 1.3),
 and the other rows marked release 1.3 came from its ECO's first versions and
 runs. Rows V1 to V5 were found in the plan of release 1.3.1 (*Hot-page tracker
 test plan*, section Release 1.3.1), and the rows marked release 1.3.1 list its
-further hazards.
+further hazards. Rows G1 to G4 were found in the plan of release 1.4 (*Hot-page
+tracker specification*, section Release 1.4), and the rows marked release 1.4
+list its further hazards.
 
 The runs test=workload and test=latency measure the throughput, the ingest
 latency of every bank and the bin-read latency. The runs test=random with

@@ -88,6 +88,10 @@ replace the GDS, netlist, parasitics and timing views of both levels. The
 scan chains keep their order and lengths. ``make handoff`` writes the views
 of release 1.3 into ``build/handoff``.
 
+Release 1.4 adds a 1 GHz grade, described in section The 1 GHz grade below.
+``make handoff HANDOFF_RELEASE=1.4`` writes its views into
+``build/handoff-1.4``, under the file names of release 1.3's views.
+
 Floorplan
 ---------
 
@@ -349,3 +353,50 @@ The lengths of releases 1.0 and 1.1 are from run ``verif_scan_1``, and those
 of release 1.2 from run ``spares_1``. Release 1.3 keeps the chains of 1.2:
 its held flag of ``DROPS`` is a spare flop that stays in its place on its
 chain.
+
+The 1 GHz grade
+---------------
+
+Release 1.4 offers the block at a core clock of 1 GHz for a faster product.
+You integrate it as release 1.3 and change only its timing views, its clock
+periods and its power figures.
+
+======================================  ==================  ==================
+Item                                    Release 1.3         1 GHz grade
+======================================  ==================  ==================
+``clk_core``, ``func``                  1.111 ns            1.000 ns
+``clk_axil``, ``func``                  2.222 ns            2.000 ns
+Both clocks, ``shift``                  10 ns               10 ns
+Power on the workload run, each bank    23.57 mW            25.27 mW
+Power on the workload run, whole block  193.7 mW            208.2 mW
+Static IR drop, top and bank, VDD       1.604%, 0.695%      1.720%, 0.849%
+======================================  ==================  ==================
+
+The figures of release 1.3 come from run ``release_6`` and those of the
+grade from run ``grade_1``. The grade still takes every ``clk_axil`` edge on a
+``clk_core`` edge, from one source.
+
+These stay as in release 1.3, and ``make grade-compare`` and ``make
+handoff-grade-compare`` check the first four against release 1.3's views:
+
+- both LEFs, byte for byte, and so the outline, layers, pins and their
+  shapes;
+- the pin order of both levels;
+- the scan chains, with their lengths (5,392 or 5,393 flops in chains 0 to
+  7, 145 in chain 8) and inversions (section Test);
+- the partition budgets, 30 to 450 ps in and 450 ps out against the mean
+  clock arrival, for every bank instance;
+- the function, latencies and registers of the *Hot-page tracker interface*.
+
+These change, and you replace them:
+
+- the Liberty views of both levels at SS, TT and FF, timed from the grade's
+  layouts at its periods;
+- the functional constraints of both levels and the budgets file, which
+  differ from release 1.3's in the clock periods alone;
+- the GDS, netlists and parasitics of both levels, whose cells and wires are
+  new;
+- the power figures above, and the drop that your grid sees.
+
+The supply pins, straps and feed points are those of release 1.3.
+

@@ -1,6 +1,76 @@
 Hot-page tracker release notes
 ==============================
 
+Release 1.4
+-----------
+
+Release 1.4 adds a 1 GHz grade of both levels (*Hot-page tracker
+specification*, section Release 1.4). The grade has the function of release
+1.3, cycle for cycle at every port, and its pins, pin order, outline, layers
+and scan chains, at ``clk_core`` 1.000 ns and ``clk_axil`` 2.000 ns. Its
+sources are release 1.3's and its testbench is release 1.3.1's, both
+unchanged. The 900 MHz grade stays as released in 1.3.1.
+
+Both levels were laid out again from a synthesis at the grade's period, on
+release 1.2's floorplan with its spare groups and pin strips, and met every
+target at the first attempt (``runs/grade_1.rst``). No RTL change was
+needed. Spare group 29 of the bank is placed without its flop, because
+``DROPS``'s held flag, which release 1.3 placed there, is a register of the
+grade's RTL.
+
+What changes for integration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff HANDOFF_RELEASE=1.4`` writes the grade's views into
+``build/handoff-1.4``. Against release 1.3's views:
+
+- The timing views (Liberty at SS, TT and FF) of both levels, which the
+  grade's layouts and periods give.
+- The functional constraints of both levels, which hold the grade's clock
+  periods under release 1.3's file names, and the budgets file, whose clock
+  period is 1.000 ns.
+- The GDS, routed netlists and parasitics, since both levels are laid out
+  again.
+- Power and IR drop, in the table below.
+
+The LEFs and pin orders of both levels are equal byte for byte to release
+1.3's, and so are the scan chains' lengths and inversions. The partition
+budgets, the latencies and the function do not change.
+
+Figures
+~~~~~~~
+
+Figures of the recording runs of ``grade_1``, beside release 1.3.1's release
+run (``release_6``).
+
+==========================================  ==============  ==============  ==============  ==============
+Figure                                      Bank, 1.3.1     Bank, 1.4       Top, 1.3.1      Top, 1.4
+==========================================  ==============  ==============  ==============  ==============
+``clk_core`` period                         1.111 ns        1.000 ns        1.111 ns        1.000 ns
+Setup slack at SS (goal of 1.4: 10 ps)      +61.7 ps        +33.4 ps        +70.3 ps        +57.4 ps
+Hold slack at FF                            +9.9 ps         +11.8 ps        +7.1 ps         +7.3 ps
+Flat timing, SS setup and FF hold           +55.7, +5.6 ps  +33.2, +7.3 ps
+SLVT share of cells                         1.2%            2.1%            5.3%            6.3%
+Power on the workload run                   23.57 mW        25.27 mW        193.7 mW        208.2 mW
+Static IR drop of VDD (limit 1% and 2%)     0.695%          0.849%          1.604%          1.720%
+Mutants caught, default draw                27 of 30,       27 of 30,       30 of 30,       30 of 30,
+                                            19 of 20        19 of 20        19 of 20        19 of 20
+Line and branch coverage                    99.57%, 98.62%  99.57%, 98.62%  99.68%, 99.14%  99.68%, 99.14%
+Bench list on the RTL (sign-off)            42.3 s          42.3 s          36.9 s          42.1 s
+==========================================  ==============  ==============  ==============  ==============
+
+Known limits
+~~~~~~~~~~~~
+
+- The bench list takes more than sign-off's 40 s on the RTL at both grade
+  configurations (42.3 s and 42.1 s), as at release 1.3.1. The bench is
+  frozen for the grade, so the miss stays listed.
+- Held-out draw 12 of release 1.3.1 stays under the bar at both levels, on
+  the same sources and bench.
+- Timing through the SRAMs rests on their typical-only views, and their
+  power on the requirements' estimates, so those figures are estimates.
+
+
 Release 1.3.1
 -------------
 

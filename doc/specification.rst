@@ -909,3 +909,157 @@ through one buffered net and an inverter, whose output also holds the
 register's own value. Four gates of group 17, 12 um from the decode, form
 bit 7 for the decode alone, low for a counter address with index 5 to 7, in
 both polarities. The register's own hold path keeps the true bit.
+
+Release 1.4: the 1 GHz grade
+----------------------------
+
+Release 1.4 adds a faster speed grade of the block for the controller's
+faster product. The grade has the function of release 1.3, cycle for cycle
+at every port, and its pins, pin order, outline, layers and scan chains. Only
+the clock periods change, so integration changes its timing views, clock
+periods and power figures and nothing else. The 900 MHz grade stays as
+released in 1.3.1, and ``make signoff`` builds and signs off both.
+
+========================  ========================  ============================
+Item                      900 MHz grade             1 GHz grade
+========================  ========================  ============================
+Sign-off configurations   ``hpt_bank_eco2``,        ``hpt_bank_1ghz``,
+                          ``hpt_top_eco2``          ``hpt_top_1ghz``
+Functional constraints    ``hpt_bank.func.sdc``,    ``hpt_bank_1ghz.func.sdc``,
+                          ``hpt_top.func.sdc``      ``hpt_top_1ghz.func.sdc``
+``clk_core`` in ``func``  1.111 ns                  1.000 ns
+``clk_axil`` in ``func``  2.222 ns                  2.000 ns
+Both clocks in ``shift``  10 ns                     10 ns
+========================  ========================  ============================
+
+Every other target is unchanged: 30 ps of setup and 8 ps of hold
+uncertainty, 5% OCV, hold also at FF, the port delays of 400, 500 and
+1,100 ps, SLVT at most 25% of cells, IR drop within 1% in the bank and 2% at
+the top, the layers, the channels and the starting utilization. The grade's
+functional constraints differ from release 1.3's in their title and their
+``create_clock`` lines alone, which ``make grade-compare`` checks. The
+``shift`` constraints are shared.
+
+The grade's sources are release 1.3's, the released RTL with ECO 1's and
+ECO 2's patches, and its testbench is release 1.3.1's, unchanged. It takes
+its clock from sign-off's period, so the workload run gives the grade's
+power at 1.0 ns.
+
+What limits the grade
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's routed layouts, timed at the grade's periods with their own
+extracted parasitics (run ``grade_timing_1``), miss setup at SS by up to
+49.3 ps in the bank and 40.7 ps at the top, and meet hold at FF:
+
+================================  ===========  =====================================
+Path family                       At 1.0 ns    Cause
+================================  ===========  =====================================
+``DROPS`` increment               -49.3 ps     Queue count compare into the
+                                               counter's carry and all-ones flags
+Counter and bin increments        -39.5 ps     Scaled distance into the range
+                                               counter's carry
+Hot list's sorted insert          -30.2 ps     Offer compare through a chain of
+                                               AND-OR gates over the 16 entries
+Bin product                       -25.4 ps     Tree count into the scaling product
+Hit check                         -12.2 ps     Way compare into the victim choice
+Page-table read to hit check      +145.8 ps    SRAM clock-to-output and wire
+Counter-tree update               +77.1 ps     Hit result into the tree's levels
+Running sum into the curve        -40.7 ps     42-bit add of the spine's last stage
+engine (top)                                   into ``u_mrc``
+AXI4-Lite ports (top)             +422.9 ps,   Registered at the ports, so the
+                                  +665.3 ps    222 ps that they lose is spare
+================================  ===========  =====================================
+
+Every failing family is logic between registers inside one unit, mapped for
+1.111 ns. None is a pipeline limit: the page-table read and the counter-tree
+update, the loop that the requirements name, keep their slack, and the port
+paths of both levels are registered. The grade therefore needs about 50 ps
+from synthesis and repair, not an RTL change.
+
+How the grade closes
+~~~~~~~~~~~~~~~~~~~~
+
+Both levels are laid out again with the released flow and release 1.2's
+floorplan settings, from a synthesis at the grade's period:
+
+- Synthesis maps the same RTL for 1.0 ns. It uses LVT and SLVT cells on the
+  failing families where release 1.2's synthesis, at 1.111 ns, traded the
+  spare time for area, for the same cell count within 0.4%.
+- The floorplan, macro sites, pin strips and spare groups are those of
+  release 1.2, so the counter, lookup and tree units stand beside the
+  page-table pins as before.
+- The repair after the clock tree and at global route closes the rest, with
+  SLVT at 2.1% of the bank's cells and 6.3% of the top's.
+
+============================  ===========  ===========
+Path family                   Release 1.3  1 GHz grade
+                              at 1.0 ns
+============================  ===========  ===========
+``DROPS`` increment           -49.3 ps     +42.2 ps
+Counter and bin increments    -39.5 ps     +33.4 ps
+Hot list's sorted insert      -30.2 ps     +56.1 ps
+Hit check                     -12.2 ps     +76.5 ps
+Page-table read to hit check  +145.8 ps    +214.1 ps
+Counter-tree update           +77.1 ps     +74.8 ps
+Running sum (top)             -40.7 ps     +57.4 ps
+AXI4-Lite inputs (top)        +422.9 ps    +461.7 ps
+============================  ===========  ===========
+
+An RTL change of the grade would be a patch on release 1.3's sources in a
+folder of its own, with the report and path that called for it, proved equal
+to release 1.3's sources at the level's ports from the core reset, whether or
+not it moves registers, and its modules' mutants would have to meet the bars
+with the frozen bench. The grade needed none.
+
+Spare cells and scan
+~~~~~~~~~~~~~~~~~~~~
+
+The grade keeps release 1.2's 32 spare groups in the bank and 24 at the
+top. ECO 2's held flag of ``DROPS`` is a register of the grade's RTL, which
+release 1.3 had placed on the flop of spare group 29. Group 29 is therefore
+placed without its flop, so that the bank keeps 4,816 scan flops in four
+chains of 1,204, and every chain of the top keeps release 1.3's length and
+inversion. ``make check-spares`` holds the grade's bank to 31 spare flops.
+
+Partition budgets at 1.0 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition budgets of section Budgets stay as they are, one set for all
+eight instances. With the same planned delays, the table at 1.0 ns is:
+
+======  ====  =====================================  ====================  =====
+Path    Side  Needs (ps)                             Allowed (ps)          Spare
+======  ====  =====================================  ====================  =====
+Input   Top   k + 1.05 (q + w) = 167                 450                   283
+Input   Bank  450 + 1.05 p + s = 528                 1,000 - 30 = 970      442
+Output  Bank  1.05 (q + p) = 168                     1,000 - 450 - 30      352
+                                                     = 520
+Output  Top   550 + k + 1.05 (w + a) + s = 889       1,000 - 30 = 970      81
+======  ====  =====================================  ====================  =====
+
+A bank output now reaches its pin at most 550 ps after the edge, 111 ps
+earlier than at 900 MHz, and the top side of the output keeps its 81 ps. The
+bank's side loses the 111 ps, which it does not need. Hold does not depend on
+the period. The top's layout times every bank through a copy of its view with
+these budgets at 1.0 ns, and flat timing holds every instance to them at SS
+and FF.
+
+Metal-only changes on the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every spare cell is RVT, and a change made from spare gates adds their delay
+to the paths that it joins (ECO 2 cost the bank 5.9 ps, its first version
+30 ps). Both grade configurations therefore hold at least 10 ps of setup
+slack at SS as a goal of their own, and a metal-only change on the grade
+must keep that goal, not only 0 ps. The grade's layouts leave 33.4 ps in the
+bank and 57.4 ps at the top.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The workload run at 1.0 ns gives 25.27 mW for each bank and 208.2 mW for the
+top with its banks, 7% more than at 900 MHz. The static drop rises to 0.849%
+in the bank and 1.720% at the top, 2.569% together, within each level's
+share. The power grids of both levels are release 1.2's, and no supply pin
+changes.

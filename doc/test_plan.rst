@@ -994,3 +994,36 @@ Shortening them changes the stimulus that the draws above were judged on,
 so it needs the working draws run again. The netlist runs (sign-off's
 ``gatesim``) took 710 to 1,112 s per configuration in the release run, for
 information.
+
+Release 1.4
+-----------
+
+The 1 GHz grade runs release 1.3.1's testbench unchanged: ``tb/hpt_tb.sv``,
+the cases in ``tests/cases``, the model and case writers in ``model/``, and
+the bench and model patches of ECO 1 and ECO 2. Its bench list is the twelve
+runs of release 1.3's list, on release 1.3's sources (``hpt_bank_1ghz`` and
+``hpt_top_1ghz``), with the clocks at sign-off's period of 1.000 ns. Every
+latency of the interface is counted in cycles, so the grade's runs check the
+same results as release 1.3's. No file of the testbench changed for the
+grade, and any miss of the grade is listed, not answered by a bench change.
+
+The grade needed no RTL change, so it has no new mutant draw. Its
+coverage and default draws equal release 1.3's, on the same sources:
+
+==================  ==================  ==================  ====================
+Configuration       Line coverage       Branch coverage     Mutants, default
+==================  ==================  ==================  ====================
+hpt_bank_1ghz       99.57%              98.62%              27 of 30, 19 of 20
+hpt_top_1ghz        99.68%              99.14%              30 of 30, 19 of 20
+==================  ==================  ==================  ====================
+
+Figures of the recording runs of ``grade_1``. The bench list took 42.3 s
+and 42.1 s on the RTL there, over sign-off's 40 s as at release 1.3.1, a
+listed miss.
+
+CI runs lock and design of both grade configurations, places the grade's
+bank through global placement against the floorplan and scan targets, and
+runs sign-off's early checks on that placement and on the grade's
+synthesized top (``make ci-grade``). The grade's bench, coverage and
+mutants read the same sources and bench as ``hpt_bank_eco2`` and
+``hpt_top_eco2``, whose runs CI keeps, so they run in ``make signoff``.

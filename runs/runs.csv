@@ -79,3 +79,11 @@ hpt_bank_spares,signoff,release_6,016b55e,67.6,0.0,9.9,,0,4059.0
 hpt_top_spares,signoff,release_6,016b55e,70.3,0.0,7.1,,0,3624.1
 hpt_bank_eco2,signoff,release_6,016b55e,61.7,0.0,9.9,,0,4059.0
 hpt_top_eco2,signoff,release_6,016b55e,70.3,0.0,7.1,,0,3624.1
+hpt_bank_1ghz,place_detail,grade_1,88b6f9f,42.4,0.0,43.5,,,3883.5
+hpt_bank_1ghz,global_route,grade_1,88b6f9f,20.7,0.0,11.9,2,,4066.6
+hpt_bank_1ghz,final,grade_1,88b6f9f,28.0,0.0,12.5,2,0,
+hpt_bank_1ghz,signoff,grade_1,19164b3,33.4,0.0,11.8,,0,4028.6
+hpt_top_1ghz,place_detail,grade_1,88b6f9f,40.1,0.0,23.8,,,3502.4
+hpt_top_1ghz,global_route,grade_1,88b6f9f,34.8,0.0,8.1,18,,3785.5
+hpt_top_1ghz,final,grade_1,88b6f9f,46.2,0.0,6.4,18,0,
+hpt_top_1ghz,signoff,grade_1,19164b3,57.4,0.0,7.3,,0,3717.9
