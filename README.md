@@ -13,6 +13,19 @@ the slow corner (SS, 0.63 V, 100 C), with 24 SRAMs.
 
 ![Routed top level: eight banks, the spine band along the north edge and the center column](runs/hpt_top_routed.png)
 
+**Release 1.4** adds a 1 GHz grade of both levels (*Hot-page tracker
+specification*, section Release 1.4): the function, pins, pin order,
+outline, layers and scan chains of release 1.3 at `clk_core` 1.000 ns and
+`clk_axil` 2.000 ns, on release 1.3's sources and release 1.3.1's testbench,
+both unchanged. Both levels were laid out again from a synthesis at the
+grade's period on release 1.2's floorplan and met every target at the first
+attempt, with no RTL change (`runs/grade_1.rst`): setup +33.4 ps in the bank
+and +57.4 ps at the top, above the grade's own goal of 10 ps, which leaves
+room for a later metal-only change on RVT spare cells. The configurations
+are `hpt_bank_1ghz` and `hpt_top_1ghz`. Integration changes only the timing
+views, clock periods and power; both LEFs and pin orders equal release 1.3's
+byte for byte. The 900 MHz grade stays as released in 1.3.1.
+
 **Release 1.3.1** holds the design, layouts and views of release 1.3 with a
 stronger testbench (*Hot-page tracker test plan*, section Release 1.3.1).
 Seven draws of sign-off's mutants were fixed before any test changed, five
@@ -78,6 +91,7 @@ changed.
 | 1.2 | spare cells and blocked pin strips, function of 1.1 | commit `e45140b` | `runs/release_4.rst`, `runs/spares_1.rst` |
 | 1.3 | `DROPS` follows the epoch, counter indices 5 to 7 unmapped, ECO 2 in metal | commit `e2fea4c` | `runs/release_5.rst`, `runs/eco2_1.rst` |
 | 1.3.1 | stronger testbench, design, layouts and views of 1.3 | commit `016b55e` | `runs/release_6.rst`, `runs/bench_1.rst` |
+| 1.4 | 1 GHz grade of both levels, function, pins and outline of 1.3 | commit `d782218` | `runs/release_7.rst`, `runs/grade_1.rst`, `runs/grade_timing_1.rst` |
 
 ## Targets and results
 
@@ -85,43 +99,46 @@ Figures of release 1.3 come from its release run (`release_5`, commit
 `e2fea4c`), in the configurations `hpt_bank_eco2` and
 `hpt_top_eco2`. The release run of 1.3.1 (`release_6`, commit `016b55e`)
 gave the same figures, apart from the bench time and the mutant draws of
-1.3.1's bench, which have rows of their own. SRAM timing rests on typical-only views, so every figure
+1.3.1's bench, which have rows of their own. The figures of the 1 GHz grade (release
+1.4) come from the recording runs of `grade_1` on its configurations
+`hpt_bank_1ghz` and `hpt_top_1ghz`, and its scripts' figures from `make
+grade-scripts`. SRAM timing rests on typical-only views, so every figure
 through an SRAM is an estimate. The figures of releases 1.0 to 1.2 are in
 `runs/release_1.rst`, `runs/release_3.rst`, `runs/release_4.rst` and
 `doc/release_notes.rst`, and `runs/eco2_1.rst` sets 1.3 beside 1.2.
 
-| Target | Specification | Bank | Top | Source |
-| --- | --- | --- | --- | --- |
-| Setup slack at SS, 900 MHz, 30 ps uncertainty, 5% OCV | >= 0 | +61.7 ps | +70.3 ps | sign-off |
-| Hold slack at FF, 8 ps uncertainty | >= 0 | +9.9 ps | +7.1 ps | sign-off |
-| Flat timing across both levels, extracted, SS setup and FF hold | >= 0 | +55.7 ps, +5.6 ps | | `make eco2-scripts` |
-| Every bank instance within the partition budgets (30 to 450 ps in, 450 ps out) | all | all eight, earliest input 39.3 ps | | `make eco2-scripts` |
-| Ingest latency, empty queue | <= 8 cycles | 7, all eight banks | | bench |
-| Bin read latency | <= 11 cycles | 10 | | bench |
-| Bank throughput | 1 access in 2 cycles | 2.0 cycles an access | | bench, `test=workload` |
-| `DROPS` by port order, held at 2^40 - 1 until cleared | interface, section Counters | every bank with each marker kind in an overload, held value cleared | | bench `test=epoch`, `make eco2-bench` |
-| `COUNTER[b][5..7]` | SLVERR at n + 2, no command, `READ_HI` kept | all eight banks | | bench `test=latency`, `make eco2-bench` |
-| Metal-only change | no cell added, removed, moved or resized | 0, 46 nets routed again | 0, 11 nets routed again | sign-off frozen and goals |
-| LEF, pins, pin order, outline | those of release 1.2 | equal byte for byte | equal byte for byte | `make eco2-views-compare`, `make handoff-compare`, sign-off frozen |
-| SLVT share of cells | <= 25% | 1.2% | 5.3% | `make eco2-scripts` |
-| Static IR drop, VDD | <= 3% per rail, 1% bank + 2% top | 0.695% | 1.604% | sign-off, sum 2.30% by `make eco2-scripts` |
-| Bank utilization, the specification's definition | 52% | 52.2% (53.0% with spares, 65.2% with macros) | | `make eco2-scripts` |
-| Channels between partitions | <= 10 um | | 6.02 um | `make eco2-scripts` |
-| Signal layers, supply pins | bank M1-M6, top to M7, power M8-M9 | M2-M6, pins on M6 | M2-M7, pins on M9 | sign-off routing, `make eco2-scripts` |
-| Cells | bank about 24,000, top about 16,000, spares apart | 24,202 (the synthesis laid out in 1.2; 24,056 for the patched sources), 480 spares, 21 used | 18,095 (18,140 for the patched sources), 354 spares, 4 used | sign-off size, `make check-spares` |
-| Spare groups, every logic cell within | bank 22 um, top 35 um | 32 groups, 21.7 um | 24 groups, 34.6 um | `make check-spares` |
-| DRC, LVS | clean | 0 judged markers, pass | 0 judged markers, pass | sign-off |
-| Line and branch coverage | >= 90% | 99.57%, 98.62% | 99.68%, 99.14% | sign-off coverage |
-| Mutants caught, default draw (1.3 and 1.3.1 benches) | 26 of 30, 14 of 20 | 27, 19 | 30, 19 | sign-off mutants |
-| Mutants, draw 7 (1.3.1 bench, working) | 26 of 30, 14 of 20 | 27, 18 | 29, 17 | `--seed 7`, `runs/bench_1.rst` |
-| Mutants, draw 1 (1.3.1 bench, working) | 26 of 30, 14 of 20 | 28, 20 | 27, 19 | `--seed 1` |
-| Mutants, draw 2 (1.3.1 bench, working) | 26 of 30, 14 of 20 | 29, 20 | 29, 16 | `--seed 2` |
-| Mutants, draw 3 (1.3.1 bench, working) | 26 of 30, 14 of 20 | 30, 19 | 26, 19 | `--seed 3` |
-| Mutants, draw 11 (1.3.1 bench, held out) | 26 of 30, 14 of 20 | 28, 16 | 29, 17 | `--seed 11`, run once |
-| Mutants, draw 12 (1.3.1 bench, held out) | 26 of 30, 14 of 20 | 24, 19, under the bar | 24, 19, under the bar | `--seed 12`, run once |
-| Bench list on the RTL, twelve runs together (1.3.1 bench) | 40 s | 42.3 s, over the bar (35.9 to 42.3 s over the four configurations) | 50.2 s, over the bar (35.1 to 50.2 s) | sign-off bench, `release_6` |
-| Scan shift through every chain | all 9 chains | 4 chains of 1,204 | pass, 5,392 or 5,393 and 145 flops | `make eco2-scripts` |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | sign-off |
+| Target | Specification | Bank 1.3.1 | Top 1.3.1 | Bank 1.4 (1 GHz) | Top 1.4 (1 GHz) | Source |
+| --- | --- | --- | --- | --- | --- | --- |
+| Setup slack at SS, 900 MHz or 1 GHz, 30 ps uncertainty, 5% OCV | >= 0 (1.4: goal >= 10 ps) | +61.7 ps | +70.3 ps | +33.4 ps | +57.4 ps | sign-off |
+| Hold slack at FF, 8 ps uncertainty | >= 0 | +9.9 ps | +7.1 ps | +11.8 ps | +7.3 ps | sign-off |
+| Flat timing across both levels, extracted, SS setup and FF hold | >= 0 | +55.7 ps, +5.6 ps |  | +33.2 ps, +7.3 ps |  | `make eco2-scripts` |
+| Every bank instance within the partition budgets (30 to 450 ps in, 450 ps out) | all | all eight, earliest input 39.3 ps |  | all eight, earliest input 40.2 ps |  | `make eco2-scripts` |
+| Ingest latency, empty queue | <= 8 cycles | 7, all eight banks |  | 7, all eight banks |  | bench |
+| Bin read latency | <= 11 cycles | 10 |  | 10 |  | bench |
+| Bank throughput | 1 access in 2 cycles | 2.0 cycles an access |  | 2.0 cycles an access |  | bench, `test=workload` |
+| `DROPS` by port order, held at 2^40 - 1 until cleared | interface, section Counters | every bank with each marker kind in an overload, held value cleared |  | as 1.3, same sources, bench passes |  | bench `test=epoch`, `make eco2-bench` |
+| `COUNTER[b][5..7]` | SLVERR at n + 2, no command, `READ_HI` kept | all eight banks |  | as 1.3, same sources, bench passes |  | bench `test=latency`, `make eco2-bench` |
+| Metal-only change | no cell added, removed, moved or resized | 0, 46 nets routed again | 0, 11 nets routed again | not applicable, laid out again | not applicable | sign-off frozen and goals |
+| LEF, pins, pin order, outline | those of release 1.2 | equal byte for byte | equal byte for byte | equal to 1.3's byte for byte | pins and pin order equal to 1.3's | `make eco2-views-compare`, `make handoff-compare`, sign-off frozen |
+| SLVT share of cells | <= 25% | 1.2% | 5.3% | 2.1% | 6.3% | `make eco2-scripts` |
+| Static IR drop, VDD | <= 3% per rail, 1% bank + 2% top | 0.695% | 1.604% | 0.849% | 1.720% | sign-off, sum 2.30% by `make eco2-scripts` |
+| Bank utilization, the specification's definition | 52% | 52.2% (53.0% with spares, 65.2% with macros) |  | 52.2% (52.9% with spares, 64.9% with macros) |  | `make eco2-scripts` |
+| Channels between partitions | <= 10 um |  | 6.02 um |  | 6.02 um | `make eco2-scripts` |
+| Signal layers, supply pins | bank M1-M6, top to M7, power M8-M9 | M2-M6, pins on M6 | M2-M7, pins on M9 | M2-M6, pins on M6 | M2-M7, pins on M9 | sign-off routing, `make eco2-scripts` |
+| Cells | bank about 24,000, top about 16,000, spares apart | 24,202 (the synthesis laid out in 1.2; 24,056 for the patched sources), 480 spares, 21 used | 18,095 (18,140 for the patched sources), 354 spares, 4 used | 24,288, 479 spares (group 29 without its flop), none used | 18,195, 354 spares, none used | sign-off size, `make check-spares` |
+| Spare groups, every logic cell within | bank 22 um, top 35 um | 32 groups, 21.7 um | 24 groups, 34.6 um | 32 groups, 21.7 um | 24 groups, 34.1 um | `make check-spares` |
+| DRC, LVS | clean | 0 judged markers, pass | 0 judged markers, pass | 0 judged markers, pass | 0 judged markers, pass | sign-off |
+| Line and branch coverage | >= 90% | 99.57%, 98.62% | 99.68%, 99.14% | 99.57%, 98.62% | 99.68%, 99.14% | sign-off coverage |
+| Mutants caught, default draw (1.3 and 1.3.1 benches) | 26 of 30, 14 of 20 | 27, 19 | 30, 19 | 27, 19 | 30, 19 | sign-off mutants |
+| Mutants, draw 7 (1.3.1 bench, working) | 26 of 30, 14 of 20 | 27, 18 | 29, 17 | not run on the grade (sources of 1.3) | not run on the grade | `--seed 7`, `runs/bench_1.rst` |
+| Mutants, draw 1 (1.3.1 bench, working) | 26 of 30, 14 of 20 | 28, 20 | 27, 19 | not run on the grade (sources of 1.3) | not run on the grade | `--seed 1` |
+| Mutants, draw 2 (1.3.1 bench, working) | 26 of 30, 14 of 20 | 29, 20 | 29, 16 | not run on the grade (sources of 1.3) | not run on the grade | `--seed 2` |
+| Mutants, draw 3 (1.3.1 bench, working) | 26 of 30, 14 of 20 | 30, 19 | 26, 19 | not run on the grade (sources of 1.3) | not run on the grade | `--seed 3` |
+| Mutants, draw 11 (1.3.1 bench, held out) | 26 of 30, 14 of 20 | 28, 16 | 29, 17 | not run on the grade (sources of 1.3) | not run on the grade | `--seed 11`, run once |
+| Mutants, draw 12 (1.3.1 bench, held out) | 26 of 30, 14 of 20 | 24, 19, under the bar | 24, 19, under the bar | not run on the grade (sources of 1.3) | not run on the grade | `--seed 12`, run once |
+| Bench list on the RTL, twelve runs together (1.3.1 bench) | 40 s | 42.3 s, over the bar (35.9 to 42.3 s over the four configurations) | 50.2 s, over the bar (35.1 to 50.2 s) | 42.3 s, over the bar | 42.1 s, over the bar | sign-off bench, `release_6` |
+| Scan shift through every chain | all 9 chains | 4 chains of 1,204 | pass, 5,392 or 5,393 and 145 flops | 4 chains of 1,204, as 1.3 | pass, as 1.3 | `make eco2-scripts` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | sign-off |
 
 The cell counts are held to the specification's estimates and leave the
 spare cells out. The limits' `cells` setting is a synthesis ceiling of
@@ -145,8 +162,11 @@ lock, design and bench on `hpt_bank` and `hpt_top`, lock, design, bench,
 coverage and mutants on `hpt_bank_eco1`, lock, design and bench on
 `hpt_top_eco1` with ECO 1's limit run and faulty counters (`make
 eco1-bench`, `make eco1-bench-bad`), and lock and design on
-`hpt_bank_spares` and `hpt_top_spares`. `.ci/run` calls it from a clean
-checkout.
+`hpt_bank_spares` and `hpt_top_spares`. For the 1 GHz grade it runs lock
+and design on `hpt_bank_1ghz` and `hpt_top_1ghz`, places the grade's bank
+through global placement with its floorplan and scan check, and runs
+sign-off's early checks on that placement and on the grade's synthesized
+top (`make ci-grade`). `.ci/run` calls it from a clean checkout.
 
 Some checks run only in `make signoff`:
 
@@ -162,6 +182,10 @@ Some checks run only in `make signoff`:
 - the bench, coverage and mutants of `hpt_bank_spares` and `hpt_top_spares`,
   which read the same sources and bench as `hpt_bank_eco1` and
   `hpt_top_eco1`;
+- the bench, coverage and mutants of `hpt_bank_1ghz` and `hpt_top_1ghz`,
+  which read the same sources and bench as `hpt_bank_eco2` and
+  `hpt_top_eco2`, whose runs CI keeps, since the grade needed no RTL change
+  (review row G2);
 - the patched benches' random-start and long runs (`make
   eco1-bench-random`, `make eco1-bench-long`, `make eco2-bench-random`,
   `make eco2-bench-long`), which take 0.5 to 3 minutes each.
@@ -169,8 +193,10 @@ Some checks run only in `make signoff`:
 `make signoff` rebuilds both levels of release 1.0 from the RTL to GDS, runs
 ECO 1's stage on them (release 1.1), lays out both levels of release 1.2
 (`make spares-bank-views`, `make spares-top-gds`), runs ECO 2's metal-only
-stage on those (`make eco2-layouts`, release 1.3), and runs the sign-off
-command on all eight configurations. One top-level and one partition run go
+stage on those (`make eco2-layouts`, release 1.3), lays out both levels of
+the 1 GHz grade (`make grade-bank-views`, `make grade-top-gds`, release
+1.4), and runs the sign-off command on all ten configurations, the grade's
+after release 1.3's at each level. One top-level and one partition run go
 side by side, each level under its own lock, because the mutant check of a
 top-level run proves its survivors in two processes of about 9 GB each, and
 two such runs together exceed the machine's 47 GB. `make signoff
@@ -185,15 +211,25 @@ the equivalence proofs of the changed banks against the patched RTL (`make
 eco1-equiv`, `make spares-equiv`, `make eco2-equiv`), the spare cell check
 with the spares that ECO 2 used (`make check-spares`), and the comparison
 of release 1.3's views and wires with release 1.2's (`make
-eco2-views-compare`). `make eco1-scripts`, `make spares-scripts` and `make
+eco2-views-compare`). On the grade's pair it runs `make grade-scripts` (the
+same scripts, the spare check with 31 spare flops in the bank, and `make
+grade-compare`: the bank's LEF, both pin orders, the scan chains and the
+constraints against release 1.3's) and `make grade-equiv`. `make eco1-scripts`, `make spares-scripts` and `make
 eco2-scripts` run the scripts on the pairs of releases 1.1, 1.2 and 1.3, and
-`make signoff-eco2` signs off release 1.3 alone. It all takes about 150
-minutes (147 in `release_6`). After it, `make handoff`
+`make signoff-eco2` signs off release 1.3 alone.
+`make grade-bank-STAGE` and `make grade-top-STAGE` run one stage of the
+grade's layouts, and `make signoff-bank-1ghz-run` and `make
+signoff-top-1ghz-run` sign off the grade alone. With eight
+configurations it took 147 minutes (`release_6`). After it, `make handoff`
 writes the views of release 1.3 into `build/handoff`, and `make handoff
 HANDOFF_RELEASE=1.2`, `1.1` or `1.0` those of the earlier releases into
-`build/handoff-1.2`, `build/handoff-1.1` or `build/handoff-1.0`; each reads
+`build/handoff-1.2`, `build/handoff-1.1` or `build/handoff-1.0`, and
+`make handoff HANDOFF_RELEASE=1.4` those of the 1 GHz grade into
+`build/handoff-1.4`; each reads
 its LEF and Liberty views back against the routed DEF. `make
 handoff-compare` then compares the LEFs and pin orders of 1.3 with 1.2's,
+`make handoff-grade-compare` compares the grade's LEFs and pin orders with
+release 1.3's and its Liberty views arc by arc,
 and `make handoff-equal HANDOFF_BASE=folder` compares every view of
 `build/handoff` with an earlier run's hand-off, each GDS apart from its
 stream dates.
@@ -217,7 +253,7 @@ The flow needs:
 | `doc/design_review.rst` | Failing cases found in review, their fixes and the runs that cover them |
 | `doc/test_plan.rst` | The testbench's runs, what each checks, and the reset test matrix |
 | `doc/integration.rst` | Hand-off views, floorplan note, power, clocks and budgets for chip integration |
-| `doc/release_notes.rst` | What releases 1.0 to 1.3 contain and their known limits |
+| `doc/release_notes.rst` | What releases 1.0 to 1.4 contain and their known limits |
 | `runs/` | The runs table, a record of each deciding run, report excerpts and pictures |
 
 ## Repository
@@ -228,8 +264,8 @@ The flow needs:
 | `sim/models/` | Simulation models of the SRAMs and the clock gate |
 | `model/` | Reference model and the generator of the bench cases |
 | `tb/`, `tests/` | The self-checking testbench, its cases, and the project's own scripts' cases |
-| `constraints/` | SDC of each level and mode |
-| `flow/` | Floorplan, power grid, placement, clock tree, routing and ECO scripts of each level, the settings of release 1.2 and the metal-only ECO stage |
+| `constraints/` | SDC of each level and mode, and the functional SDC of each level of the 1 GHz grade |
+| `flow/` | Floorplan, power grid, placement, clock tree, routing and ECO scripts of each level, the settings of release 1.2 and the metal-only ECO stage, and the settings of the 1 GHz grade |
 | `scripts/` | The project's own checks and utilities |
 | `signoff/`, `designs/` | Sign-off configurations, the locked limits and the open items |
 | `eco/eco1/` | ECO 1: the RTL, model and testbench patches, faulty counters, and the make includes of its runs and picture |
