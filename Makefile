@@ -1420,6 +1420,38 @@ grade-layouts:
 	$(MAKE) --no-print-directory grade-bank-views
 	$(MAKE) --no-print-directory grade-top-gds
 
+# Release 1.3's routed layouts timed at the grade's periods (run
+# grade_timing_1), from the netlists and parasitics of the finished sign-off
+# runs of hpt_bank_eco2 and hpt_top_eco2: the bank alone and the top with the
+# bank's view in OpenROAD, and the top flat in the timer alone, whose link
+# annotates the nets at the bank pins. GRADE_TIMING_SUFFIX= (empty) times them
+# at release 1.3's own periods for comparison.
+GRADE_TIMING_DIR    ?= build/grade_timing
+GRADE_TIMING_SUFFIX ?= _1ghz
+GRADE_TIMING_SIGNOFF ?= build/signoff
+GRADE_TIMING_RUNS := $(GRADE_TIMING_SIGNOFF)/$(BANK)_eco2 $(GRADE_TIMING_SIGNOFF)/$(TOP)_eco2
+grade_timing = PLATFORM_DIR=$(PLATFORM_DIR) MACRO_NAMES="$(MACRO_NAMES)" GRADE_CORNER=$(1) \
+	GRADE_LIBS="$(call TOP_CORNER_LIBS,$(1))" \
+	GRADE_BANK_NETLIST=$(GRADE_TIMING_SIGNOFF)/$(BANK)_eco2/layout/final.v \
+	GRADE_BANK_SPEF=$(GRADE_TIMING_SIGNOFF)/$(BANK)_eco2/parasitics/$(1).spef \
+	GRADE_TOP_NETLIST=$(GRADE_TIMING_SIGNOFF)/$(TOP)_eco2/layout/final.v \
+	GRADE_TOP_SPEF=$(GRADE_TIMING_SIGNOFF)/$(TOP)_eco2/parasitics/$(1).spef \
+	GRADE_LEVEL=$(patsubst hpt_%,%,$(2)) GRADE_SDC=constraints/$(2)$(GRADE_TIMING_SUFFIX).func.sdc GRADE_REPORT=$(GRADE_TIMING_DIR)/$(3)_$(1) $(4)
+
+.PHONY: grade-timing
+grade-timing:
+	@for run in $(GRADE_TIMING_RUNS); do test -s $$run/report.json || { echo "grade-timing: no sign-off run in $$run"; exit 1; }; done
+	@mkdir -p $(GRADE_TIMING_DIR)
+	@$(foreach corner,SS FF, \
+	  $(call grade_timing,$(corner),$(BANK),bank,$(OPENROAD_RUN) scripts/grade_timing.tcl) > $(GRADE_TIMING_DIR)/bank_$(corner).log 2>&1; \
+	  $(call grade_timing,$(corner),$(TOP),top_view,GRADE_BANK_VIEW=$(ECO2_BANK_BUILD)/abstract/$(BANK)_$(corner).lib \
+	    GRADE_BANK_LEF=$(ECO2_BANK_BUILD)/abstract/$(BANK).lef $(OPENROAD_RUN) scripts/grade_timing.tcl) \
+	    > $(GRADE_TIMING_DIR)/top_view_$(corner).log 2>&1; \
+	  $(call grade_timing,$(corner),$(TOP),top,sta -no_splash -exit -threads $(THREADS) scripts/grade_timing.tcl) \
+	    > $(GRADE_TIMING_DIR)/top_$(corner).log 2>&1;)
+	@grep -h '^grade: .* \(setup_wns_ps\|hold_wns_ps\|setup_failing_endpoints\)' $(GRADE_TIMING_DIR)/*.log
+	@! grep -h '^FAIL' $(GRADE_TIMING_DIR)/*.log
+
 # Pictures of both levels of the grade. They take the DEFs as they are, so
 # that no picture lays a level out again.
 .PHONY: grade-pictures

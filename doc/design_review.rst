@@ -279,9 +279,12 @@ or the *Hot-page tracker interface*.
    "Release 1.4: partition budgets at 1.0 ns", "The budgets are absolute delays against the mean
    clock arrival. At a shorter period the top side of a bank output keeps less room if the output
    budget stays 450 ps.", "minor", "The specification's budget table is derived again at 1.0 ns.
-   The tightest path keeps its 81 ps, since the output budget moves the bank's outputs 111 ps
-   earlier as the period shrinks by 111 ps.", "``make flat-timing`` on the grade's pair: every
-   instance within the budgets at SS and FF"
+   On the planned delays the tightest path keeps its 81 ps, since the output budget moves the bank's
+   outputs 111 ps earlier as the period shrinks by 111 ps. Measured, the top side of the response
+   outputs takes 695 ps against the planned 294 ps, at both grades, so the top relies on the banks'
+   early responses. That stays a listed weakness: its fix changes the budgets or the spine tap of
+   both grades.", "``make flat-timing`` on the grade's pair: every instance within the budgets at
+   SS and FF; the top side measured in ``runs/grade_timing_1.rst``"
    "Release 1.4: hold at the top", "Hold at the top is thin in release 1.3 (+7.1 ps), and flat
    timing reads hold inside a bank a few ps worse than the bank alone.", "minor", "The grade keeps
    the bank's hold margin of 10 ps in its repair.", "Sign-off's hold slack (+11.8 and +7.3 ps)

@@ -1038,12 +1038,24 @@ Output  Bank  1.05 (q + p) = 168                     1,000 - 450 - 30      352
 Output  Top   550 + k + 1.05 (w + a) + s = 889       1,000 - 30 = 970      81
 ======  ====  =====================================  ====================  =====
 
-A bank output now reaches its pin at most 550 ps after the edge, 111 ps
-earlier than at 900 MHz, and the top side of the output keeps its 81 ps. The
-bank's side loses the 111 ps, which it does not need. Hold does not depend on
-the period. The top's layout times every bank through a copy of its view with
-these budgets at 1.0 ns, and flat timing holds every instance to them at SS
-and FF.
+A bank output may now reach its pin 550 ps after the edge, 111 ps earlier
+than at 900 MHz, so on the planned delays the top side of the output keeps
+its 81 ps and the bank's side gives up 111 ps that it does not need. Hold
+does not depend on the period. The top's layout times every bank through a
+copy of its view with these budgets at 1.0 ns, and flat timing holds every
+instance to them at SS and FF.
+
+The measured top side of the response outputs is longer than planned, at
+both grades. Run ``grade_timing_1`` found 695 ps from a bank's response pin
+through the buffer, the bank's term and the tap's 42-bit add to the spine
+register, against the 294 ps of 1.05 (w + a), so the spine register takes a
+response no later than about 255 ps after the edge, not at the 550 ps that
+the output budget grants. Every instance meets timing because the banks
+deliver their responses by about 240 ps, and flat timing checks both levels
+together, but a bank change that used the output budget would fail the top.
+The fix, an output delay near 745 ps on the response outputs or the planned
+prefix adder in the spine tap, changes the budgets or the top's logic of
+both grades, and is left open as a known weakness.
 
 Metal-only changes on the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

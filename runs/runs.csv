@@ -87,3 +87,5 @@ hpt_top_1ghz,place_detail,grade_1,88b6f9f,40.1,0.0,23.8,,,3502.4
 hpt_top_1ghz,global_route,grade_1,88b6f9f,34.8,0.0,8.1,18,,3785.5
 hpt_top_1ghz,final,grade_1,88b6f9f,46.2,0.0,6.4,18,0,
 hpt_top_1ghz,signoff,grade_1,19164b3,57.4,0.0,7.3,,0,3717.9
+hpt_bank_eco2,timing_1ghz,grade_timing_1,ebfbfae,-49.3,-1309.5,9.9,,,
+hpt_top_eco2,timing_1ghz,grade_timing_1,ebfbfae,-40.7,-52.9,7.1,,,
