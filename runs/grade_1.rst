@@ -71,6 +71,8 @@ Hold slack at FF                            +9.9 ps         +11.8 ps        +7.1
 Flat timing, SS setup and FF hold           +55.7, +5.6 ps  +33.2, +7.3 ps
 Earliest bank input at FF (budget 30 ps)    39.3 ps         40.2 ps
 SLVT share of cells                         1.2%            2.1%            5.3%            6.3%
+Port register skew (limit 30 ps)            4.9 ps          3.0 ps          10.0 ps         11.7 ps
+Mean clock latency, SS                      186.8 ps        191.3 ps        365.9 ps        370.4 ps
 Power on the workload run                   23.57 mW        25.27 mW        193.7 mW        208.2 mW
 Static IR drop of VDD                       0.695%          0.849%          1.604%          1.720%
 Cells after synthesis                       24,202          24,288          18,095          18,195
