@@ -219,7 +219,8 @@ or the *Hot-page tracker interface*.
    added, since the netlist runs take over 1,400 s.", "serious", "The twelve runs stay under 40 s
    together on the RTL, and the netlist runs' times are recorded for information.", "Bench
    times in ``runs/release_6.rst``: missed, 35.1 to 50.2 s on the RTL in the release run, over
-   40 s at two configurations"
+   40 s at two configurations; in ``runs/release_7.rst`` 37.5 to 59.7 s, over 40 s at seven of
+   ten"
    "V3 Workload stimulus and recorded power", "New stimulus in the workload run moves sign-off's
    recorded power and the top's IR analysis, so the record check fails at every release run.",
    "serious", "The workload case stays byte for byte as it was, in every release's copy.", "The

@@ -373,7 +373,7 @@ Static IR drop, top and bank, VDD       1.604%, 0.695%      1.720%, 0.849%
 ======================================  ==================  ==================
 
 The figures of release 1.3 come from run ``release_6`` and those of the
-grade from run ``grade_1``. The grade still takes every ``clk_axil`` edge on a
+grade from run ``release_7``. The grade still takes every ``clk_axil`` edge on a
 ``clk_core`` edge, from one source.
 
 These stay as in release 1.3, and ``make grade-compare`` and ``make
@@ -392,8 +392,9 @@ These change, and you replace them:
 
 - the Liberty views of both levels at SS, TT and FF, timed from the grade's
   layouts at its periods;
-- the functional constraints of both levels and the budgets file, which
-  differ from release 1.3's in the clock periods alone;
+- the functional constraints of both levels, which differ from release
+  1.3's in the clock periods alone, and the budgets file, whose clock
+  period, reference register and mean arrival are the grade's;
 - the GDS, netlists and parasitics of both levels, whose cells and wires are
   new;
 - the power figures above, and the drop that your grid sees.

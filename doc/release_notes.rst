@@ -11,6 +11,11 @@ and scan chains, at ``clk_core`` 1.000 ns and ``clk_axil`` 2.000 ns. Its
 sources are release 1.3's and its testbench is release 1.3.1's, both
 unchanged. The 900 MHz grade stays as released in 1.3.1.
 
+The release run of 1.4 ran on commit ``d782218`` with the release bars and
+is recorded in ``runs/release_7.rst``. It gave SIGNOFF PASS at all ten
+configurations in 192 minutes, and the project's scripts passed on all five
+pairs. The hand-off of release 1.3 that it wrote equals release 1.3.1's.
+
 Both levels were laid out again from a synthesis at the grade's period, on
 release 1.2's floorplan with its spare groups and pin strips, and met every
 target at the first attempt (``runs/grade_1.rst``). No RTL change was
@@ -40,8 +45,9 @@ budgets, the latencies and the function do not change.
 Figures
 ~~~~~~~
 
-Figures of the recording runs of ``grade_1``, beside release 1.3.1's release
-run (``release_6``).
+Figures of the release run of 1.4 (``release_7``), which equal the
+recording runs of ``grade_1``, beside release 1.3.1's release run
+(``release_6``).
 
 ==========================================  ==============  ==============  ==============  ==============
 Figure                                      Bank, 1.3.1     Bank, 1.4       Top, 1.3.1      Top, 1.4
@@ -56,15 +62,21 @@ Static IR drop of VDD (limit 1% and 2%)     0.695%          0.849%          1.60
 Mutants caught, default draw                27 of 30,       27 of 30,       30 of 30,       30 of 30,
                                             19 of 20        19 of 20        19 of 20        19 of 20
 Line and branch coverage                    99.57%, 98.62%  99.57%, 98.62%  99.68%, 99.14%  99.68%, 99.14%
-Bench list on the RTL (sign-off)            42.3 s          42.3 s          36.9 s          42.1 s
+Bench list on the RTL (sign-off)            42.3 s          43.7 s          36.9 s          59.7 s
 ==========================================  ==============  ==============  ==============  ==============
 
 Known limits
 ~~~~~~~~~~~~
 
 - The bench list takes more than sign-off's 40 s on the RTL at both grade
-  configurations (42.3 s and 42.1 s), as at release 1.3.1. The bench is
-  frozen for the grade, so the miss stays listed.
+  configurations (43.7 s and 59.7 s in the release run), and at five of the
+  eight 900 MHz configurations, as at release 1.3.1. The bench is frozen for
+  the grade, so the miss stays listed.
+- The top side of the banks' response outputs is slower than the partition
+  budgets plan (695 ps measured against 294 ps), at both grades. Every
+  instance meets timing because the banks answer early, but a bank change
+  that used the whole output budget would fail the top (*Hot-page tracker
+  specification*, section Release 1.4).
 - Held-out draw 12 of release 1.3.1 stays under the bar at both levels, on
   the same sources and bench.
 - Timing through the SRAMs rests on their typical-only views, and their

@@ -1017,9 +1017,10 @@ hpt_bank_1ghz       99.57%              98.62%              27 of 30, 19 of 20
 hpt_top_1ghz        99.68%              99.14%              30 of 30, 19 of 20
 ==================  ==================  ==================  ====================
 
-Figures of the recording runs of ``grade_1``. The bench list took 42.3 s
-and 42.1 s on the RTL there, over sign-off's 40 s as at release 1.3.1, a
-listed miss.
+Figures of the release run of 1.4 (``runs/release_7.rst``), equal to
+those of the recording runs of ``grade_1``. The bench list took 43.7 s and
+59.7 s on the RTL there (42.3 s and 42.1 s in the recording runs), over
+sign-off's 40 s as at release 1.3.1, a listed miss.
 
 CI runs lock and design of both grade configurations, places the grade's
 bank through global placement against the floorplan and scan targets, and

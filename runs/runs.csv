@@ -89,3 +89,13 @@ hpt_top_1ghz,final,grade_1,88b6f9f,46.2,0.0,6.4,18,0,
 hpt_top_1ghz,signoff,grade_1,19164b3,57.4,0.0,7.3,,0,3717.9
 hpt_bank_eco2,timing_1ghz,grade_timing_1,ebfbfae,-49.3,-1309.5,9.9,,,
 hpt_top_eco2,timing_1ghz,grade_timing_1,ebfbfae,-40.7,-52.9,7.1,,,
+hpt_bank,signoff,release_7,d782218,76.2,0.0,11.5,,0,3934.6
+hpt_top,signoff,release_7,d782218,81.7,0.0,7.5,,0,3518.2
+hpt_bank_eco1,signoff,release_7,d782218,76.2,0.0,11.5,,0,3938.4
+hpt_top_eco1,signoff,release_7,d782218,81.7,0.0,7.5,,0,3518.2
+hpt_bank_spares,signoff,release_7,d782218,67.6,0.0,9.9,,0,4059.0
+hpt_top_spares,signoff,release_7,d782218,70.3,0.0,7.1,,0,3624.1
+hpt_bank_eco2,signoff,release_7,d782218,61.7,0.0,9.9,,0,4059.0
+hpt_top_eco2,signoff,release_7,d782218,70.3,0.0,7.1,,0,3624.1
+hpt_bank_1ghz,signoff,release_7,d782218,33.4,0.0,11.8,,0,4028.6
+hpt_top_1ghz,signoff,release_7,d782218,57.4,0.0,7.3,,0,3717.9

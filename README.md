@@ -24,7 +24,16 @@ and +57.4 ps at the top, above the grade's own goal of 10 ps, which leaves
 room for a later metal-only change on RVT spare cells. The configurations
 are `hpt_bank_1ghz` and `hpt_top_1ghz`. Integration changes only the timing
 views, clock periods and power; both LEFs and pin orders equal release 1.3's
-byte for byte. The 900 MHz grade stays as released in 1.3.1.
+byte for byte. The 900 MHz grade stays as released in 1.3.1. The release
+run of 1.4 (`make signoff SIGNOFF_OPTIONS=--release` from a clean checkout of
+commit `d782218`, recorded in `runs/release_7.rst`) gave SIGNOFF PASS at all
+ten configurations with the release bars in 192 minutes, the project's
+scripts passed on all five pairs, and `make handoff` wrote the views of 1.4
+and of 1.3, which equal release 1.3.1's. The bench list still takes longer
+than sign-off's 40 s on the RTL (up to 59.7 s at `hpt_top_1ghz`), a listed
+miss. A weakness of the partition budgets that the grade's first timing
+found, at both grades, is listed in the specification (section Release 1.4,
+Partition budgets at 1.0 ns).
 
 **Release 1.3.1** holds the design, layouts and views of release 1.3 with a
 stronger testbench (*Hot-page tracker test plan*, section Release 1.3.1).
@@ -100,8 +109,9 @@ Figures of release 1.3 come from its release run (`release_5`, commit
 `hpt_top_eco2`. The release run of 1.3.1 (`release_6`, commit `016b55e`)
 gave the same figures, apart from the bench time and the mutant draws of
 1.3.1's bench, which have rows of their own. The figures of the 1 GHz grade (release
-1.4) come from the recording runs of `grade_1` on its configurations
-`hpt_bank_1ghz` and `hpt_top_1ghz`, and its scripts' figures from `make
+1.4) come from its release run (`release_7`, commit `d782218`), on the
+configurations `hpt_bank_1ghz` and `hpt_top_1ghz`, and equal those of the
+recording runs of `grade_1`; its scripts' figures come from `make
 grade-scripts`. SRAM timing rests on typical-only views, so every figure
 through an SRAM is an estimate. The figures of releases 1.0 to 1.2 are in
 `runs/release_1.rst`, `runs/release_3.rst`, `runs/release_4.rst` and
@@ -136,7 +146,7 @@ through an SRAM is an estimate. The figures of releases 1.0 to 1.2 are in
 | Mutants, draw 3 (1.3.1 bench, working) | 26 of 30, 14 of 20 | 30, 19 | 26, 19 | not run on the grade (sources of 1.3) | not run on the grade | `--seed 3` |
 | Mutants, draw 11 (1.3.1 bench, held out) | 26 of 30, 14 of 20 | 28, 16 | 29, 17 | not run on the grade (sources of 1.3) | not run on the grade | `--seed 11`, run once |
 | Mutants, draw 12 (1.3.1 bench, held out) | 26 of 30, 14 of 20 | 24, 19, under the bar | 24, 19, under the bar | not run on the grade (sources of 1.3) | not run on the grade | `--seed 12`, run once |
-| Bench list on the RTL, twelve runs together (1.3.1 bench) | 40 s | 42.3 s, over the bar (35.9 to 42.3 s over the four configurations) | 50.2 s, over the bar (35.1 to 50.2 s) | 42.3 s, over the bar | 42.1 s, over the bar | sign-off bench, `release_6` |
+| Bench list on the RTL, twelve runs together (1.3.1 bench) | 40 s | 42.3 s, over the bar (35.9 to 42.3 s over the four configurations) | 50.2 s, over the bar (35.1 to 50.2 s) | 43.7 s, over the bar | 59.7 s, over the bar | sign-off bench, `release_6` |
 | Scan shift through every chain | all 9 chains | 4 chains of 1,204 | pass, 5,392 or 5,393 and 145 flops | 4 chains of 1,204, as 1.3 | pass, as 1.3 | `make eco2-scripts` |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | sign-off |
 
@@ -219,8 +229,9 @@ eco2-scripts` run the scripts on the pairs of releases 1.1, 1.2 and 1.3, and
 `make signoff-eco2` signs off release 1.3 alone.
 `make grade-bank-STAGE` and `make grade-top-STAGE` run one stage of the
 grade's layouts, and `make signoff-bank-1ghz-run` and `make
-signoff-top-1ghz-run` sign off the grade alone. With eight
-configurations it took 147 minutes (`release_6`). After it, `make handoff`
+signoff-top-1ghz-run` sign off the grade alone. It all takes about
+three hours (192 minutes in `release_7`, 147 with eight configurations in
+`release_6`), set by the five top-level runs in turn. After it, `make handoff`
 writes the views of release 1.3 into `build/handoff`, and `make handoff
 HANDOFF_RELEASE=1.2`, `1.1` or `1.0` those of the earlier releases into
 `build/handoff-1.2`, `build/handoff-1.1` or `build/handoff-1.0`, and
