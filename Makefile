@@ -565,20 +565,25 @@ ci-eco2-top:
 # The README's test command. The top's mutants of release 1.3 take longest,
 # so they get the most cores. The bank's layout runs beside the function
 # checks, and the checks of the earlier releases follow it on its cores.
+# The grade's checks hold no lock and run beside them from the start, on
+# two threads, since the partition lock makes the earlier releases' chain
+# the longest.
 # The two partition runs with mutants take turns under the partition lock of
 # make signoff, so that the proofs of at most one partition and one top-level
 # run share the memory.
-.PHONY: ci ci-layout
+.PHONY: ci ci-layout ci-grade-beside
 ci:
 	$(MAKE) --no-print-directory eco2-source
-	$(MAKE) --no-print-directory -j 4 ci-eco2-top ci-eco2-bank ci-layout top-early
+	$(MAKE) --no-print-directory -j 5 ci-eco2-top ci-eco2-bank ci-layout top-early ci-grade-beside
+
+ci-grade-beside:
+	$(MAKE) --no-print-directory ci-grade THREADS=2
 
 ci-layout:
 	$(MAKE) --no-print-directory bank-ci
 	$(MAKE) --no-print-directory ci-released
 	$(MAKE) --no-print-directory ci-eco1
 	$(MAKE) --no-print-directory ci-spares
-	$(MAKE) --no-print-directory ci-grade
 
 # Lock and design checks of release 1.2. Its bench, coverage and mutants
 # read the same sources and bench as the ECO 1 configurations, which CI runs

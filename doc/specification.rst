@@ -938,7 +938,7 @@ uncertainty, 5% OCV, hold also at FF, the port delays of 400, 500 and
 the top, the layers, the channels and the starting utilization. The grade's
 functional constraints differ from release 1.3's in their title and their
 ``create_clock`` lines alone, which ``make grade-compare`` checks. The
-``shift`` constraints are shared.
+``shift`` constraints serve both grades.
 
 The grade's sources are release 1.3's, the released RTL with ECO 1's and
 ECO 2's patches, and its testbench is release 1.3.1's, unchanged. It takes
