@@ -259,7 +259,7 @@ or the *Hot-page tracker interface*.
    "A patched level runs its coverage and mutants in CI on the grade's configuration in place of
    ECO 2's. With no patch, CI runs lock, design and the early checks of the grade, and the grade's
    bench, coverage and mutants, on the same sources as ECO 2's, run in ``make signoff``.", "CI on a
-   clean clone of release 1.4 (``runs/release_7.rst``)"
+   clean clone of release 1.4 in 999 s (``runs/release_7.rst``)"
    "G3 Spare flop 29 and the chains", "ECO 2's held flag of ``DROPS`` is a register in the RTL, which
    release 1.3 placed on spare flop 29. The grade synthesizes it and would keep all 32 spare flops,
    so one bank chain grows to 1,205 flops and top chains 0 to 7 to 5,393 and 5,394, each flipping

@@ -121,3 +121,15 @@ of the ten configurations (41.5 s at ``hpt_bank``, 47.0 s at
 and 59.7 s at ``hpt_top_1ghz``). The figure grows with the load of the runs
 beside it. Sign-off notes it and passes, and the bench is frozen for the
 grade, so it stays a listed miss (review row V2).
+
+CI
+--
+
+``.ci/run`` ran on a clean clone with an empty ``HOME``. On commit
+``77decf1``, with the grade's checks at the end of the earlier releases'
+chain, it passed in 1,268 s, over the 20 minutes that CI aims at: that
+chain waits for the partition lock behind two bank mutant checks (485 and
+489 s), and the grade's checks added 197 s to it. With the grade's checks
+beside the other parts from the start, on two threads (commit ``a3b4103``),
+it passed in 999 s, the grade's checks in 208 s among them. That change
+touches only the ``ci`` target, which ``make signoff`` does not use.
