@@ -1028,3 +1028,211 @@ runs sign-off's early checks on that placement and on the grade's
 synthesized top (``make ci-grade``). The grade's bench, coverage and
 mutants read the same sources and bench as ``hpt_bank_eco2`` and
 ``hpt_top_eco2``, whose runs CI keeps, so they run in ``make signoff``.
+
+Release 1.4.1
+-------------
+
+Release 1.4.1 changes the register slave at a register reset (*Hot-page
+tracker interface*, sections Clocks and resets, Epoch markers and Register
+transfers). ``axil_bvalid`` and ``axil_rvalid`` are low after every
+``clk_axil`` edge at which ``rst_axil_n`` is low, and a resample marker that
+a register reset leaves in the bank queues loads the ``SCALE`` value written
+with it, while the write channel waits for that marker. The change is made as
+ECO 3. ``make eco3-source`` copies the sources of release 1.3 from
+``build/eco2/src`` to ``build/eco3/src`` and applies the patches of
+``eco/eco3`` there in this order:
+
+- the RTL patch, which changes ``hpt_axil``, ``hpt_command`` and
+  ``hpt_top``;
+- the model patch, which changes the case writer and the generator. The
+  reference model already carries ``SCALE`` with each marker and is
+  unchanged;
+- the bench patch, which changes the testbench and carries the case files
+  that the patched generator writes.
+
+The patched generator rewrites ``reset_axil`` and ``scale`` and writes the
+other 14 case files unchanged.
+
+Checks in every run
+~~~~~~~~~~~~~~~~~~~
+
+Two rules of the testbench hold in all twelve runs of the list:
+
+- After every even edge at which ``rst_axil_n`` is low, ``axil_bvalid`` and
+  ``axil_rvalid`` must be low. A transfer that a register reset ends must
+  give no response at all. The testbench of release 1.3.1 still let a
+  response leave at the first edge of the reset, and that tolerance is gone.
+- When a register reset first sampled from n + 2 to n + 52 ends an
+  ``EPOCH`` write taken at n, whatever its value, ``axil_awready`` and
+  ``axil_wready`` must be low after every edge before max(a + 2, n + 52),
+  where a is the last even edge at which ``rst_axil_n`` is low, and high
+  after that edge. A core reset during the hold clears the wait, and the
+  rule is then dropped.
+
+The case writer gives the first handshake edges after a register reset,
+with the hold of the write channel, and can raise a request before its
+channel is free together with the edge at which it must be taken. A request
+taken at any other edge is an error.
+
+New cases
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14, 22, 64
+
+   * - Run
+     - Part
+     - What it checks
+   * - ``reset_axil``
+     - Responses at the first reset edge
+     - A read of ``COUNTER[3][1]`` (0x264), a ``THRESHOLD`` write, a read of
+       ``CURVE[5]`` and an open ``EPOCH`` write, each taken at n with
+       ``rst_axil_n`` first sampled low at the edge at which its response
+       falls due (n + 16, n + 2, n + 26 and n + 52) and held for two
+       ``clk_axil`` edges. No response may leave. A read of the same address
+       and a ``THRESHOLD`` write are raised in the first cycle after the
+       reset and must be taken at a + 4, so all three ready outputs are high
+       after a + 2, and the read returns the right data
+   * - ``reset_axil``
+     - Resamples ended by a register reset
+     - A resample with ``SCALE`` 16 whose write a register reset ends at
+       n + 2, and one with ``SCALE`` 64 at n + 20. The read after each reset
+       is taken at a + 4 and returns 0x1C00, the write at n + 54. One hit at
+       distance 1 then lands in bin 8 and in bin 12. A resample after these
+       resets, with no ``SCALE`` write, loads the reset value and the hit
+       lands in bin 6
+   * - ``scale``
+     - Resample in a full queue
+     - From an even edge t: ``THRESHOLD`` = 0x10000 taken at t + 14,
+       ``SCALE`` = 0x2400 at t + 22, new pages of bank 2 on both lanes in
+       every cycle from t + 27 to t + 56, ``EPOCH`` = 3 taken at n = t + 50,
+       and ``rst_axil_n`` low at t + 54 and t + 56 with no request open.
+       From t + 57 four pages of bank 2 in turn, one access every second
+       cycle, 200 accesses. The read raised after the reset is taken at
+       t + 60, and the ``SCALE`` write raised with it (0x2300) at n + 54.
+       Then every counter and ``CURVE[0]`` to ``CURVE[63]`` are read
+   * - ``scale``
+     - Resample after the reset
+     - ``EPOCH`` = 3 with the ``SCALE`` written after the reset, 40 more
+       accesses of the same loop, and the curve at every point where it
+       changes, its neighbour, 0 and 63
+
+In the full queue the marker arrives alone behind seven entries and issues
+after the reset. The model gives bank 2 these results, which the case
+checks: ``ACCESSES`` 202, ``COLD`` 7, ``DROPS`` 8, 195 hits at distance 3
+with D = 48 in bin 11, ``CURVE[0]`` to ``CURVE[10]`` zero and ``CURVE[11]``
+to ``CURVE[63]`` 195. One access of the loop is dropped behind the backlog,
+so the loop gives 195 hits rather than 196. A banks' copy refreshed at the
+reset would put the 195 hits in bin 9. After the second resample the 36 hits
+land in bin 10 (D = 36).
+
+``reset_axil`` goes from 51,108 to 50,340 cycles. The case writer now frees a
+channel at the reset that ends its transfer, which shortens the reset matrix
+by more than the new parts add. ``scale`` goes from 53,836 to 61,122 cycles.
+
+Runs by hand
+~~~~~~~~~~~~
+
+``make eco3-bench`` runs ``reset_axil`` and ``scale`` on the patched copy
+and reports each run's errors and wall time. Both pass.
+
+``make eco3-bench-bad`` applies each patch of ``eco/eco3/mutants`` to a
+fresh copy of the patched sources, and also takes the RTL of release 1.4
+(``build/eco2/src/rtl``). It runs ``reset_axil`` and then ``scale`` until
+one fails, and passes only when every copy fails with the first error that
+its patch gives. It took 25 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40, 60
+
+   * - Fault
+     - First error
+   * - The write response is not dropped at the first reset edge
+       (``bvalid_kept``)
+     - ``reset_axil``, the ``THRESHOLD`` write with the reset at n + 2:
+       ``axil_bvalid`` high after edge 196
+   * - The read response is not dropped at the first reset edge
+       (``rvalid_kept``)
+     - ``reset_axil``, the read of ``COUNTER[3][1]`` with the reset at
+       n + 16: ``axil_rvalid`` high after edge 100
+   * - The banks' ``SCALE`` copy is refreshed at the reset without waiting
+       for the marker (``scale_copy_early``)
+     - ``scale``, ``CURVE[9]``: 0xC3 (195) instead of 0
+   * - The refresh that waits for the marker is dropped
+       (``scale_copy_dropped``)
+     - ``reset_axil``, ``CURVE[6]`` after the resample with no ``SCALE``
+       write: 0 instead of 1
+   * - The write readies rise at a + 2 (``write_ready_early``)
+     - ``reset_axil``, the resample with the reset at n + 2: ``awready``
+       and ``wready`` high after edge 486, before the hold ends at 532
+   * - A register reset clears the marker count
+       (``wait_cleared_by_register_reset``)
+     - As ``write_ready_early``
+   * - The marker count starts one ``clk_axil`` cycle short
+       (``wait_one_short``)
+     - ``reset_axil``, the open ``EPOCH`` write with the reset at n + 52: a
+       response after n + 50
+   * - RTL of release 1.4
+     - As ``rvalid_kept``
+
+``scale_copy_early`` passes ``reset_axil``, because there every bank is idle
+and issues the marker before the refresh reaches it. Only the full queue of
+``scale`` catches it.
+
+Runs on both sources
+~~~~~~~~~~~~~~~~~~~~
+
+The twelve runs of the list pass on ``build/eco3/src``. With the RTL of
+release 1.4 and the bench and cases above, ten pass and two fail:
+
+- ``reset_axil`` stops at 20 errors. The first is ``axil_rvalid`` high after
+  edge 100, at the read of ``COUNTER[3][1]``. The others are the responses
+  at the first reset edge of the other three transfers, the early write
+  readies and early writes after both resamples, and then responses at the
+  first reset edge in the reset matrix. The curves of the resamples are
+  right there, since every bank is idle when the marker comes.
+- ``scale`` fails with 3 errors: the write readies high after t + 58, the
+  ``SCALE`` write taken at t + 60 instead of n + 54, and ``CURVE[10]`` 195
+  instead of 0. That release takes the ``SCALE`` write 44 edges early, so its
+  refresh (12, bin 10) reaches bank 2 before the marker issues.
+
+The 24 random-start runs of ``reset_core``, ``reset_axil`` and ``push_stall``
+pass on the patched copy, and the twelve runs of the list also pass in a
+Verilator build of the testbench.
+
+The wall times below are each run alone in the simulator of ``tools/``,
+compile included, the shorter of two rounds. The machine was shared with
+other work at a load average of 20 to 35 on 15 cores, so they vary by about
+a second. In pairs run in turn, ``scale`` took about 0.3 s longer than with
+the bench of release 1.3.1 and ``reset_axil`` took the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Wall time
+   * - ``workload``, ``latency``, ``wrap``, ``reset_core``
+     - 2.8, 1.3, 4.8, 3.1 s
+   * - ``reset_axil``, ``push_stall``, ``stream``, ``hot_expire``
+     - 2.7, 2.3, 3.0, 3.6 s
+   * - ``scale``, ``epoch``, ``random`` seeds 1 and 2
+     - 4.7, 2.0, 1.7, 2.2 s
+   * - All twelve
+     - 34.0 s
+
+Left open
+~~~~~~~~~
+
+- The hold of the write channel applies to an ``EPOCH`` write of 0 too,
+  which places no marker, because the wait counts for every ``EPOCH`` write.
+  The interface says so, and the bench's rule and the case writer cover it,
+  but no case ends an ``EPOCH`` write of 0 by a register reset, so it is not
+  exercised.
+- A register reset first sampled at the handshake edge n sends no marker,
+  but the reference model still places one at n + 2. The reset matrix of
+  ``reset_axil`` has such a close marker, and no read of that run shows its
+  effect. The case writer was not changed for it.
+- Sign-off's bench check, the netlist runs, coverage and mutant draws were
+  not run for this release.
