@@ -562,22 +562,41 @@ ci-eco2-top:
 	  signoff run signoff/$(TOP)_eco2.toml --only $(FUNCTION_CHECKS) -j $(TOP_FUNCTION_CORES) \
 	  --out build/signoff/$(TOP)_eco2.function
 
-# The README's test command. The top's mutants of release 1.3 take longest,
-# so they get the most cores. The bank's layout runs beside the function
-# checks, and the checks of the earlier releases follow it on its cores.
-# The grade's checks hold no lock and run beside them from the start, on
-# two threads, since the partition lock makes the earlier releases' chain
-# the longest.
+# Every function check of release 1.4.1's top at 900 MHz, whose sources
+# contain ECO 2's, in place of ci-eco2-top, which make signoff still runs in
+# full. The 1 GHz top has the same sources and bench. The patched bench's
+# runs by hand with the faulty patches run beside it.
+.PHONY: ci-eco3-top ci-eco3-bench
+ci-eco3-top:
+	$(MAKE) --no-print-directory eco3-source
+	mkdir -p $(SIGNOFF_LOCKS) && flock $(SIGNOFF_LOCKS)/top \
+	  signoff run signoff/$(TOP)_eco3.toml --only $(FUNCTION_CHECKS) -j $(TOP_FUNCTION_CORES) \
+	  --out build/signoff/$(TOP)_eco3.function
+
+ci-eco3-bench:
+	$(MAKE) --no-print-directory eco3-source
+	$(MAKE) --no-print-directory eco3-bench eco3-bench-bad
+
+# The README's test command. The top's mutants of release 1.4.1 take
+# longest, so they get the most cores. The bank's layout runs beside the
+# function checks, and the checks of the earlier releases follow it on its
+# cores. The checks of the 1 GHz grade and of release 1.4.1's layouts hold
+# no lock and run beside them from the start, on two threads each, since the
+# partition lock makes the earlier releases' chain the longest.
 # The two partition runs with mutants take turns under the partition lock of
 # make signoff, so that the proofs of at most one partition and one top-level
 # run share the memory.
-.PHONY: ci ci-layout ci-grade-beside
+.PHONY: ci ci-layout ci-grade-beside ci-eco3-beside
 ci:
-	$(MAKE) --no-print-directory eco2-source
-	$(MAKE) --no-print-directory -j 5 ci-eco2-top ci-eco2-bank ci-layout top-early ci-grade-beside
+	$(MAKE) --no-print-directory eco3-source
+	$(MAKE) --no-print-directory -j 7 ci-eco3-top ci-eco3-bench ci-eco2-bank ci-layout top-early ci-grade-beside \
+	  ci-eco3-beside
 
 ci-grade-beside:
 	$(MAKE) --no-print-directory ci-grade THREADS=2
+
+ci-eco3-beside:
+	$(MAKE) --no-print-directory ci-eco3 THREADS=2
 
 ci-layout:
 	$(MAKE) --no-print-directory bank-ci
@@ -614,6 +633,19 @@ ci-grade: eco2-source
 	$(MAKE) --no-print-directory grade-top-synth && \
 	signoff run signoff/$(TOP)_1ghz.toml --early $(GRADE_TOP_BUILD)/1_synth.v --out build/signoff/$(TOP)_1ghz.early && \
 	echo "ci-grade: passed in $$(( $$(date +%s) - start )) s"
+
+# Checks of release 1.4.1's layouts: lock and design of the 1 GHz top, whose
+# function checks are those of ci-eco3-top, and sign-off's early checks on
+# both synthesized tops
+.PHONY: ci-eco3
+ci-eco3: eco3-source
+	@start=$$(date +%s); \
+	signoff run signoff/$(TOP)_1ghz_eco3.toml --only lock,design -j 1 --out build/signoff/$(TOP)_1ghz_eco3.function && \
+	$(MAKE) --no-print-directory eco3-top-synth && \
+	signoff run signoff/$(TOP)_eco3.toml --early $(ECO3_TOP_BUILD)/1_synth.v --out build/signoff/$(TOP)_eco3.early && \
+	$(MAKE) --no-print-directory eco3-1ghz-top-synth && \
+	signoff run signoff/$(TOP)_1ghz_eco3.toml --early $(ECO3_GRADE_TOP_BUILD)/1_synth.v --out build/signoff/$(TOP)_1ghz_eco3.early && \
+	echo "ci-eco3: passed in $$(( $$(date +%s) - start )) s"
 
 # ---------------------------------------------------------------------------
 # Project checks
@@ -1546,6 +1578,193 @@ grade-scripts: $(ECO2_SRC)/applied.txt
 	@echo "grade-scripts: the project's scripts passed on the pair of the 1 GHz grade"
 
 # ---------------------------------------------------------------------------
+# Release 1.4.1: the register slave at a register reset, at both grades
+# ---------------------------------------------------------------------------
+
+# The patches of eco/eco3 apply to a copy of release 1.3's sources (ECO 1's
+# and ECO 2's patches) and change the top alone
+ECO3          := eco/eco3
+ECO3_BUILD    ?= build/eco3
+ECO3_SRC      := $(ECO3_BUILD)/src
+ECO3_PATCHES  := $(wildcard $(addprefix $(ECO3)/,rtl.patch model.patch bench.patch))
+
+.PHONY: eco3-source
+eco3-source: $(ECO3_SRC)/applied.txt
+
+$(ECO3_SRC)/applied.txt: $(ECO2_SRC)/applied.txt $(ECO3_PATCHES)
+	@rm -rf $(ECO3_SRC) && mkdir -p $(ECO3_SRC)
+	@cp -r $(addprefix $(ECO2_SRC)/,rtl tb model tests sim) $(ECO3_SRC)/
+	@for patch in $(ECO3_PATCHES); do \
+	  echo "eco3-source: applying $$patch"; \
+	  patch -s -d $(ECO3_SRC) -p1 --no-backup-if-mismatch < $$patch; \
+	done
+	@printf '%s\n' $(ECO1_PATCHES) $(ECO2_PATCHES) $(ECO3_PATCHES) > $@
+
+ECO3_TOP_RTL := $(addprefix $(ECO3_SRC)/,$(filter-out $(TOP_BANK_HEADER),$(TOP_RTL))) $(TOP_BANK_HEADER)
+
+# Testbench runs of the patched copy outside sign-off's list
+include $(ECO3)/bench.mk
+
+# The top of each grade is laid out again from the patched sources by the
+# released flow, on release 1.2's floorplan with its spare groups and pin
+# strips, against the released banks of its grade: hpt_bank_eco2 at 900 MHz
+# and hpt_bank_1ghz at 1 GHz
+ECO3_TOP_BUILD       ?= build/$(TOP)_eco3
+ECO3_GRADE_TOP_BUILD ?= build/$(TOP)_1ghz_eco3
+ECO3_TOP_VARS = TOP_BUILD=$(ECO3_TOP_BUILD) BANK_BUILD=$(ECO2_BANK_BUILD) TOP_RTL="$(ECO3_TOP_RTL)" \
+  RELEASE_SETTINGS=flow/$(TOP)/settings_spares.tcl
+ECO3_GRADE_TOP_VARS = TOP_BUILD=$(ECO3_GRADE_TOP_BUILD) BANK_BUILD=$(GRADE_BANK_BUILD) TOP_SDC=$(GRADE_TOP_SDC) \
+  TOP_RTL="$(ECO3_TOP_RTL)" BANK_SDC=$(GRADE_BANK_SDC) BANK_BUDGET_ARGS="--period 1000 --input-min 30 --input-max 450" \
+  RELEASE_SETTINGS=flow/$(TOP)/settings_1ghz.tcl
+
+# Any stage of either top, such as eco3-top-global-route or
+# eco3-1ghz-top-gds. The banks' views must stand first (eco2-bank-views,
+# grade-bank-views), since a top stage never lays a bank out.
+eco3-top-%: $(ECO3_SRC)/applied.txt
+	$(MAKE) --no-print-directory $(ECO3_TOP_VARS) top-$*
+
+eco3-1ghz-top-%: $(ECO3_SRC)/applied.txt
+	$(MAKE) --no-print-directory $(ECO3_GRADE_TOP_VARS) top-$*
+
+.PHONY: eco3-layouts
+eco3-layouts:
+	$(MAKE) --no-print-directory eco3-top-gds
+	$(MAKE) --no-print-directory eco3-1ghz-top-gds
+
+# Pictures of both tops. They take the DEFs as they are.
+.PHONY: eco3-pictures
+eco3-pictures: runs/$(TOP)_eco3.png runs/$(TOP)_1ghz_eco3.png
+
+runs/$(TOP)_eco3.png: $(ECO3_TOP_BUILD)/6_final.def flow/$(TOP)/picture.tcl
+	PICTURE_DEF=$< PICTURE_FILE=$@ BANK_LEF=$(ECO2_BANK_BUILD)/abstract/$(BANK).lef \
+	  PICTURE_HIDDEN="M1 V1 M7 V7 M8 V8 M9" PICTURE_RESOLUTION=0.6 $(VIEW_RUN) flow/$(TOP)/picture.tcl
+
+runs/$(TOP)_1ghz_eco3.png: $(ECO3_GRADE_TOP_BUILD)/6_final.def flow/$(TOP)/picture.tcl
+	PICTURE_DEF=$< PICTURE_FILE=$@ BANK_LEF=$(GRADE_BANK_BUILD)/abstract/$(BANK).lef \
+	  PICTURE_HIDDEN="M1 V1 M7 V7 M8 V8 M9" PICTURE_RESOLUTION=0.6 $(VIEW_RUN) flow/$(TOP)/picture.tcl
+
+# Each new top against the released top of its grade: the pin order must be
+# equal byte for byte and every scan chain equal in length and inversion.
+# The LEFs and Liberty views are compared in the hand-offs.
+ECO3_COMPARE := build/checks/eco3/compare
+
+# $(1) name, $(2) released top build, $(3) new top build, $(4) bank build
+eco3_compare = python3 scripts/pin_order.py $(2)/6_final.def > $(ECO3_COMPARE)/$(1)_released.pins && \
+	python3 scripts/pin_order.py $(3)/6_final.def > $(ECO3_COMPARE)/$(1)_new.pins && \
+	cmp $(ECO3_COMPARE)/$(1)_released.pins $(ECO3_COMPARE)/$(1)_new.pins && \
+	echo "eco3-compare: $(1): the top's pin order equals the released top's" && \
+	$(MAKE) --no-print-directory scan-netlists SCAN_BUILD=$(ECO3_COMPARE)/scan_$(1)_released \
+	  SCAN_BANK_DB=$(4)/6_final.odb SCAN_TOP_DB=$(2)/6_final.odb && \
+	$(MAKE) --no-print-directory scan-netlists SCAN_BUILD=$(ECO3_COMPARE)/scan_$(1)_new \
+	  SCAN_BANK_DB=$(4)/6_final.odb SCAN_TOP_DB=$(3)/6_final.odb && \
+	cmp $(ECO3_COMPARE)/scan_$(1)_released/chains.txt $(ECO3_COMPARE)/scan_$(1)_new/chains.txt && \
+	echo "eco3-compare: $(1): every scan chain keeps the released length and inversion"
+
+.PHONY: eco3-compare
+eco3-compare:
+	@mkdir -p $(ECO3_COMPARE)
+	@$(call eco3_compare,900mhz,$(ECO2_TOP_BUILD),$(ECO3_TOP_BUILD),$(ECO2_BANK_BUILD))
+	@$(call eco3_compare,1ghz,$(GRADE_TOP_BUILD),$(ECO3_GRADE_TOP_BUILD),$(GRADE_BANK_BUILD))
+
+# The project's scripts on the two pairs of release 1.4.1: the targets not
+# measured by sign-off, the spare cells, flat timing with sign-off's
+# parasitics of both levels, the scan shift and the four-state runs on their
+# netlists, and the four-state run of the patched RTL
+ECO3_PAIR_VARS = CHECK_DIR=build/checks/eco3 VERIF_BUILD=build/verif/eco3 \
+  CHECK_BANK_DEF=$(ECO2_BANK_BUILD)/6_final.def CHECK_TOP_DEF=$(ECO3_TOP_BUILD)/6_final.def \
+  CHECK_BANK_SCAN_DEF=$(SPARES_BANK_BUILD)/3_1_scan.def \
+  CHECK_BANK_REPORT=build/signoff/$(BANK)_eco2/report.json CHECK_TOP_REPORT=build/signoff/$(TOP)_eco3/report.json \
+  SPARES_BANK_DEF=$(ECO2_BANK_BUILD)/6_final.def SPARES_TOP_DEF=$(ECO3_TOP_BUILD)/6_final.def \
+  FLAT_BANK_DB=$(ECO2_BANK_BUILD)/6_final.odb FLAT_TOP_DB=$(ECO3_TOP_BUILD)/6_final.odb \
+  FLAT_BANK_SIGNOFF=build/signoff/$(BANK)_eco2 FLAT_TOP_SIGNOFF=build/signoff/$(TOP)_eco3 \
+  SCAN_BANK_DB=$(ECO2_BANK_BUILD)/6_final.odb SCAN_TOP_DB=$(ECO3_TOP_BUILD)/6_final.odb \
+  FOURSTATE_BANK_NETLIST=$(ECO2_BANK_BUILD)/6_final.v FOURSTATE_TOP_NETLIST=$(ECO3_TOP_BUILD)/6_final.v \
+  FOURSTATE_NETLIST_BUILD=build/verif/eco3/fourstate_netlist
+
+ECO3_GRADE_PAIR_VARS = CHECK_DIR=build/checks/eco3_1ghz VERIF_BUILD=build/verif/eco3_1ghz \
+  CHECK_BANK_DEF=$(GRADE_BANK_BUILD)/6_final.def CHECK_TOP_DEF=$(ECO3_GRADE_TOP_BUILD)/6_final.def \
+  CHECK_BANK_SCAN_DEF=$(GRADE_BANK_BUILD)/3_1_scan.def \
+  CHECK_BANK_REPORT=build/signoff/$(BANK)_1ghz/report.json CHECK_TOP_REPORT=build/signoff/$(TOP)_1ghz_eco3/report.json \
+  SPARES_BANK_DEF=$(GRADE_BANK_BUILD)/6_final.def SPARES_TOP_DEF=$(ECO3_GRADE_TOP_BUILD)/6_final.def \
+  SPARES_BANK_PLAN="32 31 22 north" \
+  FLAT_BANK_DB=$(GRADE_BANK_BUILD)/6_final.odb FLAT_TOP_DB=$(ECO3_GRADE_TOP_BUILD)/6_final.odb \
+  FLAT_BANK_SIGNOFF=build/signoff/$(BANK)_1ghz FLAT_TOP_SIGNOFF=build/signoff/$(TOP)_1ghz_eco3 FLAT_FUNC_SDC=$(GRADE_TOP_SDC) \
+  SCAN_BANK_DB=$(GRADE_BANK_BUILD)/6_final.odb SCAN_TOP_DB=$(ECO3_GRADE_TOP_BUILD)/6_final.odb \
+  FOURSTATE_BANK_NETLIST=$(GRADE_BANK_BUILD)/6_final.v FOURSTATE_TOP_NETLIST=$(ECO3_GRADE_TOP_BUILD)/6_final.v \
+  FOURSTATE_NETLIST_BUILD=build/verif/eco3_1ghz/fourstate_netlist
+
+.PHONY: eco3-scripts eco3-grade-scripts
+eco3-scripts: $(ECO3_SRC)/applied.txt
+	@failed=""; \
+	$(MAKE) --no-print-directory -k checks check-spares check-spares-bad flat-timing scan-sim fourstate-netlist \
+	  $(ECO3_PAIR_VARS) || failed="$$failed pair"; \
+	$(MAKE) --no-print-directory fourstate VERIF_BUILD=build/verif/eco3 \
+	  VERIF_RTL="$(addprefix $(ECO3_SRC)/,$(VERIF_RTL))" || failed="$$failed fourstate"; \
+	if [ -n "$$failed" ]; then echo "eco3-scripts: failed:$$failed"; exit 1; fi; \
+	echo "eco3-scripts: the project's scripts passed on the 900 MHz pair of release 1.4.1"
+
+eco3-grade-scripts: $(ECO3_SRC)/applied.txt
+	@$(MAKE) --no-print-directory -k checks check-spares check-spares-bad flat-timing scan-sim fourstate-netlist \
+	  $(ECO3_GRADE_PAIR_VARS) || { echo "eco3-grade-scripts: failed"; exit 1; }
+	@echo "eco3-grade-scripts: the project's scripts passed on the 1 GHz pair of release 1.4.1"
+
+# Release 1.4.1 alone, from a clean checkout: the released banks of both
+# grades and the new tops, with the layouts that their frozen checks start
+# from, the sign-off command on all four, and the project's scripts on both
+# pairs. The bank runs are signed off again because the pairs' scripts read
+# their reports and parasitics. Locks and memory as in make signoff.
+ECO3_RELEASE_SCRIPTS := eco3-scripts eco3-bench eco3-bench-bad
+ECO3_GRADE_RELEASE_SCRIPTS := eco3-grade-scripts eco3-compare
+
+.PHONY: signoff-eco3 eco3-signoff-graph eco3-layouts-900 eco3-layouts-1ghz
+.PHONY: eco3-run-bank eco3-run-top eco3-run-bank-1ghz eco3-run-top-1ghz eco3-run-scripts eco3-run-grade-scripts
+signoff-eco3:
+	@failed=""; \
+	$(MAKE) --no-print-directory eco3-source || failed="$$failed sources"; \
+	$(MAKE) --no-print-directory -k -j 2 spares-bank-views grade-bank-views || failed="$$failed partition-layouts"; \
+	$(MAKE) --no-print-directory -k -j 3 eco3-signoff-graph TOP_THREADS=4 || failed="$$failed runs-or-scripts"; \
+	if [ -n "$$failed" ]; then echo "signoff-eco3: failed:$$failed"; exit 1; fi; \
+	echo "signoff-eco3: no part failed; each configuration's verdict is the last line of its run"
+
+eco3-signoff-graph: eco3-run-scripts eco3-run-grade-scripts
+
+eco3-layouts-900:
+	$(MAKE) --no-print-directory spares-top-gds
+	$(MAKE) --no-print-directory eco2-layouts
+	$(MAKE) --no-print-directory eco3-top-gds
+
+eco3-layouts-1ghz:
+	$(MAKE) --no-print-directory grade-top-gds
+	$(MAKE) --no-print-directory eco3-1ghz-top-gds
+
+eco3-run-bank: eco3-layouts-900
+	$(call signoff_bank,$(BANK)_eco2)
+
+eco3-run-top: eco3-layouts-900
+	$(call signoff_top,$(TOP)_eco3)
+
+# The grade bank's frozen checks start from release 1.3's bank
+eco3-run-bank-1ghz: eco3-layouts-900 eco3-layouts-1ghz eco3-run-bank
+	$(call signoff_bank,$(BANK)_1ghz)
+
+eco3-run-top-1ghz: eco3-layouts-1ghz eco3-run-top
+	$(call signoff_top,$(TOP)_1ghz_eco3)
+
+eco3-run-scripts: eco3-run-bank eco3-run-top
+	$(MAKE) --no-print-directory -k $(ECO3_RELEASE_SCRIPTS)
+
+eco3-run-grade-scripts: eco3-run-bank-1ghz eco3-run-top-1ghz
+	$(MAKE) --no-print-directory -k $(ECO3_GRADE_RELEASE_SCRIPTS)
+
+# Single runs, under the same locks
+.PHONY: signoff-top-eco3-run signoff-top-1ghz-eco3-run
+signoff-top-eco3-run:
+	$(call signoff_top,$(TOP)_eco3)
+
+signoff-top-1ghz-eco3-run:
+	$(call signoff_top,$(TOP)_1ghz_eco3)
+
+# ---------------------------------------------------------------------------
 # Release
 # ---------------------------------------------------------------------------
 
@@ -1553,7 +1772,8 @@ grade-scripts: $(ECO2_SRC)/applied.txt
 # on each, the ECO 1 stages on those layouts and the sign-off command on both
 # changed levels, both levels of release 1.2 and the ECO 2 stages on them with
 # the sign-off command on each level, both levels of the 1 GHz grade with the
-# sign-off command on each, then the project's scripts on each pair. The
+# sign-off command on each, the tops of release 1.4.1 at both grades with
+# the sign-off command on each, then the project's scripts on each pair. The
 # partition layouts of 1.0, 1.2 and the grade come first. The rest is one
 # graph of sign-off runs, layouts and scripts, in which a top-level run
 # waits for its partition's run, and a run of release 1.2, 1.3 or the grade
@@ -1593,10 +1813,11 @@ signoff:
 	echo "signoff: no part failed; each configuration's verdict is the last line of its run"
 
 signoff-graph: release-scripts release-eco1-scripts release-spares-scripts release-eco2-scripts \
-  release-grade-scripts
+  release-grade-scripts release-eco3-scripts
 
 # Layouts beside the runs
-.PHONY: release-top-gds release-spares-top-gds release-eco1-layouts release-eco2-layouts release-grade-layouts
+.PHONY: release-top-gds release-spares-top-gds release-eco1-layouts release-eco2-layouts release-grade-layouts \
+  release-eco3-layouts
 release-top-gds:
 	$(MAKE) --no-print-directory top-gds
 
@@ -1612,6 +1833,9 @@ release-eco2-layouts: release-spares-top-gds
 
 release-grade-layouts:
 	$(MAKE) --no-print-directory grade-top-gds
+
+release-eco3-layouts: release-eco2-layouts release-grade-layouts
+	$(MAKE) --no-print-directory eco3-layouts
 
 # Sign-off runs, each level in the order of its releases
 .PHONY: release-bank release-bank-eco1 release-bank-spares release-bank-eco2 release-bank-1ghz
@@ -1647,8 +1871,17 @@ release-bank-1ghz: release-bank-eco2
 release-top-1ghz: release-top-eco2 release-bank-1ghz release-grade-layouts
 	$(call signoff_top,$(TOP)_1ghz)
 
+# Release 1.4.1's tops start from release 1.3's and 1.4's
+.PHONY: release-top-eco3 release-top-1ghz-eco3
+release-top-eco3: release-top-1ghz release-eco3-layouts
+	$(call signoff_top,$(TOP)_eco3)
+
+release-top-1ghz-eco3: release-top-eco3
+	$(call signoff_top,$(TOP)_1ghz_eco3)
+
 # The project's scripts on each pair after its runs
-.PHONY: release-scripts release-eco1-scripts release-spares-scripts release-eco2-scripts release-grade-scripts
+.PHONY: release-scripts release-eco1-scripts release-spares-scripts release-eco2-scripts release-grade-scripts \
+  release-eco3-scripts
 release-scripts: release-top
 	$(MAKE) --no-print-directory -k $(RELEASE_SCRIPTS)
 
@@ -1663,6 +1896,9 @@ release-eco2-scripts: release-top-eco2
 
 release-grade-scripts: release-top-1ghz
 	$(MAKE) --no-print-directory -k $(GRADE_RELEASE_SCRIPTS)
+
+release-eco3-scripts: release-top-1ghz-eco3
+	$(MAKE) --no-print-directory -k $(ECO3_RELEASE_SCRIPTS) $(ECO3_GRADE_RELEASE_SCRIPTS)
 
 # Release 1.2 alone, with the ECO 1 layouts that its frozen checks start from
 .PHONY: signoff-spares signoff-bank-spares-run signoff-top-spares-run
@@ -1744,6 +1980,9 @@ signoff-top-eco1-run:
 # against its DEF. HANDOFF_RELEASE=1.2, 1.1 or 1.0 writes the views of that
 # release into build/handoff-1.2, build/handoff-1.1 or build/handoff-1.0, and
 # HANDOFF_RELEASE=1.4 those of the 1 GHz grade into build/handoff-1.4.
+# Release 1.4.1 has a folder for each grade: HANDOFF_RELEASE=1.4.1 writes
+# the 900 MHz grade into build/handoff-1.4.1 and HANDOFF_RELEASE=1.4.1-1ghz
+# the 1 GHz grade into build/handoff-1.4.1-1ghz.
 HANDOFF_RELEASE  ?= 1.3
 HANDOFF          ?= build/handoff$(if $(filter-out 1.3,$(HANDOFF_RELEASE)),-$(HANDOFF_RELEASE))
 HANDOFF_STAGING  := $(HANDOFF).staging
@@ -1753,13 +1992,14 @@ HANDOFF_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 HANDOFF_LOGS     := $(HANDOFF_STAGING)/logs
 # Release 1.3 comes from ECO 2's databases, release 1.2 from its own
 # layouts, release 1.1 from ECO 1's databases, release 1.0 from the layouts
-# that the released flow builds, and the grade from its own layouts
-handoff_level = $(or $(if $(filter 1.0,$(HANDOFF_RELEASE)),$(1)),$(if $(filter 1.1,$(HANDOFF_RELEASE)),$(2)),$(if $(filter 1.2,$(HANDOFF_RELEASE)),$(3)),$(if $(filter 1.4,$(HANDOFF_RELEASE)),$(5)),$(4))
-HANDOFF_BANK     := $(call handoff_level,$(BANK_BUILD),$(ECO1_BANK_BUILD),$(SPARES_BANK_BUILD),$(ECO2_BANK_BUILD),$(GRADE_BANK_BUILD))
-HANDOFF_TOP      := $(call handoff_level,$(TOP_BUILD),$(ECO1_TOP_BUILD),$(SPARES_TOP_BUILD),$(ECO2_TOP_BUILD),$(GRADE_TOP_BUILD))
+# that the released flow builds, the grade from its own layouts, and
+# release 1.4.1 from its new tops with the banks of 1.3 and 1.4
+handoff_level = $(or $(if $(filter 1.0,$(HANDOFF_RELEASE)),$(1)),$(if $(filter 1.1,$(HANDOFF_RELEASE)),$(2)),$(if $(filter 1.2,$(HANDOFF_RELEASE)),$(3)),$(if $(filter 1.4,$(HANDOFF_RELEASE)),$(5)),$(if $(filter 1.4.1,$(HANDOFF_RELEASE)),$(6)),$(if $(filter 1.4.1-1ghz,$(HANDOFF_RELEASE)),$(7)),$(4))
+HANDOFF_BANK     := $(call handoff_level,$(BANK_BUILD),$(ECO1_BANK_BUILD),$(SPARES_BANK_BUILD),$(ECO2_BANK_BUILD),$(GRADE_BANK_BUILD),$(ECO2_BANK_BUILD),$(GRADE_BANK_BUILD))
+HANDOFF_TOP      := $(call handoff_level,$(TOP_BUILD),$(ECO1_TOP_BUILD),$(SPARES_TOP_BUILD),$(ECO2_TOP_BUILD),$(GRADE_TOP_BUILD),$(ECO3_TOP_BUILD),$(ECO3_GRADE_TOP_BUILD))
 # The grade's views are timed with its own functional constraints, which
 # the folder holds under the names of every release
-HANDOFF_GRADE     := $(filter 1.4,$(HANDOFF_RELEASE))
+HANDOFF_GRADE     := $(filter 1.4 1.4.1-1ghz,$(HANDOFF_RELEASE))
 HANDOFF_BANK_SDC  := $(if $(HANDOFF_GRADE),$(GRADE_BANK_SDC),$(BANK_SDC))
 HANDOFF_TOP_SDC   := $(if $(HANDOFF_GRADE),$(GRADE_TOP_SDC),$(TOP_SDC))
 HANDOFF_BANK_TOML := signoff/$(BANK)$(if $(HANDOFF_GRADE),_1ghz).toml
