@@ -41,9 +41,11 @@ ports are ignored and not counted. A register reset alone does not touch the
 hot-page port. While either domain is in reset, ``axil_awready``,
 ``axil_wready`` and ``axil_arready`` are low: they are low after every even
 edge at which either reset pin is sampled low. A core reset that starts at an
-odd edge therefore leaves them high until the next even edge, and a request
-taken there ends with SLVERR. If ``rst_core_n`` is first sampled low at
-edge e, ``evt_lookup`` is low after every edge from e + 2 on until the first
+odd edge therefore leaves them high until the next even edge. A curve or
+counter read or an ``EPOCH`` write taken at that edge ends with SLVERR, and
+the register slave answers every other request as usual. If ``rst_core_n``
+is first sampled low at edge e, ``evt_lookup`` is low after every edge from
+e + 2 on until the first
 page-table read of an access that the block takes after the reset. A core reset is stretched
 inside the block until a ``clk_axil`` edge has seen it, so a core reset of
 minimum length is always seen by the register slave.
@@ -54,9 +56,15 @@ that ends before the register slave has ever been reset can be followed by a
 request from the slave's power-up state.
 
 If ``rst_core_n`` is last low at edge r - 1, the access captured at E0 = r is
-the first one that counts, and the ready outputs may rise at the first even
-edge from r + 5 on, once the banks have left reset. If ``rst_axil_n`` is last
-low at the even edge a, the ready outputs may rise at edge a + 2.
+the first one that counts, and the ready output of every channel with no
+transfer in progress rises at the first even edge from r + 5 on, once the
+banks have left reset. If ``rst_axil_n`` is last low at the even edge a, the
+ready outputs rise at edge a + 2. After both resets they rise at the later of
+these two edges. A register reset that ends an ``EPOCH`` write during its
+wait, first sampled from n + 2 on (section Register transfers), holds
+``axil_awready`` and ``axil_wready`` low until that write's response time
+n + 52 if it is later, and they rise at that edge, unless a core reset ends
+the wait.
 
 A core reset alone returns the active threshold and ``SCALE`` to their reset
 values, while ``THRESHOLD`` and ``SCALE`` keep what software wrote. The
@@ -268,7 +276,11 @@ The write response of ``EPOCH`` is given after edge n + 52, once the marker
 has left every queue and every access issued ahead of it has updated its bin.
 A curve or counter read started after that response therefore sees every bank
 on the same side of the marker. A second ``EPOCH`` write waits for the first
-one's response, so a marker never meets a full queue.
+one's response. If a register reset ends the first write during its wait,
+whatever value it wrote, the write channel stays not ready until edge n + 52
+of the first write, so the next write is taken at n + 54 at the earliest. Markers
+therefore reach the banks at least 54 edges apart, and a marker never meets
+a full queue.
 
 Page tracking in a bank
 -----------------------
@@ -298,8 +310,9 @@ For the access that takes slot X, in this order:
 2. Lookup. The set and tag are compared with the valid ways.
 3. On a hit in way w with last-access slot Y, the reuse distance d is the
    number of valid entries whose last-access slot lies strictly between Y and
-   X, going forward from Y and wrapping at 1,024. The way's slot becomes X
-   and its reuse score is incremented, saturating at 31.
+   X, going forward from Y and wrapping at 1,024. A page touched after Y
+   that has since left the table as a victim is not counted. The way's slot
+   becomes X and its reuse score is incremented, saturating at 31.
 4. On a miss, the access is a cold miss. The page takes the first invalid way
    (lowest way number), or else the way whose last-access slot is oldest,
    the one with the largest (X - slot) modulo 1,024. A valid victim's
@@ -548,20 +561,23 @@ Registers
      - RW
      - 0x10000
      - Staged sampling threshold, bits 16 to 0. It becomes active with the
-       next resample marker.
+       next resample marker. Bits 31 to 17 read as zero and are ignored on
+       write.
    * - 0x004
      - ``SCALE``
      - RW
      - 0x1C00
      - Staged scale factor, bits 15 to 0. It is sent to the banks with the
-       next resample marker.
+       next resample marker. Bits 31 to 16 read as zero and are ignored on
+       write.
    * - 0x008
      - ``EPOCH``
      - RW
      - 0
      - Write: bits 1 to 0 select the marker (above). Read: bit 0 is 1 while
        the last marker sent since the last reset of either domain was a
-       close. The other bits read as zero.
+       close. A core reset clears bit 0, and an ``EPOCH`` write that ends
+       with SLVERR leaves it clear. The other bits read as zero.
    * - 0x00C
      - ``READ_HI``
      - RO
@@ -620,21 +636,31 @@ every second cycle, the first at edge n + 2, and adds the returns. Each bin
 read returns to the top at the tenth edge after its command, so the bin-read
 latency is 10 cycles. A counter read is one such command to one bank.
 
+A read of ``THRESHOLD``, ``SCALE`` or ``EPOCH`` taken at the handshake edge
+of a write to the same register returns the old value, and one taken at a
+later edge returns the new value.
+
 A curve or counter read that runs at the same time as an epoch write or as
 accesses sees each bin or counter either before or after each update; the
 order is free. Reads after the response of a close marker are exact.
 
 A core reset during a curve, counter or epoch transfer ends that transfer
-with SLVERR as soon as the register slave has seen the reset, and no later
-than the response time above. A marker that was already placed before the
-core reset is cleared with the banks, and one placed before a register reset
-takes effect although its write gets no response. A core reset also drops a
-waiting hot-page offer: ``hot_valid`` falls in the first cycle of the reset
-without a handshake, and the merge starts again from an empty push record. A register reset during any transfer ends it
-without a response: no response is given after the first edge at which
-``rst_axil_n`` is sampled low, and a response given at that edge may be
-ignored. The core side discards the transfer's result, and the next request
-after the reset is answered normally. When a core reset is first sampled
+with SLVERR. If ``rst_core_n`` is first sampled low at edge s, the response
+is valid after the first even edge after s, unless the response time above
+comes first. A marker that was already placed before the core reset is
+cleared with the banks. A marker placed before a register reset, or at the
+edge at which the register reset is first sampled, takes effect although its
+write gets no response. A register reset first sampled at the handshake edge
+n sends no marker. A core reset also drops a waiting hot-page offer:
+``hot_valid`` falls in the first cycle of the reset
+without a handshake, and the merge starts again from an empty push record.
+A register reset during any transfer ends it without a response:
+``axil_bvalid`` and ``axil_rvalid`` are low after every edge at which
+``rst_axil_n`` is sampled low, and a response that falls due at the first of
+these edges is not given. The core side discards the transfer's result, and
+the next request after the reset is answered normally. A resample marker
+that the reset leaves in the bank queues loads the ``SCALE`` value that was
+written when it was placed, in every bank. When a core reset is first sampled
 within the last 6 edges before a response time, the transfer may end either
 with SLVERR or with OKAY and the right data. A write to ``THRESHOLD`` or
 ``SCALE`` taken before a core reset ends with OKAY and keeps its value. A
@@ -662,7 +688,10 @@ numbered 0 to 7 from west to east; 0 to 3 stand west of the center column and
      - Clock and reset. The top drives the bank's reset through four
        registers from ``rst_core_n``, and the bank registers it once more,
        so the reset reaches the bank's input registers through five
-       registers, as an access does from the port (E0 to E4).
+       registers, as an access does from the port (E0 to E4). The bank holds
+       ``rsp_valid``, ``list_valid``, ``list_last`` and ``evt_lookup`` low
+       after every edge from the second edge at which its ``rst_core_n`` is
+       sampled low to the first edge at which it is sampled high again.
    * - ``acc_valid``
      - in
      - 2
@@ -721,14 +750,23 @@ numbered 0 to 7 from west to east; 0 to 3 stand west of the center column and
 
 The bank keeps a staged copy of ``SCALE``, which the top refreshes with a
 configuration write after every write to the ``SCALE`` register and after
-either reset. A marker placed two edges after its handshake would reach the
-nearest banks before a configuration write sent with it, so the copy is kept
-standing instead. The bank loads the staged copy when it issues a resample
-marker. A bin read gets the register file's read port before a
-bin increment, which then waits a cycle, so the top never sends bin reads to
-one bank in two consecutive cycles. A list request that arrives during a
-stream, or in the cycle of its end beat, is ignored. A configuration write to
-an address other than 0 is ignored.
+either reset. After a register reset that ends an ``EPOCH`` write during
+its wait, the refresh waits until edge n + 52 of that write, when the
+marker has left every queue. A marker placed two edges after its
+handshake would reach the nearest banks before a configuration write sent
+with it, so the copy is kept standing instead. The bank loads the staged copy when it issues a resample
+marker, and a bank reset sets the copy to 0x1C00. A bin read gets the
+register file's read port before a bin increment, which then waits a cycle,
+so the top never sends bin reads to one bank in two consecutive cycles.
+Markers reach a bank at least 54 edges apart (section Epoch markers), and
+after every bank reset the top sends a configuration write before any
+resample marker. The bank's behaviour for input outside these rules is not
+specified.
+
+A list request that the bank's input register captures during a stream,
+before the edge at which the end beat leaves, is ignored. One captured at
+that edge or later starts a new stream. A configuration write to an address
+other than 0 is ignored.
 
 The bank's ``evt_lookup`` is high for one cycle after the edge R at which its
 page-table SRAM captures a read address, and the top adds three registers, so

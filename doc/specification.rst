@@ -4,9 +4,10 @@ Hot-page tracker specification
 The hot-page tracker (``hpt_top``) sits in the CXL memory-expander controller
 between the transaction layer and the DRAM controllers. It watches the
 controller's two access streams, samples a programmable share of the 4 KB
-pages, and measures for every sampled page how many distinct pages were
-touched since its last access. The migration engine receives the hottest pages
-over a valid/ready port, and software reads the miss-ratio curve over
+pages, and measures for every sampled page how many of the pages still
+tracked in its bank were touched since the page's last access. The migration
+engine receives the hottest pages over a valid/ready port, and software
+reads the miss-ratio curve over
 AXI4-Lite to size its memory tiers.
 
 Eight identical bank partitions (``hpt_bank``) each track 1,024 sampled pages
@@ -281,8 +282,9 @@ Utilization, sign-off's figure    about 60%              61.3%
 The width is a whole number of M5 track steps, so that the pins of the
 mirrored east banks stay on the top's tracks.
 
-The bank has 170 pins on its north edge, on M5, with the clock in the middle
-of the edge. Its supply pins are M6 straps.
+The bank has 170 pins on its north edge, on M5, in groups from west to east
+(access, command, response, list, event, scan, clock and reset). Its supply
+pins are M6 straps.
 
 Strip
 ~~~~~
@@ -1075,3 +1077,67 @@ top with its banks, 7% more than at 900 MHz. The static drop rises to 0.849%
 in the bank and 1.720% at the top, 2.569% together, within each level's
 share. The power grids of both levels are release 1.2's, and no supply pin
 changes.
+
+Release 1.4.1
+-------------
+
+Release 1.4.1 changes the register slave of the top at both grades, for two
+cases at a register reset. The banks, their layouts and views, and every
+port, pin, latency and figure outside these cases stay those of releases
+1.3.1 and 1.4.
+
+- ``axil_bvalid`` and ``axil_rvalid`` are low after every edge at which
+  ``rst_axil_n`` is sampled low, as the AXI reset rule asks. Both valids
+  were cleared by the registered register reset alone, which is high one
+  ``clk_axil`` edge after the pin is first sampled low, so a response that
+  fell due at that first edge was given.
+- A resample marker placed before a register reset loads the ``SCALE``
+  value that was written with it in every bank. The bank copies its staged
+  ``SCALE`` when it issues the marker, up to about 16 edges after the marker
+  arrives behind a full queue, and the top refreshed every staged copy with
+  the reset value a few edges into the register reset. A bank with a backlog
+  therefore scaled the epoch by 8 while the other banks used the written
+  value.
+
+The interface gives the rules that result (sections Clocks and resets, Epoch
+markers, Register transfers and Partition ports).
+
+Register slave
+~~~~~~~~~~~~~~
+
+Both valid registers are also cleared when the ``rst_axil_n`` pin is low, as
+the three ready outputs already were. The state machines still move at the
+first edge of the reset and are cleared at the next one, so no other output
+changes.
+
+The 52-edge wait of an ``EPOCH`` write was counted in ``u_axil`` under the
+registered register reset, which ended it with the write. The count now
+starts when the write enters its wait, counts down on every ``clk_axil``
+edge and is cleared only by the core reset, which clears the marker with the
+banks. While it runs, the write channel's readies stay low and the command
+register holds back the configuration write of ``SCALE``. The refresh after
+a register reset therefore reaches the banks only after the marker has left
+every queue, which the response time n + 52 already promises, and it is
+sent before any write after the reset can be taken. Without a register reset the count runs only
+while the write channel is busy with the ``EPOCH`` write, and the
+configuration write never waits for it, so every other case keeps its
+edges. The least spacing of two markers at a bank becomes 54 edges, from 8.
+
+The change adds no register and no port. It stands as ``eco/eco3/rtl.patch``
+on release 1.3's sources (ECO 1's and ECO 2's patches), with the bench and
+case changes in ``eco/eco3/bench.patch``, and ``rtl/`` and the earlier
+patches stay as they are.
+
+Layouts
+~~~~~~~
+
+The top of each grade is laid out again from the patched sources by the
+released flow, on release 1.2's floorplan with its spare groups and pin
+strips, with release 1.3's pins, pin order and outline as frozen items of
+its sign-off configuration: ``hpt_top_eco3`` at 900 MHz with the banks of
+``hpt_bank_eco2``, and ``hpt_top_1ghz_eco3`` at 1 GHz with the banks of
+``hpt_bank_1ghz``. A metal-only change on the routed tops was not taken. It
+would need about a dozen spare gates in the center column's groups for the
+count's new load and clear, against one new layout of about 100 seconds for
+each top in which synthesis and the equivalence check of sign-off cover the
+whole change. The 1 GHz top keeps its goal of 10 ps of setup slack.

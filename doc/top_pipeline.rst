@@ -272,10 +272,12 @@ of a reset and an access in the first cycle after a core reset is captured.
      - 2 ``clk_axil`` cycles
      - Clears the register slave and both ends of every toggle, aborts the
        curve engine and drops a marker or configuration request that has not
-       yet left the command register. The configuration write of ``SCALE``
-       is sent again afterwards. The access streams and the hot-page port
-       go on. If the pin is last low at the even edge a, the ready outputs
-       rise at a + 2.
+       yet left the command register. The response valids are low from the
+       first edge that samples the pin low. The configuration write of
+       ``SCALE`` is sent again afterwards. The access streams and the
+       hot-page port go on. If the pin is last low at the even edge a, the
+       ready outputs rise at a + 2, the write channel's at n + 52 if that is
+       later and the reset ended an ``EPOCH`` write taken at n.
 
 The bank reset pin is driven through four registers from ``rst_core_n``
 (the registered core reset and three more). The first three stand in
@@ -300,7 +302,8 @@ If ``rst_core_n`` is last low at edge r - 1, the following holds.
    * - r + 4
      - Core side ready, the ``SCALE`` copy may enter C0
    * - first ``clk_axil`` edge from r + 5 on
-     - ``axil_awready``, ``axil_wready`` and ``axil_arready`` may rise
+     - ``axil_awready``, ``axil_wready`` and ``axil_arready`` rise, each
+       where its channel is idle
    * - r + 11
      - First list request of the merge may enter C0
 
@@ -312,3 +315,10 @@ have left the list bus.
 A read that the core reset drops ends with SLVERR at the first ``clk_axil``
 edge that sees the registered core reset. An ``EPOCH`` write does the same
 during its 52-edge wait.
+
+The 52-edge wait of an ``EPOCH`` write is counted in ``u_axil`` on
+``clk_axil`` and cleared only by the core reset, because a marker that a
+register reset leaves in the bank queues still has to pass every bank. While
+the count runs, the write channel's readies stay low and ``u_command`` holds
+back the configuration write of ``SCALE``, so that the marker loads the
+``SCALE`` copy that was sent with it.

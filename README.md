@@ -1,9 +1,10 @@
 # Hot-page tracker
 
 The hot-page tracker watches the two access streams of a CXL memory-expander
-controller and measures, for a sampled set of 4 KB pages, how many distinct
-pages were touched between two accesses to the same page. Eight bank
-partitions (`hpt_bank`) each track 1,024 sampled pages, keep a histogram of
+controller and measures, for a sampled set of 4 KB pages, how many of the
+pages still tracked in the same bank were touched between two accesses to
+the same page. Eight bank partitions (`hpt_bank`) each track 1,024 sampled
+pages, keep a histogram of
 reuse distances in 64 log-spaced bins and a sorted list of their hottest
 pages. The top level (`hpt_top`) hashes and samples the streams, sends each
 sampled access over a 2x8 crossbar to its bank, merges the bank lists into a
