@@ -1,18 +1,18 @@
 {
   "top": "hpt_top",
   "files": [
-    "build/eco3/src/rtl/mem/hpt_clock_gate.sv",
-    "build/eco3/src/rtl/mem/hpt_sram_256x128.sv",
-    "build/eco3/src/rtl/mem/hpt_sram_256x64.sv",
-    "build/eco3/src/rtl/mem/hpt_rf_64x64.sv",
-    "build/eco3/src/rtl/bank/hpt_bank_counter.sv",
-    "build/eco3/src/rtl/bank/hpt_bank_queue.sv",
-    "build/eco3/src/rtl/bank/hpt_bank_lookup.sv",
-    "build/eco3/src/rtl/bank/hpt_bank_tree.sv",
-    "build/eco3/src/rtl/bank/hpt_bank_bins.sv",
-    "build/eco3/src/rtl/bank/hpt_bank_hotlist.sv",
-    "build/eco3/src/rtl/bank/hpt_bank_cmd.sv",
-    "build/eco3/src/rtl/bank/hpt_bank.sv",
+    "build/eco2/src/rtl/mem/hpt_clock_gate.sv",
+    "build/eco2/src/rtl/mem/hpt_sram_256x128.sv",
+    "build/eco2/src/rtl/mem/hpt_sram_256x64.sv",
+    "build/eco2/src/rtl/mem/hpt_rf_64x64.sv",
+    "build/eco2/src/rtl/bank/hpt_bank_counter.sv",
+    "build/eco2/src/rtl/bank/hpt_bank_queue.sv",
+    "build/eco2/src/rtl/bank/hpt_bank_lookup.sv",
+    "build/eco2/src/rtl/bank/hpt_bank_tree.sv",
+    "build/eco2/src/rtl/bank/hpt_bank_bins.sv",
+    "build/eco2/src/rtl/bank/hpt_bank_hotlist.sv",
+    "build/eco2/src/rtl/bank/hpt_bank_cmd.sv",
+    "build/eco2/src/rtl/bank/hpt_bank.sv",
     "build/eco3/src/rtl/top/hpt_top_pkg.sv",
     "build/eco3/src/rtl/top/hpt_reset.sv",
     "build/eco3/src/rtl/top/hpt_hash.sv",
