@@ -1405,6 +1405,32 @@ handoff-grade-compare:
 	    echo "handoff-grade-compare: $$file differs in $$(grep -c '^>' $(GRADE_COMPARE)/$$file.diff) lines"; \
 	done
 
+# Release 1.4.1's hand-offs against those of releases 1.3 and 1.4, after all
+# four: every bank view, both LEFs and both pin orders must be equal byte for
+# byte, the top's Liberty views are compared arc by arc, and its constraints
+# line by line
+ECO3_HANDOFF_COMPARE := build/checks/eco3/handoff
+ECO3_HANDOFF_EQUAL = $(BANK).lef $(BANK)_SS.lib $(BANK)_TT.lib $(BANK)_FF.lib $(BANK).gds $(BANK).v \
+  $(BANK).$(HANDOFF_SPEF_SUFFIX) $(BANK).budgets.sdc $(BANK).func.sdc $(BANK).shift.sdc $(BANK).pins $(TOP).lef $(TOP).pins
+
+.PHONY: handoff-eco3-compare
+handoff-eco3-compare:
+	@mkdir -p $(ECO3_HANDOFF_COMPARE)
+	@for pair in "build/handoff build/handoff-1.4.1 1.3" "build/handoff-1.4 build/handoff-1.4.1-1ghz 1.4"; do \
+	  set -- $$pair; \
+	  for file in $(ECO3_HANDOFF_EQUAL); do \
+	    cmp $$1/$$file $$2/$$file || { echo "handoff-eco3-compare: $$2/$$file differs from release $$3's"; exit 1; }; \
+	  done; \
+	  echo "handoff-eco3-compare: $$2 keeps release $$3's bank views, LEFs and pin orders byte for byte"; \
+	  python3 scripts/compare_liberty.py $$(for corner in $(HANDOFF_CORNERS); do echo $$1/$(TOP)_$$corner.lib $$2/$(TOP)_$$corner.lib; done) \
+	    > $(ECO3_HANDOFF_COMPARE)/$(TOP)_liberty_against_$$3.rpt || exit 1; \
+	  grep -E '^compare: [^ ]' $(ECO3_HANDOFF_COMPARE)/$(TOP)_liberty_against_$$3.rpt | sed "s/^compare:/handoff-eco3-compare: against $$3:/"; \
+	  for file in $(TOP).func.sdc $(TOP).shift.sdc; do \
+	    cmp $$1/$$file $$2/$$file || { echo "handoff-eco3-compare: $$2/$$file differs from release $$3's"; exit 1; }; \
+	  done; \
+	  echo "handoff-eco3-compare: the top's constraints equal release $$3's"; \
+	done
+
 # Every view of build/handoff against the hand-off folder of an earlier run,
 # given as HANDOFF_BASE, a GDS apart from its stream dates
 .PHONY: handoff-equal
