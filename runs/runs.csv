@@ -99,3 +99,11 @@ hpt_bank_eco2,signoff,release_7,d782218,61.7,0.0,9.9,,0,4059.0
 hpt_top_eco2,signoff,release_7,d782218,70.3,0.0,7.1,,0,3624.1
 hpt_bank_1ghz,signoff,release_7,d782218,33.4,0.0,11.8,,0,4028.6
 hpt_top_1ghz,signoff,release_7,d782218,57.4,0.0,7.3,,0,3717.9
+hpt_top_eco3,place_detail,eco3_1,2a8121a,18.3,0.0,23.9,,,3487.0
+hpt_top_eco3,global_route,eco3_1,2a8121a,31.0,0.0,8.0,14,,3767.4
+hpt_top_eco3,final,eco3_1,2a8121a,42.9,0.0,5.7,14,0,
+hpt_top_eco3,signoff,eco3_1,4f82274,111.4,0.0,8.7,,0,3700.3
+hpt_top_1ghz_eco3,place_detail,eco3_1,2a8121a,22.1,0.0,23.3,,,3505.0
+hpt_top_1ghz_eco3,global_route,eco3_1,2a8121a,19.0,0.0,8.2,13,,3730.5
+hpt_top_1ghz_eco3,final,eco3_1,2a8121a,50.3,0.0,4.7,13,0,
+hpt_top_1ghz_eco3,signoff,eco3_1,4f82274,84.9,0.0,7.3,,0,3662.6

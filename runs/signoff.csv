@@ -104,6 +104,21 @@ hpt_top_1ghz,setup_slack_ns,0.057437
 hpt_top_1ghz,synth_cells,18195
 hpt_top_1ghz,timed_endpoints,20812
 hpt_top_1ghz,wire_length_um,329062
+hpt_top_1ghz_eco3,bench_bank_cycles_per_access,2
+hpt_top_1ghz_eco3,bench_bin_read_cycles,10
+hpt_top_1ghz_eco3,bench_ingest_latency_cycles,7
+hpt_top_1ghz_eco3,cell_area_um2,3662.64
+hpt_top_1ghz_eco3,core_area_um2,104136
+hpt_top_1ghz_eco3,die_area_um2,104136
+hpt_top_1ghz_eco3,excepted_endpoints,0
+hpt_top_1ghz_eco3,exceptions,2
+hpt_top_1ghz_eco3,hold_slack_ns,0.007307
+hpt_top_1ghz_eco3,period_ns,1
+hpt_top_1ghz_eco3,power_mw,207.908
+hpt_top_1ghz_eco3,setup_slack_ns,0.084909
+hpt_top_1ghz_eco3,synth_cells,18218
+hpt_top_1ghz_eco3,timed_endpoints,20812
+hpt_top_1ghz_eco3,wire_length_um,321867
 hpt_top_eco1,bench_bank_cycles_per_access,2
 hpt_top_eco1,bench_bin_read_cycles,10
 hpt_top_eco1,bench_ingest_latency_cycles,7
@@ -134,6 +149,21 @@ hpt_top_eco2,setup_slack_ns,0.070329
 hpt_top_eco2,synth_cells,18140
 hpt_top_eco2,timed_endpoints,20812
 hpt_top_eco2,wire_length_um,328541
+hpt_top_eco3,bench_bank_cycles_per_access,2
+hpt_top_eco3,bench_bin_read_cycles,10
+hpt_top_eco3,bench_ingest_latency_cycles,7
+hpt_top_eco3,cell_area_um2,3700.26
+hpt_top_eco3,core_area_um2,104136
+hpt_top_eco3,die_area_um2,104136
+hpt_top_eco3,excepted_endpoints,0
+hpt_top_eco3,exceptions,2
+hpt_top_eco3,hold_slack_ns,0.008699
+hpt_top_eco3,period_ns,1.111
+hpt_top_eco3,power_mw,193.771
+hpt_top_eco3,setup_slack_ns,0.111389
+hpt_top_eco3,synth_cells,18114
+hpt_top_eco3,timed_endpoints,20812
+hpt_top_eco3,wire_length_um,313516
 hpt_top_spares,bench_bank_cycles_per_access,2
 hpt_top_spares,bench_bin_read_cycles,10
 hpt_top_spares,bench_ingest_latency_cycles,7
