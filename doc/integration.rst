@@ -401,3 +401,47 @@ These change, and you replace them:
 
 The supply pins, straps and feed points are those of release 1.3.
 
+
+Release 1.4.1
+-------------
+
+Release 1.4.1 changes the top's register slave at a register reset, at both
+grades (*Hot-page tracker interface*, sections Clocks and resets, Epoch
+markers and Register transfers). ``axil_bvalid`` and ``axil_rvalid`` are low
+after every edge at which ``rst_axil_n`` is sampled low. After a register
+reset that ends an ``EPOCH`` write during its wait, ``axil_awready`` and
+``axil_wready`` stay low until that write's response time n + 52, and a
+resample marker that the reset leaves in the bank queues applies the
+``SCALE`` written with it in every bank. Nothing else that you see at the
+ports changes. A master that follows the AXI reset rules needs no change.
+
+``make handoff HANDOFF_RELEASE=1.4.1`` writes the 900 MHz grade into
+``build/handoff-1.4.1`` and ``HANDOFF_RELEASE=1.4.1-1ghz`` the 1 GHz grade
+into ``build/handoff-1.4.1-1ghz``. ``make handoff-eco3-compare`` holds them
+to the views of releases 1.3 and 1.4.
+
+These stay as in release 1.3 at 900 MHz and release 1.4 at 1 GHz:
+
+- every view of the bank, byte for byte, since the banks are those of
+  ``hpt_bank_eco2`` and ``hpt_bank_1ghz``;
+- the top's LEF and the pin order of both levels, byte for byte;
+- the scan chains, with their lengths and inversions;
+- the top's constraints, the partition budgets, the latencies and every
+  register.
+
+These change, and you replace them:
+
+- the top's Liberty views at SS, TT and FF, its GDS, netlist and
+  parasitics, because the top is laid out again;
+- the top's power and IR drop, in the table below.
+
+======================================  ==================  ==================
+Item                                    900 MHz, 1.4.1      1 GHz, 1.4.1
+======================================  ==================  ==================
+Power on the workload run, whole block  193.8 mW            207.9 mW
+Static IR drop, top and bank, VDD       1.604%, 0.695%      1.720%, 0.849%
+Setup and hold slack of the top         +111.4, +8.7 ps     +84.9, +7.3 ps
+======================================  ==================  ==================
+
+The figures come from the recording runs of ``eco3_1``. The supply pins,
+straps and feed points are those of release 1.3.

@@ -1234,5 +1234,7 @@ Left open
   but the reference model still places one at n + 2. The reset matrix of
   ``reset_axil`` has such a close marker, and no read of that run shows its
   effect. The case writer was not changed for it.
-- Sign-off's bench check, the netlist runs, coverage and mutant draws were
-  not run for this release.
+- Sign-off ran the bench list, the netlist runs, coverage and its default
+  mutant draw on both tops of release 1.4.1 (run ``eco3_1``): 30 of 30 and
+  19 of 20 mutants caught, 99.69% of lines and 99.15% of branches. No other
+  draw was run on them.
