@@ -45,10 +45,10 @@ odd edge therefore leaves them high until the next even edge. A curve or
 counter read or an ``EPOCH`` write taken at that edge ends with SLVERR, and
 the register slave answers every other request as usual. If ``rst_core_n``
 is first sampled low at edge e, ``evt_lookup`` is low after every edge from
-e + 2 on until the first
-page-table read of an access that the block takes after the reset. A core reset is stretched
-inside the block until a ``clk_axil`` edge has seen it, so a core reset of
-minimum length is always seen by the register slave.
+e + 2 on until the first page-table read of an access that the block takes
+after the reset. A core reset is stretched inside the block until a
+``clk_axil`` edge has seen it, so a core reset of minimum length is always
+seen by the register slave.
 
 After power-up, apply ``rst_axil_n`` no later than ``rst_core_n``. Until
 both resets have been applied, the outputs are undefined, and a core reset
@@ -278,9 +278,9 @@ A curve or counter read started after that response therefore sees every bank
 on the same side of the marker. A second ``EPOCH`` write waits for the first
 one's response. If a register reset ends the first write during its wait,
 whatever value it wrote, the write channel stays not ready until edge n + 52
-of the first write, so the next write is taken at n + 54 at the earliest. Markers
-therefore reach the banks at least 54 edges apart, and a marker never meets
-a full queue.
+of the first write, so the next write is taken at n + 54 at the earliest.
+Markers therefore reach the banks at least 54 edges apart, and a marker
+never meets a full queue.
 
 Page tracking in a bank
 -----------------------
@@ -754,8 +754,9 @@ either reset. After a register reset that ends an ``EPOCH`` write during
 its wait, the refresh waits until edge n + 52 of that write, when the
 marker has left every queue. A marker placed two edges after its
 handshake would reach the nearest banks before a configuration write sent
-with it, so the copy is kept standing instead. The bank loads the staged copy when it issues a resample
-marker, and a bank reset sets the copy to 0x1C00. A bin read gets the
+with it, so the copy is kept standing instead. The bank loads the staged
+copy when it issues a resample marker, and a bank reset sets the copy to
+0x1C00. A bin read gets the
 register file's read port before a bin increment, which then waits a cycle,
 so the top never sends bin reads to one bank in two consecutive cycles.
 Markers reach a bank at least 54 edges apart (section Epoch markers), and
