@@ -1766,14 +1766,16 @@ eco3-layouts-1ghz:
 eco3-run-bank: eco3-layouts-900
 	$(call signoff_bank,$(BANK)_eco2)
 
-eco3-run-top: eco3-layouts-900
+# A top's levels check needs its banks' verdict, so each top waits for the
+# run of its banks
+eco3-run-top: eco3-layouts-900 eco3-run-bank
 	$(call signoff_top,$(TOP)_eco3)
 
 # The grade bank's frozen checks start from release 1.3's bank
 eco3-run-bank-1ghz: eco3-layouts-900 eco3-layouts-1ghz eco3-run-bank
 	$(call signoff_bank,$(BANK)_1ghz)
 
-eco3-run-top-1ghz: eco3-layouts-1ghz eco3-run-top
+eco3-run-top-1ghz: eco3-layouts-1ghz eco3-run-top eco3-run-bank-1ghz
 	$(call signoff_top,$(TOP)_1ghz_eco3)
 
 eco3-run-scripts: eco3-run-bank eco3-run-top
@@ -1899,10 +1901,10 @@ release-top-1ghz: release-top-eco2 release-bank-1ghz release-grade-layouts
 
 # Release 1.4.1's tops start from release 1.3's and 1.4's
 .PHONY: release-top-eco3 release-top-1ghz-eco3
-release-top-eco3: release-top-1ghz release-eco3-layouts
+release-top-eco3: release-top-1ghz release-bank-eco2 release-eco3-layouts
 	$(call signoff_top,$(TOP)_eco3)
 
-release-top-1ghz-eco3: release-top-eco3
+release-top-1ghz-eco3: release-top-eco3 release-bank-1ghz
 	$(call signoff_top,$(TOP)_1ghz_eco3)
 
 # The project's scripts on each pair after its runs
