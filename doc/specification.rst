@@ -1123,7 +1123,7 @@ while the write channel is busy with the ``EPOCH`` write, and the
 configuration write never waits for it, so every other case keeps its
 edges. The least spacing of two markers at a bank becomes 54 edges, from 8.
 
-The change adds no register and no port. It stands as ``eco/eco3/rtl.patch``
+The change adds no register and no port of the block. It stands as ``eco/eco3/rtl.patch``
 on release 1.3's sources (ECO 1's and ECO 2's patches), with the bench and
 case changes in ``eco/eco3/bench.patch``, and ``rtl/`` and the earlier
 patches stay as they are.
@@ -1138,6 +1138,6 @@ its sign-off configuration: ``hpt_top_eco3`` at 900 MHz with the banks of
 ``hpt_bank_eco2``, and ``hpt_top_1ghz_eco3`` at 1 GHz with the banks of
 ``hpt_bank_1ghz``. A metal-only change on the routed tops was not taken. It
 would need about a dozen spare gates in the center column's groups for the
-count's new load and clear, against one new layout of about 100 seconds for
-each top in which synthesis and the equivalence check of sign-off cover the
-whole change. The 1 GHz top keeps its goal of 10 ps of setup slack.
+count's new load and clear, by a count of the patch's logic, against one new
+layout of two to three minutes for each top, in which synthesis and
+sign-off's equivalence check cover the whole change. The 1 GHz top keeps its goal of 10 ps of setup slack.
