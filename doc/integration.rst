@@ -432,7 +432,9 @@ These stay as in release 1.3 at 900 MHz and release 1.4 at 1 GHz:
 These change, and you replace them:
 
 - the top's Liberty views at SS, TT and FF, its GDS, netlist and
-  parasitics, because the top is laid out again;
+  parasitics, because the top is laid out again. The Liberty views change
+  on 325 arcs at each corner, the most on the ``evt_lookup`` outputs (run
+  ``release_8``);
 - the top's power and IR drop, in the table below.
 
 ======================================  ==================  ==================
@@ -443,5 +445,6 @@ Static IR drop, top and bank, VDD       1.604%, 0.695%      1.720%, 0.849%
 Setup and hold slack of the top         +111.4, +8.7 ps     +84.9, +7.3 ps
 ======================================  ==================  ==================
 
-The figures come from the recording runs of ``eco3_1``. The supply pins,
+The figures come from the recording runs of ``eco3_1``, which the release
+run ``release_8`` met. The supply pins,
 straps and feed points are those of release 1.3.

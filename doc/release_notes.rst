@@ -1,6 +1,96 @@
 Hot-page tracker release notes
 ==============================
 
+Release 1.4.1
+-------------
+
+Release 1.4.1 mends the top's register slave at a register reset, at both
+grades (*Hot-page tracker specification*, section Release 1.4.1).
+``axil_bvalid`` and ``axil_rvalid`` are low after every edge at which
+``rst_axil_n`` is sampled low, so a response that falls due at the first
+edge of a register reset is no longer given. A resample marker that a
+register reset leaves in the bank queues applies the ``SCALE`` written with
+it in every bank, where a bank with a backlog used to apply the reset value.
+After such a reset the write channel stays not ready until the ``EPOCH``
+write's response time n + 52, and the least spacing of two markers at a bank
+is 54 edges. The interface states both rules (sections Clocks and resets,
+Epoch markers, Register transfers and Partition ports).
+
+The change is in the top alone. It stands as the patches of ``eco/eco3`` on
+release 1.3's sources, and the top of each grade is laid out again from
+them on release 1.2's floorplan: ``hpt_top_eco3`` at 900 MHz with the banks
+of ``hpt_bank_eco2``, and ``hpt_top_1ghz_eco3`` at 1 GHz with those of
+``hpt_bank_1ghz``. The banks, their views and the top's LEF, pins, pin
+order, outline, scan chains and constraints are those of releases 1.3.1 and
+1.4. The layouts and recording runs are in ``runs/eco3_1.rst``.
+
+The release run of 1.4.1 (``runs/release_8.rst``) ran ``make signoff-eco3``
+with the release bars on a clean checkout of commit ``9dcd611``. Its first
+pass started each top beside the run of its banks, and the 900 MHz top then
+counted its power without the banks and failed. Both tops were signed off
+again in the same build after their banks' runs, and then all four
+configurations that the release ships had SIGNOFF PASS: ``hpt_bank_eco2``,
+``hpt_top_eco3``, ``hpt_bank_1ghz`` and ``hpt_top_1ghz_eco3``. Every figure
+equals its recording run. The project's scripts passed on both pairs, and
+``make handoff`` wrote the views of releases 1.3, 1.4 and 1.4.1.
+
+What changes for integration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff HANDOFF_RELEASE=1.4.1`` writes the 900 MHz grade into
+``build/handoff-1.4.1`` and ``HANDOFF_RELEASE=1.4.1-1ghz`` the 1 GHz grade
+into ``build/handoff-1.4.1-1ghz``. Against releases 1.3 and 1.4, only the
+top's Liberty views, GDS, netlist and parasitics change (``make
+handoff-eco3-compare``). Every view of the bank, both LEFs, both pin orders
+and the top's constraints are equal byte for byte.
+
+Figures
+~~~~~~~
+
+Figures of the recording runs of ``eco3_1``, which the release run of
+1.4.1 must meet within sign-off's record bars, beside the tops of releases
+1.3.1 (``release_6``) and 1.4 (``release_7``). The banks' figures are those
+of releases 1.3.1 and 1.4.
+
+==========================================  ==============  ==============  ==============  ==============
+Figure                                      Top, 1.3.1      Top, 1.4.1      Top, 1.4        Top, 1.4.1
+                                            900 MHz         900 MHz         1 GHz           1 GHz
+==========================================  ==============  ==============  ==============  ==============
+Setup slack at SS                           +70.3 ps        +111.4 ps       +57.4 ps        +84.9 ps
+Hold slack at FF                            +7.1 ps         +8.7 ps         +7.3 ps         +7.3 ps
+Flat timing, SS setup and FF hold           +55.7, +5.6 ps  +55.8, +8.7 ps  +33.2, +7.3 ps  +33.2, +7.3 ps
+SLVT share of cells                         5.3%            5.0%            6.3%            6.4%
+Power on the workload run, whole block      193.7 mW        193.8 mW        208.2 mW        207.9 mW
+Static IR drop of VDD (limit 2%)            1.604%          1.604%          1.720%          1.720%
+Mutants caught, default draw                30 of 30,       30 of 30,       30 of 30,       30 of 30,
+                                            19 of 20        19 of 20        19 of 20        19 of 20
+Line and branch coverage                    99.68%, 99.14%  99.69%, 99.15%  99.68%, 99.14%  99.69%, 99.15%
+==========================================  ==============  ==============  ==============  ==============
+
+Known limits
+~~~~~~~~~~~~
+
+- The bench list takes more than sign-off's 40 s on the RTL at two of the
+  four configurations in the release run (50.1 s at ``hpt_top_eco3`` and
+  40.4 s at ``hpt_bank_eco2``), as in earlier releases.
+- The weakness of the partition budgets found at release 1.4 stays: the top
+  side of the banks' response outputs takes longer than the budgets plan, at
+  both grades (*Hot-page tracker specification*, section Release 1.4).
+- The hold of the write channel after a register reset also applies to an
+  ``EPOCH`` write of 0, which places no marker. No bench case exercises it.
+- The reference model places a marker for an ``EPOCH`` write whose register
+  reset is first sampled at its handshake edge, which the design does not
+  send. No read of the bench observes that marker.
+- ``make signoff``, which signs off all twelve configurations, was not run
+  for this release. Its release run signed off the four configurations that
+  it ships with ``make signoff-eco3``, and its first pass failed on the order
+  of the runs (above).
+- The stage of each new top names the released bank's build folder, so its
+  first stage also runs the bank section's unused floorplan to route stages
+  there and ECO 2's metal stage again. The result does not change, as the
+  banks' figures in the release run show, but it adds a few minutes.
+
+
 Release 1.4
 -----------
 

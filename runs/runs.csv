@@ -107,3 +107,7 @@ hpt_top_1ghz_eco3,place_detail,eco3_1,2a8121a,22.1,0.0,23.3,,,3505.0
 hpt_top_1ghz_eco3,global_route,eco3_1,2a8121a,19.0,0.0,8.2,13,,3730.5
 hpt_top_1ghz_eco3,final,eco3_1,2a8121a,50.3,0.0,4.7,13,0,
 hpt_top_1ghz_eco3,signoff,eco3_1,4f82274,84.9,0.0,7.3,,0,3662.6
+hpt_bank_eco2,signoff,release_8,9dcd611,61.7,0.0,9.9,,0,4059.0
+hpt_top_eco3,signoff,release_8,9dcd611,111.4,0.0,8.7,,0,3700.3
+hpt_bank_1ghz,signoff,release_8,9dcd611,33.4,0.0,11.8,,0,4028.6
+hpt_top_1ghz_eco3,signoff,release_8,9dcd611,84.9,0.0,7.3,,0,3662.6

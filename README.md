@@ -14,6 +14,26 @@ the slow corner (SS, 0.63 V, 100 C), with 24 SRAMs.
 
 ![Routed top level: eight banks, the spine band along the north edge and the center column](runs/hpt_top_routed.png)
 
+**Release 1.4.1** mends the top's register slave at a register reset, at
+both grades (*Hot-page tracker specification*, section Release 1.4.1):
+`axil_bvalid` and `axil_rvalid` are low after every edge at which
+`rst_axil_n` is sampled low, and a resample marker that a register reset
+leaves in the bank queues applies the `SCALE` written with it in every bank,
+while the write channel waits for it. The change is in the top alone, as
+`eco/eco3` on release 1.3's sources, with new cases in the bench. The top of
+each grade is laid out again on release 1.2's floorplan (`hpt_top_eco3` at
+900 MHz and `hpt_top_1ghz_eco3` at 1 GHz), beside the released banks of
+`hpt_bank_eco2` and `hpt_bank_1ghz`; both LEFs, both pin orders, the scan
+chains and every bank view equal those of releases 1.3 and 1.4
+(`runs/eco3_1.rst`). The release run of 1.4.1
+(`make signoff-eco3 SIGNOFF_OPTIONS=--release` from a clean checkout of
+commit `9dcd611`, with both tops signed off again after their banks' runs,
+recorded in `runs/release_8.rst`) gave SIGNOFF PASS at the four
+configurations that the release ships, the project's scripts passed on both
+pairs, and `make handoff` wrote the views of 1.4.1 at both grades. Release
+1.4.1 was not signed off by a whole `make signoff` of all twelve
+configurations.
+
 **Release 1.4** adds a 1 GHz grade of both levels (*Hot-page tracker
 specification*, section Release 1.4): the function, pins, pin order,
 outline, layers and scan chains of release 1.3 at `clk_core` 1.000 ns and
@@ -102,6 +122,7 @@ changed.
 | 1.3 | `DROPS` follows the epoch, counter indices 5 to 7 unmapped, ECO 2 in metal | commit `e2fea4c` | `runs/release_5.rst`, `runs/eco2_1.rst` |
 | 1.3.1 | stronger testbench, design, layouts and views of 1.3 | commit `016b55e` | `runs/release_6.rst`, `runs/bench_1.rst` |
 | 1.4 | 1 GHz grade of both levels, function, pins and outline of 1.3 | commit `d782218` | `runs/release_7.rst`, `runs/grade_1.rst`, `runs/grade_timing_1.rst` |
+| 1.4.1 | register slave at a register reset, tops of both grades laid out again | commit `9dcd611`, tops again after their banks | `runs/release_8.rst`, `runs/eco3_1.rst` |
 
 ## Targets and results
 
@@ -116,39 +137,43 @@ recording runs of `grade_1`; its scripts' figures come from `make
 grade-scripts`. SRAM timing rests on typical-only views, so every figure
 through an SRAM is an estimate. The figures of releases 1.0 to 1.2 are in
 `runs/release_1.rst`, `runs/release_3.rst`, `runs/release_4.rst` and
-`doc/release_notes.rst`, and `runs/eco2_1.rst` sets 1.3 beside 1.2.
+`doc/release_notes.rst`, and `runs/eco2_1.rst` sets 1.3 beside 1.2. The
+top columns are release 1.4.1's, from its release run (`release_8`) on
+`hpt_top_eco3` and `hpt_top_1ghz_eco3`, with the pair's flat timing and
+budgets in the bank columns; the tops of 1.3.1 and 1.4 stand beside them in
+`runs/eco3_1.rst`.
 
-| Target | Specification | Bank 1.3.1 | Top 1.3.1 | Bank 1.4 (1 GHz) | Top 1.4 (1 GHz) | Source |
+| Target | Specification | Bank 1.3.1 | Top 1.4.1 (900 MHz) | Bank 1.4 (1 GHz) | Top 1.4.1 (1 GHz) | Source |
 | --- | --- | --- | --- | --- | --- | --- |
-| Setup slack at SS, 900 MHz or 1 GHz, 30 ps uncertainty, 5% OCV | >= 0 (1.4: goal >= 10 ps) | +61.7 ps | +70.3 ps | +33.4 ps | +57.4 ps | sign-off |
-| Hold slack at FF, 8 ps uncertainty | >= 0 | +9.9 ps | +7.1 ps | +11.8 ps | +7.3 ps | sign-off |
-| Flat timing across both levels, extracted, SS setup and FF hold | >= 0 | +55.7 ps, +5.6 ps |  | +33.2 ps, +7.3 ps |  | `make eco2-scripts` |
-| Every bank instance within the partition budgets (30 to 450 ps in, 450 ps out) | all | all eight, earliest input 39.3 ps |  | all eight, earliest input 40.2 ps |  | `make eco2-scripts` |
+| Setup slack at SS, 900 MHz or 1 GHz, 30 ps uncertainty, 5% OCV | >= 0 (1.4: goal >= 10 ps) | +61.7 ps | +111.4 ps | +33.4 ps | +84.9 ps | sign-off |
+| Hold slack at FF, 8 ps uncertainty | >= 0 | +9.9 ps | +8.7 ps | +11.8 ps | +7.3 ps | sign-off |
+| Flat timing across both levels, extracted, SS setup and FF hold | >= 0 | +55.8 ps, +8.7 ps |  | +33.2 ps, +7.3 ps |  | `make eco3-scripts`, `make eco3-grade-scripts` |
+| Every bank instance within the partition budgets (30 to 450 ps in, 450 ps out) | all | all eight, earliest input 37.5 ps |  | all eight, earliest input 46.8 ps |  | `make eco3-scripts`, `make eco3-grade-scripts` |
 | Ingest latency, empty queue | <= 8 cycles | 7, all eight banks |  | 7, all eight banks |  | bench |
 | Bin read latency | <= 11 cycles | 10 |  | 10 |  | bench |
 | Bank throughput | 1 access in 2 cycles | 2.0 cycles an access |  | 2.0 cycles an access |  | bench, `test=workload` |
 | `DROPS` by port order, held at 2^40 - 1 until cleared | interface, section Counters | every bank with each marker kind in an overload, held value cleared |  | as 1.3, same sources, bench passes |  | bench `test=epoch`, `make eco2-bench` |
 | `COUNTER[b][5..7]` | SLVERR at n + 2, no command, `READ_HI` kept | all eight banks |  | as 1.3, same sources, bench passes |  | bench `test=latency`, `make eco2-bench` |
-| Metal-only change | no cell added, removed, moved or resized | 0, 46 nets routed again | 0, 11 nets routed again | not applicable, laid out again | not applicable | sign-off frozen and goals |
-| LEF, pins, pin order, outline | those of release 1.2 | equal byte for byte | equal byte for byte | equal to 1.3's byte for byte | pins and pin order equal to 1.3's | `make eco2-views-compare`, `make handoff-compare`, sign-off frozen |
-| SLVT share of cells | <= 25% | 1.2% | 5.3% | 2.1% | 6.3% | `make eco2-scripts` |
-| Static IR drop, VDD | <= 3% per rail, 1% bank + 2% top | 0.695% | 1.604% | 0.849% | 1.720% | sign-off, sum 2.30% by `make eco2-scripts` |
+| Metal-only change | no cell added, removed, moved or resized | 0, 46 nets routed again | not applicable, laid out again | not applicable, laid out again | not applicable, laid out again | sign-off frozen and goals |
+| LEF, pins, pin order, outline | those of release 1.2 | equal byte for byte | equal to 1.3's byte for byte | equal to 1.3's byte for byte | equal to 1.4's byte for byte | `make handoff-eco3-compare`, `make eco3-compare`, sign-off frozen |
+| SLVT share of cells | <= 25% | 1.2% | 5.0% | 2.1% | 6.4% | `make eco3-scripts`, `make eco3-grade-scripts` |
+| Static IR drop, VDD | <= 3% per rail, 1% bank + 2% top | 0.695% | 1.604% | 0.849% | 1.720% | sign-off, sums 2.299% and 2.568% by `make eco3-scripts` and `make eco3-grade-scripts` |
 | Bank utilization, the specification's definition | 52% | 52.2% (53.0% with spares, 65.2% with macros) |  | 52.2% (52.9% with spares, 64.9% with macros) |  | `make eco2-scripts` |
 | Channels between partitions | <= 10 um |  | 6.02 um |  | 6.02 um | `make eco2-scripts` |
 | Signal layers, supply pins | bank M1-M6, top to M7, power M8-M9 | M2-M6, pins on M6 | M2-M7, pins on M9 | M2-M6, pins on M6 | M2-M7, pins on M9 | sign-off routing, `make eco2-scripts` |
-| Cells | bank about 24,000, top about 16,000, spares apart | 24,202 (the synthesis laid out in 1.2; 24,056 for the patched sources), 480 spares, 21 used | 18,095 (18,140 for the patched sources), 354 spares, 4 used | 24,288, 479 spares (group 29 without its flop), none used | 18,195, 354 spares, none used | sign-off size, `make check-spares` |
-| Spare groups, every logic cell within | bank 22 um, top 35 um | 32 groups, 21.7 um | 24 groups, 34.6 um | 32 groups, 21.7 um | 24 groups, 34.1 um | `make check-spares` |
+| Cells | bank about 24,000, top about 16,000, spares apart | 24,202 (the synthesis laid out in 1.2; 24,056 for the patched sources), 480 spares, 21 used | 18,112, 354 spares, none used | 24,288, 479 spares (group 29 without its flop), none used | 18,216, 354 spares, none used | sign-off size, `make check-spares` |
+| Spare groups, every logic cell within | bank 22 um, top 35 um | 32 groups, 21.7 um | 24 groups, 34.7 um | 32 groups, 21.7 um | 24 groups, 34.7 um | `make check-spares` |
 | DRC, LVS | clean | 0 judged markers, pass | 0 judged markers, pass | 0 judged markers, pass | 0 judged markers, pass | sign-off |
-| Line and branch coverage | >= 90% | 99.57%, 98.62% | 99.68%, 99.14% | 99.57%, 98.62% | 99.68%, 99.14% | sign-off coverage |
-| Mutants caught, default draw (1.3 and 1.3.1 benches) | 26 of 30, 14 of 20 | 27, 19 | 30, 19 | 27, 19 | 30, 19 | sign-off mutants |
-| Mutants, draw 7 (1.3.1 bench, working) | 26 of 30, 14 of 20 | 27, 18 | 29, 17 | not run on the grade (sources of 1.3) | not run on the grade | `--seed 7`, `runs/bench_1.rst` |
-| Mutants, draw 1 (1.3.1 bench, working) | 26 of 30, 14 of 20 | 28, 20 | 27, 19 | not run on the grade (sources of 1.3) | not run on the grade | `--seed 1` |
-| Mutants, draw 2 (1.3.1 bench, working) | 26 of 30, 14 of 20 | 29, 20 | 29, 16 | not run on the grade (sources of 1.3) | not run on the grade | `--seed 2` |
-| Mutants, draw 3 (1.3.1 bench, working) | 26 of 30, 14 of 20 | 30, 19 | 26, 19 | not run on the grade (sources of 1.3) | not run on the grade | `--seed 3` |
-| Mutants, draw 11 (1.3.1 bench, held out) | 26 of 30, 14 of 20 | 28, 16 | 29, 17 | not run on the grade (sources of 1.3) | not run on the grade | `--seed 11`, run once |
-| Mutants, draw 12 (1.3.1 bench, held out) | 26 of 30, 14 of 20 | 24, 19, under the bar | 24, 19, under the bar | not run on the grade (sources of 1.3) | not run on the grade | `--seed 12`, run once |
-| Bench list on the RTL, twelve runs together (1.3.1 bench) | 40 s | 42.3 s, over the bar (35.9 to 42.3 s over the four configurations) | 50.2 s, over the bar (35.1 to 50.2 s) | 43.7 s, over the bar | 59.7 s, over the bar | sign-off bench, `release_6` |
-| Scan shift through every chain | all 9 chains | 4 chains of 1,204 | pass, 5,392 or 5,393 and 145 flops | 4 chains of 1,204, as 1.3 | pass, as 1.3 | `make eco2-scripts` |
+| Line and branch coverage | >= 90% | 99.57%, 98.62% | 99.69%, 99.15% | 99.57%, 98.62% | 99.69%, 99.15% | sign-off coverage |
+| Mutants caught, default draw (bench of 1.3.1 in the banks, of 1.4.1 in the tops) | 26 of 30, 14 of 20 | 27, 19 | 30, 19 | 27, 19 | 30, 19 | sign-off mutants |
+| Mutants, draw 7 (1.3.1 bench, working) | 26 of 30, 14 of 20 | 27, 18 | not run on 1.4.1 | not run on the grade (sources of 1.3) | not run on 1.4.1 | `--seed 7`, `runs/bench_1.rst` |
+| Mutants, draw 1 (1.3.1 bench, working) | 26 of 30, 14 of 20 | 28, 20 | not run on 1.4.1 | not run on the grade (sources of 1.3) | not run on 1.4.1 | `--seed 1` |
+| Mutants, draw 2 (1.3.1 bench, working) | 26 of 30, 14 of 20 | 29, 20 | not run on 1.4.1 | not run on the grade (sources of 1.3) | not run on 1.4.1 | `--seed 2` |
+| Mutants, draw 3 (1.3.1 bench, working) | 26 of 30, 14 of 20 | 30, 19 | not run on 1.4.1 | not run on the grade (sources of 1.3) | not run on 1.4.1 | `--seed 3` |
+| Mutants, draw 11 (1.3.1 bench, held out) | 26 of 30, 14 of 20 | 28, 16 | not run on 1.4.1 | not run on the grade (sources of 1.3) | not run on 1.4.1 | `--seed 11`, run once |
+| Mutants, draw 12 (1.3.1 bench, held out) | 26 of 30, 14 of 20 | 24, 19, under the bar | not run on 1.4.1 | not run on the grade (sources of 1.3) | not run on 1.4.1 | `--seed 12`, run once |
+| Bench list on the RTL, twelve runs together (bench of 1.3.1 in the banks, of 1.4.1 in the tops) | 40 s | 42.3 s, over the bar (35.9 to 42.3 s over the four configurations) | 50.1 s, over the bar | 43.7 s, over the bar | 35.4 s | sign-off bench, `release_6`, `release_7`, `release_8` |
+| Scan shift through every chain | all 9 chains | 4 chains of 1,204 | pass, 5,392 or 5,393 and 145 flops | 4 chains of 1,204, as 1.3 | pass, as 1.4 | `make eco3-scripts`, `make eco3-grade-scripts` |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | sign-off |
 
 The cell counts are held to the specification's estimates and leave the
@@ -161,11 +186,12 @@ The test command is:
 
     make ci
 
-It applies ECO 1's and ECO 2's patches to copies of the sources and runs
-sign-off's lock, design, bench, coverage and mutant checks on
-`hpt_bank_eco2` and `hpt_top_eco2` (release 1.3), with the patched bench's
-runs by hand and its faulty patches (`make eco2-bench`, `make
-eco2-bench-bad`). It runs the bank's flow of release 1.0 through global
+It applies the patches of ECO 1, ECO 2 and ECO 3 to copies of the sources
+and runs sign-off's lock, design, bench, coverage and mutant checks on
+`hpt_bank_eco2` (release 1.3) and `hpt_top_eco3` (release 1.4.1, 900 MHz),
+with the patched benches' runs by hand and their faulty patches (`make
+eco2-bench`, `make eco2-bench-bad`, `make eco3-bench`, `make
+eco3-bench-bad`). It runs the bank's flow of release 1.0 through global
 placement with its floorplan and scan check (and that check failing on a
 faulty case), the equivalence proof of that netlist against the RTL, and
 sign-off's early checks on the placed bank and the synthesized top. It runs
@@ -177,17 +203,24 @@ eco1-bench`, `make eco1-bench-bad`), and lock and design on
 and design on `hpt_bank_1ghz` and `hpt_top_1ghz`, places the grade's bank
 through global placement with its floorplan and scan check, and runs
 sign-off's early checks on that placement and on the grade's synthesized
-top (`make ci-grade`). `.ci/run` calls it from a clean checkout.
+top (`make ci-grade`). For release 1.4.1 it runs lock and design on
+`hpt_top_1ghz_eco3` and sign-off's early checks on both synthesized tops
+(`make ci-eco3`). `.ci/run` calls it from a clean checkout.
 
 Some checks run only in `make signoff`:
 
 - every layout, timing and equivalence check of every configuration, since
   they need the routed layouts;
 - the coverage and mutants of `hpt_bank` and `hpt_top`, whose sources are
-  locked: the mutants of `hpt_bank_eco2` and `hpt_top_eco2`, which CI runs,
-  are drawn from the same modules, which ECO 1 and ECO 2 change in a few
-  lines only, and both sets together do not fit CI's 20 minutes (review row
-  E1 of the design review);
+  locked: the mutants of `hpt_bank_eco2` and `hpt_top_eco3`, which CI runs,
+  are drawn from the same modules, which the ECOs change in a few lines
+  only, and both sets together do not fit CI's 20 minutes (review row E1 of
+  the design review);
+- the coverage and mutants of `hpt_top_eco2`, whose sources those of
+  `hpt_top_eco3` contain with ECO 3's few lines in the register slave, for
+  the same reason;
+- the bench, coverage and mutants of `hpt_top_1ghz_eco3`, which reads the
+  same sources and bench as `hpt_top_eco3`;
 - the coverage and mutants of `hpt_top_eco1`, since ECO 1 leaves the top's
   RTL as it is;
 - the bench, coverage and mutants of `hpt_bank_spares` and `hpt_top_spares`,
@@ -206,8 +239,10 @@ ECO 1's stage on them (release 1.1), lays out both levels of release 1.2
 (`make spares-bank-views`, `make spares-top-gds`), runs ECO 2's metal-only
 stage on those (`make eco2-layouts`, release 1.3), lays out both levels of
 the 1 GHz grade (`make grade-bank-views`, `make grade-top-gds`, release
-1.4), and runs the sign-off command on all ten configurations, the grade's
-after release 1.3's at each level. One top-level and one partition run go
+1.4), lays out the tops of release 1.4.1 at both grades (`make
+eco3-layouts`), and runs the sign-off command on all twelve configurations,
+the grade's after release 1.3's at each level and release 1.4.1's tops
+last. One top-level and one partition run go
 side by side, each level under its own lock, because the mutant check of a
 top-level run proves its survivors in two processes of about 9 GB each, and
 two such runs together exceed the machine's 47 GB. `make signoff
@@ -227,21 +262,32 @@ same scripts, the spare check with 31 spare flops in the bank, and `make
 grade-compare`: the bank's LEF, both pin orders, the scan chains and the
 constraints against release 1.3's) and `make grade-equiv`. `make eco1-scripts`, `make spares-scripts` and `make
 eco2-scripts` run the scripts on the pairs of releases 1.1, 1.2 and 1.3, and
-`make signoff-eco2` signs off release 1.3 alone.
+`make signoff-eco2` signs off release 1.3 alone. On release 1.4.1's pairs it
+runs `make eco3-scripts` and `make eco3-grade-scripts` (the same scripts on
+the 900 MHz and 1 GHz pairs), `make eco3-compare` (pin order and scan chains
+of each new top against the released one) and the patched bench's runs by
+hand. `make signoff-eco3` signs off release 1.4.1 alone, from a clean
+checkout: the four configurations that it ships (`hpt_bank_eco2`,
+`hpt_top_eco3`, `hpt_bank_1ghz`, `hpt_top_1ghz_eco3`), with the layouts
+that their frozen checks start from, and the scripts on both pairs.
 `make grade-bank-STAGE` and `make grade-top-STAGE` run one stage of the
 grade's layouts, and `make signoff-bank-1ghz-run` and `make
-signoff-top-1ghz-run` sign off the grade alone. It all takes about
-three hours (192 minutes in `release_7`, 147 with eight configurations in
-`release_6`), set by the five top-level runs in turn. After it, `make handoff`
+signoff-top-1ghz-run` sign off the grade alone. With ten configurations it
+took 192 minutes in `release_7` (147 with eight in `release_6`), set by the
+top-level runs in turn; the two tops of release 1.4.1 add about 80 minutes,
+and the twelve have not been run together (release 1.4.1 was signed off with `make signoff-eco3`, `runs/release_8.rst`). After it, `make handoff`
 writes the views of release 1.3 into `build/handoff`, and `make handoff
 HANDOFF_RELEASE=1.2`, `1.1` or `1.0` those of the earlier releases into
 `build/handoff-1.2`, `build/handoff-1.1` or `build/handoff-1.0`, and
 `make handoff HANDOFF_RELEASE=1.4` those of the 1 GHz grade into
-`build/handoff-1.4`; each reads
+`build/handoff-1.4`, and `HANDOFF_RELEASE=1.4.1` and `1.4.1-1ghz` those of
+release 1.4.1 at each grade into `build/handoff-1.4.1` and
+`build/handoff-1.4.1-1ghz`; each reads
 its LEF and Liberty views back against the routed DEF. `make
 handoff-compare` then compares the LEFs and pin orders of 1.3 with 1.2's,
 `make handoff-grade-compare` compares the grade's LEFs and pin orders with
-release 1.3's and its Liberty views arc by arc,
+release 1.3's and its Liberty views arc by arc, `make handoff-eco3-compare`
+holds release 1.4.1's hand-offs to those of 1.3 and 1.4,
 and `make handoff-equal HANDOFF_BASE=folder` compares every view of
 `build/handoff` with an earlier run's hand-off, each GDS apart from its
 stream dates.
