@@ -295,6 +295,29 @@ or the *Hot-page tracker interface*.
    machine.", "risk", "The grade's runs join the two queues after release 1.3's, and the layouts
    and scripts take the cores that are left. The run's time is recorded.", "The release run's
    time in ``runs/release_7.rst``"
+   "Release 1.4.1: response at the first reset edge", "A read or write whose response falls due
+   at the first edge that samples ``rst_axil_n`` low left its valid high for a whole ``clk_axil``
+   cycle in reset, because both valids followed the registered reset alone.", "serious", "Both
+   valids are also cleared from the pin. The bench checks them after every reset edge in every
+   run.", "``reset_axil`` and ``make eco3-bench-bad`` (``bvalid_kept``, ``rvalid_kept``, release
+   1.4's RTL)"
+   "Release 1.4.1: marker behind a register reset", "A resample marker placed before a register
+   reset loaded the reset ``SCALE`` in a bank with a backlog, because the reset refreshed the staged
+   copy before that bank issued the marker.", "serious", "The epoch wait runs on under a register
+   reset, and the write channel and the ``SCALE`` refresh wait for it.", "``scale`` (the full queue
+   of bank 2, curve read exactly) and ``make eco3-bench-bad`` (``scale_copy_early``)"
+   "Release 1.4.1: hold without a marker", "The epoch wait counts for every ``EPOCH`` write, so an
+   ``EPOCH`` write of 0, which places no marker, also holds the write channel after a register
+   reset.", "minor", "The interface states it. No bench case ends an ``EPOCH`` write of 0 by a
+   register reset.", "Listed in the test plan, section Release 1.4.1"
+   "Release 1.4.1: levels by path", "Sign-off links a hardened bank to the run that judged it by
+   its RTL files' paths, so a top that names the bank's sources in another copy loses the banks'
+   power and IR drop.", "serious", "Both new tops name the bank sources of ``build/eco2/src``, on
+   which the banks were signed off.", "The recording runs of ``runs/eco3_1.rst``"
+   "Release 1.4.1: top run beside its banks", "A top's power check reads its banks' runs, so a top
+   that runs beside them counts its own power alone.", "serious", "Each top run waits for its banks'
+   run in ``make signoff-eco3`` and ``make signoff``.", "First and second pass in
+   ``runs/release_8.rst``"
 
 Rows S1 to S3 were found in the plan of release 1.2 (*Hot-page tracker
 specification*, section Release 1.2) before its layouts were built, and the
@@ -305,7 +328,9 @@ runs. Rows V1 to V5 were found in the plan of release 1.3.1 (*Hot-page tracker
 test plan*, section Release 1.3.1), and the rows marked release 1.3.1 list its
 further hazards. Rows G1 to G4 were found in the plan of release 1.4 (*Hot-page
 tracker specification*, section Release 1.4), and the rows marked release 1.4
-list its further hazards.
+list its further hazards. The rows marked release 1.4.1 list the faults and
+hazards met by that release (*Hot-page tracker specification*, section
+Release 1.4.1), with no separate review of its plan.
 
 The runs test=workload and test=latency measure the throughput, the ingest
 latency of every bank and the bin-read latency. The runs test=random with
