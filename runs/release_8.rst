@@ -86,3 +86,12 @@ Liberty views change on 325 arcs at each corner, the most on the
 
 Not run: ``make signoff`` of all twelve configurations, and a single pass of
 ``make signoff-eco3`` with the order of ``b26a62b``.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit ``79107b5`` (the graph of
+``b26a62b`` and documents), with an empty HOME, passed in 938 s. It ran the
+function checks of ``hpt_top_eco3`` in place of ``hpt_top_eco2``'s, the
+patched bench's runs by hand with its faulty patches (24 s), and ``make
+ci-eco3`` (155 s on two threads) beside the earlier releases' checks.
