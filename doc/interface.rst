@@ -42,12 +42,12 @@ hot-page port. While either domain is in reset, ``axil_awready``,
 ``axil_wready`` and ``axil_arready`` are low: they are low after every even
 edge at which either reset pin is sampled low. A core reset that starts at an
 odd edge therefore leaves them high until the next even edge. A curve or
-counter read or an ``EPOCH`` write taken at that edge ends with SLVERR, and
-the register slave answers every other request as usual. If ``rst_core_n``
-is first sampled low at edge e, ``evt_lookup`` is low after every edge from
-e + 2 on until the first page-table read of an access that the block takes
-after the reset. A core reset is stretched inside the block until a
-``clk_axil`` edge has seen it, so a core reset of minimum length is always
+counter read or an ``EPOCH`` write taken at that edge n ends with SLVERR after
+edge n + 2, and the register slave answers every other request as usual. If
+``rst_core_n`` is first sampled low at edge e, ``evt_lookup`` is low after
+every edge from e + 2 on until the first page-table read of an access that the
+block takes after the reset. A core reset is stretched inside the block until
+a ``clk_axil`` edge has seen it, so a core reset of minimum length is always
 seen by the register slave.
 
 After power-up, apply ``rst_axil_n`` no later than ``rst_core_n``. Until
@@ -644,29 +644,29 @@ A curve or counter read that runs at the same time as an epoch write or as
 accesses sees each bin or counter either before or after each update; the
 order is free. Reads after the response of a close marker are exact.
 
-A core reset during a curve, counter or epoch transfer ends that transfer
-with SLVERR. If ``rst_core_n`` is first sampled low at edge s, the response
-is valid after the first even edge after s, unless the response time above
-comes first. A marker that was already placed before the core reset is
-cleared with the banks. A marker placed before a register reset, or at the
-edge at which the register reset is first sampled, takes effect although its
-write gets no response. A register reset first sampled at the handshake edge
-n sends no marker. A core reset also drops a waiting hot-page offer:
-``hot_valid`` falls in the first cycle of the reset
-without a handshake, and the merge starts again from an empty push record.
-A register reset during any transfer ends it without a response:
-``axil_bvalid`` and ``axil_rvalid`` are low after every edge at which
-``rst_axil_n`` is sampled low, and a response that falls due at the first of
-these edges is not given. The core side discards the transfer's result, and
-the next request after the reset is answered normally. A resample marker
-that the reset leaves in the bank queues loads the ``SCALE`` value that was
-written when it was placed, in every bank. When a core reset is first sampled
-within the last 6 edges before a response time, the transfer may end either
-with SLVERR or with OKAY and the right data. A write to ``THRESHOLD`` or
-``SCALE`` taken before a core reset ends with OKAY and keeps its value. A
-read of an unmapped address, ``COUNTER[b][5]`` to ``COUNTER[b][7]`` among
-them from release 1.3, ends at n + 2 with SLVERR and zero data whatever core
-reset meets it, since the register slave answers it alone.
+A core reset during a curve, counter or epoch transfer ends that transfer with
+SLVERR. If ``rst_core_n`` is first sampled low at edge s, at or after the
+handshake edge n, the response is valid after the first even edge after s,
+unless the response time above comes first. A marker that was already placed
+before the core reset is cleared with the banks. A marker placed before a
+register reset, or at the edge at which the register reset is first sampled,
+takes effect although its write gets no response. A register reset first
+sampled at the handshake edge n sends no marker. A core reset also drops a
+waiting hot-page offer: ``hot_valid`` falls in the first cycle of the reset
+without a handshake, and the merge starts again from an empty push record. A
+register reset during any transfer ends it without a response: ``axil_bvalid``
+and ``axil_rvalid`` are low after every edge at which ``rst_axil_n`` is
+sampled low, and a response that falls due at the first of these edges is not
+given. The core side discards the transfer's result, and the next request
+after the reset is answered normally. A resample marker that the reset leaves
+in the bank queues loads the ``SCALE`` value that was written when it was
+placed, in every bank. When a core reset is first sampled within the last 6
+edges before a response time, the transfer may end either with SLVERR or with
+OKAY and the right data. A write to ``THRESHOLD`` or ``SCALE`` taken before a
+core reset ends with OKAY and keeps its value. A read of an unmapped address,
+``COUNTER[b][5]`` to ``COUNTER[b][7]`` among them from release 1.3, ends at
+n + 2 with SLVERR and zero data whatever core reset meets it, since the
+register slave answers it alone.
 
 Partition ports
 ---------------
